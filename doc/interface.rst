@@ -206,7 +206,7 @@ The correlation at position n is
 
 and is defined for 0 <= n <= L - 16, so that all 16 samples belong to the
 current A-scan. The gate covers the positions GATE_START to
-GATE_START + GATE_LENGTH - 1, with GATE_LENGTH limited to 128. The searched
+GATE_START + GATE_LENGTH - 1, and a GATE_LENGTH above 128 acts as 128. The searched
 positions are those of the gate at which c[n] is defined.
 
 The peak p is the searched position with the largest c[p]. Of equal values
@@ -219,8 +219,8 @@ with E = c[p+1] - c[p-1],
 which lies within half a sample of p. Otherwise t0 = 64 p and the flag PEAK is
 set. When no position is searched, t0 keeps the value of the previous A-scan
 (0 after a core reset or a self-test), and the flag GATE is set. When you copy
-the template from samples q to q + 15 of a scan, that scan's correlation peaks
-at n = q.
+the template from samples q to q + 15 of a scan, the match at n = q is found
+at position q, so the gate and t0 are counted from the template's first tap.
 
 Depth linearization
 ~~~~~~~~~~~~~~~~~~~
