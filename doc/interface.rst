@@ -273,8 +273,8 @@ A column needs 256 issue cycles. Each word of a new scan written into the
 window takes one cycle in which no pixel issues. While a column issues, at
 most 128 such writes are granted, so a column takes at most 384 cycles once
 its scans are in the window and the image sink is ready. Input that the block
-cannot take is held back by ``s_axis_tready``. A pixel appears at the output
-register 7 cycles after it issues when the output is empty.
+cannot take is held back by ``s_axis_tready``. A pixel is offered on
+``m_axis`` 9 cycles after its reads are granted when the output is empty.
 
 Registers
 ---------
@@ -369,7 +369,11 @@ domain and take their reset values on a core reset.
      - 0
      - [7:0] offset a_j, [11:8] weight w_j, LANEj at 0x080 + 4j
 
-The FAIL bits of MBIST_STATUS are ordered C0, C1, B0 to B7 from bit 0. The
+Every register reads back what was written to its fields, so GATE_LENGTH
+reads back a value above 128 as written. An error event in the same cycle as a
+write that clears its ERROR bit leaves the bit set. The FAIL bits of
+MBIST_STATUS are ordered C0, C1, B0 to B7 from bit 0, and they update while a
+self-test runs. The
 capture buffers are C0 and C1, and the window banks are B0 to B7.
 
 When configuration takes effect
@@ -401,8 +405,10 @@ Where requests meet
 Window write against the 16 reads
    A pending window write wins the bank ports. All 16 reads wait for that
    cycle, and the column resumes with the next pixel in the following cycle.
-   After 128 writes in one column, further writes wait until the column has
-   issued its last pixel.
+   The quota of a column counts from the cycle in which all its scans are in
+   the window. After 128 writes in that time, further writes wait until the
+   column has issued its last pixel. When no column is ready or issuing,
+   writes are not limited.
 
 Write and read on the same AXI4-Lite cycle
    The slave serves one transaction at a time. When a write (both AW and W

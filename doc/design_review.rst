@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. A second reading of the plan added the cases S1 to
+S5. Each row gives the failing case, its severity, the fix that is now in the
+plan and the test or run that covers it. Test names are runs of the
+testbench (``tb/saft_tb.sv``, listed in ``design.json``) or steps of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With 320-sample A-scans back to back, a linearizer still building its 16-scan lead writes 128 words every 320 cycles, and each write stalls all 16 reads, so columns take about 427 cycles against 400.
+     - high
+     - At most 128 writes are granted while a column issues, and the writer then waits until the column has issued its last pixel. Surplus input is held back through ``s_axis_tready``.
+     - run ``test=workload`` (``column_cycles``), run ``test=quota``
+   * - R2
+     - A registered ``m_axis_tready`` loses one pixel and repeats the next when the sink drops TREADY for one edge, and TLAST can move. ``s_axil_bready`` and ``s_axil_rready`` repeat responses the same way.
+     - high
+     - The three ready inputs drive the load enable of a two-entry output buffer directly. ``s_axis_tready`` leaves from a register with a two-entry skid buffer.
+     - run ``test=stalls``
+   * - R3
+     - A weight kept in the lane ring shifts when the next column starts issuing, two cycles before the multiply, so the last pixels of a column get the neighbouring lane's weight.
+     - medium
+     - The weight travels down the pipeline with the pixel.
+     - run ``test=stalls`` (tapered asymmetric weights, write stalls on column boundaries, bit-exact)
+   * - R4
+     - After an odd number of writes, a reset of either domain alone makes the core see a toggle difference and replay the last write, which can start a self-test by itself.
+     - high
+     - The toggles and their copies are cleared by the core reset alone, and the AXI4-Lite reset is applied synchronously.
+     - run ``test=resets``
+   * - R5
+     - With reads alternating between ports, one port reads only zeros in the whole self-test, so a stuck-at-0 on its read path passes.
+     - high
+     - Every read is made on both ports at the same address, and both words are compared.
+     - runs ``test=faults`` (read-path faults on each port, on capture macros and banks)
+   * - R6
+     - The captured length is not passed on: a read past the end wraps or reads an older scan, a scan that ends before the gate leaves no time origin, a peak on the gate's first sample is interpolated by an upward parabola, and a flat correlation divides 0 by 0.
+     - medium
+     - Each buffer keeps its length, the gate closes at it, only an interior maximum with a negative second difference is interpolated, an empty gate keeps the previous origin and is flagged, depths beyond the scan give 0, and beats past 1,024 are dropped and flagged.
+     - run ``test=limits``
+   * - R7
+     - The macro's supply bars run horizontally in a turned bank, parallel to the met5 straps, and no regular strap pitch lands on both ends of every bank, so the macros stay unconnected.
+     - high
+     - A macro grid lays met5 straps across the bars of every macro at positions taken from its pin shapes.
+     - the flow's unconnected-supply check in CI, sign-off's grid, macros and ir checks
+   * - R8
+     - A bank flush with the north core edge, or a capture macro flush with the west edge, loses access to one side's signal pins.
+     - medium
+     - Every macro stands at least 20 um inside the core edge.
+     - the floorplan check in CI
+   * - S1
+     - A second line of scans either hangs the block (the writer is held by the quota while the next column waits for scans that cannot be written) or mixes with the first line's columns.
+     - high
+     - LINE_LENGTH ends a line, numbering restarts at scan 0 after the old line's columns finish, and the quota holds the writer only while a column issues.
+     - run ``test=lines``
+   * - S2
+     - An asynchronous AXI4-Lite reset can clear the toggle before the core's copy and replay the last write, and an edge closer still can load only part of a register.
+     - high
+     - Only the core reset clears the toggle and its copy, and the AXI4-Lite reset reaches the slave through two ``axil_clk`` stages as a synchronous reset.
+     - run ``test=resets``
+   * - S3
+     - A self-test started in mid-traffic either corrupts the framing (the rest of a cut A-scan becomes a new scan, a cut column has no TLAST) or starts late and misses 5,500 cycles.
+     - medium
+     - The test starts at once. The cut column is completed with zero pixels and TLAST, and the rest of the cut A-scan is discarded through TLAST.
+     - run ``test=bist_traffic``
+   * - S4
+     - The time origin is not tied to a position in the template, and the first 15 correlator outputs of a scan mix in the previous scan's tail.
+     - medium
+     - c[n] is defined with the template's first tap at sample n, gate and t0 use n, and only positions whose 16 samples all belong to the scan are searched.
+     - run ``test=limits`` (template copied from the scan, gate at sample 0)
+   * - S5
+     - The crossing has no allowance for skew between the two clock ports, so a late ``axil_clk`` from the chip's divider breaks hold on the crossing.
+     - medium
+     - The chip must hold the two clock ports within 0.25 ns, and that skew is added to the uncertainty between the clocks in the constraints of every mode.
+     - sign-off's sdc and slack checks on the constraints

@@ -1,0 +1,377 @@
+Linville-SAFT plan
+==================
+
+Linville-SAFT is the synthetic-aperture focusing processor for one TOFD probe
+pair of a weld-inspection ASIC. It takes the RF A-scans of the probe pair,
+finds each scan's lateral-wave arrival, resamples the scan onto 256 uniform
+depth points, and focuses a sliding window of 32 scans into image columns by
+delay and sum along the defect hyperbola. The chip carries two copies, one for
+each side of the weld. This block is one hard macro on sky130_fd_sc_hd with
+ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, closed at 80 MHz and signed
+off flat as the level ``saft``.
+
+What the block does at its ports and registers is specified in
+:doc:`interface`. This document covers the structure, the floorplan, the
+clocks and the budgets behind it.
+
+Data flow
+---------
+
+Samples enter on the west edge and move east. Every unit runs on the core
+clock ``clk`` except the AXI4-Lite slave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - ingest
+     - ``axis_ingest``
+     - registers the sample stream, counts samples, keeps the first beat's TUSER, skid buffer behind ``s_axis_tready``
+   * - capture
+     - ``capture_buffer``
+     - ping-pong between C0 and C1, two samples per word, length, TUSER and t0 of each buffer
+   * - lateral-wave tracker
+     - ``lateral_tracker``
+     - 16-tap transposed correlator on the live stream, peak search in the gate, parabolic interpolation by a serial divider
+   * - depth linearizer
+     - ``depth_linearizer``
+     - depth-squared stepper, pipelined square root, reads of x[i] on port 0 and x[i+1] on port 1, interpolation, pairing into words
+   * - window writer
+     - ``window_writer``
+     - scan m to bank m mod 8, slot (m div 8) mod 4, one pending word, line handling
+   * - delay-and-sum engine
+     - ``das_engine``
+     - column sequencer, arbiter, 16 bank-port read units with hyperbola steppers, channel adders, adder tree
+   * - image output
+     - ``image_output``
+     - 16-entry FIFO, AXI4-Stream master with a two-entry output buffer
+   * - self-test
+     - ``mbist_controller``, ``mbist_checker``
+     - March C- on all ten macros at once, a checker at every macro
+   * - configuration
+     - ``axil_slave``, ``csr``
+     - AXI4-Lite slave on ``axil_clk``, register file on ``clk``
+   * - wrappers
+     - ``sram_512x32``, ``clock_gate``, ``reset_sync``
+     - the macro with its self-test multiplexers, ``sdlclkp`` clock gates, reset synchronizers
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - instance
+     - contents
+     - port 0
+     - port 1
+   * - C0, C1
+     - ``u_capture.u_ram0``, ``u_ram1``
+     - one A-scan of up to 1,024 samples, sample 2i in bits 15:0 of word i
+     - ingest write, linearizer read of word i>>1
+     - linearizer read of word (i+1)>>1
+   * - B0 to B7
+     - ``u_window.u_bank0`` to ``u_bank7``
+     - four scans, word {slot, depth[7:1]}, even depth in bits 15:0
+     - window write, engine read of lanes 0 to 7
+     - engine read of lanes 8 to 15
+
+The write masks are held at all ones. The kit gives only a typical Liberty
+view of the macro, so every figure that rests on its timing or power is an
+estimate.
+
+Delay-and-sum engine
+--------------------
+
+The engine has no data crossbar. Each of the 16 bank ports owns a read unit,
+and the lane that a port serves is rotated instead. With the first scan s0 of
+a column, bank b holds scans s0 + j and s0 + j + 8 with j = (b - s0) mod 8, so
+port 0 serves lane j and port 1 serves lane j + 8. Each read unit steps
+q = round(sqrt(k^2 + a^2)) incrementally, because q rises by 0 or 1 as k
+rises by 1. It keeps the residual r = k^2 + a^2 - q^2 and steps q when r
+exceeds q. The weight, the half-word select and the mute bit travel down the
+pipeline with the pixel, so a lane change between columns never meets a pixel
+in flight.
+
+.. list-table:: Pipeline of one pixel
+   :header-rows: 1
+
+   * - cycle
+     - step
+     - place
+   * - 0
+     - arbiter grants the 16 reads or the pending window write
+     - engine centre
+   * - 1
+     - addresses at the macro pins from the read units' registers
+     - read units
+   * - 2
+     - macro read, data about 0.6 ns after the falling edge, captured in the face register
+     - macro face
+   * - 3
+     - half-word select and 16x4 apodization multiply
+     - macro face
+   * - 4
+     - the products of the faces that share a channel are added
+     - vertical channel
+   * - 5 to 7
+     - adder tree
+     - middle channel
+   * - 8
+     - pixel written to the output FIFO
+     - east region
+   * - 9
+     - pixel offered on ``m_axis``
+     - east edge
+
+A pixel is offered 9 cycles after its reads are granted, against the 12 that
+the requirements allow. Neither the arbiter nor the tree can be pipelined further,
+because the 16 reads and the write are resolved in the cycle before the
+address registers.
+
+Throughput
+~~~~~~~~~~
+
+A column needs 256 issue cycles. A window write stalls all 16 reads for a
+cycle, because every port 0 is busy when the aperture is 16. A scan brings
+128 words. While a column issues, the arbiter grants at most 128 writes and
+then holds the window writer until the column has issued its last pixel. A
+column therefore takes at most
+
+   256 + 128 = 384 cycles
+
+against the limit of 400, a margin of 16 cycles (4%). Without the quota, a
+linearizer that is still building its 16-scan lead writes at the input rate,
+and with 320-sample A-scans a column takes about 427 cycles. Input that the
+block cannot take is pushed back through ``s_axis_tready``. With 320-sample
+A-scans the input would supply one scan every 320 cycles, so the engine, at
+384 cycles a column, sets the rate.
+
+The window holds 32 scans and a column uses 16, so the linearizer can run up
+to 16 scans ahead. Scan m may be written once every column that reads scan
+m - 32 has issued its last read. A column starts once all its 16 scans are in
+the window. At the end of a line the columns of the old line finish before the
+first scan of the new line is written, so two lines never mix.
+
+Self-test
+---------
+
+March C- runs on all ten macros in parallel at functional timing. Each read is
+made on both ports at the same address one cycle before the write to that
+address, and both words are compared at the macro face. The cycle count is
+
+   512 (w0) + 4 x 1,024 (read and write elements) + 512 (r0) = 5,120
+
+plus a few cycles to stop traffic and to turn between elements, about 5,150,
+against the limit of 5,500 (a margin of about 6%). The backgrounds are all
+zeros and all ones, so faults between bits of one word are not targeted.
+Stuck-at, transition and coupling faults between words are detected, as the
+reference "Memory fault models and March test coverage" lays out for March C-.
+Reading both ports on every read is what lets a stuck-at fault on either
+port's read path show: with reads alternating between ports, one port would
+read only zeros.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional and self-test
+     - scan shift
+     - contents
+   * - ``clk``
+     - ``clk``, west edge
+     - 12.5 ns
+     - 50 ns
+     - everything but the AXI4-Lite slave
+   * - ``axil_clk``
+     - ``axil_clk``, south edge
+     - 25 ns, rising with every other rising edge of ``clk``
+     - 50 ns
+     - AXI4-Lite handshakes and holding registers
+
+Both clocks are created on their ports and timed together, because the chip
+divides ``axil_clk`` from the core clock. A register access crosses into the
+core as a toggle and takes effect in exactly one core cycle. Setup
+uncertainty is 3% of each period (0.375, 0.75 and 1.5 ns), and hold
+uncertainty is 0.05 ns. Between the two clocks 0.25 ns more is added to both,
+for the skew between the two clock ports that the chip must hold.
+
+The toggles of the crossing and their copies are cleared only by the core
+reset. An AXI4-Lite reset alone therefore never makes the core see a change
+and replay the last access. The AXI4-Lite reset is passed through two
+``axil_clk`` stages and applied synchronously, so every change that the core
+sees on the crossing is a timed path. The core reset is asserted
+asynchronously and released through a two-stage ``reset_sync``. In scan test
+mode both synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - self-test select
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - 12.5 and 25 ns
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - 12.5 and 25 ns
+   * - ``shift``
+     - 1
+     - 1
+     - free
+     - both 50 ns
+
+Full scan uses 8 chains, with chains 0 to 6 on ``clk`` and chain 7 on
+``axil_clk``, so no chain crosses a clock. Every clock gate is an ``sdlclkp``
+whose SCE input is driven by ``scan_en``.
+
+Port budgets
+------------
+
+Every data and valid input is registered right behind its pin, and every
+output leaves from a register, so the budgets below leave most of the period
+inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget outside
+     - left inside (period less budget and setup uncertainty)
+   * - sample stream
+     - 5.0 ns each way
+     - 7.1 ns
+   * - image stream
+     - 5.6 ns each way
+     - 6.5 ns
+   * - AXI4-Lite
+     - 12.5 ns each way
+     - 11.75 ns
+   * - self-test status
+     - 6.25 ns
+     - 5.9 ns
+
+The three ready inputs ``m_axis_tready``, ``s_axil_bready`` and
+``s_axil_rready`` are not registered. A registered ready lets a master drop or
+repeat a beat, so each one drives the load enable of a two-entry output buffer
+directly, within the 6.5 ns and 11.75 ns left inside. ``s_axis_tready`` leaves
+from a register, and a two-entry skid buffer keeps the beats accepted in the
+cycle it falls.
+
+Floorplan
+---------
+
+The ten macros cover 10 x 683.1 x 416.54 um, or 2.85 mm2, and the cells are
+planned at about 0.45 mm2. Utilization here is cell and macro area over the
+core less the keep-out. At 46% the core less the keep-out must be
+3.30 / 0.46 = 7.17 mm2. With a width W, a height W / 1.6 and a keep-out of
+W / 6 on a side,
+
+   W^2 / 1.6 - W^2 / 36 = 0.597 W^2 = 7.17 mm2
+
+gives W = 3,466 um, a height of 2,166 um and a keep-out of 578 um. The
+floorplan script repeats this derivation from the synthesized area. The
+sign-off figure divides by the whole core and therefore reads about 44%.
+
+::
+
+   north +----------+--------------------------------------------+---------+
+         |          |  B4      B5      B6      B7     (north row)|keep-out |
+         |  C1      | p|    |p p|    |p p|    |p p|    |p        |         |
+         |          |==== adder tree, column sequencer ==========|---------|
+   west  | ingest   | p|    |p p|    |p p|    |p p|    |p        | image   | east
+         | tracker  |  B0      B1      B2      B3     (south row)| output  |
+         |  C0      |     linearizer feeds the port-0 channels  |  FIFO   |
+         +----------+---- AXI4-Lite, register file, self-test, scan -------+
+   south
+
+The eight banks stand in two rows of four, turned 90 degrees, so that each
+macro's port-0 and port-1 faces are its west and east sides. A turned bank is
+416.54 um wide and 683.1 um tall. Neighbouring banks are mirrored so that
+faces of one kind share a vertical channel. The channels between the first
+and second and between the third and fourth columns carry port 0 (writes and
+lanes 0 to 7), and the middle and the two outer channels carry port 1. Each
+face has its read unit, face register, multiplier and channel adder, so the
+half-cycle read path is a few tens of microns long. The four bank columns
+with five channels of at least 80 um take 4 x 416.54 + 5 x 80 = 2,066 um,
+which fits between the capture column and the keep-out. The middle horizontal
+channel holds the adder tree and the sequencer, and its output runs east to
+the image FIFO under the keep-out. C0 and C1 stand at the west edge with the
+ingest, tracker and linearizer between them and the banks. The AXI4-Lite
+slave, the register file and the self-test controller sit along the south
+edge near their pins. The macro has signal pins on all four sides, so every
+macro stands at least 20 um inside the core edge.
+
+Pins use met2 on the south edge and met3 on the east and west edges.
+
+Power
+~~~~~
+
+The grid has rails on met1, vertical straps on met4, horizontal straps on met5
+and a macro grid for each macro. The macro's supply pins are four met4 bars
+along its short sides, which run horizontally in a turned bank, parallel to
+the core's met5 straps. The macro grid therefore lays met5 straps across the
+bars of every macro at positions taken from each instance's pin shapes, and
+joins them to the core grid. The block is fed at met5 pins at both ends of
+each met5 strap, and the drop analysis uses those pins as its sources.
+
+The allowed drop is 2% of 1.8 V, or 36 mV, on each rail. The ten macros draw
+8 mW each, 80 mW in all or 44 mA, and the logic is estimated at 40 mW more, so
+about 67 mA flows into each rail. The block is one level, so it takes the
+whole 2% share that the requirements give. A met5 strap fed at both ends
+carries its current at most half the block width, about 1.7 mm, so the drop
+is set by the strap pitch and width and is checked by the sign-off drop
+analysis rather than by hand.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the west edge, next to the samples, and
+``axil_clk`` at the middle of the south edge. Tree nets above the last buffer
+level are routed on met3 and met4 only. The planned insertion delay is 2.5 ns
+at the slow corner, against the limit of 3.5 ns. The macro clock pins hang on
+the register tree so that the banks and their face registers are balanced.
+The ``axil_clk`` tree is balanced to the ``clk`` tree, because the clocks are
+timed together and a shallow ``axil_clk`` tree would need about 1.7 ns of hold
+buffering on the crossing at the slow corner.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - how it is met
+   * - clock nets above the final buffer level on met3 and met4 only
+     - layer range of the tree's upper levels in the clock-tree step
+   * - one site of padding on each side of every cell with six or more signal pins
+     - ``set_placement_padding`` on the masters found by counting signal pins in the LEF, before every legalization
+   * - every fourth met4 track outside the macros stays empty
+     - a routing obstruction of one wire width on those tracks, counted from the first track of the core, with the met4 straps and pins between them
+
+A script of the project's own reads the routed database and reports every
+breach of the three rules. That report is a hand-off view.
+
+Sizing
+------
+
+The aperture is the parameter ``APERTURE``, planned at 16. Above 16 a pixel
+takes two issue cycles, so a column takes 640 cycles and misses the
+throughput limit, which leaves 12 to 16. The read units are bound to the 16
+bank ports whatever the aperture is, so the parameter moves only the lane
+tables and the adder tree's inputs.

@@ -1,0 +1,209 @@
+// AXI4-Lite slave
+
+module axil_slave (
+  input  logic        axil_clk,
+  input  logic        axil_rst_n,
+  input  logic        core_rst_n,
+
+  input  logic [11:0] s_axil_awaddr,
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0]  s_axil_wstrb,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  output logic [1:0]  s_axil_bresp,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  input  logic [11:0] s_axil_araddr,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+
+  output logic        req_toggle,
+  output logic        req_write,
+  output logic [9:0]  req_addr,
+  output logic [31:0] req_wdata,
+  output logic [3:0]  req_wstrb,
+  input  logic        ack_toggle,
+  input  logic [31:0] ack_rdata
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    OPEN,
+    WAIT_ACK,
+    RESPOND
+  } state_t;
+
+  state_t      state_q;
+  logic        write_q;
+  logic        awvalid_q;
+  logic        wvalid_q;
+  logic        arvalid_q;
+  logic [9:0]  awaddr_q;
+  logic [31:0] wdata_q;
+  logic [3:0]  wstrb_q;
+  logic [9:0]  araddr_q;
+  logic        awready_q;
+  logic        wready_q;
+  logic        arready_q;
+  logic        req_toggle_q;
+  logic        bvalid_q;
+  logic        rvalid_q;
+  logic [31:0] rdata_q;
+
+  logic        ready_rst_n;
+  logic        outstanding;
+  logic        accepted;
+  logic        open_write;
+  logic        open_read;
+  logic [3:0]  unused_offset;
+
+  // Register the valid inputs
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      awvalid_q <= 1'b0;
+      wvalid_q  <= 1'b0;
+      arvalid_q <= 1'b0;
+    end else begin
+      awvalid_q <= s_axil_awvalid;
+      wvalid_q  <= s_axil_wvalid;
+      arvalid_q <= s_axil_arvalid;
+    end
+  end
+
+  // Ignore the byte offsets
+  assign unused_offset = {s_axil_awaddr[1:0], s_axil_araddr[1:0]};
+
+  // Capture address and data at the handshake
+  // These also hold the request for the core, because the ready outputs stay low until it is answered.
+  always_ff @(posedge axil_clk) begin
+    if (awready_q) begin
+      awaddr_q <= s_axil_awaddr[11:2];
+    end
+    if (wready_q) begin
+      wdata_q <= s_axil_wdata;
+      wstrb_q <= s_axil_wstrb;
+    end
+    if (arready_q) begin
+      araddr_q <= s_axil_araddr[11:2];
+    end
+  end
+
+  // Open a channel only for a valid seen while every ready was low
+  // A valid registered at such an edge must still be high at the next one, so each one-cycle ready pulse is a handshake.
+  assign outstanding = req_toggle_q != ack_toggle;
+  assign open_write  = (state_q == IDLE) && !outstanding && awvalid_q && wvalid_q;
+  assign open_read   = (state_q == IDLE) && !outstanding && !(awvalid_q && wvalid_q) && arvalid_q;
+
+  // Hold the ready outputs low through either reset
+  assign ready_rst_n = axil_rst_n && core_rst_n;
+
+  always_ff @(posedge axil_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      awready_q <= 1'b0;
+      wready_q  <= 1'b0;
+      arready_q <= 1'b0;
+    end else begin
+      awready_q <= open_write;
+      wready_q  <= open_write;
+      arready_q <= open_read;
+    end
+  end
+
+  // Find whether the ready pulse survived a core reset
+  assign accepted = write_q ? awready_q : arready_q;
+
+  // Keep the direction with the request
+  // Neither reset may change it, because the core can still be taking the request and an accepted transaction still gets its own kind of response.
+  always_ff @(posedge axil_clk) begin
+    if (open_write || open_read) begin
+      write_q <= open_write;
+    end
+  end
+
+  // Run one transaction at a time
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      state_q  <= IDLE;
+      bvalid_q <= 1'b0;
+      rvalid_q <= 1'b0;
+    end else begin
+      case (state_q)
+        IDLE: begin
+          if (open_write || open_read) begin
+            state_q <= OPEN;
+          end
+        end
+
+        OPEN: begin
+          if (accepted) begin
+            state_q <= WAIT_ACK;
+          end else begin
+            state_q <= IDLE;
+          end
+        end
+
+        WAIT_ACK: begin
+          if (!outstanding) begin
+            state_q  <= RESPOND;
+            bvalid_q <= write_q;
+            rvalid_q <= !write_q;
+          end
+        end
+
+        RESPOND: begin
+          if (bvalid_q && s_axil_bready) begin
+            state_q  <= IDLE;
+            bvalid_q <= 1'b0;
+          end
+          if (rvalid_q && s_axil_rready) begin
+            state_q  <= IDLE;
+            rvalid_q <= 1'b0;
+          end
+        end
+
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Send the request to the core
+  // Only the core reset clears the toggle, so that a reset of this side alone can never replay a request.
+  always_ff @(posedge axil_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      req_toggle_q <= 1'b0;
+    end else if ((state_q == OPEN) && accepted) begin
+      req_toggle_q <= !req_toggle_q;
+    end
+  end
+
+  // Load the read data with the response
+  always_ff @(posedge axil_clk) begin
+    if ((state_q == WAIT_ACK) && !outstanding && !write_q) begin
+      rdata_q <= ack_rdata;
+    end
+  end
+
+  assign req_toggle = req_toggle_q;
+  assign req_write  = write_q;
+  assign req_addr   = write_q ? awaddr_q : araddr_q;
+  assign req_wdata  = wdata_q;
+  assign req_wstrb  = wstrb_q;
+
+  assign s_axil_awready = awready_q;
+  assign s_axil_wready  = wready_q;
+  assign s_axil_arready = arready_q;
+  assign s_axil_bvalid  = bvalid_q;
+  assign s_axil_bresp   = 2'b00;
+  assign s_axil_rvalid  = rvalid_q;
+  assign s_axil_rdata   = rdata_q;
+  assign s_axil_rresp   = 2'b00;
+
+endmodule
