@@ -21,7 +21,7 @@ testbench (``tb/saft_tb.sv``, listed in ``design.json``) or steps of the flow.
      - With 320-sample A-scans back to back, a linearizer still building its 16-scan lead writes 128 words every 320 cycles, and each write stalls all 16 reads, so columns take about 427 cycles against 400.
      - high
      - At most 128 writes are granted while a column issues, and the writer then waits until the column has issued its last pixel. Surplus input is held back through ``s_axis_tready``.
-     - run ``test=workload`` (``column_cycles``), run ``test=quota``
+     - run ``test=workload`` (``column_cycles``), run ``test=lines`` (the quota holding the input back)
    * - R2
      - A registered ``m_axis_tready`` loses one pixel and repeats the next when the sink drops TREADY for one edge, and TLAST can move. ``s_axil_bready`` and ``s_axil_rready`` repeat responses the same way.
      - high
@@ -31,7 +31,7 @@ testbench (``tb/saft_tb.sv``, listed in ``design.json``) or steps of the flow.
      - A weight kept in the lane ring shifts when the next column starts issuing, two cycles before the multiply, so the last pixels of a column get the neighbouring lane's weight.
      - medium
      - The weight travels down the pipeline with the pixel.
-     - run ``test=stalls`` (tapered asymmetric weights, write stalls on column boundaries, bit-exact)
+     - run ``test=workload`` (tapered asymmetric weights, write stalls on column boundaries, bit-exact)
    * - R4
      - After an odd number of writes, a reset of either domain alone makes the core see a toggle difference and replay the last write, which can start a self-test by itself.
      - high

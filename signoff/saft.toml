@@ -1,0 +1,69 @@
+# Linville-SAFT sign-off configuration
+
+include = "signoff/saft.limits.toml"
+design = "design.json"
+
+# axil_clk is divided from clk on the chip and shares its edges
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/synth/saft.v"
+def = "build/flow/final/saft.def"
+gds = "build/flow/final/saft.gds"
+
+# functional mode, the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# self-test at functional timing
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# scan shift
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the bench's own macro model takes planted faults
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# scan chains
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched during layout, and the RTL only gates scan_out by test_mode"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["axil_rst_n"]
+modes = ["func", "bist"]
+reason = "the AXI4-Lite reset passes two axil_clk stages and is then applied to the slave"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets directly"
+
+# constant responses and unread address bits
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access gets an OKAY response"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]"]
+reason = "registers are word aligned and a sample is 12 bits wide, as the interface specifies"
