@@ -11,23 +11,39 @@ module mbist_checker (
   output logic        fail
 );
 
-  logic mismatch;
-  logic fail_q;
+  logic mismatch0;
+  logic mismatch1;
+  logic fail0_q;
+  logic fail1_q;
 
-  // Compare both ports with the background
-  assign mismatch = (data0 != {32{expect_bit}}) || (data1 != {32{expect_bit}});
+  // Compare each port with the background
+  assign mismatch0 = data0 != {32{expect_bit}};
+  assign mismatch1 = data1 != {32{expect_bit}};
 
-  // Sample straight from the macro outputs, whose data is gone shortly after the rising edge
+  // Keep a sticky bit at each port's face
+  // The two ports sit on opposite faces of a turned bank, about 416 um apart,
+  // and their data is valid only from the falling edge, so each compare must
+  // stay next to its own face.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fail_q <= 1'b0;
+      fail0_q <= 1'b0;
     end else if (clear) begin
-      fail_q <= 1'b0;
-    end else if (check && mismatch) begin
-      fail_q <= 1'b1;
+      fail0_q <= 1'b0;
+    end else if (check && mismatch0) begin
+      fail0_q <= 1'b1;
     end
   end
 
-  assign fail = fail_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail1_q <= 1'b0;
+    end else if (clear) begin
+      fail1_q <= 1'b0;
+    end else if (check && mismatch1) begin
+      fail1_q <= 1'b1;
+    end
+  end
+
+  assign fail = fail0_q || fail1_q;
 
 endmodule
