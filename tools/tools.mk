@@ -1,0 +1,34 @@
+# Tool settings
+
+# Versions
+# Keep each version in the content stamps, so that a new release of a tool rebuilds.
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
+
+# Place and route
+export OPENROAD_EXE := $(shell command -v laypnr)
+export SYNTH_NETLIST_FILES = $(abspath $(SYNTH_NETLIST))
+
+# Synthesis
+# Run under --no-guess, so that an SDC command that fails or a name that matches nothing
+# ends the run with 2.
+SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/synth.run.json --no-guess tools/synth.tcl \
+    $(SYNTH_DIR) $(SYNTH_SDC) $(SRAM_LIB) $(RTL_FILES)
+SYNTHESIS_SUMMARY = cat $(SYNTH_DIR)/counts.txt; grep -h 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log | cut -c1-200
+
+# Placement checks
+# Allow STA-9790 under --no-guess: the SRAM view carries default_connection_class, which
+# the timer does not read and which changes no timing.
+check_placement = CHECK_DEF=$(1) CHECK_SDC=$(2) SRAM_LIB=$(SRAM_LIB) \
+    laypnr -threads 4 --run-record $(3) --no-guess --allow STA-9790 -exit tools/place_checks.tcl
+
+# Equivalence
+EQUIVALENCE_FILES = tools/eqcheck.sh tools/eqcheck.yaml
+EQUIVALENCE = tools/eqcheck.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(SRAM_LIB) $(EQUIV_DIR) $(RTL_FILES)
+
+# Simulation
+# The project's own checks run the simulator through these lines, so that their
+# scripts name no tool. {files} is a file list and {top} the top module.
+export SIM_RUN = poppy sim --threads 4 --seed 1 -f {files} --top {top}
+export SIM_GATE_OPTIONS = -nospecify
