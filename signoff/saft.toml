@@ -29,7 +29,13 @@ sdc = ["constraints/shift.sdc"]
 # the bench's own macro model takes planted faults
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/macro/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# SRAM address and mask pins
+[[timing.macro_pin]]
+name = ["u_*.u_*.u_macro/addr0[*]", "u_*.u_*.u_macro/addr1[*]", "u_*.u_*.u_macro/wmask0[*]"]
+reason = "the kit's 0.04 ns transition limit on these pins lies below what any cell drives; the SDC holds them to 0.5 ns"
 
 # scan chains
 [[inserted]]

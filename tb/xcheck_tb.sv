@@ -154,14 +154,19 @@ module xcheck_tb;
 
   // Sample in the middle of the clk cycle, away from both edges
   always @(negedge clk) begin
+    logic [7:0] value;
     if (checking) begin
       checked <= checked + 1;
       for (int index = 0; index < OUTPUTS; index++) begin
-        if ($isunknown(output_value(index))) begin
+        value = output_value(index);
+        if ($isunknown(value)) begin
           if (unknown[index] == 0) begin
             first_unknown[index] = $realtime;
-            $display("xcheck: %s is %b at %0t ns, cycle %0d", names[index], output_value(index),
-                     $realtime, cycle);
+            if (index == OUTPUTS - 1) begin
+              $display("xcheck: %s is %b at %0.1f ns, cycle %0d", names[index], value, $realtime, cycle);
+            end else begin
+              $display("xcheck: %s is %b at %0.1f ns, cycle %0d", names[index], value[0], $realtime, cycle);
+            end
           end
           unknown[index]++;
         end
@@ -182,7 +187,7 @@ module xcheck_tb;
         $display("xcheck: PASS %s known in all %0d cycles", names[index], checked);
         passed++;
       end else if (checked > 0) begin
-        $display("xcheck: FAIL %s unknown in %0d of %0d cycles, first at %0t ns", names[index],
+        $display("xcheck: FAIL %s unknown in %0d of %0d cycles, first at %0.1f ns", names[index],
                  unknown[index], checked, first_unknown[index]);
         failed++;
       end

@@ -1,0 +1,158 @@
+# Linville-SAFT constraints
+
+# Periods
+if {$saft_mode eq "shift"} {
+    set core_period 50.0
+    set axil_period 50.0
+} else {
+    set core_period 12.5
+    set axil_period 25.0
+}
+
+# Core clock
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# AXI4-Lite clock
+create_clock -name axil_clk -period $axil_period [get_ports axil_clk]
+set_clock_uncertainty -setup [expr {0.03 * $axil_period}] [get_clocks axil_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks axil_clk]
+
+# Add the 0.25 ns that the chip may skew axil_clk against clk at the block's ports, on
+# top of the capturing clock's own uncertainty.
+set port_skew 0.25
+set_clock_uncertainty -setup [expr {0.03 * $axil_period + $port_skew}] -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -setup [expr {0.03 * $core_period + $port_skew}] -from [get_clocks axil_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold [expr {0.05 + $port_skew}] -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold [expr {0.05 + $port_skew}] -from [get_clocks axil_clk] -to [get_clocks clk]
+
+# Mode
+if {$saft_mode eq "shift"} {
+    # Hold test_mode high: scan mode bypasses both reset synchronizers and opens the
+    # scan_out gates.
+    set_case_analysis 1 [get_ports test_mode]
+    # Hold scan_en high: the scan flops take SCD and every clock gate is open.
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    # Hold test_mode low: the reset synchronizers are in use and scan_out is held at 0.
+    set_case_analysis 0 [get_ports test_mode]
+    # Hold scan_en low: the scan flops take D and the clock gates follow their enables.
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$saft_mode eq "func" || $saft_mode eq "bist"} {
+    # Hold scan_in low outside shift. No flop takes SCD while scan_en is low, but the
+    # sky130 scan flops check SCD against the clock whatever SCE holds.
+    set_case_analysis 0 [get_ports scan_in*]
+}
+
+# The flow leaves the self-test select free, so that placement and repair see the
+# functional and the self-test paths into the macros together.
+if {$saft_mode eq "func"} {
+    # Hold the self-test select low: the units own both ports of every macro, and the
+    # self-test multiplexers in front of the macros pass only functional paths.
+    set_case_analysis 0 [get_pins u_mbist.bist_sel_q*/Q]
+} elseif {$saft_mode eq "bist"} {
+    # Hold the self-test select high: the controller owns both ports of every macro,
+    # which is the only traffic while a self-test runs.
+    set_case_analysis 1 [get_pins u_mbist.bist_sel_q*/Q]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Hold every net to 0.5 ns of slew, the SRAM view's own default limit. The flow reads a
+# copy of that view without its 0.04 ns limit on the address and mask pins, which no
+# cell can drive, so this limit is the one that those pins are held to.
+set_max_transition 0.5 [current_design]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAM by 10% each way, because its kit gives only a typical view.
+set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core_ports [at_mean_arrival clk]
+set axil_ports [at_mean_arrival axil_clk]
+
+if {$saft_mode eq "shift"} {
+    set sample_budget 20.0
+    set image_budget 20.0
+    set axil_budget 20.0
+    set status_budget 20.0
+} else {
+    set sample_budget 5.0
+    set image_budget 5.6
+    set axil_budget 12.5
+    set status_budget 6.25
+}
+
+# Sample stream
+set sample_inputs [get_ports -filter "direction == input" s_axis_*]
+set sample_outputs [get_ports -filter "direction == output" s_axis_*]
+set_input_delay {*}$core_ports -max $sample_budget $sample_inputs
+set_input_delay {*}$core_ports -min 0.0 $sample_inputs
+set_output_delay {*}$core_ports -max $sample_budget $sample_outputs
+set_output_delay {*}$core_ports -min 0.0 $sample_outputs
+
+# Image stream
+set image_inputs [get_ports -filter "direction == input" m_axis_*]
+set image_outputs [get_ports -filter "direction == output" m_axis_*]
+set_input_delay {*}$core_ports -max $image_budget $image_inputs
+set_input_delay {*}$core_ports -min 0.0 $image_inputs
+set_output_delay {*}$core_ports -max $image_budget $image_outputs
+set_output_delay {*}$core_ports -min 0.0 $image_outputs
+
+# AXI4-Lite
+set axil_inputs [get_ports -filter "direction == input" s_axil_*]
+set axil_outputs [get_ports -filter "direction == output" s_axil_*]
+set_input_delay {*}$axil_ports -max $axil_budget $axil_inputs
+set_input_delay {*}$axil_ports -min 0.0 $axil_inputs
+set_output_delay {*}$axil_ports -max $axil_budget $axil_outputs
+set_output_delay {*}$axil_ports -min 0.0 $axil_outputs
+
+# Self-test status
+set status_outputs [get_ports mbist_*]
+set_output_delay {*}$core_ports -max $status_budget $status_outputs
+set_output_delay {*}$core_ports -min 0.0 $status_outputs
+
+# Scan chains
+# Give the scan ports 40% of their chain's period, which is the 20 ns budget of shift.
+# The flow times them at the functional periods, so that it repairs hold on the paths
+# from scan_in as well.
+if {$saft_mode eq "shift" || $saft_mode eq "flow"} {
+    set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+    set_input_delay {*}$core_ports -max [expr {0.4 * $core_period}] $core_scan_in
+    set_input_delay {*}$core_ports -min 0.0 $core_scan_in
+    set_output_delay {*}$core_ports -max [expr {0.4 * $core_period}] $core_scan_out
+    set_output_delay {*}$core_ports -min 0.0 $core_scan_out
+    set_input_delay {*}$axil_ports -max [expr {0.4 * $axil_period}] [get_ports {scan_in[7]}]
+    set_input_delay {*}$axil_ports -min 0.0 [get_ports {scan_in[7]}]
+    set_output_delay {*}$axil_ports -max [expr {0.4 * $axil_period}] [get_ports {scan_out[7]}]
+    set_output_delay {*}$axil_ports -min 0.0 [get_ports {scan_out[7]}]
+}
+
+# Resets
+set_input_delay {*}$core_ports 0.0 [get_ports rst_n]
+set_input_delay {*}$axil_ports 0.0 [get_ports axil_rst_n]
+
+# Bound the core reset to one functional core period and drop its hold check. It is
+# asynchronous to both clocks and clears the core reset synchronizer directly, or in
+# shift mode every core register through the test_mode bypass.
+set_max_delay -ignore_clock_latency 12.5 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Bound the AXI4-Lite reset to one functional core period and drop its hold check. It
+# is asynchronous to both clocks and enters a two-flop synchronizer, or in shift mode
+# every AXI4-Lite register through the test_mode bypass.
+set_max_delay -ignore_clock_latency 12.5 -from [get_ports axil_rst_n]
+set_false_path -hold -from [get_ports axil_rst_n]

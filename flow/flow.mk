@@ -1,0 +1,107 @@
+# Layout through placement
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/saft.v
+FLOW_SDC ?= $(PROJECT_ROOT)/constraints/flow.sdc
+PLACED_DEF = $(FLOW_BUILD)/saft_placed.def
+PLACED_NETLIST = $(FLOW_BUILD)/saft_placed.v
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_SCRIPTS)/config.mk \
+  FLOW_BUILD=$(FLOW_BUILD) \
+  SDC_FILE=$(FLOW_SDC) \
+  WORK_HOME=$(FLOW_BUILD) \
+  RESULTS_DIR=$(FLOW_RESULTS) \
+  LOG_DIR=$(FLOW_BUILD)/logs \
+  REPORTS_DIR=$(FLOW_BUILD)/reports \
+  OBJECTS_DIR=$(FLOW_BUILD)/objects
+
+# Record a stage's inputs by content, touching the stamp only when they change.
+# The tool's version counts as an input too.
+define stamp
+	@mkdir -p $(FLOW_STAMPS)
+	@{ cat $(1); echo "$(LAYOUT_VERSION)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SYNTH_INPUTS = $(SYNTH_NETLIST_FILES) $(wildcard $(PROJECT_ROOT)/constraints/*.sdc) \
+  $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/flow.mk $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef $(SRAM_VIEWS)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha $(addprefix $(FLOW_SCRIPTS)/, \
+  outline.tcl footprint.tcl scan_replace.tcl macros.tcl tapcell.tcl reserved_tracks.tcl pdn.tcl supply_pins.tcl)
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(addprefix $(FLOW_SCRIPTS)/, padding.tcl scan_stitch.tcl)
+VIEW_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, placed_views.tcl placed_timing.tcl placement_image.tcl)
+
+.PHONY: flow-place flow-floorplan flow-clean flow-always
+flow-always:
+
+$(FLOW_STAMPS)/synth.sha: $(SYNTH_INPUTS) flow-always
+	$(call stamp,$(SYNTH_INPUTS))
+$(FLOW_STAMPS)/floorplan.sha: $(FLOORPLAN_INPUTS) flow-always
+	$(call stamp,$(FLOORPLAN_INPUTS))
+$(FLOW_STAMPS)/place.sha: $(PLACE_INPUTS) flow-always
+	$(call stamp,$(PLACE_INPUTS))
+$(FLOW_STAMPS)/views.sha: $(VIEW_INPUTS) flow-always
+	$(call stamp,$(VIEW_INPUTS))
+
+# Macro views for the flow: no 0.04 ns slew limit, which no cell meets, and a
+# gate area on every input, which the kit leaves out, so that antenna repair sees the pins
+$(FLOW_BUILD)/macro/$(SRAM_NAME).lef: $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef
+	@mkdir -p $(dir $@)
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+$(FLOW_BUILD)/macro/$(SRAM_NAME)_TT_1p8V_25C.lib: $(SRAM_VIEWS)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+FLOW_MACRO_VIEWS = $(FLOW_BUILD)/macro/$(SRAM_NAME).lef $(FLOW_BUILD)/macro/$(SRAM_NAME)_TT_1p8V_25C.lib
+
+# Read the netlist and the flow constraints
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha | $(FLOW_MACRO_VIEWS)
+	@mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST_FILES) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# Outline, pins, scan flops, macros, taps and grid
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha | $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	  do-2_floorplan do-2_floorplan.sdc
+
+# Global placement, scan chains, repair and legal placement
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha | $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Placed DEF and netlist, figures, checks in every mode, and a picture
+PLACED_MODES ?= func bist shift
+PLACED_IMAGE = $(FLOW_BUILD)/placement.png
+IMAGE_EXE ?= $(shell command -v openroad)
+$(PLACED_DEF): $(FLOW_STAMPS)/views.sha | $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/placed_views.tcl RUN_LOG_NAME_STEM=3_6_placed_views \
+	  PLACED_DEF=$@.new PLACED_NETLIST=$(PLACED_NETLIST) run
+	for mode in $(PLACED_MODES); do \
+	  $(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/placed_timing.tcl RUN_LOG_NAME_STEM=3_7_placed_$$mode \
+	    MODE_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc run || exit 1; \
+	done
+	QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(FLOW_SCRIPTS)/placement_image.tcl \
+	  RUN_LOG_NAME_STEM=3_8_placement_image PLACED_DEF=$@.new PLACEMENT_IMAGE=$(PLACED_IMAGE) run
+	grep -H "Elapsed time" $(FLOW_BUILD)/logs/[123]_*.log | sed 's|.*/||; s|\.log:Elapsed time: | |; s|\[h:\]min:sec.*||' \
+	  > $(FLOW_BUILD)/reports/stage_times.rpt
+	mv $@.new $@
+	@echo "Placed design in $@"
+
+# Arguments of the floorplan check
+FLOW_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(FLOW_BUILD)/macro/$(SRAM_NAME).lef
+FLOORPLAN_CHECK_ARGS = --def $(PLACED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
+  --config $(FLOW_SCRIPTS)/config.mk --self-test
+
+flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+flow-place: $(PLACED_DEF)
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

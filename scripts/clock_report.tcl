@@ -1,0 +1,146 @@
+# Clock insertion delay
+
+# Read a setting from the environment, or take its default
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc finish {passed failed} {
+  puts "clock_report: [expr {$failed == 0 ? {PASS} : {FAIL}}]"
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed == 0 ? 0 : 1}]
+}
+
+set pdk [setting PDK_ROOT /opt/pdk]/sky130A/libs.ref
+set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/sky130hd/lef
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set lefs [setting CLOCK_LEFS [list $platform/sky130_fd_sc_hd.tlef $platform/sky130_fd_sc_hd_merged.lef \
+  $pdk/sky130_sram_macros/lef/$sram.lef]]
+set libs [setting CLOCK_LIBS [list $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $pdk/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib]]
+set def_file [setting CLOCK_DEF build/flow/final/saft.def]
+set spef_file [setting CLOCK_SPEF build/flow/final/saft.spef]
+set sdc_file [setting CLOCK_SDC constraints/func.sdc]
+set limit [setting CLOCK_LIMIT_NS 3.5]
+set report_file [setting CLOCK_REPORT build/checks/clock.rpt]
+
+# Refuse to measure without a routed layout and its parasitics
+foreach file [concat $lefs $libs [list $def_file $spef_file $sdc_file]] {
+  if {![file exists $file]} {
+    puts "clock_report: missing $file"
+    finish 0 1
+  }
+}
+
+# Read the layout at the slow corner
+foreach lef $lefs {
+  read_lef $lef
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_def $def_file
+
+# Refuse a layout without wires, whose clocks have no tree to measure yet
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+if {$routed == 0} {
+  puts "clock_report: $def_file has no routed nets"
+  finish 0 1
+}
+read_spef $spef_file
+set clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+puts "clock_report: $def_file with $spef_file under $sdc_file at [file rootname [file tail [lindex $libs 0]]]"
+report_parasitic_annotation
+
+# Collect the register clock pins, macros included
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set sinks [get_full_name $pin] $pin
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      set port [$pin liberty_port]
+      if {$port ne "" && [get_property $port is_register_clock]} {
+        dict set sinks [get_full_name $pin] $pin
+      }
+    }
+  }
+}
+set sinks [dict values $sinks]
+
+# Measure each clock's insertion delay from its source to every sink it reaches
+# A falling-edge sink is measured from the falling edge, so both kinds compare with the limit.
+set passed 0
+set failed 0
+set lines [list "clock  sinks  min_ns  mean_ns  max_ns  limit_ns  worst sink"]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set scale [expr {[get_property $clock period] / [$clock period]}]
+  lassign [lmap edge [$clock waveform] {expr {$edge * $scale}}] rise_edge fall_edge
+  set falling_pins [all_registers -fall_clock $clock -clock_pins]
+  set count 0
+  set total 0.0
+  set low ""
+  set high ""
+  set worst ""
+  foreach pin $sinks {
+    if {[lsearch -exact [lmap reaching [get_property $pin clocks] {get_name $reaching}] $name] < 0} {
+      continue
+    }
+    if {[lsearch -exact $falling_pins $pin] >= 0} {
+      set arrival [get_property $pin arrival_max_fall]
+      set edge $fall_edge
+    } else {
+      set arrival [get_property $pin arrival_max_rise]
+      set edge $rise_edge
+    }
+    if {$arrival eq "" || ![string is double $arrival]} {
+      continue
+    }
+    set latency [expr {$arrival - $edge}]
+    incr count
+    set total [expr {$total + $latency}]
+    if {$low eq "" || $latency < $low} {
+      set low $latency
+    }
+    if {$high eq "" || $latency > $high} {
+      set high $latency
+      set worst [get_full_name $pin]
+    }
+  }
+  if {$count == 0} {
+    puts "clock_report: FAIL $name reaches no register"
+    lappend lines "$name  0  -  -  -  $limit  none"
+    incr failed
+    continue
+  }
+  set mean [expr {$total / $count}]
+  lappend lines [format "%s  %d  %.3f  %.3f  %.3f  %.2f  %s" $name $count $low $mean $high $limit $worst]
+  if {$high > $limit} {
+    puts [format "clock_report: FAIL %s insertion delay %.3f ns at %s, above %.2f ns" $name $high $worst $limit]
+    incr failed
+  } else {
+    puts [format "clock_report: PASS %s insertion delay %.3f to %.3f ns (mean %.3f) over %d sinks, within %.2f ns" \
+      $name $low $high $mean $count $limit]
+    incr passed
+  }
+}
+
+# Write the table
+file mkdir [file dirname $report_file]
+set handle [open $report_file w]
+puts $handle [join $lines "\n"]
+close $handle
+puts "clock_report: table in $report_file"
+finish $passed $failed
