@@ -129,7 +129,7 @@ $(SIGNOFF_DIR)/early.sha256: $(EARLY_INPUTS) FORCE | layout-defined
 
 $(SIGNOFF_DIR)/early.pass: $(SIGNOFF_DIR)/early.sha256
 	@rm -f $@
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
 	@touch $@
 
 .PHONY: early
@@ -143,7 +143,7 @@ $(SIGNOFF_DIR)/bench.sha256: $(BENCH_INPUTS) FORCE
 
 $(SIGNOFF_DIR)/bench.pass: $(SIGNOFF_DIR)/bench.sha256
 	@rm -f $@
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 	@touch $@
 
 .PHONY: bench

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is setup at
+ss_100C_1v60 with the derates and uncertainty of the constraints, from the
+placement checks in every mode. Hold is not judged before the clock tree,
+where the clocks are still ideal. Area is cell area without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - place-1
+     - (before f1efcd6 landed)
+     - global placement
+     - n/a
+     - n/a
+     - n/a
+     - 1,230 gcells over capacity
+     - not routed
+     - n/a
+     - :doc:`place-1`
+   * - place-2
+     - 1015a6b
+     - detailed placement
+     - -0.411
+     - -0.411
+     - ideal clocks
+     - 1 to 2 gcells
+     - not routed
+     - 422,131
+     - :doc:`place-2`
+   * - place-3
+     - 5ada6f1
+     - detailed placement
+     - +0.268 (func, bist), +4.649 (shift)
+     - 0
+     - ideal clocks
+     - 10 gcells (estimate)
+     - not routed
+     - 422,131
+     - :doc:`place-3`
