@@ -410,10 +410,13 @@ Window write against the 16 reads
    column has issued its last pixel. When no column is ready or issuing,
    writes are not limited.
 
-Write and read on the same AXI4-Lite cycle
-   The slave serves one transaction at a time. When a write (both AW and W
-   present) and a read are both pending, the write is served first. A read
-   that follows a write returns the written value.
+Write and read on the AXI4-Lite slave
+   The slave serves one transaction at a time. It chooses among the requests
+   that it registered at the previous ``axil_clk`` edge. When a write (both
+   AW and W registered) and a read are registered at the same edge, the write
+   is served first. A read registered alone is served first, even if a write
+   arrives one edge later. A read that is served after a write returns the
+   written value.
 
 Self-test start in mid-traffic
    The self-test starts at once. The capture buffers, the window and the
@@ -432,7 +435,10 @@ Core reset alone
    ``mbist_done`` and ``mbist_fail`` go low at once, and the AXI4-Lite slave
    holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low
    until the core reset has ended. An AXI4-Lite transaction already accepted
-   gets its response. Its write is lost in the reset, and a read returns 0.
+   gets its response. Its write is lost in the reset, and a read whose data
+   the core had not yet returned gets 0. A read whose response is already
+   offered keeps its data, because RDATA must stay stable while RVALID is
+   high.
 
 AXI4-Lite reset alone
    ``axil_rst_n`` is synchronized to ``axil_clk``, and the slave is in reset

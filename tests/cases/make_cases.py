@@ -104,8 +104,10 @@ def lane_offsets(pitch, skew=0):
     return [min(255, abs(j - 8) * pitch + (skew if j < 8 else 0)) for j in range(model.LANES)]
 
 
-# Tapered and asymmetric, so a weight taken from the neighbouring lane shows
-TAPERED = [2, 4, 6, 8, 10, 12, 14, 15, 15, 13, 11, 9, 7, 5, 3, 1]
+# Tapered and asymmetric, so a weight taken from the neighbouring lane shows.
+# Each half holds 1, 2, 4 and 8, so every weight bit is used alone on both ports of every bank.
+TAPERED = [1, 2, 4, 6, 8, 10, 13, 15, 14, 12, 9, 8, 5, 4, 2, 1]
+assert all({1, 2, 4, 8} <= set(half) for half in (TAPERED[:8], TAPERED[8:]))
 
 
 def config_writes(cfg, enable=True):
@@ -181,7 +183,7 @@ def resets():
 def limits():
     rng = random.Random(14)
     gate = dict(gate_start=100, gate_length=64)
-    first = model.Config(template=TEMPLATE, half_separation=40 * 64, depth_step=74, line_length=8,
+    first = model.Config(template=TEMPLATE, half_separation=40 * 64, depth_step=74, line_length=9,
                          lane_offset=lane_offsets(4), lane_weight=TAPERED, **gate)
     joined = a_scan(rng, 700, 140.2) + a_scan(rng, 500, 60.0)
     edge_scans = [
@@ -193,6 +195,7 @@ def limits():
         ("scan ends before the gate", a_scan(rng, 110, 60.0)),
         ("1,100 beats with TLAST", a_scan(rng, 1100, 120.7)),
         ("700 beats without TLAST, then 500 more", joined),
+        ("1,025 beats, the last one with TLAST", a_scan(rng, 1025, 131.4)),
     ]
     edges = [model.Scan(400 + m, beats) for m, (_, beats) in enumerate(edge_scans)]
 
@@ -231,7 +234,7 @@ def limits():
     ]
 
     # Hold every edge case to what it claims
-    expected = [set(), {"PEAK"}, {"PEAK"}, set(), {"PEAK"}, {"GATE"}, {"OVERLONG"}, {"OVERLONG"}]
+    expected = [set(), {"PEAK"}, {"PEAK"}, set(), {"PEAK"}, {"GATE"}, {"OVERLONG"}, {"OVERLONG"}, {"OVERLONG"}]
     result = model.process(first, edges)
     for (note, _), flags, want in zip(edge_scans, result.flags, expected):
         assert flags == want, (note, flags, want)
@@ -263,16 +266,23 @@ def bist_traffic():
 
 
 def lines():
+    # Start the gate at sample 0 and put the lateral wave near sample 1, so the
+    # first beats of each A-scan reach t0 and depth 0. These are the beats that
+    # wait in the input's skid buffer while both capture buffers are full.
     rng = random.Random(16)
-    first = model.Config(template=TEMPLATE, gate_start=20, gate_length=64, half_separation=32 * 64,
+    first = model.Config(template=TEMPLATE, gate_start=0, gate_length=64, half_separation=32 * 64,
                          depth_step=56, line_length=24, lane_offset=lane_offsets(6), lane_weight=TAPERED)
     second = replace(first, line_length=18)
-    return [
+    segments = [
         Segment("line of 24 A-scans of 256 samples", first, config_writes(first),
-                tofd_line(rng, 24, 256, 100, 2, defect=(12, 80.0))),
+                tofd_line(rng, 24, 256, 100, 2, lateral=1.0, defect=(12, 80.0))),
         Segment("line of 18 A-scans, back to back", second, [(REG_LINE_LENGTH, 18)],
-                tofd_line(rng, 18, 256, 200, 2, defect=(9, 80.0))),
+                tofd_line(rng, 18, 256, 200, 2, lateral=1.0, defect=(9, 80.0))),
     ]
+    result = model.process(first, segments[0].scans)
+    assert all(0 < t0 < 2 * 64 for t0 in result.t0), result.t0
+    assert depth_reach(first, max(result.t0)) < 255
+    return segments
 
 
 RUNS = {
