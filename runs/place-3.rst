@@ -36,3 +36,30 @@ rows, and in the vertical channels at the bank faces, as the plan intends
 (``doc/images/placement.png``). The south strip holds only the AXI4-Lite
 slave, the register file and the self-test controller. Hold, overflow and
 the drop were not judged at this stage.
+
+Sign-off checks on the placed netlist
+-------------------------------------
+
+The sign-off command was pointed at the placed DEF in a scratch copy of the
+configuration, to try the checks that do not need wires before routing. All
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size
+     - 26,708 logic cells against 76,000 allowed
+   * - structure
+     - 7 of 7, with the four constant response bits and eight unread input bits listed
+   * - crossings
+     - 7 of 7, the two clocks related and timed together
+   * - gatesim
+     - 24 of 24, the twelve runs on the synthesized and the placed netlist
+   * - equiv
+     - 6 of 6, with scan_en and test_mode at 0
+   * - rtl
+     - 7 of 7, 510 of 21,192 compare points (multiplier products) on 20,000 random cycles
+   * - placement, macros, grid
+     - 4 of 4, 7 of 7, 7 of 7
