@@ -28,8 +28,10 @@ SIGNOFF_DIR := $(CURDIR)/build/signoff
 include tools/tools.mk
 
 # The layout stages define PLACED_DEF and PLACED_NETLIST, the results of global placement,
-# and the rule that writes both.
+# and the rule that writes both, and ROUTED_DEF, ROUTED_NETLIST and ROUTED_GDS past it.
 -include flow/flow.mk
+include tools/layout.mk
+include tools/route_checks.mk
 
 # Content stamps
 # A stamp lists the sums of STAMP_FILES and is written again only when they change, so
@@ -47,7 +49,7 @@ layout-defined:
 
 .PHONY: help
 help:
-	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed bench ci"
+	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed bench ci route gds views signoff"
 
 # SRAM view
 # Remove the 0.04 ns slew limit on the address and mask pins, which no cell meets and
@@ -185,3 +187,97 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) scan-shift
 	$(MAKE) rules-placed
+
+# Routing
+# Check the routed layout at the slow corner under every sign-off mode. Each run fails
+# on an illegal placement, a broken grid, an open or a router violation, an antenna,
+# an unclocked register, an untimed end other than the inputs that drive nothing, or
+# a missed slack or limit.
+ROUTE_MODES := func bist shift
+ROUTE_CHECK_DIR := $(CURDIR)/build/flow/route_checks
+ROUTED_SPEF = $(FINAL_DIR)/saft_slow.spef
+ROUTE_CHECK_INPUTS = $(ROUTED_DEF) $(ROUTED_SPEF) $(SDC_FILES) $(SRAM_LIB) tools/route_checks.mk tools/route_checks.tcl tools/tools.mk
+
+.PHONY: route-defined
+route-defined:
+	@test -n "$(ROUTED_DEF)" || { echo "flow/flow.mk defines no ROUTED_DEF"; exit 1; }
+
+$(ROUTE_CHECK_DIR)/inputs.sha256: STAMP_FILES = $(ROUTE_CHECK_INPUTS)
+$(ROUTE_CHECK_DIR)/inputs.sha256: STAMP_NOTE = $(LAYOUT_VERSION)
+$(ROUTE_CHECK_DIR)/inputs.sha256: $(ROUTE_CHECK_INPUTS) FORCE | route-defined
+	@$(update_stamp)
+
+$(ROUTE_CHECK_DIR)/pass: $(ROUTE_CHECK_DIR)/inputs.sha256
+	@rm -f $@
+	@for mode in $(ROUTE_MODES); do \
+	    echo "route: checking $(ROUTED_DEF) under constraints/$$mode.sdc"; \
+	    $(call check_route,$(ROUTED_DEF),$(ROUTED_SPEF),constraints/$$mode.sdc,$(ROUTE_CHECK_DIR)/$$mode.json) \
+	        > $(ROUTE_CHECK_DIR)/$$mode.log 2>&1 || { grep -v '^read \|INFO ODB' $(ROUTE_CHECK_DIR)/$$mode.log | tail -20; exit 1; }; \
+	    grep -h "^worst slack\|^tns" $(ROUTE_CHECK_DIR)/$$mode.log; \
+	done
+	@touch $@
+
+.PHONY: route
+route: $(ROUTED_DEF) $(ROUTE_CHECK_DIR)/pass
+	@cat $(FLOW_BUILD)/reports/final_*_*.rpt | grep "^mode" | sed 's/^/route: /'
+	@echo "route: $(ROUTED_DEF)"
+
+.PHONY: gds
+gds: $(ROUTED_GDS)
+	@echo "gds: $(ROUTED_GDS)"
+
+# Hand-off views
+# One session for each corner writes its timing view, from the functional SDC with its
+# drivers left out. The SDC of each mode is the one that the routed timing read, with
+# the port budgets against this tree's registers.
+VIEWS_DIR := $(CURDIR)/build/views
+VIEW_CORNERS := slow fast
+VIEW_INPUTS = $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SDC_FILES) \
+    $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/timing_view.tcl scripts/check_rules.py
+
+$(VIEWS_DIR)/inputs.sha256: STAMP_FILES = $(VIEW_INPUTS)
+$(VIEWS_DIR)/inputs.sha256: STAMP_NOTE = $(LAYOUT_VERSION)
+$(VIEWS_DIR)/inputs.sha256: $(VIEW_INPUTS) FORCE | route-defined
+	@$(update_stamp)
+
+$(VIEWS_DIR)/pass: $(VIEWS_DIR)/inputs.sha256
+	@rm -f $@
+	@mkdir -p $(VIEWS_DIR)
+	cp $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(VIEWS_DIR)/
+	$(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=7_1_abstract \
+	    LEF_FILE=$(VIEWS_DIR)/saft.lef PIN_FILE=$(VIEWS_DIR)/saft_pins.txt run
+	@for corner in $(VIEW_CORNERS); do \
+	    cp $(FINAL_DIR)/saft_$$corner.spef $(VIEWS_DIR)/; \
+	    $(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/timing_view.tcl RUN_LOG_NAME_STEM=7_2_timing_view_$$corner \
+	        CORNER=$$corner MODE_SDC=$(CURDIR)/constraints/func.sdc SPEF_FILE=$(FINAL_DIR)/saft_$$corner.spef \
+	        LIBERTY_FILE=$(VIEWS_DIR)/saft_$$corner.lib run || exit 1; \
+	done
+	@for mode in $(FINAL_MODES); do cp $(FLOW_BUILD)/reports/final_$${mode}_slow.sdc $(VIEWS_DIR)/saft_$$mode.sdc; done
+	$(PYTHON) scripts/check_rules.py --def $(ROUTED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) --report $(VIEWS_DIR)/rules.rpt
+	@touch $@
+
+.PHONY: views
+views: $(VIEWS_DIR)/pass
+	@ls $(VIEWS_DIR) | grep -v 'pass\|inputs' | sed 's/^/views: /'
+
+# Sign-off
+# Build every stage to the GDS, run the whole sign-off and then the project's own
+# checks on the routed layout and its netlist. Every check runs, and the target fails
+# at the end if any of them failed.
+SIGNOFF_CHECKS_DIR := $(SIGNOFF_DIR)/checks
+
+.PHONY: signoff
+signoff: $(ROUTED_GDS) $(ROUTED_DEF)
+	@mkdir -p $(SIGNOFF_CHECKS_DIR)
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/saft || failed="$$failed signoff"; \
+	$(PYTHON) scripts/check_rules.py --def $(ROUTED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
+	    --report $(SIGNOFF_CHECKS_DIR)/rules.rpt || failed="$$failed check_rules"; \
+	CLOCK_DEF=$(ROUTED_DEF) CLOCK_SPEF=$(FINAL_DIR)/saft_slow.spef CLOCK_REPORT=$(SIGNOFF_CHECKS_DIR)/clock.rpt \
+	    openroad -threads 4 -exit scripts/clock_report.tcl || failed="$$failed clock_report"; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(ROUTED_NETLIST) --build $(SIGNOFF_CHECKS_DIR)/scan_shift \
+	    || failed="$$failed scan_shift"; \
+	$(PYTHON) scripts/xcheck.py --selftest --netlist $(ROUTED_NETLIST) --build $(SIGNOFF_CHECKS_DIR)/xcheck \
+	    || failed="$$failed xcheck"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"

@@ -48,6 +48,34 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Clock tree and routing legalize too
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+# Clock tree
+# The tree step repairs nothing itself. The post-tree hook reads the constraints
+# again, so that the port budgets count from the built tree, and then repairs.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Build the trees of the two largest clock inverters, with clusters of up to 48
+# registers within 150 um. Smaller inverters made the tree deeper and its insertion
+# delay longer. The tool's own options are added from tools/.
+export CTS_ARGS = -buf_list {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
+  -sink_clustering_size 48 -sink_clustering_max_diameter 150 $(CTS_TOOL_ARGS)
+export FLOW_CONSTRAINTS ?= $(PROJECT_ROOT)/constraints/flow.sdc
+export HOLD_SLACK_MARGIN = 0.15
+
+# Global route
+# Antennas are repaired in the post-route hook, with a margin on the ratios.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antenna.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed route
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route.tcl
+export OR_SEED = 1
+
+# Final views
+# Metal fill is left to the chip, which fills around its own wires on the reserved
+# met4 tracks. Filler cells close the rows.
+export USE_FILL = 0
+export SLOW_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export FAST_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds

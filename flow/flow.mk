@@ -36,8 +36,15 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha $(addprefix $(FLOW_SCRIPTS)/, \
   outline.tcl footprint.tcl scan_replace.tcl macros.tcl tapcell.tcl reserved_tracks.tcl pdn.tcl supply_pins.tcl)
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(addprefix $(FLOW_SCRIPTS)/, padding.tcl scan_stitch.tcl)
 VIEW_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, placed_views.tcl placed_timing.tcl placement_image.tcl)
+CTS_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, cts.tcl post_cts.tcl padding.tcl) \
+  $(FLOW_TOOL_FILES)
+GRT_INPUTS = $(FLOW_STAMPS)/cts.sha $(addprefix $(FLOW_SCRIPTS)/, global_route.tcl antenna.tcl)
+ROUTE_INPUTS = $(FLOW_STAMPS)/grt.sha $(addprefix $(FLOW_SCRIPTS)/, detail_route.tcl clock_nets.tcl) $(FLOW_TOOL_FILES)
+FINAL_INPUTS = $(FLOW_STAMPS)/route.sha $(addprefix $(FLOW_SCRIPTS)/, final.tcl extract.tcl final_timing.tcl \
+  routed_image.tcl) $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+GDS_INPUTS = $(FLOW_STAMPS)/final.sha $(FLOW_SCRIPTS)/gds.py
 
-.PHONY: flow-place flow-floorplan flow-clean flow-always
+.PHONY: flow-place flow-floorplan flow-clean flow-always flow-route flow-gds
 flow-always:
 
 $(FLOW_STAMPS)/synth.sha: $(SYNTH_INPUTS) flow-always
@@ -48,6 +55,16 @@ $(FLOW_STAMPS)/place.sha: $(PLACE_INPUTS) flow-always
 	$(call stamp,$(PLACE_INPUTS))
 $(FLOW_STAMPS)/views.sha: $(VIEW_INPUTS) flow-always
 	$(call stamp,$(VIEW_INPUTS))
+$(FLOW_STAMPS)/cts.sha: $(CTS_INPUTS) flow-always
+	$(call stamp,$(CTS_INPUTS))
+$(FLOW_STAMPS)/grt.sha: $(GRT_INPUTS) flow-always
+	$(call stamp,$(GRT_INPUTS))
+$(FLOW_STAMPS)/route.sha: $(ROUTE_INPUTS) flow-always
+	$(call stamp,$(ROUTE_INPUTS))
+$(FLOW_STAMPS)/final.sha: $(FINAL_INPUTS) flow-always
+	$(call stamp,$(FINAL_INPUTS))
+$(FLOW_STAMPS)/gds.sha: $(GDS_INPUTS) flow-always
+	$(call stamp,$(GDS_INPUTS))
 
 # Macro views for the flow: no 0.04 ns slew limit, which no cell meets, and a
 # gate area on every input, which the kit leaves out, so that antenna repair sees the pins
@@ -58,6 +75,7 @@ $(FLOW_BUILD)/macro/$(SRAM_NAME)_TT_1p8V_25C.lib: $(SRAM_VIEWS)/lib/$(SRAM_NAME)
 	@mkdir -p $(dir $@)
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
 FLOW_MACRO_VIEWS = $(FLOW_BUILD)/macro/$(SRAM_NAME).lef $(FLOW_BUILD)/macro/$(SRAM_NAME)_TT_1p8V_25C.lib
+FLOW_SRAM_LEF = $(FLOW_BUILD)/macro/$(SRAM_NAME).lef
 
 # Read the netlist and the flow constraints
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha | $(FLOW_MACRO_VIEWS)
@@ -100,8 +118,58 @@ FLOW_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 FLOORPLAN_CHECK_ARGS = --def $(PLACED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
   --config $(FLOW_SCRIPTS)/config.mk --self-test
 
+# Clock trees, SRAM clock pins, axil_clk balance and repair
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha | $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) FLOW_CONSTRAINTS=$(FLOW_SDC) do-4_1_cts do-4_cts
+
+# Global route, repair on its parasitics and antenna repair
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha | $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+# Decap, detailed route and filler cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, parasitics at both corners, timing in every mode and a picture
+FINAL_DIR = $(FLOW_BUILD)/final
+ROUTED_DEF = $(FINAL_DIR)/saft.def
+ROUTED_NETLIST = $(FINAL_DIR)/saft.v
+ROUTED_IMAGE = $(FLOW_BUILD)/routed.png
+FINAL_CORNERS = slow fast
+FINAL_MODES = func bist shift
+$(ROUTED_DEF): $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/5_route.odb
+	@mkdir -p $(FINAL_DIR)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/final.tcl RUN_LOG_NAME_STEM=6_1_final run
+	for corner in $(FINAL_CORNERS); do \
+	  $(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=6_2_extract_$$corner CORNER=$$corner \
+	    SPEF_FILE=$(FINAL_DIR)/saft_$$corner.spef run || exit 1; \
+	done
+	for corner in $(FINAL_CORNERS); do for mode in $(FINAL_MODES); do \
+	  $(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/final_timing.tcl RUN_LOG_NAME_STEM=6_3_timing_$${mode}_$$corner \
+	    CORNER=$$corner MODE=$$mode MODE_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
+	    SPEF_FILE=$(FINAL_DIR)/saft_$$corner.spef SDC_OUT=$(FLOW_BUILD)/reports/final_$${mode}_$$corner.sdc run || exit 1; \
+	done; done
+	QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(FLOW_SCRIPTS)/routed_image.tcl \
+	  RUN_LOG_NAME_STEM=6_4_routed_image ROUTED_DEF_FILE=$(FLOW_RESULTS)/6_final.def ROUTED_IMAGE=$(ROUTED_IMAGE) run
+	cp $(FLOW_RESULTS)/6_final.v $(ROUTED_NETLIST)
+	grep -H "Elapsed time" $(FLOW_BUILD)/logs/[456]_*.log \
+	  | sed 's|.*/||; s|\.log:Elapsed time: | |; s|\[h:\]min:sec\..*Peak memory: | |' \
+	  > $(FLOW_BUILD)/reports/route_stage_times.rpt
+	cp $(FLOW_RESULTS)/6_final.def $@
+	@echo "Routed design in $@"
+
+# GDS with the pin shapes on drawn metal
+ROUTED_GDS = $(FINAL_DIR)/saft.gds
+$(ROUTED_GDS): $(FLOW_STAMPS)/gds.sha | $(ROUTED_DEF)
+	$(ORFS) do-gds
+	$(PYTHON) $(FLOW_SCRIPTS)/gds.py $(FLOW_RESULTS)/6_final.gds $(@:.gds=.new.gds)
+	mv $(@:.gds=.new.gds) $@
+
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-place: $(PLACED_DEF)
+flow-route: $(ROUTED_DEF)
+flow-gds: $(ROUTED_GDS)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
