@@ -270,7 +270,7 @@ SIGNOFF_CHECKS_DIR := $(SIGNOFF_DIR)/checks
 signoff: $(ROUTED_GDS) $(ROUTED_DEF)
 	@mkdir -p $(SIGNOFF_CHECKS_DIR)
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/saft || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_DIR)/saft || failed="$$failed signoff"; \
 	$(PYTHON) scripts/check_rules.py --def $(ROUTED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
 	    --report $(SIGNOFF_CHECKS_DIR)/rules.rpt || failed="$$failed check_rules"; \
 	CLOCK_DEF=$(ROUTED_DEF) CLOCK_SPEF=$(FINAL_DIR)/saft_slow.spef CLOCK_REPORT=$(SIGNOFF_CHECKS_DIR)/clock.rpt \

@@ -98,6 +98,14 @@ is left empty for the chip's process and temperature monitor. Every fourth
 met4 track outside the macros, counted from the first met4 track of the core,
 is left empty for the chip's own routing from the front end to the host.
 
+Metal fill
+----------
+
+The block holds filler and decap cells but no metal fill, because fill on
+met4 would land on the reserved tracks. The chip's fill step must fill the
+block's area outside the reserved met4 tracks and the keep-out, and metal
+density is checked only at the chip.
+
 Self-test and scan
 ------------------
 

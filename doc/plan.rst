@@ -342,12 +342,17 @@ Clock tree
 
 ``clk`` enters at the middle of the west edge, next to the samples, and
 ``axil_clk`` at the middle of the south edge. Tree nets above the last buffer
-level are routed on met3 and met4 only. The planned insertion delay is 2.5 ns
-at the slow corner, against the limit of 3.5 ns. The macro clock pins hang on
-the register tree so that the banks and their face registers are balanced.
-The ``axil_clk`` tree is balanced to the ``clk`` tree, because the clocks are
-timed together and a shallow ``axil_clk`` tree would need about 1.7 ns of hold
-buffering on the crossing at the slow corner.
+level are routed on met3 and met4 only. The planned insertion delay was
+2.5 ns at the slow corner, against the limit of 3.5 ns. The first routed
+database (run route-1) gives 2.21 to 3.45 ns on ``clk``, with a mean of
+3.22 ns, because the tree spans the whole 3.4 mm width from a pin at the
+middle of the west edge. The macro clock pins are taken off before the tree
+is built and hung afterwards on the register tree next to their macros, so
+that the banks and their face registers are balanced. The ``axil_clk`` tree
+is balanced to the ``clk`` tree with delay cells at its root, because the
+clocks are timed together and a shallow ``axil_clk`` tree would need about
+1.7 ns of hold buffering on the crossing at the slow corner. Its 102 sinks
+therefore arrive at 3.45 ns, close to the limit.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is a run of the flow that decided something. Slack is setup at
-ss_100C_1v60 with the derates and uncertainty of the constraints, from the
-placement checks in every mode. Hold is not judged before the clock tree,
-where the clocks are still ideal. Area is cell area without taps and macros.
+Each row is a run of the flow that decided something. WNS and TNS are setup
+at ss_100C_1v60 with the derates and uncertainty of the constraints, from
+the checks of the stage reached, in every mode. Hold is not judged before the
+clock tree, where the clocks are still ideal. Area is cell area without taps,
+fillers and macros.
 
 .. list-table::
    :header-rows: 1
@@ -49,3 +50,13 @@ where the clocks are still ideal. Area is cell area without taps and macros.
      - not routed
      - 422,131
      - :doc:`place-3`
+   * - route-1
+     - 107cb99
+     - GDS and views
+     - +0.771 (func, bist), +2.188 (shift)
+     - 0
+     - +0.509 (ss), +0.057 (ff)
+     - none on the real capacity
+     - 0
+     - 453,120
+     - :doc:`route-1`

@@ -3,6 +3,9 @@
 include = "signoff/saft.limits.toml"
 design = "design.json"
 
+# the flat block with its fill takes the checks' tools longer than their default time-outs
+patience = 2
+
 # axil_clk is divided from clk on the chip and shares its edges
 related_clocks = [["clk", "axil_clk"]]
 
