@@ -380,3 +380,14 @@ takes two issue cycles, so a column takes 640 cycles and misses the
 throughput limit, which leaves 12 to 16. The read units are bound to the 16
 bank ports whatever the aperture is, so the parameter moves only the lane
 tables and the adder tree's inputs.
+
+The first synthesis of the full RTL at ``APERTURE`` = 16 gave 26,732 cells
+(26,708 without buffers and ties), 6,836 registers and 152 clock gates, close
+to the planned 26,000. The engine and the tracker came out larger than
+planned (about 9,600 and 7,000 cells) and the register file smaller. Scan
+flops, the scan-enable tree, repair and the clock tree brought the placed
+count to 38,092 (run place-3) and the routed count to 39,530 (run
+signoff-1), against the 38,000 that the requirements estimate. A smaller
+aperture would only move the design further from that figure, so
+``APERTURE`` stays at 16, and the planned size is now about 27,000
+synthesized and 39,500 placed cells. The 51,167 tap cells are not counted.

@@ -60,3 +60,13 @@ fillers and macros.
      - 0
      - 453,120
      - :doc:`route-1`
+   * - signoff-1
+     - 62e6eb2
+     - whole sign-off on route-1
+     - +0.780 (func, bist), +2.283 (shift)
+     - 0
+     - +0.512 (ss), +0.122 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 453,210
+     - :doc:`signoff-1`

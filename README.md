@@ -9,37 +9,46 @@ scans. Columns leave on a 32-bit AXI4-Stream, and configuration arrives over
 AXI4-Lite. The block is one flat hard macro on sky130_fd_sc_hd at 80 MHz with
 ten 512x32 SRAMs and a March C- self-test of all of them.
 
-![Placed layout](doc/images/placement.png)
+![Routed layout](doc/images/routed.png)
 
-The picture is the placed design of run place-3, drawn by
-`flow/placement_image.tcl`: the ten macros, the keep-out at the northeast
-corner, and the logic in the channels between the banks.
+The picture is the routed design of run route-1, drawn by
+`flow/routed_image.tcl`: the ten macros, the keep-out at the northeast
+corner, the logic in the channels between the banks, and the signal wires
+on met1 to met4.
 
 ## Status
 
-The full-size RTL passes its testbench, and the design is placed with setup
-met at the slow corner in every mode. Clock tree, routing, GDS and the whole
-sign-off have not been run yet, so the block is **not signed off**. The
-figures below come from commit eb4d43f.
+The full-size design is routed to GDS, and the whole sign-off command passes
+on it, but the block is **not signed off**: the project's rule report finds
+1,761 breaches of the first manufacturability rule (clock nets above the
+last buffer level on met3 and met4 only), listed in `signoff/pending`. The
+RTL is frozen at commit 5ada6f1; a later RTL change needs a reason from a
+report, a review or a failing test. The figures below come from the layout
+built at commit 107cb99 and the sign-off run signoff-1 on it
+([runs/signoff-1.rst](runs/signoff-1.rst)).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at ss_100C_1v60 with OCV | no negative slack | +0.268 ns (func, bist), +4.649 ns (shift), placed | place-3 |
-| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | not judged before the clock tree | open |
-| port budgets | 5.0 ns sample, 5.6 ns image, 12.5 ns AXI4-Lite | in the constraints, sign-off's sdc check passes | `make early` |
-| starting utilization | 46% | 46.0% at the floorplan, 47.7% placed (over the core less the keep-out) | place-3 |
-| placed cells | about 38,000 | 38,092 (26,732 synthesized) | place-3 |
-| clock insertion delay | 3.5 ns at most | not built yet | open |
-| static IR drop per rail, 8 mW per SRAM | 2% at most | not analysed yet | open |
+| setup at ss_100C_1v60 with OCV | no negative slack | +0.780 ns (func, bist), +2.283 ns (shift) | signoff-1 |
+| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.512 ns (ss), +0.122 ns (ff) | signoff-1 |
+| port budgets | 5.0 ns sample, 5.6 ns image, 12.5 ns AXI4-Lite | sign-off's sdc check, 30 of 30 | signoff-1 |
+| starting utilization | 46% | 46.0% over the core less the keep-out at the floorplan (46.9% over the whole core with taps, routed) | place-3, signoff-1 |
+| placed cells | about 38,000 | 39,530 (26,722 synthesized) | signoff-1 |
+| clock insertion delay | 3.5 ns at most | 3.452 ns on clk (mean 3.219), 3.454 ns on axil_clk, slow corner | route-1 |
+| static IR drop per rail, 8 mW per SRAM | 2% at most | 1.36% (24.5 mV), estimate | signoff-1 |
 | column throughput | 400 cycles at most | 384 cycles | bench `test=workload` |
 | self-test of all macros, pass/fail per macro over AXI4-Lite | 5,500 cycles at most | 5,129 cycles | bench `test=faults` |
-| clock nets above the last buffer level on met3 and met4 | 0 breaches | not routed yet | open |
-| one free site beside cells with six or more signal pins | 0 breaches | 0 breaches on the placed layout | `make rules-placed` |
-| every fourth met4 track outside the macros empty | 0 breaches | obstructions placed, wires not routed yet | open |
+| clock nets above the last buffer level on met3 and met4 | 0 breaches | **1,761 breaches** (pin-access pieces of met1 and met2) | route-1 |
+| one free site beside cells with six or more signal pins | 0 breaches | 0 breaches | route-1 |
+| every fourth met4 track outside the macros empty | 0 breaches | 0 breaches | route-1 |
 
-The throughput and self-test figures are those of the testbench on the RTL,
-with the macro model of the testbench. The macro has only a typical timing
-and power view, so every figure that rests on it is an estimate.
+DRC and LVS are clean, the router reports no violations and no antenna
+remains. The throughput and self-test figures are those of the testbench,
+which also passes on the synthesized and the routed netlist. The macro has
+only a typical timing and power view, so every figure that rests on it (SRAM
+paths, power of 171 mW, the IR drop) is an estimate. The block carries no
+metal fill and metal density is not checked; see
+[doc/integration.rst](doc/integration.rst).
 
 ## Using the repository
 
@@ -57,7 +66,9 @@ It runs the testbench, coverage and mutants under sign-off, the flow through
 placement with its checks in every mode, the equivalence proof of the placed
 netlist against the RTL, sign-off's early check of the constraints and taps,
 the floorplan check, the four-state reset check, the scan shift simulation
-and the placed rule report.
+and the placed rule report. `make signoff` builds every stage to the GDS and
+runs the whole sign-off and the project's own checks (about 45 minutes), and
+`make views` writes the hand-off views to `build/views`.
 
 | folder | contents |
 |---|---|
@@ -66,7 +77,7 @@ and the placed rule report.
 | `model/` | the bit-exact reference model |
 | `tests/` | the model's tests and the generated case files |
 | `constraints/` | the constraints of each mode |
-| `flow/` | the floorplan, grid, placement and scan scripts and the flow settings |
+| `flow/` | the floorplan, grid, placement, scan, clock-tree, routing and view scripts and the flow settings |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | the [plan](doc/plan.rst), the [interface](doc/interface.rst), the [integration notes](doc/integration.rst) and the [design review](doc/design_review.rst) |
