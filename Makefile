@@ -232,12 +232,12 @@ gds: $(ROUTED_GDS)
 # the port budgets against this tree's registers.
 VIEWS_DIR := $(CURDIR)/build/views
 VIEW_CORNERS := slow fast
-VIEW_INPUTS = $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SDC_FILES) \
+HANDOFF_INPUTS = $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SDC_FILES) \
     $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/timing_view.tcl scripts/check_rules.py
 
-$(VIEWS_DIR)/inputs.sha256: STAMP_FILES = $(VIEW_INPUTS)
+$(VIEWS_DIR)/inputs.sha256: STAMP_FILES = $(HANDOFF_INPUTS)
 $(VIEWS_DIR)/inputs.sha256: STAMP_NOTE = $(LAYOUT_VERSION)
-$(VIEWS_DIR)/inputs.sha256: $(VIEW_INPUTS) FORCE | route-defined
+$(VIEWS_DIR)/inputs.sha256: $(HANDOFF_INPUTS) FORCE | route-defined
 	@$(update_stamp)
 
 $(VIEWS_DIR)/pass: $(VIEWS_DIR)/inputs.sha256
