@@ -15,8 +15,15 @@ check that judges the design passed.
            error run: runs/signoff.csv has no row for saft: run once with --record, and commit it
    SIGNOFF FAIL saft (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
-The only failure was the missing record of figures. A second whole run with
-``--record`` wrote ``runs/signoff.csv``.
+The only failure was the missing record of figures. A second whole run on
+the same database with ``--record`` wrote ``runs/signoff.csv`` and gave the
+same figures::
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS saft: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+A clean clone of commit f82e0f2 rebuilt the routed DEF and the final netlist
+byte for byte (``make route gds``, under two minutes past placement).
 
 .. list-table::
    :header-rows: 1

@@ -18,8 +18,8 @@ on met1 to met4.
 
 ## Status
 
-The full-size design is routed to GDS, and the whole sign-off command passes
-on it, but the block is **not signed off**: the project's rule report finds
+The full-size design is routed to GDS, and the whole sign-off command gives
+SIGNOFF PASS on it, but the block is **not signed off**: the project's rule report finds
 1,761 breaches of the first manufacturability rule (clock nets above the
 last buffer level on met3 and met4 only), listed in `signoff/pending`. The
 RTL is frozen at commit 5ada6f1; a later RTL change needs a reason from a
@@ -29,11 +29,11 @@ built at commit 107cb99 and the sign-off run signoff-1 on it
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at ss_100C_1v60 with OCV | no negative slack | +0.780 ns (func, bist), +2.283 ns (shift) | signoff-1 |
+| setup at ss_100C_1v60 with OCV | no negative slack | +0.780 ns (func, bist), +2.283 ns (shift); +0.268 ns and +4.649 ns placed | signoff-1, place-3 |
 | hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.512 ns (ss), +0.122 ns (ff) | signoff-1 |
 | port budgets | 5.0 ns sample, 5.6 ns image, 12.5 ns AXI4-Lite | sign-off's sdc check, 30 of 30 | signoff-1 |
 | starting utilization | 46% | 46.0% over the core less the keep-out at the floorplan (46.9% over the whole core with taps, routed) | place-3, signoff-1 |
-| placed cells | about 38,000 | 39,530 (26,722 synthesized) | signoff-1 |
+| placed cells | about 38,000 | 38,092 placed and 39,530 routed (26,722 synthesized) | place-3, signoff-1 |
 | clock insertion delay | 3.5 ns at most | 3.452 ns on clk (mean 3.219), 3.454 ns on axil_clk, slow corner | route-1 |
 | static IR drop per rail, 8 mW per SRAM | 2% at most | 1.36% (24.5 mV), estimate | signoff-1 |
 | column throughput | 400 cycles at most | 384 cycles | bench `test=workload` |
