@@ -36,8 +36,8 @@ built at commit 107cb99 and the sign-off run signoff-1 on it
 | placed cells | about 38,000 | 38,092 placed and 39,530 routed (26,722 synthesized) | place-3, signoff-1 |
 | clock insertion delay | 3.5 ns at most | 3.452 ns on clk (mean 3.219), 3.454 ns on axil_clk, slow corner | route-1 |
 | static IR drop per rail, 8 mW per SRAM | 2% at most | 1.36% (24.5 mV), estimate | signoff-1 |
-| column throughput | 400 cycles at most | 384 cycles | bench `test=workload` |
-| self-test of all macros, pass/fail per macro over AXI4-Lite | 5,500 cycles at most | 5,129 cycles | bench `test=faults` |
+| column throughput | 400 cycles at most | 384 cycles | bench `test=workload`, signoff-1 |
+| self-test of all macros, pass/fail per macro over AXI4-Lite | 5,500 cycles at most | 5,129 cycles | bench `test=faults`, signoff-1 |
 | clock nets above the last buffer level on met3 and met4 | 0 breaches | **1,761 breaches** (pin-access pieces of met1 and met2) | route-1 |
 | one free site beside cells with six or more signal pins | 0 breaches | 0 breaches | route-1 |
 | every fourth met4 track outside the macros empty | 0 breaches | 0 breaches | route-1 |
