@@ -35,7 +35,7 @@ testbench (``tb/saft_tb.sv``, listed in ``design.json``) or steps of the flow.
    * - R4
      - After an odd number of writes, a reset of either domain alone makes the core see a toggle difference and replay the last write, which can start a self-test by itself.
      - high
-     - The toggles and their copies are cleared by the core reset alone, and the AXI4-Lite reset is applied synchronously.
+     - The toggles and their copies are cleared by the core reset alone, and the AXI4-Lite reset reaches the slave only through a two-stage synchronizer clocked by ``axil_clk``.
      - run ``test=resets``
    * - R5
      - With reads alternating between ports, one port reads only zeros in the whole self-test, so a stuck-at-0 on its read path passes.
@@ -65,7 +65,7 @@ testbench (``tb/saft_tb.sv``, listed in ``design.json``) or steps of the flow.
    * - S2
      - An asynchronous AXI4-Lite reset can clear the toggle before the core's copy and replay the last write, and an edge closer still can load only part of a register.
      - high
-     - Only the core reset clears the toggle and its copy, and the AXI4-Lite reset reaches the slave through two ``axil_clk`` stages as a synchronous reset.
+     - Only the core reset clears the toggle and its copy, and the AXI4-Lite reset reaches the slave through two ``axil_clk`` stages, so the slave's clears change only just after an ``axil_clk`` edge and are timed.
      - run ``test=resets``
    * - S3
      - A self-test started in mid-traffic either corrupts the framing (the rest of a cut A-scan becomes a new scan, a cut column has no TLAST) or starts late and misses 5,500 cycles.

@@ -119,6 +119,7 @@ uses eight chains. Chains 0 to 6 shift on ``clk`` and chain 7 on
 Hand-off views
 --------------
 
-``make views`` builds the GDS, the LEF abstract, Liberty at each corner, the
+``make views`` builds the GDS, the LEF abstract, Liberty at the slow and fast corners, the
 netlist, the SPEF, the constraints of each mode, the pin order and the
-manufacturability rule report, all under ``build/views``.
+manufacturability rule report, all under ``build/views``. No typical-corner
+Liberty view is written yet.

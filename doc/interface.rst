@@ -14,8 +14,10 @@ rising edge of ``axil_clk`` coincides with a rising edge of ``clk``.
 Ports
 -----
 
-Every output is driven from a register, and every input except the three
-ready inputs is registered right behind its pin.
+Every output is driven from a register. Every data and valid input is
+registered right behind its pin, and the three ready inputs (``m_axis_tready``,
+``s_axil_bready``, ``s_axil_rready``) drive the load enables of output
+buffers directly.
 
 .. list-table::
    :header-rows: 1

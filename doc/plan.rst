@@ -206,8 +206,10 @@ for the skew between the two clock ports that the chip must hold.
 The toggles of the crossing and their copies are cleared only by the core
 reset. An AXI4-Lite reset alone therefore never makes the core see a change
 and replay the last access. The AXI4-Lite reset is passed through two
-``axil_clk`` stages and applied synchronously, so every change that the core
-sees on the crossing is a timed path. The core reset is asserted
+``axil_clk`` stages with no asynchronous path, and the synchronizer's output
+clears the slave's registers. It therefore changes only just after an
+``axil_clk`` edge, and every change that the core sees on the crossing is a
+timed path. The core reset is asserted
 asynchronously and released through a two-stage ``reset_sync``. In scan test
 mode both synchronizers are bypassed.
 
@@ -330,12 +332,14 @@ joins them to the core grid. The block is fed at met5 pins at both ends of
 each met5 strap, and the drop analysis uses those pins as its sources.
 
 The allowed drop is 2% of 1.8 V, or 36 mV, on each rail. The ten macros draw
-8 mW each, 80 mW in all or 44 mA, and the logic is estimated at 40 mW more, so
+8 mW each, 80 mW in all or 44 mA, and the logic was estimated at 40 mW more, so
 about 67 mA flows into each rail. The block is one level, so it takes the
 whole 2% share that the requirements give. A met5 strap fed at both ends
 carries its current at most half the block width, about 1.7 mm, so the drop
 is set by the strap pitch and width and is checked by the sign-off drop
-analysis rather than by hand.
+analysis rather than by hand. Run signoff-1 found 171 mW in all on the
+workload, 125 mW of it in the macros by their typical view, and a drop of
+1.36% (24.5 mV) on the worse rail, both estimates.
 
 Clock tree
 ~~~~~~~~~~
