@@ -21,7 +21,7 @@ fillers and macros.
      - area (um2)
      - record
    * - place-1
-     - (before f1efcd6 landed)
+     - not recorded (flow scripts before eb4d43f)
      - global placement
      - n/a
      - n/a
