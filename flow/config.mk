@@ -28,6 +28,7 @@ export MIN_CLK_ROUTING_LAYER = met3
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/footprint.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 # Leave the soft blockages to the macro script, which places every macro itself

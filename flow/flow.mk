@@ -33,15 +33,15 @@ SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SYNTH_INPUTS = $(SYNTH_NETLIST_FILES) $(wildcard $(PROJECT_ROOT)/constraints/*.sdc) \
   $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/flow.mk $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef $(SRAM_VIEWS)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha $(addprefix $(FLOW_SCRIPTS)/, \
-  outline.tcl footprint.tcl scan_replace.tcl macros.tcl tapcell.tcl reserved_tracks.tcl pdn.tcl supply_pins.tcl)
+  outline.tcl tracks.tcl footprint.tcl scan_replace.tcl macros.tcl tapcell.tcl reserved_tracks.tcl pdn.tcl supply_pins.tcl)
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(addprefix $(FLOW_SCRIPTS)/, padding.tcl scan_stitch.tcl)
-VIEW_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, placed_views.tcl placed_timing.tcl placement_image.tcl)
-CTS_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, cts.tcl post_cts.tcl padding.tcl) \
+VIEW_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, placed_views.tcl placed_timing.tcl layout_image.tcl)
+CTS_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, cts.tcl post_cts.tcl clock_align.tcl clock_nets.tcl padding.tcl) \
   $(FLOW_TOOL_FILES)
 GRT_INPUTS = $(FLOW_STAMPS)/cts.sha $(addprefix $(FLOW_SCRIPTS)/, global_route.tcl antenna.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt.sha $(addprefix $(FLOW_SCRIPTS)/, detail_route.tcl clock_nets.tcl) $(FLOW_TOOL_FILES)
 FINAL_INPUTS = $(FLOW_STAMPS)/route.sha $(addprefix $(FLOW_SCRIPTS)/, final.tcl extract.tcl final_timing.tcl \
-  routed_image.tcl) $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+  layout_image.tcl) $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 GDS_INPUTS = $(FLOW_STAMPS)/final.sha $(FLOW_SCRIPTS)/gds.py
 
 .PHONY: flow-place flow-floorplan flow-clean flow-always flow-route flow-gds
@@ -105,8 +105,8 @@ $(PLACED_DEF): $(FLOW_STAMPS)/views.sha | $(FLOW_RESULTS)/3_place.odb
 	  $(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/placed_timing.tcl RUN_LOG_NAME_STEM=3_7_placed_$$mode \
 	    MODE_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc run || exit 1; \
 	done
-	QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(FLOW_SCRIPTS)/placement_image.tcl \
-	  RUN_LOG_NAME_STEM=3_8_placement_image PLACED_DEF=$@.new PLACEMENT_IMAGE=$(PLACED_IMAGE) run
+	QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(FLOW_SCRIPTS)/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=3_8_placement_image IMAGE_DEF=$@.new IMAGE_FILE=$(PLACED_IMAGE) run
 	grep -H "Elapsed time" $(FLOW_BUILD)/logs/[123]_*.log | sed 's|.*/||; s|\.log:Elapsed time: | |; s|\[h:\]min:sec.*||' \
 	  > $(FLOW_BUILD)/reports/stage_times.rpt
 	mv $@.new $@
@@ -116,7 +116,7 @@ $(PLACED_DEF): $(FLOW_STAMPS)/views.sha | $(FLOW_RESULTS)/3_place.odb
 FLOW_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(FLOW_BUILD)/macro/$(SRAM_NAME).lef
 FLOORPLAN_CHECK_ARGS = --def $(PLACED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
-  --config $(FLOW_SCRIPTS)/config.mk --self-test
+  --config $(FLOW_SCRIPTS)/config.mk --tracks $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl --self-test
 
 # Clock trees, SRAM clock pins, axil_clk balance and repair
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha | $(FLOW_RESULTS)/3_place.odb
@@ -150,8 +150,8 @@ $(ROUTED_DEF): $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/5_route.odb
 	    CORNER=$$corner MODE=$$mode MODE_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
 	    SPEF_FILE=$(FINAL_DIR)/saft_$$corner.spef SDC_OUT=$(FLOW_BUILD)/reports/final_$${mode}_$$corner.sdc run || exit 1; \
 	done; done
-	QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(FLOW_SCRIPTS)/routed_image.tcl \
-	  RUN_LOG_NAME_STEM=6_4_routed_image ROUTED_DEF_FILE=$(FLOW_RESULTS)/6_final.def ROUTED_IMAGE=$(ROUTED_IMAGE) run
+	QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(FLOW_SCRIPTS)/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=6_4_routed_image IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(ROUTED_IMAGE) run
 	cp $(FLOW_RESULTS)/6_final.v $(ROUTED_NETLIST)
 	grep -H "Elapsed time" $(FLOW_BUILD)/logs/[456]_*.log \
 	  | sed 's|.*/||; s|\.log:Elapsed time: | |; s|\[h:\]min:sec\..*Peak memory: | |' \

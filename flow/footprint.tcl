@@ -16,9 +16,9 @@ puts "Keep-out at $::keepout um"
 
 # Sort the ports onto their edges by name
 set edge_patterns {
-  west  {clk rst_n s_axis_*}
+  west  {rst_n s_axis_*}
   east  {m_axis_*}
-  south {axil_clk axil_rst_n s_axil_* mbist_* test_mode scan_en scan_in* scan_out*}
+  south {clk axil_clk axil_rst_n s_axil_* mbist_* test_mode scan_en scan_in* scan_out*}
 }
 set ports {west {} east {} south {}}
 foreach bterm [$block getBTerms] {
@@ -44,27 +44,30 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Place a row of pins centred on one track, the named clock in the middle
-proc place_edge {edge layer_name names clock centre step} {
+# Chip routing grid of the pin layers
+# Pins stand on the kit's own tracks, where the chip's router meets them, even where
+# the block's tracks inside are moved.
+set ::pin_grid {met2 {0.23 0.46} met3 {0.34 0.68}}
+
+# Place a row of pins centred on one grid line, the named clocks in the middle
+proc place_edge {edge layer_name names clocks centre step} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  set grid [$block findTrackGrid $layer]
-  if {$edge in {west east}} {
-    set tracks [$grid getGridY]
-  } else {
-    set tracks [$grid getGridX]
+  lassign [dict get $::pin_grid $layer_name] offset pitch
+  set length_dbu [expr {$edge in {west east} ? [$die dy] : [$die dx]}]
+  set tracks {}
+  for {set along [expr {round($offset * $dbu)}]} {$along < $length_dbu} {incr along [expr {round($pitch * $dbu)}]} {
+    lappend tracks $along
   }
 
-  set names [lsort -dictionary [lsearch -all -inline -not -exact $names $clock]]
-  if {$clock ne ""} {
-    set half [expr {[llength $names] / 2}]
-    set names [linsert $names $half $clock]
-    set first [expr {$half}]
-  } else {
-    set first [expr {[llength $names] / 2}]
+  foreach clock $clocks {
+    set names [lsearch -all -inline -not -exact $names $clock]
   }
+  set names [lsort -dictionary $names]
+  set first [expr {[llength $names] / 2}]
+  set names [linsert $names $first {*}$clocks]
 
   set centre_dbu [expr {round($centre * $dbu)}]
   set centre_index 0
@@ -102,9 +105,9 @@ proc place_edge {edge layer_name names clock centre step} {
   puts "Placed [llength $names] pins on the $edge edge ($layer_name)"
 }
 
-# Place each edge, clocks at the middle of theirs
+# Place each edge, the two clocks side by side at the middle of the south edge
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
-place_edge west met3 [dict get $ports west] clk [expr {$die_height / 2}] 8
-place_edge east met3 [dict get $ports east] "" [expr {[lindex $::keepout 1] / 2}] 8
-place_edge south met2 [dict get $ports south] axil_clk [expr {$die_width / 2}] 8
+place_edge west met3 [dict get $ports west] {} [expr {$die_height / 2}] 8
+place_edge east met3 [dict get $ports east] {} [expr {[lindex $::keepout 1] / 2}] 8
+place_edge south met2 [dict get $ports south] {axil_clk clk} [expr {$die_width / 2}] 8

@@ -2,10 +2,18 @@
 # Floorplan and scan check
 
 import argparse
-import copy
+import contextlib
 import fnmatch
+import os
 import re
 import sys
+from pathlib import Path
+
+# Outline frozen at RTL freeze (um)
+DIE = (0.0, 0.0, 3399.40, 2124.32)
+CORE = (4.600, 5.440, 3394.800, 2118.880)
+KEEPOUT = (2832.680, 1555.840, 3399.400, 2124.320)
+DIE_AREA_MAX_UM2 = 7222000
 
 # Targets of the floorplan. Placement may raise the starting 46% by up to four
 # points, for the scan flops and the port and repair buffers.
@@ -14,6 +22,7 @@ ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 KEEPOUT_SHARE = 1.0 / 6.0
 KEEPOUT_TOLERANCE = 0.01
+KEEPOUT_LAYERS = ("met1", "met2", "met3", "met4", "met5")
 MACRO_EDGE_MIN_UM = 20.0
 CHANNEL_MIN_UM = 80.0
 TOP_EDGE_GRID_UM = 6.9
@@ -23,9 +32,10 @@ CLOCK_PIN_TOLERANCE = 0.02
 
 # Pins by edge and layer
 PIN_EDGES = [
-    ("west", "met3", ["clk", "rst_n", "s_axis_*"]),
+    ("west", "met3", ["rst_n", "s_axis_*"]),
     ("east", "met3", ["m_axis_*"]),
-    ("south", "met2", ["axil_clk", "axil_rst_n", "s_axil_*", "mbist_*", "test_mode", "scan_*"]),
+    ("south", "met2", ["clk", "axil_clk", "axil_rst_n", "s_axil_*", "mbist_*", "test_mode", "scan_en",
+                       "scan_in*", "scan_out*"]),
 ]
 CLOCK_PINS = ("clk", "axil_clk")
 
@@ -38,6 +48,7 @@ MACROS += [(f"B{bank + 4}", rf"u_window[./]u_bank{bank + 4}[./]u_macro", "north"
 PORT0_SIDE = {0: "east", 1: "east", 2: "west", 3: "east", 4: "west"}
 # Port 0 control pins face the middle channel
 CONTROL_SIDE = {"south": "north", "north": "south"}
+DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 
 # Scan chains
 CHAIN_CLOCKS = ["clk"] * 7 + ["axil_clk"]
@@ -45,6 +56,7 @@ CHAIN_CLOCKS = ["clk"] * 7 + ["axil_clk"]
 # Flow settings
 LAYER_SETTINGS = {"MIN_ROUTING_LAYER": "met1", "MAX_ROUTING_LAYER": "met4", "MIN_CLK_ROUTING_LAYER": "met3"}
 SUPPLY_LAYER = "met5"
+SUPPLY = ("POWER", "GROUND")
 
 # Progress lines of the checks, silenced for the bad copies of the self-test
 progress = {"quiet": False}
@@ -55,180 +67,90 @@ def report(line):
         print(line)
 
 
-def read_lef(paths):
-    masters = {}
-    sites = {}
-    for path in paths:
-        with open(path) as handle:
-            text = handle.read()
-        for match in re.finditer(r"^SITE (\S+)(.*?)^END \1", text, re.S | re.M):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
-            sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
-        for match in re.finditer(r"^\s*MACRO (\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
-            body = match.group(2)
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            kind = re.search(r"CLASS\s+([A-Z]+)(\s+[A-Z]+)?\s*;", body)
-            pins = {}
-            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
-                pin_body = pin.group(2)
-                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
-                use = re.search(r"USE\s+(\w+)", pin_body)
-                rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body)
-                pins[pin.group(1)] = {
-                    "direction": direction.group(1) if direction else "INOUT",
-                    "use": use.group(1) if use else "SIGNAL",
-                    "rect": tuple(float(value) for value in rect.groups()) if rect else None,
-                }
-            masters[match.group(1)] = {
-                "size": (float(size.group(1)), float(size.group(2))),
-                "class": (kind.group(1) + (kind.group(2) or "")).split() if kind else ["CORE"],
-                "pins": pins,
-            }
-    return masters, sites
+def abort(message):
+    print(f"check: FAIL, {message}")
+    sys.exit(1)
 
 
-def section(text, name):
-    start = text.find(f"\n{name} ")
-    if start < 0:
-        return ""
-    end = text.find(f"\nEND {name}", start)
-    return text[start:end]
+# Start again inside OpenROAD's Python, which brings the database reader
+try:
+    import odb
+    from openroad import Design, Tech
+except ImportError:
+    if os.environ.get("CHECK_FLOORPLAN_INSIDE"):
+        abort("the database reader cannot be imported")
+    os.environ["CHECK_FLOORPLAN_INSIDE"] = "1"
+    executable = os.environ.get("OPENROAD", "openroad")
+    try:
+        os.execvp(executable, [executable, "-no_splash", "-threads", "4", "-exit", "-python",
+                               str(Path(__file__).resolve())] + sys.argv[1:])
+    except OSError as error:
+        abort(f"cannot start {executable}: {error}")
 
 
-def statements(block):
-    for statement in block.split(";")[1:]:
-        tokens = statement.split()
-        if tokens and tokens[0] == "-":
-            yield tokens
+def read_layout(lefs, def_path):
+    # Hand back the reader objects with the block, because the block is freed with them
+    tech = Tech()
+    for path in lefs:
+        tech.readLef(str(path))
+    design = Design(tech)
+    design.readDef(str(def_path))
+    return tech, design, design.getBlock()
 
 
-def read_def(path):
-    with open(path) as handle:
-        text = handle.read()
-    design = {}
-    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
-    design["die"] = tuple(int(value) for value in die.groups())
-    design["rows"] = [(match.group(1), int(match.group(2)), int(match.group(3)), int(match.group(4)), int(match.group(5)))
-                      for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+ ;",
-                                               text, re.M)]
-    design["rows"] = [(site, x, y, count, step) for site, x, y, count, step in design["rows"]]
-
-    components = {}
-    for tokens in statements(section(text, "COMPONENTS")):
-        status, x, y, orient = "UNPLACED", 0, 0, "N"
-        for index, token in enumerate(tokens):
-            if token in ("PLACED", "FIXED", "COVER"):
-                status = token
-                x, y, orient = int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5]
-        components[tokens[1]] = {"master": tokens[2], "status": status, "x": x, "y": y, "orient": orient}
-    design["components"] = components
-
-    pins = {}
-    for tokens in statements(section(text, "PINS")):
-        pin = {"net": None, "direction": None, "use": "SIGNAL", "ports": []}
-        index = 2
-        layer = None
-        rect = None
-        while index < len(tokens):
-            token = tokens[index]
-            if token == "NET":
-                pin["net"] = tokens[index + 1]
-            elif token == "DIRECTION":
-                pin["direction"] = tokens[index + 1]
-            elif token == "USE":
-                pin["use"] = tokens[index + 1]
-            elif token == "LAYER":
-                layer = tokens[index + 1]
-                rect = tuple(int(tokens[index + offset]) for offset in (3, 4, 7, 8))
-            elif token in ("PLACED", "FIXED"):
-                x, y, orient = int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5]
-                pin["ports"].append({"layer": layer, "rect": rect, "x": x, "y": y, "orient": orient})
-            index += 1
-        pins[tokens[1]] = pin
-    design["pins"] = pins
-
-    blockages = []
-    for statement in section(text, "BLOCKAGES").split(";")[1:]:
-        tokens = statement.split()
-        if not tokens or tokens[0] != "-":
-            continue
-        numbers = [int(token) for token in tokens if re.fullmatch(r"-?\d+", token)]
-        box = tuple(numbers[-4:])
-        if tokens[1] == "LAYER":
-            blockages.append({"kind": "routing", "layer": tokens[2], "box": box})
-        elif tokens[1] == "PLACEMENT":
-            blockages.append({"kind": "placement", "soft": "SOFT" in tokens,
-                              "component": "COMPONENT" in tokens, "box": box})
-    design["blockages"] = blockages
-
-    special = section(text, "SPECIALNETS")
-    design["special_nets"] = {match.group(1): match.group(2)
-                              for match in re.finditer(r"^\s*- (\S+) .*?\+ USE (\w+)", special, re.M)}
-
-    nets = {}
-    routed_layers = set()
-    for tokens in statements(section(text, "NETS")):
-        members = []
-        index = 2
-        while index < len(tokens):
-            if tokens[index] == "(" and index + 3 < len(tokens) and tokens[index + 3] == ")":
-                members.append((tokens[index + 1], tokens[index + 2]))
-                index += 4
-                continue
-            if tokens[index] in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(tokens):
-                routed_layers.add(tokens[index + 1])
-            index += 1
-        nets[tokens[1]] = members
-    design["nets"] = nets
-    design["routed_layers"] = routed_layers
-    return design
+@contextlib.contextmanager
+def silenced():
+    # Point stdout away while a bad copy is read, because the reader prints its INFO
+    # lines there and ignores message suppression
+    sys.stdout.flush()
+    saved = os.dup(1)
+    with open(os.devnull, "w") as null:
+        os.dup2(null.fileno(), 1)
+        try:
+            yield
+        finally:
+            os.dup2(saved, 1)
+            os.close(saved)
 
 
 def read_config(path):
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for line in path.read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
     return settings
 
 
-def transform(orient, px, py, width, height):
-    # OpenDB orientations: rotate or mirror about the origin, then move back into place
-    forms = {
-        "N": lambda x, y: (x, y), "W": lambda x, y: (-y, x), "S": lambda x, y: (-x, -y),
-        "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FE": lambda x, y: (-y, -x),
-        "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x),
-    }
-    form = forms[orient]
-    corners = [form(0, 0), form(width, height)]
-    low_x = min(point[0] for point in corners)
-    low_y = min(point[1] for point in corners)
-    x, y = form(px, py)
-    return x - low_x, y - low_y
+def read_tracks(path):
+    # Offset and pitch of each layer's tracks in x and y, in um
+    tracks = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) == 10 and words[0] == "make_tracks":
+            options = dict(zip(words[2::2], (float(word) for word in words[3::2])))
+            tracks[words[1]] = {axis: (options[f"-{axis}_offset"], options[f"-{axis}_pitch"]) for axis in "xy"}
+    return tracks
 
 
-def placed_box(design, masters, name):
-    component = design["components"][name]
-    width, height = masters[component["master"]]["size"]
-    if component["orient"] in ("W", "E", "FW", "FE"):
-        width, height = height, width
-    dbu = design["dbu"]
-    x0 = component["x"] / dbu
-    y0 = component["y"] / dbu
-    return (x0, y0, x0 + width, y0 + height)
+def corners(rect):
+    return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
 
 
-def core_box(design, sites):
-    dbu = design["dbu"]
-    boxes = []
-    for site, x, y, count, step in design["rows"]:
-        height = sites[site][1]
-        boxes.append((x / dbu, y / dbu, (x + count * step) / dbu, y / dbu + height))
-    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
-            max(box[2] for box in boxes), max(box[3] for box in boxes))
+def box_um(rect, dbu):
+    return tuple(value / dbu for value in corners(rect))
+
+
+def same_box(first, second):
+    return all(abs(a - b) < 5e-4 for a, b in zip(first, second))
+
+
+def text_box(box):
+    return f"{box[0]:.3f} {box[1]:.3f} to {box[2]:.3f} {box[3]:.3f}"
+
+
+def centre(box):
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
 
 
 def overlap(first, second):
@@ -242,115 +164,126 @@ def on_grid(value, grid, offset=0.0):
     return abs(steps - round(steps)) * grid < 1e-4
 
 
-def find_keepout(design):
-    dbu = design["dbu"]
-    die = design["die"]
-    for blockage in design["blockages"]:
-        if blockage["kind"] == "placement" and not blockage["soft"] and not blockage["component"]:
-            box = blockage["box"]
-            if box[2] == die[2] and box[3] == die[3]:
-                return tuple(value / dbu for value in box)
-    return None
+def core_box(block, dbu):
+    boxes = [box_um(row.getBBox(), dbu) for row in block.getRows()]
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
 
 
-def check_outline(design, masters, sites, failures):
-    dbu = design["dbu"]
-    die = tuple(value / dbu for value in design["die"])
+def check_outline(block, failures):
+    dbu = block.getDbUnitsPerMicron()
+    die = box_um(block.getDieArea(), dbu)
     die_width = die[2] - die[0]
     die_height = die[3] - die[1]
     aspect = die_width / die_height
     report(f"check: die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f}")
+    if not same_box(die, DIE):
+        failures.append(f"outline: die {text_box(die)} um is not the frozen {text_box(DIE)} um")
+    if die_width * die_height > DIE_AREA_MAX_UM2:
+        failures.append(f"outline: die area {die_width * die_height:.0f} um2 is above {DIE_AREA_MAX_UM2} um2")
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
         failures.append(f"outline: aspect {aspect:.3f} is not {ASPECT}")
+    core = core_box(block, dbu)
+    report(f"check: core {text_box(core)} um")
+    if not same_box(core, CORE):
+        failures.append(f"outline: core {text_box(core)} um is not the frozen {text_box(CORE)} um")
 
-    keepout = find_keepout(design)
-    if keepout is None:
+    # Check the keep-out blockage and obstructions
+    corner = [box_um(blockage.getBBox(), dbu) for blockage in block.getBlockages()
+              if not blockage.isSoft() and blockage.getInstance() is None
+              and same_box(box_um(blockage.getBBox(), dbu)[2:], die[2:])]
+    if not corner:
         failures.append("keep-out: no hard placement blockage at the northeast corner")
-        return
-    side_x = keepout[2] - keepout[0]
-    side_y = keepout[3] - keepout[1]
-    target = KEEPOUT_SHARE * die_width
-    report(f"check: keep-out {side_x:.2f} x {side_y:.2f} um at ({keepout[0]:.2f}, {keepout[1]:.2f}), "
-          f"target {target:.2f} um")
-    for side in (side_x, side_y):
-        if side < target * (1 - KEEPOUT_TOLERANCE) or side > target * (1 + KEEPOUT_TOLERANCE):
-            failures.append(f"keep-out: side {side:.2f} um is not a sixth of the width ({target:.2f} um)")
-    for layer in ("met1", "met2", "met3", "met4", "met5"):
-        covered = [blockage for blockage in design["blockages"]
-                   if blockage["kind"] == "routing" and blockage["layer"] == layer
-                   and overlap(tuple(value / dbu for value in blockage["box"]), keepout)
-                   >= 0.999 * side_x * side_y]
-        if not covered:
+    else:
+        keepout = corner[0]
+        side_x = keepout[2] - keepout[0]
+        side_y = keepout[3] - keepout[1]
+        target = KEEPOUT_SHARE * die_width
+        report(f"check: keep-out {side_x:.2f} x {side_y:.2f} um at ({keepout[0]:.2f}, {keepout[1]:.2f}), "
+               f"target {target:.2f} um")
+        if not same_box(keepout, KEEPOUT):
+            failures.append(f"keep-out: blockage {text_box(keepout)} um is not the frozen {text_box(KEEPOUT)} um")
+        for side in (side_x, side_y):
+            if side < target * (1 - KEEPOUT_TOLERANCE) or side > target * (1 + KEEPOUT_TOLERANCE):
+                failures.append(f"keep-out: side {side:.2f} um is not a sixth of the width ({target:.2f} um)")
+    obstructions = [obstruction.getBBox() for obstruction in block.getObstructions()]
+    for layer in KEEPOUT_LAYERS:
+        if not any(box.getTechLayer().getName() == layer and same_box(box_um(box, dbu), KEEPOUT)
+                   for box in obstructions):
             failures.append(f"keep-out: {layer} is not obstructed over it")
-    for name, component in design["components"].items():
-        if component["status"] == "UNPLACED":
-            continue
-        if overlap(placed_box(design, masters, name), keepout) > 0:
-            failures.append(f"keep-out: {name} stands in it")
+    for inst in block.getInsts():
+        if inst.isPlaced() and overlap(box_um(inst.getBBox(), dbu), KEEPOUT) > 0:
+            failures.append(f"keep-out: {inst.getName()} stands in it")
             break
-    for site, x, y, count, step in design["rows"]:
-        row = (x / dbu, y / dbu, (x + count * step) / dbu, y / dbu + sites[site][1])
-        if overlap(row, keepout) > 0:
-            failures.append("keep-out: a placement row runs into it")
-            break
+    if any(overlap(box_um(row.getBBox(), dbu), KEEPOUT) > 0 for row in block.getRows()):
+        failures.append("keep-out: a placement row runs into it")
 
-    core = core_box(design, sites)
-    core_area = (core[2] - core[0]) * (core[3] - core[1]) - overlap(core, keepout)
+    # Sum the utilization over the core less the keep-out
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) - overlap(core, KEEPOUT)
     cell_area = 0.0
     macro_area = 0.0
-    for component in design["components"].values():
-        master = masters[component["master"]]
-        width, height = master["size"]
-        if master["class"][0] == "BLOCK":
-            macro_area += width * height
-        elif master["class"] == ["CORE"]:
-            cell_area += width * height
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.isBlock():
+            macro_area += area
+        elif master.getType() == "CORE":
+            cell_area += area
     utilization = (cell_area + macro_area) / core_area
     report(f"check: utilization {100 * utilization:.2f}% over the core less the keep-out "
-          f"({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, {core_area:.0f} um2)")
+           f"({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, {core_area:.0f} um2)")
     if not UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1]:
         failures.append(f"utilization: {100 * utilization:.2f}% is outside {100 * UTILIZATION_RANGE[0]:.0f} "
                         f"to {100 * UTILIZATION_RANGE[1]:.0f}%")
 
 
-def pin_edge(design, pin):
-    dbu = design["dbu"]
-    die = tuple(value / dbu for value in design["die"])
-    port = pin["ports"][0]
-    x = port["x"] / dbu
-    y = port["y"] / dbu
-    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
-    return min(distances, key=distances.get), x, y
-
-
-def check_pins(design, failures):
-    dbu = design["dbu"]
-    die = tuple(value / dbu for value in design["die"])
-    keepout = find_keepout(design)
+def check_pins(block, tracks, failures):
+    dbu = block.getDbUnitsPerMicron()
+    die = box_um(block.getDieArea(), dbu)
     counts = {}
-    for name, pin in sorted(design["pins"].items()):
-        if not pin["ports"]:
+    for bterm in sorted(block.getBTerms(), key=lambda item: item.getName()):
+        name = bterm.getName()
+        bpins = [bpin for bpin in bterm.getBPins() if bpin.getPlacementStatus() not in ("NONE", "UNPLACED")]
+        if not bpins:
             failures.append(f"pins: {name} is not placed")
             continue
-        if pin["use"] in ("POWER", "GROUND"):
-            layers = {port["layer"] for port in pin["ports"]}
-            if layers != {SUPPLY_LAYER}:
-                failures.append(f"pins: supply {name} uses {sorted(layers)}, not {SUPPLY_LAYER} alone")
+        layers = [box.getTechLayer().getName() for bpin in bpins for box in bpin.getBoxes()]
+        if bterm.getSigType() in SUPPLY:
+            if set(layers) != {SUPPLY_LAYER}:
+                failures.append(f"pins: supply {name} uses {sorted(set(layers))}, not {SUPPLY_LAYER} alone")
             continue
         wanted = [(edge, layer) for edge, layer, patterns in PIN_EDGES
                   if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
         if not wanted:
             failures.append(f"pins: {name} has no edge")
             continue
+
+        # Find the edge nearest to the pin's centre
         edge, layer = wanted[0]
-        found, x, y = pin_edge(design, pin)
+        box = box_um(bpins[0].getBBox(), dbu)
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        found = min(distances, key=distances.get)
         counts[edge] = counts.get(edge, 0) + 1
         if found != edge:
             failures.append(f"pins: {name} is on the {found} edge, not the {edge}")
-        if pin["ports"][0]["layer"] != layer:
-            failures.append(f"pins: {name} is on {pin['ports'][0]['layer']}, not {layer}")
-        if keepout and keepout[0] <= x <= keepout[2] and keepout[1] <= y <= keepout[3]:
+        if layers[0] != layer:
+            failures.append(f"pins: {name} is on {layers[0]}, not {layer}")
+        if KEEPOUT[0] <= x <= KEEPOUT[2] and KEEPOUT[1] <= y <= KEEPOUT[3]:
             failures.append(f"pins: {name} lies at the keep-out")
+
+        # Hold the pin to the kit's tracks along its edge
+        axis, along = ("y", y) if found in ("west", "east") else ("x", x)
+        if layers[0] not in tracks:
+            failures.append(f"pins: {name} is on {layers[0]}, which has no tracks in the kit")
+        else:
+            offset, pitch = tracks[layers[0]][axis]
+            if not on_grid(along, pitch, offset):
+                failures.append(f"pins: {name} at {axis} = {along:.3f} um is off the kit's {layers[0]} tracks "
+                                f"({offset} + {pitch} i um)")
+
+        # Keep each clock near the middle of its edge
         if name in CLOCK_PINS:
             if edge in ("west", "east"):
                 middle, along, span = (die[1] + die[3]) / 2, y, die[3] - die[1]
@@ -361,79 +294,70 @@ def check_pins(design, failures):
     report("check: pins " + ", ".join(f"{count} {edge}" for edge, count in sorted(counts.items())))
 
 
-def check_macros(design, masters, sites, failures):
-    dbu = design["dbu"]
-    core = core_box(design, sites)
-    keepout = find_keepout(design)
+def check_macros(block, failures):
+    dbu = block.getDbUnitsPerMicron()
+    core = core_box(block, dbu)
+    site_width = block.getRows()[0].getSite().getWidth() / dbu
+    macros = [inst for inst in block.getInsts() if inst.isBlock()]
     found = {}
     for label, pattern, row, column in MACROS:
-        names = [name for name in design["components"] if re.fullmatch(pattern, name)]
-        if len(names) != 1:
-            failures.append(f"macros: {label} ({pattern}) matches {len(names)} instances")
+        insts = [inst for inst in macros if re.fullmatch(pattern, inst.getName())]
+        if len(insts) != 1:
+            failures.append(f"macros: {label} ({pattern}) matches {len(insts)} instances")
             continue
-        found[label] = names[0]
-    blocks = [name for name, component in design["components"].items()
-              if masters[component["master"]]["class"][0] == "BLOCK"]
-    if len(blocks) != len(MACROS):
-        failures.append(f"macros: {len(blocks)} macros, not {len(MACROS)}")
+        found[label] = insts[0]
+    if len(macros) != len(MACROS):
+        failures.append(f"macros: {len(macros)} macros, not {len(MACROS)}")
     if len(found) != len(MACROS):
         return
 
-    boxes = {label: placed_box(design, masters, name) for label, name in found.items()}
+    boxes = {label: box_um(inst.getBBox(), dbu) for label, inst in found.items()}
     for label, pattern, row, column in MACROS:
-        name = found[label]
-        component = design["components"][name]
+        inst = found[label]
         box = boxes[label]
-        master = masters[component["master"]]
-        report(f"check: {label} {name} {component['orient']} at ({box[0]:.2f}, {box[1]:.2f})")
-        if component["status"] != "FIXED":
-            failures.append(f"macros: {label} is {component['status']}, not FIXED")
-        if component["orient"] not in ("W", "E", "FW", "FE"):
-            failures.append(f"macros: {label} is not turned 90 degrees ({component['orient']})")
+        orient = DEF_ORIENT[inst.getOrient()]
+        report(f"check: {label} {inst.getName()} {orient} at ({box[0]:.2f}, {box[1]:.2f})")
+        if inst.getPlacementStatus() != "FIRM":
+            failures.append(f"macros: {label} is {inst.getPlacementStatus()}, not FIXED")
+        if orient not in ("W", "E", "FW", "FE"):
+            failures.append(f"macros: {label} is not turned 90 degrees ({orient})")
         margin = min(box[0] - core[0], box[1] - core[1], core[2] - box[2], core[3] - box[3])
         if margin < MACRO_EDGE_MIN_UM:
             failures.append(f"macros: {label} stands {margin:.2f} um inside the core edge")
         if not all(on_grid(value, MANUFACTURING_GRID_UM) for value in box):
             failures.append(f"macros: {label} is off the manufacturing grid")
-        site_width = sites[design["rows"][0][0]][0]
         if not on_grid(box[0] - core[0], site_width):
             failures.append(f"macros: {label} is off the site grid")
         if not on_grid(box[3], TOP_EDGE_GRID_UM, TOP_EDGE_OFFSET_UM):
             failures.append(f"macros: {label} top edge {box[3]:.3f} um is not {TOP_EDGE_OFFSET_UM} um "
                             f"above a multiple of {TOP_EDGE_GRID_UM} um")
-        if keepout and overlap(box, keepout) > 0:
+        if overlap(box, KEEPOUT) > 0:
             failures.append(f"macros: {label} overlaps the keep-out")
 
-        width, height = master["size"]
-        centre_x = (box[0] + box[2]) / 2
-        centre_y = (box[1] + box[3]) / 2
-        data = [transform(component["orient"], (pin["rect"][0] + pin["rect"][2]) / 2,
-                          (pin["rect"][1] + pin["rect"][3]) / 2, width, height)
-                for pin_name, pin in master["pins"].items() if pin_name.startswith("dout0[")]
-        data_x = box[0] + sum(point[0] for point in data) / len(data)
-        control = master["pins"]["addr0[8]"]["rect"]
-        control_y = box[1] + transform(component["orient"], (control[0] + control[2]) / 2,
-                                       (control[1] + control[3]) / 2, width, height)[1]
-        data_side = "east" if data_x > centre_x else "west"
-        control_side = "north" if control_y > centre_y else "south"
+        # Find the sides of the port 0 data and control pins
+        data = [centre(iterm.getBBox())[0] for iterm in inst.getITerms()
+                if iterm.getMTerm().getName().startswith("dout0[")]
+        data_x = sum(data) / len(data) / dbu
+        control_y = centre(inst.findITerm("addr0[8]").getBBox())[1] / dbu
+        data_side = "east" if data_x > (box[0] + box[2]) / 2 else "west"
+        control_side = "north" if control_y > (box[1] + box[3]) / 2 else "south"
         if data_side != PORT0_SIDE[column]:
             failures.append(f"macros: port 0 of {label} faces {data_side}, not {PORT0_SIDE[column]}")
         if control_side != CONTROL_SIDE[row]:
             failures.append(f"macros: port 0 control of {label} faces {control_side}, not {CONTROL_SIDE[row]}")
 
-    # Rows and columns of the array
+    # Check the rows and columns of the array
     for row in ("south", "north"):
         labels = [label for label, pattern, macro_row, column in sorted(MACROS, key=lambda item: item[3])
                   if macro_row == row]
-        bottoms = {round(boxes[label][1], 3) for label in labels}
-        if len(bottoms) != 1:
+        if len({round(boxes[label][1], 3) for label in labels}) != 1:
             failures.append(f"macros: the {row} row is not aligned")
         for west, east in zip(labels, labels[1:]):
             gap = boxes[east][0] - boxes[west][2]
             if gap < CHANNEL_MIN_UM:
                 failures.append(f"macros: channel between {west} and {east} is {gap:.2f} um")
-        if keepout and keepout[1] < boxes[labels[-1]][3]:
-            gap = keepout[0] - boxes[labels[-1]][2]
+        if KEEPOUT[1] < boxes[labels[-1]][3]:
+            gap = KEEPOUT[0] - boxes[labels[-1]][2]
             if gap < CHANNEL_MIN_UM:
                 failures.append(f"macros: channel between {labels[-1]} and the keep-out is {gap:.2f} um")
     for south, north in [("C0", "C1")] + [(f"B{bank}", f"B{bank + 4}") for bank in range(4)]:
@@ -444,127 +368,118 @@ def check_macros(design, masters, sites, failures):
             failures.append(f"macros: middle channel above {south} is {gap:.2f} um")
 
 
-class Netlist:
-    def __init__(self, design, masters):
-        self.design = design
-        self.masters = masters
-        self.net_of = {}
-        for net, members in design["nets"].items():
-            for member in members:
-                self.net_of[member] = net
-        self.port_of_net = {}
-        for name, pin in design["pins"].items():
-            if pin["net"]:
-                self.port_of_net.setdefault(pin["net"], []).append((name, pin["direction"]))
+class Cells:
+    # Pin roles of each master, read once
+    def __init__(self):
+        self.masters = {}
 
-    def master(self, inst):
-        return self.masters[self.design["components"][inst]["master"]]
-
-    def direction(self, inst, pin):
-        return self.master(inst)["pins"][pin]["direction"]
-
-    def signal_inputs(self, inst):
-        return [pin for pin, info in self.master(inst)["pins"].items()
-                if info["direction"] == "INPUT" and info["use"] not in ("POWER", "GROUND")]
-
-    def outputs(self, inst):
-        return [pin for pin, info in self.master(inst)["pins"].items() if info["direction"] == "OUTPUT"]
-
-    def is_flop(self, inst):
-        pins = self.master(inst)["pins"]
-        return ("CLK" in pins or "CLK_N" in pins) and ("Q" in pins or "Q_N" in pins)
-
-    def driver(self, net):
-        for name, direction in self.port_of_net.get(net, []):
-            if direction == "INPUT":
-                return ("port", name)
-        for inst, pin in self.design["nets"].get(net, []):
-            if inst != "PIN" and inst in self.design["components"] and self.direction(inst, pin) == "OUTPUT":
-                return ("cell", inst)
-        return ("none", None)
+    def pins(self, inst):
+        master = inst.getMaster()
+        if master.getName() not in self.masters:
+            terms = {term.getName(): term.getIoType() for term in master.getMTerms() if term.getSigType() not in SUPPLY}
+            names = set(terms)
+            self.masters[master.getName()] = {
+                "inputs": [name for name, io in terms.items() if io == "INPUT"],
+                "flop": bool(names & {"CLK", "CLK_N"}) and bool(names & {"Q", "Q_N"}),
+                "gate": {"CLK", "GCLK"} <= names,
+                "scan": "SCD" in names,
+            }
+        return self.masters[master.getName()]
 
     def source(self, net):
         # Follow buffers, inverters and clock gates back to a port, a flop or logic
         for _ in range(64):
-            kind, name = self.driver(net)
-            if kind != "cell":
-                return kind, name
-            if self.is_flop(name):
-                return "flop", name
-            pins = self.master(name)["pins"]
-            inputs = self.signal_inputs(name)
-            if "CLK" in pins and "GCLK" in pins:
-                net = self.net_of.get((name, "CLK"))
-            elif len(inputs) == 1:
-                net = self.net_of.get((name, inputs[0]))
-            else:
-                return "logic", name
             if net is None:
                 return "none", None
+            ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+            if ports:
+                return "port", ports[0]
+            drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getIoType() == "OUTPUT"]
+            if not drivers:
+                return "none", None
+            inst = drivers[0]
+            pins = self.pins(inst)
+            if pins["flop"]:
+                return "flop", inst.getName()
+            if pins["gate"]:
+                net = inst.findITerm("CLK").getNet()
+            elif len(pins["inputs"]) == 1:
+                net = inst.findITerm(pins["inputs"][0]).getNet()
+            else:
+                return "logic", inst.getName()
         return "none", None
 
     def loads(self, net):
+        # Follow buffers and inverters forward to the pins that end the net
         found = []
         pending = [net]
         seen = set()
         while pending:
             current = pending.pop()
-            if current in seen:
+            if current is None or current.getId() in seen:
                 continue
-            seen.add(current)
-            for inst, pin in self.design["nets"].get(current, []):
-                if inst == "PIN" or inst not in self.design["components"]:
+            seen.add(current.getId())
+            for iterm in current.getITerms():
+                if iterm.getMTerm().getIoType() != "INPUT":
                     continue
-                if self.direction(inst, pin) != "INPUT":
-                    continue
-                if len(self.signal_inputs(inst)) == 1 and not self.is_flop(inst):
-                    for output in self.outputs(inst):
-                        if (inst, output) in self.net_of:
-                            pending.append(self.net_of[(inst, output)])
+                inst = iterm.getInst()
+                pins = self.pins(inst)
+                if len(pins["inputs"]) == 1 and not pins["flop"]:
+                    pending += [output.getNet() for output in inst.getITerms()
+                                if output.getMTerm().getIoType() == "OUTPUT"]
                 else:
-                    found.append((inst, pin))
+                    found.append((inst.getName(), iterm.getMTerm().getName()))
         return found
 
 
-def check_chains(design, masters, failures):
-    netlist = Netlist(design, masters)
-    flops = [inst for inst in design["components"] if netlist.is_flop(inst)]
-    scan_flops = {inst for inst in flops if "SCD" in netlist.master(inst)["pins"]}
-    plain = [inst for inst in flops if inst not in scan_flops]
+def pin_net(block, inst_name, pin):
+    iterm = block.findInst(inst_name).findITerm(pin)
+    return iterm.getNet() if iterm is not None else None
+
+
+def check_chains(block, failures):
+    cells = Cells()
+    flops = [inst for inst in block.getInsts() if cells.pins(inst)["flop"]]
+    plain = [inst.getName() for inst in flops if not cells.pins(inst)["scan"]]
     if plain:
         failures.append(f"scan: {len(plain)} flops have no scan input, among them {plain[0]}")
 
+    # Find the clock port of each scan flop
     domains = {}
-    for inst in scan_flops:
-        clock_pin = "CLK" if (inst, "CLK") in netlist.net_of else "CLK_N"
-        kind, root = netlist.source(netlist.net_of.get((inst, clock_pin)))
-        domains[inst] = root if kind == "port" else None
+    for inst in flops:
+        if cells.pins(inst)["scan"]:
+            clock = inst.findITerm("CLK") or inst.findITerm("CLK_N")
+            kind, root = cells.source(clock.getNet())
+            domains[inst.getName()] = root if kind == "port" else None
 
     chained = set()
     for index, clock in enumerate(CHAIN_CLOCKS):
-        scan_in = design["pins"].get(f"scan_in[{index}]")
-        scan_out = design["pins"].get(f"scan_out[{index}]")
+        scan_in = block.findBTerm(f"scan_in[{index}]")
+        scan_out = block.findBTerm(f"scan_out[{index}]")
         if scan_in is None or scan_out is None:
             failures.append(f"scan: chain {index} has no scan_in or scan_out port")
             continue
-        kind, gate = netlist.source(scan_out["net"])
+        kind, gate = cells.source(scan_out.getNet())
         if kind != "logic":
             failures.append(f"scan: scan_out[{index}] is not driven by the test_mode gate")
             continue
-        gate_inputs = {netlist.net_of.get((gate, pin)) for pin in netlist.signal_inputs(gate)}
+        gate_inst = block.findInst(gate)
+        gate_inputs = {gate_inst.findITerm(pin).getNet().getId() for pin in cells.pins(gate_inst)["inputs"]
+                       if gate_inst.findITerm(pin).getNet() is not None}
 
+        # Walk from scan_in through each scan flop to the gate
         length = 0
         wrong_clock = 0
-        net = scan_in["net"]
+        net = scan_in.getNet()
         last = None
         while True:
-            loads = netlist.loads(net)
-            next_flops = [inst for inst, pin in loads if pin == "SCD" and inst in scan_flops]
+            loads = cells.loads(net)
+            next_flops = [inst for inst, pin in loads if pin == "SCD" and inst in domains]
             if len(next_flops) > 1:
                 failures.append(f"scan: chain {index} forks after {last or 'scan_in'}")
                 break
             if not next_flops:
-                reached = any((inst == gate) for inst, pin in loads) or net in gate_inputs
+                reached = any(inst == gate for inst, pin in loads) or (net is not None and net.getId() in gate_inputs)
                 if not reached:
                     failures.append(f"scan: chain {index} stops after {last or 'scan_in'} short of scan_out")
                 break
@@ -577,7 +492,7 @@ def check_chains(design, masters, failures):
             if domains.get(inst) != clock:
                 wrong_clock += 1
             last = inst
-            net = netlist.net_of.get((inst, "Q"))
+            net = pin_net(block, inst, "Q")
             if net is None:
                 failures.append(f"scan: {inst} has no Q net")
                 break
@@ -586,121 +501,192 @@ def check_chains(design, masters, failures):
             failures.append(f"scan: chain {index} is empty")
         if wrong_clock:
             failures.append(f"scan: chain {index} holds {wrong_clock} flops not clocked by {clock}")
-        if last is not None:
-            for pin in ("D", "RESET_B", "SET_B"):
-                if (last, pin) not in netlist.net_of:
-                    continue
-                kind, origin = netlist.source(netlist.net_of[(last, pin)])
-                first_stage = (kind == "port" and not origin.startswith("scan_")) or \
-                    (kind == "flop" and domains.get(origin) != domains.get(last))
-                if first_stage:
-                    failures.append(f"scan: chain {index} ends on a synchronizer's first stage, {last}")
-    missing = len(scan_flops - chained)
+
+        # End no chain on a synchronizer's first stage
+        origins = [cells.source(pin_net(block, last, pin)) for pin in ("D", "RESET_B", "SET_B")] if last else []
+        for kind, origin in origins:
+            if (kind == "port" and not origin.startswith("scan_")) or \
+                    (kind == "flop" and domains.get(origin) != domains.get(last)):
+                failures.append(f"scan: chain {index} ends on a synchronizer's first stage, {last}")
+    missing = len(set(domains) - chained)
     if missing:
         failures.append(f"scan: {missing} scan flops are in no chain")
 
 
-def check_layers(design, settings, failures):
+def wire_layers(net):
+    layers = set()
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    paths.begin(net.getWire())
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            if item.shape.isVia():
+                via = item.shape.getTechVia() or item.shape.getVia()
+                layers |= {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+            else:
+                layers.add(item.shape.getTechLayer().getName())
+    return layers
+
+
+def metal_level(layer):
+    return int(layer[3:]) if layer.startswith("met") else 0
+
+
+def check_layers(block, settings, failures):
     for name, value in LAYER_SETTINGS.items():
         if settings.get(name) != value:
             failures.append(f"layers: {name} is {settings.get(name)}, not {value}")
-    top = int(LAYER_SETTINGS["MAX_ROUTING_LAYER"][3:])
-    above = sorted(layer for layer in design["routed_layers"]
-                   if layer.startswith("met") and int(layer[3:]) > top)
+    top = metal_level(LAYER_SETTINGS["MAX_ROUTING_LAYER"])
+    routed = set()
+    for net in block.getNets():
+        if net.isSpecial():
+            if net.getSigType() not in SUPPLY:
+                failures.append(f"layers: special net {net.getName()} is {net.getSigType()}, not a supply")
+        elif net.getWire() is not None:
+            routed |= wire_layers(net)
+    above = sorted(layer for layer in routed if metal_level(layer) > top)
     if above:
         failures.append(f"layers: signal wires on {above}")
-    for name, use in design["special_nets"].items():
-        if use not in ("POWER", "GROUND"):
-            failures.append(f"layers: special net {name} is {use}, not a supply")
-    for name, pin in design["pins"].items():
-        if pin["use"] not in ("POWER", "GROUND"):
-            for port in pin["ports"]:
-                if port["layer"] and int(port["layer"][3:]) > top:
-                    failures.append(f"layers: signal pin {name} on {port['layer']}")
+    for bterm in block.getBTerms():
+        if bterm.getSigType() not in SUPPLY:
+            for bpin in bterm.getBPins():
+                for box in bpin.getBoxes():
+                    if metal_level(box.getTechLayer().getName()) > top:
+                        failures.append(f"layers: signal pin {bterm.getName()} on {box.getTechLayer().getName()}")
     report(f"check: routing layers {LAYER_SETTINGS['MIN_ROUTING_LAYER']} to {LAYER_SETTINGS['MAX_ROUTING_LAYER']}, "
-          f"{SUPPLY_LAYER} for supplies")
+           f"{SUPPLY_LAYER} for supplies")
 
 
-def run_checks(design, masters, sites, settings):
+def run_checks(block, settings, tracks):
     failures = []
-    check_outline(design, masters, sites, failures)
-    check_pins(design, failures)
-    check_macros(design, masters, sites, failures)
-    check_chains(design, masters, failures)
-    check_layers(design, settings, failures)
+    check_outline(block, failures)
+    check_pins(block, tracks, failures)
+    check_macros(block, failures)
+    check_chains(block, failures)
+    check_layers(block, settings, failures)
     return failures
 
 
-def mutations(design, masters, settings):
-    # Each bad input changes one thing that a check must catch
-    def moved_macro():
-        bad = copy.copy(design)
-        bad["components"] = dict(design["components"])
-        name = next(name for name in design["components"] if re.fullmatch(r"u_window[./]u_bank5[./]u_macro", name))
-        bad["components"][name] = dict(design["components"][name], x=design["components"][name]["x"] - 46 * design["dbu"])
-        return "bank B5 moved 46 um west", bad, settings
+# Bad copies for the self-test, each made on a fresh read of the layout
+def replace_macro(block, label, dx=0, mirror=False):
+    # Turning a macro moves its origin, so put its corner back where it was
+    pattern = next(pattern for name, pattern, row, column in MACROS if name == label)
+    inst = next(inst for inst in block.getInsts() if inst.isBlock() and re.fullmatch(pattern, inst.getName()))
+    x, y = inst.getLocation()
+    inst.setPlacementStatus("PLACED")
+    if mirror:
+        flipped = {"R90": "MXR90", "MXR90": "R90", "R270": "MYR90", "MYR90": "R270"}
+        inst.setOrient(flipped.get(inst.getOrient(), "R0"))
+    inst.setLocation(x + dx, y)
+    inst.setPlacementStatus("FIRM")
 
-    def turned_macro():
-        bad = copy.copy(design)
-        bad["components"] = dict(design["components"])
-        name = next(name for name in design["components"] if re.fullmatch(r"u_window[./]u_bank1[./]u_macro", name))
-        flipped = {"W": "FW", "FW": "W", "E": "FE", "FE": "E"}
-        bad["components"][name] = dict(design["components"][name],
-                                       orient=flipped.get(design["components"][name]["orient"], "N"))
-        return "bank B1 mirrored", bad, settings
 
-    def pin_on_wrong_edge():
-        bad = copy.copy(design)
-        bad["pins"] = dict(design["pins"])
-        pin = design["pins"]["clk"]
-        port = dict(pin["ports"][0], x=design["die"][2] - 200)
-        bad["pins"]["clk"] = dict(pin, ports=[port])
-        return "clk moved to the east edge", bad, settings
+def move_pin(block, name, dx, dy):
+    bterm = block.findBTerm(name)
+    bpin = bterm.getBPins()[0]
+    boxes = [(box.getTechLayer(), box.xMin() + dx, box.yMin() + dy, box.xMax() + dx, box.yMax() + dy)
+             for box in bpin.getBoxes()]
+    status = bpin.getPlacementStatus()
+    odb.dbBPin.destroy(bpin)
+    bpin = odb.dbBPin.create(bterm)
+    for box in boxes:
+        odb.dbBox.create(bpin, *box)
+    bpin.setPlacementStatus(status)
 
-    def small_keepout():
-        bad = copy.copy(design)
-        bad["blockages"] = []
-        for blockage in design["blockages"]:
-            box = blockage["box"]
-            if blockage["kind"] == "placement" and not blockage["soft"] and box[2] == design["die"][2]:
-                blockage = dict(blockage, box=(box[0] + (box[2] - box[0]) // 2, box[1], box[2], box[3]))
-            bad["blockages"].append(blockage)
-        return "keep-out halved", bad, settings
 
-    def broken_chain():
-        bad = copy.copy(design)
-        bad["nets"] = dict(design["nets"])
-        for net, members in design["nets"].items():
-            scan_inputs = [member for member in members if member[1] == "SCD"]
-            if scan_inputs:
-                bad["nets"][net] = [member for member in members if member != scan_inputs[0]]
-                break
-        return "one scan input cut", bad, settings
+def clock_pin_east(block, settings):
+    die = block.getDieArea()
+    box = block.findBTerm("clk").getBPins()[0].getBBox()
+    move_pin(block, "clk", die.xMax() - box.xMax(), (die.yMax() - box.yMax() - box.yMin()) // 2)
 
-    def signal_on_met5():
-        return "MAX_ROUTING_LAYER set to met5", design, dict(settings, MAX_ROUTING_LAYER="met5")
 
-    return [moved_macro, turned_macro, pin_on_wrong_edge, small_keepout, broken_chain, signal_on_met5]
+def halve_keepout(block, settings):
+    frozen = tuple(round(value * block.getDbUnitsPerMicron()) for value in KEEPOUT)
+    for blockage in block.getBlockages():
+        if not blockage.isSoft() and corners(blockage.getBBox()) == frozen:
+            odb.dbBlockage.destroy(blockage)
+    for obstruction in block.getObstructions():
+        if corners(obstruction.getBBox()) == frozen:
+            odb.dbObstruction.destroy(obstruction)
+    x0, y0, x1, y1 = frozen
+    odb.dbBlockage.create(block, (x0 + x1) // 2, y0, x1, y1)
+    for layer in KEEPOUT_LAYERS:
+        odb.dbObstruction.create(block, block.getTech().findLayer(layer), (x0 + x1) // 2, y0, x1, y1)
+
+
+def widen_die(block, settings):
+    die = block.getDieArea()
+    site = block.getRows()[0].getSite().getWidth()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + site, die.yMax()))
+
+
+def remove_top_row(block, settings):
+    top = max(row.getBBox().yMin() for row in block.getRows())
+    for row in block.getRows():
+        if row.getBBox().yMin() == top:
+            odb.dbRow.destroy(row)
+
+
+def cut_scan_input(block, settings):
+    scan_input = next(iterm for net in block.getNets() for iterm in net.getITerms()
+                      if iterm.getMTerm().getName() == "SCD")
+    scan_input.disconnect()
+
+
+def wire_on_met5(block, settings):
+    dbu = block.getDbUnitsPerMicron()
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire.create(block.findBTerm("rst_n").getNet()))
+    encoder.newPath(block.getTech().findLayer("met5"), "ROUTED")
+    encoder.addPoint(100 * dbu, 100 * dbu)
+    encoder.addPoint(110 * dbu, 100 * dbu)
+    encoder.end()
+
+
+BAD_COPIES = [
+    ("bank B5 moved 46 um west",
+     lambda block, settings: replace_macro(block, "B5", dx=-46 * block.getDbUnitsPerMicron())),
+    ("bank B1 mirrored", lambda block, settings: replace_macro(block, "B1", mirror=True)),
+    ("clk moved to the east edge", clock_pin_east),
+    ("rst_n moved half a met3 track north",
+     lambda block, settings: move_pin(block, "rst_n", 0, round(0.34 * block.getDbUnitsPerMicron()))),
+    ("keep-out halved", halve_keepout),
+    ("die widened by one site", widen_die),
+    ("top row removed", remove_top_row),
+    ("one scan input cut", cut_scan_input),
+    ("rst_n wired on met5", wire_on_met5),
+    ("MAX_ROUTING_LAYER set to met5", lambda block, settings: settings.update(MAX_ROUTING_LAYER="met5")),
+]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets.")
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF files")
-    parser.add_argument("--config", required=True, help="the flow's settings (config.mk)")
-    parser.add_argument("--self-test", action="store_true", help="also check that bad copies of the DEF fail")
+    parser.add_argument("--def", dest="def_file", type=Path, required=True, help="placed DEF")
+    parser.add_argument("--lef", type=Path, action="append", required=True,
+                        help="technology LEF first, then cell and macro LEFs")
+    parser.add_argument("--config", type=Path, required=True, help="the flow's settings (config.mk)")
+    parser.add_argument("--tracks", type=Path, required=True, help="the platform's track file (make_tracks.tcl)")
+    parser.add_argument("--self-test", action="store_true", help="also check that bad copies of the layout fail")
     args = parser.parse_args()
 
     print(f"check: reading {args.def_file}")
-    masters, sites = read_lef(args.lef)
-    design = read_def(args.def_file)
+    for path in args.lef + [args.def_file, args.config, args.tracks]:
+        if not path.is_file():
+            abort(f"missing {path}")
     settings = read_config(args.config)
-    unknown = sorted({component["master"] for component in design["components"].values()} - set(masters))
-    if unknown:
-        print(f"check: FAIL, no LEF for {unknown[:5]}")
-        return 1
+    tracks = read_tracks(args.tracks)
+    if not tracks:
+        abort(f"no make_tracks lines in {args.tracks}")
+    try:
+        layout = read_layout(args.lef, args.def_file)
+    except RuntimeError as error:
+        abort(f"cannot read the layout ({error})")
+    block = layout[2]
+    if block is None:
+        abort(f"no design in {args.def_file}")
 
-    failures = run_checks(design, masters, sites, settings)
+    failures = run_checks(block, settings, tracks)
     for failure in failures:
         print(f"check: FAIL {failure}")
     if failures:
@@ -710,11 +696,14 @@ def main():
 
     if args.self_test:
         missed = 0
-        for mutation in mutations(design, masters, settings):
-            label, bad, bad_settings = mutation()
+        for label, spoil in BAD_COPIES:
             print(f"self-test: {label}")
+            with silenced():
+                bad_layout = read_layout(args.lef, args.def_file)
+            bad_settings = dict(settings)
+            spoil(bad_layout[2], bad_settings)
             progress["quiet"] = True
-            caught = run_checks(bad, masters, sites, bad_settings)
+            caught = run_checks(bad_layout[2], bad_settings, tracks)
             progress["quiet"] = False
             if caught:
                 print(f"self-test: caught, {caught[0]}" + (f" and {len(caught) - 1} more" if len(caught) > 1 else ""))

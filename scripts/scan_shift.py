@@ -5,12 +5,12 @@ import argparse
 import math
 import os
 import re
-import shlex
-import subprocess
 import sys
 import time
 from collections import defaultdict
 from pathlib import Path
+
+import simulator
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A" / "libs.ref"
@@ -283,15 +283,6 @@ def read_report(path):
     return chains
 
 
-def simulator_command(files, top):
-    # Take the simulator from the make include, so that this script names no tool
-    template = os.environ.get("SIM_RUN", "").strip()
-    if not template or "{files}" not in template or "{top}" not in template:
-        fail("SIM_RUN is not set, or lacks {files} and {top} (it gives the simulator's command)")
-    command = shlex.split(template.replace("{files}", str(files)).replace("{top}", top))
-    return command + shlex.split(os.environ.get("SIM_GATE_OPTIONS", ""))
-
-
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a stitched netlist.")
     parser.add_argument("--netlist", type=Path, default=DEFAULT_NETLIST)
@@ -395,20 +386,13 @@ def main():
     lines += [f"+delay{index}={delays[index]}" for index in range(CHAINS)]
     lines += [f"+invert={invert:02x}", f"+bits={args.bits}"]
     file_list.write_text("\n".join(lines) + "\n")
-    command = simulator_command(file_list, "scan_shift_tb")
+    try:
+        command = simulator.command(file_list, "scan_shift_tb", gate_level=True)
+    except simulator.SimulatorError as error:
+        fail(str(error))
     print(f"scan_shift: {' '.join(command)}")
     log_path = args.build / "scan_shift.log"
-    summary = None
-    with open(log_path, "w") as log:
-        process = subprocess.Popen(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        for line in process.stdout:
-            log.write(line)
-            if line.startswith("scan_shift:") or "rror" in line:
-                print(line.rstrip(), flush=True)
-            match = re.fullmatch(r"\s*(\d+) passed, (\d+) failed\s*", line)
-            if match:
-                summary = (int(match.group(1)), int(match.group(2)))
-        code = process.wait()
+    code, summary = simulator.run(command, log_path, "scan_shift:")
     print(f"scan_shift: simulator exit {code} after {time.monotonic() - started:.0f} s, log in {log_path}")
 
     # Add the bench's chains to the trace and report checks

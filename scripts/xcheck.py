@@ -4,12 +4,11 @@
 import argparse
 import json
 import os
-import re
-import shlex
-import subprocess
 import sys
 import time
 from pathlib import Path
+
+import simulator
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A" / "libs.ref"
@@ -27,19 +26,6 @@ def fail(message, passed=0, failed=1):
     print("xcheck: FAIL")
     print(f"{passed} passed, {failed} failed")
     sys.exit(1)
-
-
-def simulator_command(files, top, gate_level):
-    # Take the simulator from the make include, so that this script names no tool
-    template = os.environ.get("SIM_RUN", "").strip()
-    if not template:
-        fail("SIM_RUN is not set (it gives the simulator's command, with {files} and {top})")
-    if "{files}" not in template or "{top}" not in template:
-        fail(f"SIM_RUN has no {{files}} or {{top}} in it: {template}")
-    command = shlex.split(template.replace("{files}", str(files)).replace("{top}", top))
-    if gate_level:
-        command += shlex.split(os.environ.get("SIM_GATE_OPTIONS", ""))
-    return command
 
 
 def main():
@@ -85,21 +71,14 @@ def main():
     file_list.write_text("\n".join(lines) + "\n")
 
     # Run the harness and echo its lines as they come
-    command = simulator_command(file_list, "xcheck_tb", args.netlist is not None)
+    try:
+        command = simulator.command(file_list, "xcheck_tb", args.netlist is not None)
+    except simulator.SimulatorError as error:
+        fail(str(error))
     print(f"xcheck: {label}")
     print(f"xcheck: {' '.join(command)}")
     log_path = args.build / "xcheck.log"
-    summary = None
-    with open(log_path, "w") as log:
-        process = subprocess.Popen(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        for line in process.stdout:
-            log.write(line)
-            if line.startswith("xcheck:") or "rror" in line:
-                print(line.rstrip(), flush=True)
-            match = re.fullmatch(r"\s*(\d+) passed, (\d+) failed\s*", line)
-            if match:
-                summary = (int(match.group(1)), int(match.group(2)))
-        code = process.wait()
+    code, summary = simulator.run(command, log_path, "xcheck:")
     seconds = time.monotonic() - started
 
     # Judge the run
