@@ -34,7 +34,7 @@ if {$saft_mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
     # Hold scan_en high: the scan flops take SCD and every clock gate is open.
     set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$saft_mode ne "flow"} {
     # Hold test_mode low: the reset synchronizers are in use and scan_out is held at 0.
     set_case_analysis 0 [get_ports test_mode]
     # Hold scan_en low: the scan flops take D and the clock gates follow their enables.
@@ -139,6 +139,16 @@ if {$saft_mode eq "shift" || $saft_mode eq "flow"} {
     set_input_delay {*}$axil_ports -min 0.0 [get_ports {scan_in[7]}]
     set_output_delay {*}$axil_ports -max [expr {0.4 * $axil_period}] [get_ports {scan_out[7]}]
     set_output_delay {*}$axil_ports -min 0.0 [get_ports {scan_out[7]}]
+}
+
+# Test controls
+# The flow leaves test_mode and scan_en free, with the scan ports' budget, so that
+# placement and repair see the functional paths, the shift paths and the reset
+# bypass together, and give scan_en a buffer tree. Sign-off times each mode with
+# both held.
+if {$saft_mode eq "flow"} {
+    set_input_delay {*}$core_ports -max [expr {0.4 * $core_period}] [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core_ports -min 0.0 [get_ports {scan_en test_mode}]
 }
 
 # Resets

@@ -52,3 +52,96 @@ foreach bterm [$block getBTerms] {
   lappend buffered [$bterm getName]
 }
 puts "Buffered [llength $buffered] outputs: $buffered"
+
+# Clock gate copies
+# A gate whose registers spread over the die gets a deep tree behind it, and its
+# registers then come late. Split the registers of each gate into groups of at
+# most 12 within 60 um, which the gate drives alone within the slew limit, and
+# give each further group a copy of the gate beside it, with the same enable and
+# test enable. The gate itself moves to its own group.
+proc split_sinks {sinks} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 12 && max($width, $height) <= 60 * $dbu} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+proc group_centre {iterms} {
+  set total_x 0
+  set total_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr total_x $x
+    incr total_y $y
+  }
+  return [list [expr {$total_x / [llength $iterms]}] [expr {$total_y / [llength $iterms]}]]
+}
+
+set copies 0
+foreach gate [$block getInsts] {
+  if {![string match *dlclkp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set groups [split_sinks $sinks]
+  lassign [group_centre [lindex $groups 0]] x y
+  $gate setLocation $x $y
+  foreach group [lrange $groups 1 end] {
+    incr copies
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copies"]
+    set net [odb::dbNet_create $block "[$gated getName]_copy$copies"]
+    $net setSigType CLOCK
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [group_centre $group] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+}
+global_connect
+puts "Made $copies copies of clock gates"
+
+# Trunk of clk
+# The clock pin stands on the south edge, and the registers lie about the middle
+# channel between the two bank rows. A clkbuf_16 at the pin drives the trunk north
+# on met3 and met4 to the tree's root, which the tree builder puts at the middle of
+# the registers. The trunk needs no repeater, because its RC delay is under 20 ps
+# (see the plan).
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clock_net [[$block findBTerm clk] getNet]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_buffer [insert_buffer -net [get_nets [$clock_net getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+  -location [list [expr {double($pin_x) / $dbu}] [expr {double([$core yMin] + 4 * $row_height) / $dbu}]] \
+  -buffer_name clk_pin_buffer -net_name clk_trunk]
+set root_net [[[$block findInst [get_full_name $pin_buffer]] findITerm X] getNet]
+set_dont_touch $pin_buffer
+puts [format "Trunk of clk from its pin at %.1f um" [expr {double($pin_x) / $dbu}]]
+
+# Give the tree builder axil_clk and the trunk net, so that it builds below the
+# trunk and leaves the trunk buffer alone. The gates drive their registers themselves.
+set tree_nets [list [[[$block findBTerm axil_clk] getNet] getName] [$root_net getName]]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
+puts "Tree builder works on [llength $tree_nets] clock nets"

@@ -3,6 +3,16 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Keep every clock gate at sdlclkp_4, whose clock pin the router reaches with a
+# straight via stack (see clock_align.tcl). The tree builder sizes some down.
+set gate_master sky130_fd_sc_hd__sdlclkp_4
+foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *] {
+  if {[get_property $gate ref_name] ne $gate_master} {
+    replace_cell $gate $gate_master
+  }
+}
+set_dont_touch [get_cells -filter "ref_name == $gate_master" *]
+
 # Mean latency of a clock's registers at the slow corner, macros and clock gates left out
 proc mean_register_latency {clock} {
   set total 0.0
@@ -24,40 +34,41 @@ proc mean_register_latency {clock} {
   return [expr {$total / $count}]
 }
 
-# Follow a clock from its port through the tree's buffers and inverters, never
-# through a clock gate, and return the upright nets between the port net and the
-# register leaves with the places of their cells
-proc upright_tree_nets {port_name} {
-  set block [ord::get_db_block]
+# Walk a clock net through buffers and inverters, never through a clock gate, and
+# return each net that carries the clock unturned, with its driver's place, its
+# arrival at the slow corner, and the register clock pins on it. The first net has
+# no driver of its own in the list.
+proc clock_tree_nets {start} {
   set found {}
-  set level [list [list [[$block findBTerm $port_name] getNet] 0]]
+  set level [list [list $start 0 ""]]
   while {[llength $level] > 0} {
     set next {}
     foreach item $level {
-      lassign $item net inverted
-      set registers 0
-      set places {}
+      lassign $item net inverted driver
+      set registers {}
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        lappend places [$inst getLocation]
-        if {![$iterm isInputSignal] || [$master isBlock]} {
+        if {![$iterm isInputSignal] || [$master isBlock] || [string match *dlclkp* [$master getName]]} {
           continue
         }
-        if {[$master isSequential] && ![string match *dlclkp* [$master getName]]} {
-          incr registers
+        if {[$master isSequential]} {
+          lappend registers $iterm
           continue
         }
-        set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
         set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
-        if {[llength $inputs] != 1 || [llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+        if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
           continue
         }
         set flip [string match *inv* [$master getName]]
-        lappend next [list [[lindex $outputs 0] getNet] [expr {$inverted ^ $flip}]]
+        lappend next [list [[lindex $outputs 0] getNet] [expr {$inverted ^ $flip}] [lindex $outputs 0]]
       }
-      if {$registers == 0 && !$inverted && [llength [$net getBTerms]] == 0} {
-        lappend found [list $net $places]
+      if {$driver eq ""} {
+        lappend found [list $net 0 0 "" $registers]
+      } elseif {!$inverted} {
+        lassign [[$driver getInst] getLocation] x y
+        set arrival [get_property [sta::db_to_sta_pin $driver] arrival_max_rise]
+        lappend found [list $net $x $y $arrival $registers]
       }
     }
     set level $next
@@ -65,52 +76,71 @@ proc upright_tree_nets {port_name} {
   return $found
 }
 
-# Hang each SRAM clock pin on the nearest upright tree net above the register
-# leaves, through a buffer beside that net's nearest cell. The face registers are
-# gated, so the nearest register leaf can lie far from the macro, and a macro pin
-# straight on an upper net would take that net off met3 and met4 in routing. The
-# pins on the west faces of C0 and C1 lie about 1.1 mm from any such net: a pin
-# further than 700 um gets a second buffer halfway, to keep its slew under 0.5 ns.
-set macro_buffer sky130_fd_sc_hd__clkbuf_8
-set nets_by_port {}
+# Mean arrival at the slow corner over a list of register clock pins
+proc mean_arrival {iterms} {
+  set total 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+# Pick the tree net whose arrival comes nearest the wanted one, at 0.3 ns a
+# millimetre of the way to it, so that a far net must earn its wire
+proc nearest_arrival {nets wanted x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach candidate $nets {
+    lassign $candidate net net_x net_y arrival
+    if {$arrival eq ""} {
+      continue
+    }
+    set distance [expr {double(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]
+    set cost [expr {abs($arrival - $wanted) + 0.0003 * $distance}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $net $cost $distance]
+    }
+  }
+  return $best
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Aim the SRAM clock pins at the mean arrival of the registers that hang on the
+# tree itself, without a gate between
+set tree [clock_tree_nets [[$block findBTerm clk] getNet]]
+set ungated {}
+foreach item $tree {
+  lappend ungated {*}[lindex $item 4]
+}
+set aim [mean_arrival $ungated]
+puts [format "clk: %d registers on the tree itself, mean arrival %.3f ns" [llength $ungated] $aim]
+
+# Hang each SRAM clock pin through a clock buffer on the tree net that meets the
+# aim less the buffer's delay. A macro pin straight on an upper net would take
+# that net off met3 and met4 in routing.
+set macro_buffer sky130_fd_sc_hd__buf_8
+set macro_buffer_delay 0.45
 set hung {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name port_name
-  if {![dict exists $nets_by_port $port_name]} {
-    set nets [upright_tree_nets $port_name]
-    if {[llength $nets] == 0} {
-      utl::error FLW 972 "Clock $port_name has no upright tree net to hang the SRAM clock pins on."
-    }
-    dict set nets_by_port $port_name $nets
-  }
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach candidate [dict get $nets_by_port $port_name] {
-    lassign $candidate net places
-    foreach place $places {
-      lassign $place x y
-      set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-      if {$best eq "" || $distance < [lindex $best 2]} {
-        set best [list $net $place $distance]
-      }
-    }
-  }
-  lassign $best net place distance
-  set buffers [expr {$distance > 700.0 ? 2 : 1}]
-  lassign $place start_x start_y
+  lassign [nearest_arrival $tree [expr {$aim - $macro_buffer_delay}] $pin_x $pin_y] \
+    net cost distance
   $iterm connect $net
-  for {set index 0} {$index < $buffers} {incr index} {
-    set share [expr {double($index) / $buffers}]
-    set location [list [expr {($start_x + $share * ($pin_x - $start_x)) / $dbu}] \
-      [expr {($start_y + $share * ($pin_y - $start_y)) / $dbu}]]
-    insert_buffer -load_pins [get_pins $inst_name/$pin_name] -buffer_cell $macro_buffer -location $location \
-      -buffer_name sram_clock_buffer -net_name sram_clock
-  }
-  lappend hung [list $inst_name/$pin_name [$net getName] $distance]
+  insert_buffer -load_pins [sta::db_to_sta_pin $iterm] -buffer_cell $macro_buffer \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name sram_clock_buffer -net_name sram_clock
+  lappend hung [list $iterm [$net getName] $distance]
 }
 puts "Hung [llength $hung] SRAM clock pins on the register tree"
 
@@ -158,17 +188,11 @@ source $::env(FLOW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Free test_mode and scan_en, which the flow constraints hold at 0. In shift mode
-# rst_n reaches every register through the reset bypass, within the same 12.5 ns
-# bound, and the repair must see that path too. Held constant, scan_en also loses
-# its buffer tree in repair, and its slew is judged in every mode.
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-
 # Repair setup and hold at both corners
 repair_timing_helper
 
-# Legalize the repair buffers
+# Fix the upper clock cells in place and legalize the repair buffers around them
+source [file join [file dirname [info script]] clock_align.tcl]
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
 check_placement -verbose
@@ -179,8 +203,8 @@ set mean [mean_register_latency clk]
 set report [open $::env(REPORTS_DIR)/sram_clock_pins.rpt w]
 puts $report [format "register_mean_ns %.3f" $mean]
 foreach item $hung {
-  lassign $item pin net distance
-  puts $report [format "%s net %s %.1f um latency_ns %.3f" $pin $net $distance \
-    [get_property [get_pins $pin] arrival_max_rise]]
+  lassign $item iterm net distance
+  puts $report [format "%s/%s net %s %.1f um latency_ns %.3f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    $net $distance [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]]
 }
 close $report
