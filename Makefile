@@ -229,11 +229,27 @@ gds: $(ROUTED_GDS)
 # Hand-off views
 # One session for each corner writes its timing view, from the functional SDC with its
 # drivers left out. The SDC of each mode is the one that the routed timing read, with
-# the port budgets against this tree's registers.
+# the port budgets against this tree's registers. The typical corner is extracted here
+# from the routed database, since sign-off times only the slow and fast ones.
+# The SRAM kit has a typical Liberty view only, which every corner reads, so the macro
+# arcs of the slow and fast views, and the figures of every path through a macro, are
+# estimates.
+# The rule report of the routed layout is handed off as it stands, because sign-off
+# fails on its breaches. The views fail where the report is not written, a rule is
+# left unjudged, the abstract breaks a rule or a view is missing.
 VIEWS_DIR := $(CURDIR)/build/views
-VIEW_CORNERS := slow fast
-HANDOFF_INPUTS = $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SDC_FILES) \
-    $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/timing_view.tcl scripts/check_rules.py
+VIEW_CORNERS := slow fast typical
+VIEW_FILES = saft.gds saft.def saft.v saft.lef saft_pins.txt rules.rpt \
+    $(foreach corner,$(VIEW_CORNERS),saft_$(corner).spef saft_$(corner).lib) \
+    $(foreach mode,$(FINAL_MODES),saft_$(mode).sdc)
+export TYPICAL_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+export TYPICAL_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+    $(FLOW_BUILD)/macro/$(SRAM_NAME)_TT_1p8V_25C.lib
+ABSTRACT_LEF = $(FLOW_RESULTS)/7_1_abstract.lef
+VIEWS_RULES_LOG = $(FLOW_BUILD)/logs/7_4_rules.log
+HANDOFF_INPUTS = $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SDC_FILES) $(TYPICAL_RCX_RULES) $(TYPICAL_LIB_FILES) \
+    $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/abstract_overlap.py $(FLOW_SCRIPTS)/extract.tcl \
+    $(FLOW_SCRIPTS)/timing_view.tcl scripts/check_rules.py
 
 $(VIEWS_DIR)/inputs.sha256: STAMP_FILES = $(HANDOFF_INPUTS)
 $(VIEWS_DIR)/inputs.sha256: STAMP_NOTE = $(LAYOUT_VERSION)
@@ -241,19 +257,30 @@ $(VIEWS_DIR)/inputs.sha256: $(HANDOFF_INPUTS) FORCE | route-defined
 	@$(update_stamp)
 
 $(VIEWS_DIR)/pass: $(VIEWS_DIR)/inputs.sha256
-	@rm -f $@
+	@rm -f $@ $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@mkdir -p $(VIEWS_DIR)
 	cp $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(VIEWS_DIR)/
 	$(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=7_1_abstract \
-	    LEF_FILE=$(VIEWS_DIR)/saft.lef PIN_FILE=$(VIEWS_DIR)/saft_pins.txt run
+	    LEF_FILE=$(ABSTRACT_LEF) PIN_FILE=$(VIEWS_DIR)/saft_pins.txt run
+	$(PYTHON) $(FLOW_SCRIPTS)/abstract_overlap.py $(ROUTED_DEF) $(ABSTRACT_LEF) $(VIEWS_DIR)/saft.lef
+	$(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=7_2_extract_typical CORNER=typical \
+	    SPEF_FILE=$(VIEWS_DIR)/saft_typical.spef run
+	cp $(FINAL_DIR)/saft_slow.spef $(FINAL_DIR)/saft_fast.spef $(VIEWS_DIR)/
 	@for corner in $(VIEW_CORNERS); do \
-	    cp $(FINAL_DIR)/saft_$$corner.spef $(VIEWS_DIR)/; \
-	    $(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/timing_view.tcl RUN_LOG_NAME_STEM=7_2_timing_view_$$corner \
-	        CORNER=$$corner MODE_SDC=$(CURDIR)/constraints/func.sdc SPEF_FILE=$(FINAL_DIR)/saft_$$corner.spef \
+	    $(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/timing_view.tcl RUN_LOG_NAME_STEM=7_3_timing_view_$$corner \
+	        CORNER=$$corner MODE_SDC=$(CURDIR)/constraints/func.sdc SPEF_FILE=$(VIEWS_DIR)/saft_$$corner.spef \
 	        LIBERTY_FILE=$(VIEWS_DIR)/saft_$$corner.lib run || exit 1; \
 	done
 	@for mode in $(FINAL_MODES); do cp $(FLOW_BUILD)/reports/final_$${mode}_slow.sdc $(VIEWS_DIR)/saft_$$mode.sdc; done
-	$(PYTHON) scripts/check_rules.py --def $(ROUTED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) --report $(VIEWS_DIR)/rules.rpt
+	@echo "views: checking the rules on $(ROUTED_DEF) and $(VIEWS_DIR)/saft.lef"
+	@$(PYTHON) scripts/check_rules.py --def $(ROUTED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
+	    --abstract $(VIEWS_DIR)/saft.lef --report $(VIEWS_DIR)/rules.rpt > $(VIEWS_RULES_LOG) 2>&1 \
+	    || echo "views: the rule check found breaches or failed, see $(VIEWS_RULES_LOG)"
+	@grep "^check_rules: \(PASS\|FAIL\|SKIP\) " $(VIEWS_RULES_LOG) | sed 's/^check_rules: /views: /'
+	@grep -q "^check_rules: report in" $(VIEWS_RULES_LOG) || { tail -20 $(VIEWS_RULES_LOG); exit 1; }
+	@! grep -q "^check_rules: FAIL .*not judged\|^check_rules: FAIL abstract" $(VIEWS_RULES_LOG)
+	@missing=""; for file in $(VIEW_FILES); do test -s $(VIEWS_DIR)/$$file || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "views: missing$$missing"; exit 1; fi
 	@touch $@
 
 .PHONY: views

@@ -24,8 +24,16 @@ FIRST_RESERVED = 5980
 RESERVED_PITCH = 4 * 920
 
 
+# Keep-out of the abstract cases at the northeast corner, beside the SRAM
+KEEPOUT = (746000, 480000, DIE[0], DIE[1])
+
+
 def reserved(index):
     return FIRST_RESERVED + index * RESERVED_PITCH
+
+
+def um(value):
+    return f"{value / 1000:.3f}".rstrip("0").rstrip(".")
 
 
 def header(design, components):
@@ -66,7 +74,7 @@ def nets(section, entries):
     return lines
 
 
-def rules_def(design, flaw, routed=True):
+def rules_def(design, flaw, routed=True, keepout=None):
     # Place a clock buffer, three flops, a mux4 and one SRAM above the rows
     components = [
         ("u_root", f"{CELL}clkbuf_4", 20240, ROW_Y, "N", "PLACED"),
@@ -83,6 +91,12 @@ def rules_def(design, flaw, routed=True):
     components.append(("u_nand", f"{CELL}nand2_1", nand_x, ROW_Y + ROW_HEIGHT, "FS", "PLACED"))
     lines = header(design, components)
     lines += pins([("clk", "met3", 400, 13600, 400, 150), ("axil_clk", "met2", 51750, 400, 70, 400)])
+
+    # Block the keep-out, with a soft blockage beside it that the checks must pass over
+    if keepout:
+        x0, y0, x1, y1 = keepout
+        lines += ["BLOCKAGES 2 ;", f"    - PLACEMENT + SOFT RECT ( {x0 - 20000} {y0 - 10000} ) ( {x1} {y1} ) ;",
+                  f"    - PLACEMENT RECT ( {x0} {y0} ) ( {x1} {y1} ) ;", "END BLOCKAGES"]
 
     # Route the clock root on met3 with a via stack down to the buffer
     root = ["met3 ( 400 13600 ) ( 21160 * )", "met3 ( 21160 13600 ) M2M3_PR", "met2 ( 21160 13600 ) M1M2_PR",
@@ -122,6 +136,50 @@ def rules_def(design, flaw, routed=True):
     ]
     lines += nets("SPECIALNETS", supplies)
     lines.append("END DESIGN")
+    return "\n".join(lines) + "\n"
+
+
+def abstract_lef(design, flaw):
+    # Describe the rules layout as the layout tool writes an abstract, with one flaw or none
+    width, height = DIE
+    x0, y0 = KEEPOUT[:2]
+    sram = (60000, 60000, 743100, 476540)
+    rows = (ROW_X, ROW_Y, ROW_X + SITES * 460, ROW_Y + ROWS * ROW_HEIGHT)
+    pins = [("clk", "INPUT", "met3", (0, 13450, 800, 13750)), ("axil_clk", "INPUT", "met2", (51680, 0, 51820, 800))]
+    overlap = [(0, 0), (width, 0), (width, y0), (x0, y0), (x0, height), (0, height)]
+    shapes = [("li1", rows), ("met1", rows), ("met1", sram), ("met2", sram), ("met3", sram), ("met4", sram),
+              ("met4", (reserved(1) - 2760 - 150, 12000, reserved(1) - 2760 + 150, 30000)),
+              ("met4", (reserved(26) - 150, 100000, reserved(26) + 150, 200000)),
+              ("met4", (reserved(4) - 1380 - 800, ROW_Y, reserved(4) - 1380 + 800, rows[3])),
+              ("met4", (reserved(6) - 1380 - 800, ROW_Y, reserved(6) - 1380 + 800, rows[3]))]
+
+    # Cross three reserved tracks, put metal and a pin into the keep-out, or cover the whole die
+    if flaw == "tracks":
+        shapes.append(("met4", (reserved(1) - 150, 12000, reserved(1) + 150, 30000)))
+        shapes.append(("met4", (reserved(2) - 1000, 40000, reserved(3) + 1000, 40300)))
+    elif flaw == "keepout":
+        shapes.append(("met2", (760000, 490000, 770000, 500000)))
+        pins.append(("probe", "OUTPUT", "met3", (width - 800, 500000, width, 500300)))
+    elif flaw == "outline":
+        overlap = [(0, 0), (width, 0), (width, height), (0, height)]
+
+    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "UNITS", "    DATABASE MICRONS 1000 ;",
+             "END UNITS", "", f"MACRO {design}", f"  FOREIGN {design} 0 0 ;", "  CLASS BLOCK ;",
+             f"  SIZE {um(width)} BY {um(height)} ;"]
+    for name, direction, layer, box in pins:
+        lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", "    USE SIGNAL ;", "    PORT",
+                  f"      LAYER {layer} ;", f"        RECT  {' '.join(um(value) for value in box)} ;", "    END",
+                  f"  END {name}"]
+    lines.append("  OBS")
+    for layer in dict.fromkeys(layer for layer, _ in shapes):
+        lines.append(f"    LAYER {layer} ;")
+        lines += [f"     RECT  {' '.join(um(value) for value in box)} ;" for name, box in shapes if name == layer]
+    lines += ["    LAYER OVERLAP ;", f"      POLYGON {' '.join(f'{um(x)} {um(y)}' for x, y in overlap)} ;"]
+    lines += ["  END", f"END {design}", "END LIBRARY"]
+
+    # Cut the file off inside the obstructions
+    if flaw == "cut":
+        lines = lines[:-6]
     return "\n".join(lines) + "\n"
 
 
@@ -206,7 +264,8 @@ def bad_chain_report(derived, report):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the bad inputs of the rule, clock, reset and scan checks.")
+    parser = argparse.ArgumentParser(
+        description="Write the bad inputs of the rule, abstract, clock, reset and scan checks.")
     parser.add_argument("--cases", type=Path, default=ROOT / "build" / "checks" / "cases")
     parser.add_argument("--derived", type=Path, default=ROOT / "build" / "checks" / "bad")
     parser.add_argument("--chain-report", type=Path, default=ROOT / "build" / "flow" / "reports" / "scan_chains.rpt")
@@ -223,6 +282,16 @@ def main():
                        ("rules_unrouted.def", rules_def("rules_unrouted", None, routed=False))):
         (args.cases / name).write_text(text)
         print(f"make_bad_inputs: wrote {args.cases / name}")
+
+    # Write a layout with a keep-out and its abstracts, one flaw each
+    path = args.cases / "abstract_case.def"
+    path.write_text(rules_def("abstract_case", None, keepout=KEEPOUT))
+    print(f"make_bad_inputs: wrote {path}")
+    for stem, flaw in (("abstract_good", None), ("abstract_bad_tracks", "tracks"), ("abstract_bad_keepout", "keepout"),
+                       ("abstract_bad_outline", "outline"), ("abstract_bad_cut", "cut")):
+        path = args.cases / f"{stem}.lef"
+        path.write_text(abstract_lef("abstract_case", flaw))
+        print(f"make_bad_inputs: wrote {path}")
 
     # Write a latency case above the limit and a short one within it
     for stem, stages in (("clock_bad_latency", args.stages), ("clock_good_latency", 4)):
