@@ -55,13 +55,13 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Build below the trunk with the two largest clock inverters, which pass a level
-# in about 0.2 ns at the slow corner where a two-stage clock buffer takes twice
-# that, with clusters of up to 32 registers within 100 um. The clock-tree hook adds
+# Build below the trunk with clkinv_16 alone, which passes a level in about 0.2 ns
+# at the slow corner where a two-stage clock buffer takes twice that. Given the
+# smaller inverter too, the tree builder put it on long branches and lost 0.3 ns
+# there. Clusters take up to 32 registers within 100 um. The clock-tree hook adds
 # the nets to build on, and the tool's own options are added from tools/.
-export CTS_ARGS = -buf_list {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
-  -root_buf sky130_fd_sc_hd__clkinv_16 -sink_clustering_size 32 -sink_clustering_max_diameter 100 \
-  $(CTS_TOOL_ARGS)
+export CTS_ARGS = -buf_list sky130_fd_sc_hd__clkinv_16 -root_buf sky130_fd_sc_hd__clkinv_16 \
+  -sink_clustering_size 32 -sink_clustering_max_diameter 100 $(CTS_TOOL_ARGS)
 export FLOW_CONSTRAINTS ?= $(PROJECT_ROOT)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 0.15
 

@@ -56,7 +56,7 @@ puts "Buffered [llength $buffered] outputs: $buffered"
 # Clock gate copies
 # A gate whose registers spread over the die gets a deep tree behind it, and its
 # registers then come late. Split the registers of each gate into groups of at
-# most 12 within 60 um, which the gate drives alone within the slew limit, and
+# most 8 within 40 um, which the gate drives alone within the slew limit, and
 # give each further group a copy of the gate beside it, with the same enable and
 # test enable. The gate itself moves to its own group.
 proc split_sinks {sinks} {
@@ -65,7 +65,7 @@ proc split_sinks {sinks} {
   set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= 12 && max($width, $height) <= 60 * $dbu} {
+  if {[llength $sinks] <= 8 && max($width, $height) <= 40 * $dbu} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -123,25 +123,73 @@ puts "Made $copies copies of clock gates"
 
 # Trunk of clk
 # The clock pin stands on the south edge, and the registers lie about the middle
-# channel between the two bank rows. A clkbuf_16 at the pin drives the trunk north
-# on met3 and met4 to the tree's root, which the tree builder puts at the middle of
-# the registers. The trunk needs no repeater, because its RC delay is under 20 ps
+# channel between the two bank rows. A clkinv_16 at the pin drives the trunk north
+# on met4 to a second clkinv_16 at the root in that channel, below which the tree
+# builder works. The trunk needs no repeater, because its RC delay is under 20 ps
 # (see the plan).
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set die_centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {([$box yMin] + [$box yMax]) / 2 < $die_centre_y} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set channel_y [expr {($south_top + $north_bottom) / 2}]
+
+# Put the root at the median x of the clock's loads
 set clock_net [[$block findBTerm clk] getNet]
+set loads {}
+set load_x {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+    lappend load_x [lindex [[$iterm getInst] getLocation] 0]
+  }
+}
+set load_x [lsort -integer $load_x]
+set root_x [lindex $load_x [expr {[llength $load_x] / 2}]]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set pin_buffer [insert_buffer -net [get_nets [$clock_net getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-  -location [list [expr {double($pin_x) / $dbu}] [expr {double([$core yMin] + 4 * $row_height) / $dbu}]] \
-  -buffer_name clk_pin_buffer -net_name clk_trunk]
-set root_net [[[$block findInst [get_full_name $pin_buffer]] findITerm X] getNet]
-set_dont_touch $pin_buffer
-puts [format "Trunk of clk from its pin at %.1f um" [expr {double($pin_x) / $dbu}]]
 
-# Give the tree builder axil_clk and the trunk net, so that it builds below the
-# trunk and leaves the trunk buffer alone. The gates drive their registers themselves.
+# Make the two inverters and move the loads behind the second
+set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set pin_inverter [odb::dbInst_create $block $trunk_master clk_pin_inverter]
+set root_inverter [odb::dbInst_create $block $trunk_master clk_root_inverter]
+set trunk_net [odb::dbNet_create $block clk_trunk]
+set root_net [odb::dbNet_create $block clk_root]
+foreach net [list $trunk_net $root_net] {
+  $net setSigType CLOCK
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$pin_inverter findITerm A] connect $clock_net
+[$pin_inverter findITerm Y] connect $trunk_net
+[$root_inverter findITerm A] connect $trunk_net
+[$root_inverter findITerm Y] connect $root_net
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+$pin_inverter setLocation $pin_x [expr {[$core yMin] + 4 * $row_height}]
+$root_inverter setLocation $root_x $channel_y
+foreach inst [list $pin_inverter $root_inverter] {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+set_dont_touch [get_cells {clk_pin_inverter clk_root_inverter}]
+puts [format "Trunk of clk from %.1f um to the root at %.1f %.1f um" [expr {double($pin_x) / $dbu}] \
+  [expr {double($root_x) / $dbu}] [expr {double($channel_y) / $dbu}]]
+
+# Give the tree builder axil_clk and the root net, so that it builds below the
+# trunk and leaves the trunk alone. The gates drive their registers themselves.
 set tree_nets [list [[[$block findBTerm axil_clk] getNet] getName] [$root_net getName]]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
 puts "Tree builder works on [llength $tree_nets] clock nets"
