@@ -47,7 +47,11 @@ foreach bterm [$block getBTerms] {
 # Chip routing grid of the pin layers
 # Pins stand on the kit's own tracks, where the chip's router meets them, even where
 # the block's tracks inside are moved.
-set ::pin_grid {met2 {0.23 0.46} met3 {0.34 0.68}}
+set ::pin_grid {met2 {0.23 0.46} met3 {0.34 0.68} met4 {0.46 0.92}}
+
+# The clock pins stand on met4, because a net above the last buffer level may
+# not have met1 or met2 wire, and the router draws the pin's own layer over it
+set ::clock_pin_layer {clk met4 axil_clk met4}
 
 # Place a row of pins centred on one grid line, the named clocks in the middle
 proc place_edge {edge layer_name names clocks centre step} {
@@ -92,6 +96,10 @@ proc place_edge {edge layer_name names clocks centre step} {
 
   set position 0
   foreach name $names {
+    if {$name in $clocks && $layer_name ne [dict get $::clock_pin_layer $name]} {
+      incr position
+      continue
+    }
     set track [lindex $tracks [expr {$centre_index + ($position - $first) * $step}]]
     set along [expr {double($track) / $dbu}]
     switch $edge {
@@ -105,9 +113,27 @@ proc place_edge {edge layer_name names clocks centre step} {
   puts "Placed [llength $names] pins on the $edge edge ($layer_name)"
 }
 
-# Place each edge, the two clocks side by side at the middle of the south edge
+# Place each edge, the two clocks side by side at the middle of the south edge.
+# The met2 row leaves their two places free.
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 place_edge west met3 [dict get $ports west] {} [expr {$die_height / 2}] 8
 place_edge east met3 [dict get $ports east] {} [expr {[lindex $::keepout 1] / 2}] 8
 place_edge south met2 [dict get $ports south] {axil_clk clk} [expr {$die_width / 2}] 8
+
+# Put the clocks on the met4 tracks halfway between two reserved ones (every
+# fourth from the first met4 track of the core), the nearest to the middle
+lassign [dict get $::pin_grid met4] offset pitch
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set first [expr {$offset + ceil(($core_x - $offset) / $pitch - 1e-6) * $pitch}]
+set group [expr {round(($die_width / 2 - $first - 2 * $pitch) / (4 * $pitch))}]
+set layer [[[ord::get_db] getTech] findLayer met4]
+set width [expr {double([$layer getWidth]) / $dbu}]
+set area [expr {double([$layer getArea]) / $dbu / $dbu}]
+set length [expr {max(2 * $width, ceil($area / $width / 0.01) * 0.01)}]
+foreach name {axil_clk clk} {
+  set x [expr {$first + (4 * $group + 2) * $pitch}]
+  place_pin -pin_name $name -layer met4 -location [list $x [expr {$length / 2}]] -pin_size [list $width $length]
+  puts [format "Placed %s on met4 at x = %.3f um" $name $x]
+  incr group
+}

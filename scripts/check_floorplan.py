@@ -34,8 +34,8 @@ CLOCK_PIN_TOLERANCE = 0.02
 PIN_EDGES = [
     ("west", "met3", ["rst_n", "s_axis_*"]),
     ("east", "met3", ["m_axis_*"]),
-    ("south", "met2", ["clk", "axil_clk", "axil_rst_n", "s_axil_*", "mbist_*", "test_mode", "scan_en",
-                       "scan_in*", "scan_out*"]),
+    ("south", "met4", ["clk", "axil_clk"]),
+    ("south", "met2", ["axil_rst_n", "s_axil_*", "mbist_*", "test_mode", "scan_en", "scan_in*", "scan_out*"]),
 ]
 CLOCK_PINS = ("clk", "axil_clk")
 
