@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets. A second reading of the plan added the cases S1 to
-S5. Each row gives the failing case, its severity, the fix that is now in the
+S5. The frozen outline, the move of ``clk`` to the south edge, the moved met3
+tracks and the designed clock tree were reviewed the same way from the
+requirements and the plan alone, which gave the cases C1 to C10. Each row gives the failing case, its severity, the fix that is now in the
 plan and the test or run that covers it. Test names are runs of the
 testbench (``tb/saft_tb.sv``, listed in ``design.json``) or steps of the flow.
 
@@ -82,3 +84,53 @@ testbench (``tb/saft_tb.sv``, listed in ``design.json``) or steps of the flow.
      - medium
      - The chip must hold the two clock ports within 0.25 ns, and that skew is added to the uncertainty between the clocks in the constraints of every mode.
      - sign-off's sdc and slack checks on the constraints
+   * - C1
+     - The tree below the two trunk inverters is of inverters, 6 to 9 levels deep, so a branch of odd depth would clock its registers on the falling edge.
+     - high
+     - None needed in the design: the tree builder keeps every path below the root at an even number of inverters. The plan now says so and gives the depth of the latest path.
+     - the scan shift through every chain of the routed netlist (no flop on the falling edge), the testbench on the routed netlist, sign-off's slack check
+   * - C2
+     - A macro clock buffer hung on the tree net whose arrival comes nearest would give the macro an inverted clock if that net lay at an odd level.
+     - high
+     - The hang script counts inversions from the port and takes only nets that carry the clock unturned. The plan now says so.
+     - the testbench on the routed netlist (every macro read and write), sign-off's slack check on the macro paths
+   * - C3
+     - The insertion-delay table gave ranges whose sums did not match its total, and with the 0.5 ns swing its upper end passed 3.5 ns.
+     - medium
+     - The table now lists the stages of the latest path of run route-3, 2.94 ns in all.
+     - the clock report of ``make signoff``
+   * - C4
+     - Gated and ungated registers differ by the gate's 0.4 ns, outside the tree builder's 0.3 ns aim on skew, and hold across that difference needs buffers.
+     - medium
+     - The builder counts each gate's delay and delays the ungated branches; registers of ``clk`` spread over 0.33 ns in run route-3, and hold repair covers the rest.
+     - sign-off's clocks check (port registers within 300 ps of the mean) and hold slack at every corner
+   * - C5
+     - The ``axil_clk`` tree is matched to the mean of ``clk``, which leaves the crossing registers up to 0.75 ns of hold to cover at the slow corner.
+     - medium
+     - The crossing is timed with 0.30 ns of hold uncertainty and repaired at both corners; the delay cells bring ``axil_clk`` within one cell of the mean of ``clk``.
+     - sign-off's slack check (hold at ss, tt and ff in every mode) and crossings check
+   * - C6
+     - The clock pins on met2 leave the nets from the pins to their first cells with met2 wire, which the first manufacturability rule forbids, and the list of fixed cells left out the delay cells of ``axil_clk``.
+     - medium
+     - Both clock pins stand on met4, halfway between two reserved tracks. The fixed cells are every cell with a pin on an upper clock net, the delay cells included, and the plan now says so.
+     - the rule report (no breach on the port nets in run route-3), the floorplan check in CI (pin layers)
+   * - C7
+     - With the block's met3 tracks moved by 0.17 um, a pin placed on the block's tracks would stand off the chip's grid.
+     - low
+     - The pins are placed at coordinates on the kit's grid, not on the block's tracks, and the router enters them off its own tracks.
+     - the floorplan check in CI (every pin on the kit's grid), sign-off's DRC, router violations
+   * - C8
+     - The plan quoted 46.0% utilization for a routed run, which its added cells must exceed.
+     - low
+     - The figure is that of the synthesized netlist on the frozen outline, and the plan now says so.
+     - the floorplan's outline report, the floorplan check in CI
+   * - C9
+     - The met5 straps in the band beside the keep-out stop at it, so they would be fed from one end only.
+     - low
+     - Those straps have their east pins at the keep-out's west edge, where the chip's grid runs round the monitor, so every strap is fed at both ends.
+     - sign-off's grid and drop checks, with every supply pin as a source
+   * - C10
+     - The clock slew was reported at the typical corner only, while the tree's aim is set at the slow corner.
+     - low
+     - The plan gives both (0.21 ns at ss, 127 ps at tt); the limit is sign-off's 150 ps at the typical corner.
+     - sign-off's clocks check

@@ -1,10 +1,38 @@
 Integration notes
 =================
 
-Linville-SAFT is delivered as one hard block, ``saft``, with ten SRAM macros
-inside. The chip carries two copies, one for each probe pair. This page lists
-what the chip must provide and what it can rely on at the block's boundary.
-The ports and registers are specified in :doc:`interface`.
+Linville-SAFT is delivered as one flat hard block, ``saft``, on
+sky130_fd_sc_hd with ten 512x32 SRAM macros inside. The chip carries two
+instances, one for each probe pair. This page gives what you need to place,
+connect, time and test an instance. The ports and registers themselves are
+specified in :doc:`interface`.
+
+The block is not signed off while manufacturability rule 1 (clock nets above
+the final buffer level on met3 and met4 only) stays open. The README's targets
+table gives its current count of breaches.
+
+Outline
+-------
+
+The die is 3,399.40 x 2,124.32 um with its origin at 0 0, and the core runs
+from 4.600 5.440 to 3,394.800 2,118.880 um. The northeast corner is a keep-out
+for your own use (see `Keep-out and reserved tracks`_), so the block covers
+the die less that corner.
+
+Every signal pin stands on the PDK's routing grid of its layer, measured from
+the block's origin. The met2 pins on the south edge are at x = 0.23 + 0.46 i
+um, the two met4 clock pins at x = 0.46 + 0.92 k um, and the met3 pins on the
+west and east edges at y = 0.34 + 0.68 j um. You
+must place the block so that these lines fall on your own tracks. Where your
+tracks follow the PDK's offsets from the chip origin, this means an origin at
+a multiple of 0.92 um in x, which also puts the reserved met4 tracks on your
+met4 tracks, and of 0.68 um in y. The die is 3,695 met4 pitches (0.92 um) wide
+and 3,124 met3 pitches (0.68 um) high, so a mirrored instance stays on the grid
+as well.
+
+Inside the block the horizontal met3 tracks are moved up by 0.17 um (offset
+0.51 um, pitch 0.68 um), so that clock cells reach met3 with straight via
+stacks. The pins do not follow that move.
 
 Clocks
 ------
@@ -13,37 +41,105 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - period
      - pin
-     - requirement on the chip
+     - functional and self-test
+     - scan shift
    * - ``clk``
-     - 12.5 ns (50 ns in scan shift)
-     - west edge, middle
-     - the ADC sample clock
+     - south edge, met4, x = 1,703.38 um
+     - 12.5 ns (80 MHz), the ADC sample clock
+     - 50 ns
    * - ``axil_clk``
-     - 25 ns (50 ns in scan shift)
-     - south edge, middle
-     - divided by two from ``clk``, rising with every other rising edge of ``clk``
+     - south edge, met4, x = 1,699.70 um
+     - 25 ns (40 MHz), divided by two from ``clk``
+     - 50 ns
 
-The two clocks are timed together inside the block. The chip must deliver
-each rising edge of ``axil_clk`` at the block's pin within 0.25 ns of the
-coinciding ``clk`` edge, early or late. That skew is already added to the
-uncertainty between the two clocks in the block's constraints, and the
-block's hold margins on the crossing rest on it. A chip that cannot hold
-0.25 ns must have the block re-timed with its figure.
+The two clock pins stand side by side on met4, 3.68 um apart near the middle
+of the south edge, each on the met4 track halfway between two reserved
+tracks. They are on met4 because the block's clock nets above the last buffer
+level carry no met1 or met2 wire, the net from each pin included. ``axil_clk`` must rise with every other rising edge
+of ``clk``, and in scan shift the two clocks rise together.
+
+The clocks are timed together inside the block. You must deliver each rising
+edge of ``axil_clk`` at its pin within 0.25 ns of the coinciding ``clk`` edge
+at the ``clk`` pin, early or late, in every mode. That skew is added to the
+uncertainty between the two clocks in the block's constraints, and the hold
+margins of the crossing rest on it. If your clock network cannot hold
+0.25 ns, the block must be timed again with your figure.
 
 Resets
 ------
 
-``rst_n`` and ``axil_rst_n`` are active low and may be asserted at any time.
-The core reset is released through a two-stage synchronizer, and the
-AXI4-Lite reset is passed through two ``axil_clk`` stages in both directions.
-Either reset can be applied alone, and the outcome is specified in
-:doc:`interface`. Assert ``rst_n`` while the AXI4-Lite master is idle, or
-together with ``axil_rst_n``. A core reset that falls within the setup window
-of an ``axil_clk`` edge while a handshake is offered can leave that one
-handshake undecided, because the slave's ready registers are cleared
-asynchronously by the core reset.
+``rst_n`` and ``axil_rst_n`` are active low and asynchronous to both clocks,
+and you may assert either of them at any time. The block bounds every path
+from a reset pin to 12.5 ns and checks no hold on it.
+
+``rst_n`` is the core reset. It is asserted at once and released through a
+two-stage synchronizer, so the core leaves reset on the second ``clk`` edge
+after the pin rises. It returns every register, buffer and counter of the core
+to its reset state, configuration included. ``s_axis_tready``,
+``m_axis_tvalid``, ``mbist_done`` and ``mbist_fail`` fall at once, and the
+AXI4-Lite slave holds ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` low until the core reset has ended. A transaction that the
+slave had already accepted still gets its response. Its write is lost, and a
+read whose data the core had not yet returned gets 0.
+
+``axil_rst_n`` is the AXI4-Lite reset. It passes two ``axil_clk`` stages in
+both directions, so the slave is in reset from the second ``axil_clk`` edge
+after the pin falls until the second edge after it rises. In that time every
+ready and valid output of the slave is low, and a transaction in flight is
+dropped without a response. An access that had already reached the core is
+carried out once and never repeated. Configuration and processing go on
+untouched.
+
+Assert ``rst_n`` while the AXI4-Lite master is idle, or together with
+``axil_rst_n``. A core reset that falls within the setup window of an
+``axil_clk`` edge while a handshake is offered can leave that one handshake
+undecided, because the core reset clears the slave's ready registers
+asynchronously.
+
+After a core reset the sample input stays closed until you set CTRL.ENABLE.
+In scan test mode (``test_mode`` high) both synchronizers are bypassed, and
+the reset pins act on the flops directly.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+     - centres
+   * - west
+     - met3
+     - 36
+     - ``rst_n``, ``s_axis_*``
+     - y = 963.90 to 1,154.30 um, 5.44 um apart
+   * - east
+     - met3
+     - 51
+     - ``m_axis_*``
+     - y = 641.58 to 913.58 um, 5.44 um apart
+   * - south
+     - met2
+     - 127
+     - ``axil_rst_n``, ``s_axil_*``, ``mbist_*``, ``test_mode``,
+       ``scan_en``, ``scan_in*``, ``scan_out*``
+     - x = 1,467.63 to 1,938.67 um, 3.68 um apart, two places left free at the middle
+   * - south
+     - met4
+     - 2
+     - ``axil_clk``, ``clk``
+     - x = 1,699.70 and 1,703.38 um
+
+A met3 pin is 0.80 um deep and 0.30 um wide, a met2 pin 0.14 um wide and
+0.49 um deep, and a met4 pin 0.30 um wide and 0.80 um deep, each at the die
+edge. The pin order file ``saft_pins.txt`` is
+the reference for every position. It lists one pin per line with its edge,
+name, direction, layer and centre (x and y in um from the block's origin).
+The north edge has no pins.
 
 Port timing
 -----------
@@ -52,74 +148,213 @@ Port timing
    :header-rows: 1
 
    * - interface
-     - edge
-     - layer
+     - ports
+     - clock
      - budget outside the block
-   * - ``clk``, ``rst_n``, ``s_axis_*``
-     - west
-     - met3
+   * - sample stream
+     - ``s_axis_*``
+     - ``clk``
      - 5.0 ns each way
-   * - ``m_axis_*``
-     - east
-     - met3
+   * - image stream
+     - ``m_axis_*``
+     - ``clk``
      - 5.6 ns each way
-   * - ``axil_clk``, ``axil_rst_n``, ``s_axil_*``
-     - south
-     - met2
+   * - AXI4-Lite
+     - ``s_axil_*``
+     - ``axil_clk``
      - 12.5 ns each way
-   * - ``mbist_done``, ``mbist_fail``
-     - south
-     - met2
+   * - self-test status
+     - ``mbist_done``, ``mbist_fail``
+     - ``clk``
      - 6.25 ns
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - south
-     - met2
+   * - scan chains 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 20 ns each way in scan shift
+   * - scan chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``axil_clk``
      - 20 ns each way in scan shift
 
-The budgets count from the mean clock arrival at the block's registers.
+The budgets count from the mean arrival of the clock at the block's
+registers, not from the clock pin. An input must be stable at its pin no
+later than its budget after that edge, and an output leaves its budget for
+the path outside before the next edge. In scan shift every port has 20 ns.
+``test_mode`` and ``scan_en`` are static in every mode and carry no budget.
 Every input is assumed to be driven by ``sky130_fd_sc_hd__buf_4``, and every
 output to drive 20 fF.
+
+The data and valid inputs are registered behind their pins, and the stream,
+AXI4-Lite and status outputs leave from registers. The three ready inputs
+(``m_axis_tready``, ``s_axil_bready``, ``s_axil_rready``) drive the load
+enables of output buffers directly, within the same budgets.
 
 Power
 -----
 
-The block is fed at met5 pins of ``vccd1`` and ``vssd1`` at both ends of each
-met5 strap, where the chip's grid continues. Signals use met1 to met4 only,
-so the chip may route met5 over the block outside the straps. The sign-off
-drop analysis assumes 8 mW for each SRAM macro and takes the block's own
-share of the drop as the whole 2% of the supply on each rail. At the chip
-level the drop of the chip's grid up to those pins adds to it.
+The block is fed through ``vccd1`` and ``vssd1`` pins on met5 at both ends of
+each horizontal met5 strap, 78 straps for each net. The west ends lie on the
+west edge. The east ends lie on the east edge, or at the west side of the
+keep-out (x = 2,827.68 to 2,831.08 um) for the straps that end there. Each
+pin is 3.40 um long and as wide as its strap (1.60 um). Connect your grid to
+every pin. Signals use met1 to met4 only, and met5 carries only the grid.
+
+The block's sign-off takes the whole 2% of the supply on each rail (36 mV) as
+the limit of its static drop from these pins, assuming 8 mW for each SRAM
+macro. At the chip the drop of your own grid up to the pins adds to the
+block's, because the drops of the levels of a hierarchy add. You must
+therefore budget your grid's drop on top of the block's. The block's measured
+drop is in the README's targets table.
 
 Keep-out and reserved tracks
 ----------------------------
 
-The northeast corner of the block, a square of one sixth of the block width,
-is left empty for the chip's process and temperature monitor. Every fourth
-met4 track outside the macros, counted from the first met4 track of the core,
-is left empty for the chip's own routing from the front end to the host.
+The northeast corner, from 2,832.680 1,555.840 to 3,399.400 2,124.320 um
+(566.72 x 568.48 um), is left for your process and temperature monitor. The
+block has no cells there and no shapes on met1 to met5.
+
+Every fourth met4 track outside the macros is left empty for your routing from
+the front end to the host. The met4 tracks stand at x = 0.46 + 0.92 k um, and
+the reserved ones are counted from the first met4 track of the core, which
+puts them at x = 5.06 + 3.68 n um (n = 0 to 921). On each of them a band one
+wire wide (0.30 um), centred on the track, is free over the die height less
+the macros and the keep-out.
 
 Metal fill
 ----------
 
-The block holds filler and decap cells but no metal fill, because fill on
-met4 would land on the reserved tracks. The chip's fill step must fill the
-block's area outside the reserved met4 tracks and the keep-out, and metal
-density is checked only at the chip.
+The block contains filler and decap cells but no metal fill, and its metal
+density has not been checked. Your fill step must fill the block after your
+own routing over it. These regions must stay unfilled:
 
-Self-test and scan
-------------------
+- the reserved met4 bands, which carry your own wires, so fill there only
+  after your routing, as around any of your wires,
+- the keep-out, which is your own area,
+- the met5 power straps.
 
-The self-test is started by a write of 1 to COMMAND.MBIST_START and ends
-within 5,500 ``clk`` cycles. ``mbist_done`` and ``mbist_fail`` leave on the
-south edge, and the pass or fail bit of each macro is in MBIST_STATUS. Scan
-uses eight chains. Chains 0 to 6 shift on ``clk`` and chain 7 on
-``axil_clk``, both at 50 ns, with ``test_mode`` and ``scan_en`` high.
-``scan_out`` is held at 0 while ``test_mode`` is low.
+Everything else on met1 to met5 inside the block can be filled by your fill
+step with its usual spacing to existing shapes.
+
+Self-test
+---------
+
+You start the self-test with a write of 1 to COMMAND.MBIST_START. The block
+first stops all traffic. It holds ``s_axis_tready`` low, discards the
+capture buffers, the window and the pixels in its pipeline, and completes a
+cut column with pixels of value 0, so that every column still ends with TLAST.
+It then runs March C- on all ten macros at once through both ports. The
+capture buffers and the window are left empty. The rest of a cut A-scan is
+discarded through its TLAST, and the next A-scan starts a new line. The
+configuration and the error flags are kept. :doc:`interface` gives the full
+behaviour.
+
+The testbench measures 5,129 ``clk`` cycles from the handshake of the start
+write to the rise of ``mbist_done``, in the run that the README's targets
+table names. The limit is 5,500 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - meaning
+   * - ``mbist_done``
+     - high once the test has completed, until the next start or core reset
+   * - ``mbist_fail``
+     - high together with ``mbist_done`` when any macro failed
+   * - MBIST_STATUS [9:0]
+     - the fail bit of each macro, C0, C1 and B0 to B7 from bit 0
+   * - MBIST_STATUS [16], [17]
+     - DONE and BUSY
+
+Scan
+----
+
+Scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. You shift
+with ``test_mode`` and ``scan_en`` high and both clocks at 50 ns. Hold both
+resets high while you shift, because ``test_mode`` bypasses their
+synchronizers. ``scan_out`` is held at 0 while ``test_mode`` is low, and both
+controls must be low in normal operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 6
+     - ``clk``
+     - 962 each
+   * - 7
+     - ``axil_clk``
+     - 102
+
+No chain inverts its data, and no chain holds a flop clocked on the falling
+edge. The lengths are those of the scan shift simulation of the routed
+netlist, which finds every chain's pattern at its ``scan_out`` after exactly
+that many shift clocks.
 
 Hand-off views
 --------------
 
-``make views`` builds the GDS, the LEF abstract, Liberty at the slow and fast corners, the
-netlist, the SPEF, the constraints of each mode, the pin order and the
-manufacturability rule report, all under ``build/views``. No typical-corner
-Liberty view is written yet.
+``make views`` builds every view from the routed database into
+``build/views``, and fails when one is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``saft.gds``
+   * - placed and routed design
+     - ``saft.def``
+   * - netlist
+     - ``saft.v``
+   * - abstract, with its overlap shape
+     - ``saft.lef``
+   * - pin order
+     - ``saft_pins.txt``
+   * - parasitics
+     - ``saft_slow.spef``, ``saft_fast.spef``, ``saft_typical.spef``
+   * - timing
+     - ``saft_slow.lib``, ``saft_fast.lib``, ``saft_typical.lib``
+   * - constraints of each mode
+     - ``saft_func.sdc``, ``saft_bist.sdc``, ``saft_shift.sdc``
+   * - manufacturability rule report
+     - ``rules.rpt``
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cell Liberty
+     - extraction rules
+   * - slow
+     - ss_100C_1v60
+     - max
+   * - fast
+     - ff_n40C_1v95
+     - min
+   * - typical
+     - tt_025C_1v80
+     - nom
+
+Sign-off times the slow and fast corners only. Each Liberty view is written
+in a session of its own with only its corner loaded, from the functional
+constraints without the assumed port drivers. The SDC of each mode is the one
+that the routed timing read, with the port budgets counted from this clock
+tree's registers.
+
+The SRAM kit has a typical Liberty view only, which every corner reads. The
+following figures are therefore estimates: the macro arcs of the slow and fast
+views, the timing of every path through a macro, and the power and drop
+figures.
+
+The abstract lists every shape of the block as drawn, without growth, so that
+the keep-out and the reserved met4 tracks stay open in it. An overlap shape
+(``LAYER OVERLAP``) covers the block less the keep-out, so that your placer
+can put the monitor inside the block's bounding box. Your technology LEF must
+define a layer of type OVERLAP by that name. Without it, OpenROAD drops the
+shape with warning ODB-0176, and the whole bounding box is then taken by the
+block. The rule report judges the reserved tracks, the keep-out and the
+overlap shape on the written abstract as well as on the layout.

@@ -9,12 +9,14 @@ build a bit-exact model and a testbench from it.
 
 All processing runs on the core clock ``clk`` (80 MHz). The AXI4-Lite slave
 runs on ``axil_clk`` (40 MHz), which the chip divides from ``clk``. Every
-rising edge of ``axil_clk`` coincides with a rising edge of ``clk``.
+rising edge of ``axil_clk`` coincides with a rising edge of ``clk``, within the
+skew that :doc:`integration` allows between the two clock pins.
 
 Ports
 -----
 
-Every output is driven from a register. Every data and valid input is
+Every output is driven from a register, except the constant response codes
+and ``scan_out``, which is gated by ``test_mode``. Every data and valid input is
 registered right behind its pin, and the three ready inputs (``m_axis_tready``,
 ``s_axil_bready``, ``s_axil_rready``) drive the load enables of output
 buffers directly.
@@ -216,7 +218,7 @@ the smallest position wins. The peak is interpolated when p - 1 and p + 1 are
 both searched positions and D = c[p-1] - 2 c[p] + c[p+1] is negative. Then,
 with E = c[p+1] - c[p-1],
 
-   t0 = 64 p + sign(E) * floor(32 |E| / (-D))
+   t0 = 64 p + sign(E) * floor(32 abs(E) / (-D))
 
 which lies within half a sample of p. Otherwise t0 = 64 p and the flag PEAK is
 set. When no position is searched, t0 keeps the value of the previous A-scan
@@ -381,7 +383,8 @@ capture buffers are C0 and C1, and the window banks are B0 to B7.
 When configuration takes effect
 -------------------------------
 
-A register write takes effect in exactly one core cycle. The units read their
+A register write takes effect at the first ``clk`` edge after the
+``axil_clk`` edge at which its AW and W handshakes complete. The units read their
 configuration at fixed points, so a write while data flows changes whole
 scans or columns and never part of one.
 
@@ -464,13 +467,6 @@ The self-test runs March C- on all ten macros at once, both ports together:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), over 512
 words with data backgrounds of all zeros and all ones. Each read is made on
 both ports at the same address, and both words are compared with the expected
-value. A macro's FAIL bit is set at its first mismatch. The test takes about
-5,150 ``clk`` cycles, and ``mbist_done`` rises within 5,500 cycles of the
-write that starts it.
-
-Clock ports
------------
-
-The chip must deliver ``axil_clk`` at the block's port within 0.25 ns of the
-coinciding ``clk`` edge. The block is timed with that skew added to the
-uncertainty between the two clocks.
+value. A macro's FAIL bit is set at its first mismatch. The test takes
+5,120 ``clk`` cycles of March elements and a few more to start and stop, and
+``mbist_done`` rises within 5,500 cycles of the write that starts it.

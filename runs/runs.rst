@@ -70,3 +70,23 @@ fillers and macros.
      - 0 (router), DRC and LVS clean
      - 453,210
      - :doc:`signoff-1`
+   * - route-2
+     - 4b18a5e
+     - GDS, routed timing
+     - +0.269 (func, bist), +0.544 (shift)
+     - 0
+     - +0.536 (ss), +0.137 (ff)
+     - none on the real capacity
+     - 0
+     - 453,530
+     - :doc:`route-2`, :doc:`clock-tree`, :doc:`rule-1`
+   * - route-3
+     - 226070d
+     - GDS, routed timing
+     - +0.605 (func, bist), +2.275 (shift)
+     - 0
+     - +0.555 (ss), +0.068 (ff)
+     - none on the real capacity
+     - 0
+     - 461,708
+     - :doc:`route-3`, :doc:`rule-1`
