@@ -73,6 +73,7 @@ export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_post.tcl
 export OR_SEED = 1
 
 # Final views

@@ -19,3 +19,6 @@ global_connect
 # Hold the upper clock tree to met3 and met4 in the detailed router too
 source [file join [file dirname [info script]] clock_nets.tcl]
 source $::env(DETAIL_ROUTE_TOOL_TCL)
+
+# Give the upper clock pins straight via stacks to met3
+source [file join [file dirname [info script]] clock_stacks.tcl]

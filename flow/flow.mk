@@ -39,7 +39,8 @@ VIEW_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, placed_view
 CTS_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, cts.tcl post_cts.tcl clock_align.tcl clock_nets.tcl padding.tcl) \
   $(FLOW_TOOL_FILES)
 GRT_INPUTS = $(FLOW_STAMPS)/cts.sha $(addprefix $(FLOW_SCRIPTS)/, global_route.tcl antenna.tcl)
-ROUTE_INPUTS = $(FLOW_STAMPS)/grt.sha $(addprefix $(FLOW_SCRIPTS)/, detail_route.tcl clock_nets.tcl) $(FLOW_TOOL_FILES)
+ROUTE_INPUTS = $(FLOW_STAMPS)/grt.sha $(addprefix $(FLOW_SCRIPTS)/, detail_route.tcl detail_route_post.tcl \
+  clock_nets.tcl clock_stacks.tcl) $(FLOW_TOOL_FILES)
 FINAL_INPUTS = $(FLOW_STAMPS)/route.sha $(addprefix $(FLOW_SCRIPTS)/, final.tcl extract.tcl final_timing.tcl \
   layout_image.tcl) $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 GDS_INPUTS = $(FLOW_STAMPS)/final.sha $(FLOW_SCRIPTS)/gds.py
