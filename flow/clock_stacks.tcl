@@ -122,6 +122,150 @@ proc low_clock_nets {} {
   return $found
 }
 
+# Upper clock nets other than the given ones whose met3 wire passes over one of
+# their pins, where it takes the track that a stack there needs
+proc crossing_clock_nets {nets} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin [expr {round(0.5 * $dbu)}]
+  set boxes {}
+  set own {}
+  foreach net $nets {
+    dict set own [$net getId] 1
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set found {}
+  foreach net [upper_clock_nets {clk axil_clk}] {
+    if {[dict exists $own [$net getId]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    set crossing 0
+    while {!$crossing && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [$item cget -shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "met3"} {
+          continue
+        }
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+            set crossing 1
+            break
+          }
+        }
+      }
+    }
+    if {$crossing} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Cells whose pin on a net lies nearest that net's met1 or met2 wire
+proc cells_at_low_wire {net} {
+  set cells {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {met1 met2}} {
+        continue
+      }
+      set best ""
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set distance [expr {max([$box xMin] - [$shape xMax], [$shape xMin] - [$box xMax], 0) + \
+          max([$box yMin] - [$shape yMax], [$shape yMin] - [$box yMax], 0)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance [$iterm getInst]]
+        }
+      }
+      if {$best ne ""} {
+        dict set cells [[lindex $best 1] getName] [lindex $best 1]
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+# Move a fixed cell to the nearest place in another R0 row that holds nothing but
+# decap cells, two sites clear of its neighbours, take the decap cells out there,
+# and take the wires off every net on the cell so that they are routed again
+proc move_to_free_row {inst} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set core_y [[$block getCoreArea] yMin]
+  set width [[$inst getMaster] getWidth]
+  lassign [$inst getLocation] x y
+  set row [expr {($y - $core_y) / $row_height}]
+  foreach step {2 -2 4 -4 6 -6 8 -8 10 -10 12 -12 14 -14 16 -16} {
+    set row_y [expr {$core_y + ($row + $step) * $row_height}]
+    foreach shift {0 4 -4 8 -8 12 -12 16 -16 24 -24 32 -32 40 -40} {
+      set left [expr {$x + $shift * $site_width}]
+      set right [expr {$left + $width}]
+      set x0 [expr {$left - 2 * $site_width}]
+      set x1 [expr {$right + 2 * $site_width}]
+      set inside 0
+      foreach row_object [$block getRows] {
+        set box [$row_object getBBox]
+        if {[$box yMin] == $row_y && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        continue
+      }
+      set decaps {}
+      set clear 1
+      foreach other [$block getInsts] {
+        set box [$other getBBox]
+        if {$other eq $inst || [$box xMin] >= $x1 || [$box xMax] <= $x0 || \
+          [$box yMin] >= $row_y + $row_height || [$box yMax] <= $row_y} {
+          continue
+        }
+        if {[string match *decap* [[$other getMaster] getName]] && [$other getPlacementStatus] ne "FIXED"} {
+          lappend decaps $other
+        } else {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      foreach decap $decaps {
+        odb::dbInst_destroy $decap
+      }
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setOrient R0
+      $inst setLocation $left $row_y
+      $inst setPlacementStatus $status
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      return 1
+    }
+  }
+  return 0
+}
+
 # Stack every pin of the upper clock nets
 set stacked 0
 set nets [upper_clock_nets {clk axil_clk}]

@@ -144,10 +144,12 @@ foreach entry $::sram_clock_pins {
 }
 puts "Hung [llength $hung] SRAM clock pins on the register tree"
 
-# Delay the axil_clk tree at its root until it ends with the clk tree. The two
-# clocks are timed together, and a shallow axil_clk tree would need hold buffers
-# of about the difference on every crossing. The delay cells stand beside the
-# tree's first cell.
+# Delay the axil_clk tree at its root until one more cell would take it past the
+# mean of the clk tree. The two clocks are timed together, and a shallow axil_clk
+# tree would need hold buffers of about the difference on every crossing. Past
+# the mean it would run over the clk tree's latest sink. The first cell is taken
+# to add 0.25 ns, and each later one what the last added. The delay cells stand
+# beside the tree's first cell.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set delay_cell sky130_fd_sc_hd__clkdlybuf4s25_2
@@ -164,9 +166,9 @@ if {$root_cell eq ""} {
 lassign [$root_cell getLocation] root_x root_y
 set target [mean_register_latency clk]
 set latency [mean_register_latency axil_clk]
-set step 0.0
+set step 0.25
 set added 0
-while {$target - $latency > $step / 2 && $added < 12} {
+while {$target - $latency > $step && $added < 12} {
   insert_buffer -net $root_net -buffer_cell $delay_cell \
     -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu + 5.0 * ($added + 1)}]] \
     -buffer_name axil_clk_delay -net_name axil_clk_delay
