@@ -44,27 +44,20 @@ MACROS = [("C0", r"u_capture[./]u_ram0[./]u_macro", "south", 0),
           ("C1", r"u_capture[./]u_ram1[./]u_macro", "north", 0)]
 MACROS += [(f"B{bank}", rf"u_window[./]u_bank{bank}[./]u_macro", "south", bank + 1) for bank in range(4)]
 MACROS += [(f"B{bank + 4}", rf"u_window[./]u_bank{bank + 4}[./]u_macro", "north", bank + 1) for bank in range(4)]
+COLUMNS = [("C0", "C1")] + [(f"B{bank}", f"B{bank + 4}") for bank in range(4)]
 # Port 0 faces east in the capture column and in the first and third bank columns
 PORT0_SIDE = {0: "east", 1: "east", 2: "west", 3: "east", 4: "west"}
 # Port 0 control pins face the middle channel
 CONTROL_SIDE = {"south": "north", "north": "south"}
 DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 
-# Scan chains
+# Scan chains by index
 CHAIN_CLOCKS = ["clk"] * 7 + ["axil_clk"]
 
 # Flow settings
 LAYER_SETTINGS = {"MIN_ROUTING_LAYER": "met1", "MAX_ROUTING_LAYER": "met4", "MIN_CLK_ROUTING_LAYER": "met3"}
 SUPPLY_LAYER = "met5"
 SUPPLY = ("POWER", "GROUND")
-
-# Progress lines of the checks, silenced for the bad copies of the self-test
-progress = {"quiet": False}
-
-
-def report(line):
-    if not progress["quiet"]:
-        print(line)
 
 
 def abort(message):
@@ -100,45 +93,22 @@ def read_layout(lefs, def_path):
 
 @contextlib.contextmanager
 def silenced():
-    # Point stdout away while a bad copy is read, because the reader prints its INFO
+    # Point stdout away from the terminal, because the reader prints its INFO
     # lines there and ignores message suppression
     sys.stdout.flush()
     saved = os.dup(1)
     with open(os.devnull, "w") as null:
         os.dup2(null.fileno(), 1)
-        try:
-            yield
-        finally:
-            os.dup2(saved, 1)
-            os.close(saved)
-
-
-def read_config(path):
-    settings = {}
-    for line in path.read_text().splitlines():
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
-    return settings
-
-
-def read_tracks(path):
-    # Offset and pitch of each layer's tracks in x and y, in um
-    tracks = {}
-    for line in path.read_text().splitlines():
-        words = line.split()
-        if len(words) == 10 and words[0] == "make_tracks":
-            options = dict(zip(words[2::2], (float(word) for word in words[3::2])))
-            tracks[words[1]] = {axis: (options[f"-{axis}_offset"], options[f"-{axis}_pitch"]) for axis in "xy"}
-    return tracks
-
-
-def corners(rect):
-    return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+    try:
+        yield
+    finally:
+        sys.stdout.flush()
+        os.dup2(saved, 1)
+        os.close(saved)
 
 
 def box_um(rect, dbu):
-    return tuple(value / dbu for value in corners(rect))
+    return (rect.xMin() / dbu, rect.yMin() / dbu, rect.xMax() / dbu, rect.yMax() / dbu)
 
 
 def same_box(first, second):
@@ -146,11 +116,7 @@ def same_box(first, second):
 
 
 def text_box(box):
-    return f"{box[0]:.3f} {box[1]:.3f} to {box[2]:.3f} {box[3]:.3f}"
-
-
-def centre(box):
-    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+    return "{:.3f} {:.3f} to {:.3f} {:.3f}".format(*box)
 
 
 def overlap(first, second):
@@ -164,272 +130,240 @@ def on_grid(value, grid, offset=0.0):
     return abs(steps - round(steps)) * grid < 1e-4
 
 
-def core_box(block, dbu):
-    boxes = [box_um(row.getBBox(), dbu) for row in block.getRows()]
-    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
-            max(box[2] for box in boxes), max(box[3] for box in boxes))
+def breaches(rules):
+    return [message for holds, message in rules if not holds]
 
 
-def check_outline(block, failures):
-    dbu = block.getDbUnitsPerMicron()
-    die = box_um(block.getDieArea(), dbu)
-    die_width = die[2] - die[0]
-    die_height = die[3] - die[1]
-    aspect = die_width / die_height
-    report(f"check: die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f}")
-    if not same_box(die, DIE):
-        failures.append(f"outline: die {text_box(die)} um is not the frozen {text_box(DIE)} um")
-    if die_width * die_height > DIE_AREA_MAX_UM2:
-        failures.append(f"outline: die area {die_width * die_height:.0f} um2 is above {DIE_AREA_MAX_UM2} um2")
-    if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
-        failures.append(f"outline: aspect {aspect:.3f} is not {ASPECT}")
-    core = core_box(block, dbu)
-    report(f"check: core {text_box(core)} um")
-    if not same_box(core, CORE):
-        failures.append(f"outline: core {text_box(core)} um is not the frozen {text_box(CORE)} um")
+def check_outline(block, dbu, die, core):
+    width, height = die[2] - die[0], die[3] - die[1]
+    area, aspect = width * height, width / height
+    print(f"check: die {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+    print(f"check: core {text_box(core)} um")
+    yield from breaches([
+        (same_box(die, DIE), f"outline: die {text_box(die)} um is not the frozen {text_box(DIE)} um"),
+        (area <= DIE_AREA_MAX_UM2, f"outline: die area {area:.0f} um2 is above {DIE_AREA_MAX_UM2} um2"),
+        (abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT, f"outline: aspect {aspect:.3f} is not {ASPECT}"),
+        (same_box(core, CORE), f"outline: core {text_box(core)} um is not the frozen {text_box(CORE)} um"),
+    ])
 
     # Check the keep-out blockage and obstructions
-    corner = [box_um(blockage.getBBox(), dbu) for blockage in block.getBlockages()
-              if not blockage.isSoft() and blockage.getInstance() is None
-              and same_box(box_um(blockage.getBBox(), dbu)[2:], die[2:])]
+    corner = [box for box in (box_um(blockage.getBBox(), dbu) for blockage in block.getBlockages()
+                              if not blockage.isSoft() and blockage.getInstance() is None)
+              if same_box(box[2:], die[2:])]
     if not corner:
-        failures.append("keep-out: no hard placement blockage at the northeast corner")
+        yield "keep-out: no hard placement blockage at the northeast corner"
     else:
         keepout = corner[0]
-        side_x = keepout[2] - keepout[0]
-        side_y = keepout[3] - keepout[1]
-        target = KEEPOUT_SHARE * die_width
-        report(f"check: keep-out {side_x:.2f} x {side_y:.2f} um at ({keepout[0]:.2f}, {keepout[1]:.2f}), "
-               f"target {target:.2f} um")
+        sides = (keepout[2] - keepout[0], keepout[3] - keepout[1])
+        target = KEEPOUT_SHARE * width
+        print(f"check: keep-out {sides[0]:.2f} x {sides[1]:.2f} um at ({keepout[0]:.2f}, {keepout[1]:.2f}), "
+              f"target {target:.2f} um")
         if not same_box(keepout, KEEPOUT):
-            failures.append(f"keep-out: blockage {text_box(keepout)} um is not the frozen {text_box(KEEPOUT)} um")
-        for side in (side_x, side_y):
-            if side < target * (1 - KEEPOUT_TOLERANCE) or side > target * (1 + KEEPOUT_TOLERANCE):
-                failures.append(f"keep-out: side {side:.2f} um is not a sixth of the width ({target:.2f} um)")
-    obstructions = [obstruction.getBBox() for obstruction in block.getObstructions()]
+            yield f"keep-out: blockage {text_box(keepout)} um is not the frozen {text_box(KEEPOUT)} um"
+        for side in sides:
+            if not target * (1 - KEEPOUT_TOLERANCE) <= side <= target * (1 + KEEPOUT_TOLERANCE):
+                yield f"keep-out: side {side:.2f} um is not a sixth of the width ({target:.2f} um)"
+    obstructed = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
+                  if same_box(box_um(obstruction.getBBox(), dbu), KEEPOUT)}
     for layer in KEEPOUT_LAYERS:
-        if not any(box.getTechLayer().getName() == layer and same_box(box_um(box, dbu), KEEPOUT)
-                   for box in obstructions):
-            failures.append(f"keep-out: {layer} is not obstructed over it")
-    for inst in block.getInsts():
-        if inst.isPlaced() and overlap(box_um(inst.getBBox(), dbu), KEEPOUT) > 0:
-            failures.append(f"keep-out: {inst.getName()} stands in it")
-            break
+        if layer not in obstructed:
+            yield f"keep-out: {layer} is not obstructed over it"
+    intruders = [inst.getName() for inst in block.getInsts()
+                 if inst.isPlaced() and overlap(box_um(inst.getBBox(), dbu), KEEPOUT) > 0]
+    if intruders:
+        yield f"keep-out: {intruders[0]} stands in it"
     if any(overlap(box_um(row.getBBox(), dbu), KEEPOUT) > 0 for row in block.getRows()):
-        failures.append("keep-out: a placement row runs into it")
+        yield "keep-out: a placement row runs into it"
 
     # Sum the utilization over the core less the keep-out
     core_area = (core[2] - core[0]) * (core[3] - core[1]) - overlap(core, KEEPOUT)
-    cell_area = 0.0
-    macro_area = 0.0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        area = master.getWidth() * master.getHeight() / dbu / dbu
-        if master.isBlock():
-            macro_area += area
-        elif master.getType() == "CORE":
-            cell_area += area
+    masters = [inst.getMaster() for inst in block.getInsts()]
+    macro_area = sum(master.getWidth() * master.getHeight() / dbu / dbu for master in masters if master.isBlock())
+    cell_area = sum(master.getWidth() * master.getHeight() / dbu / dbu for master in masters
+                    if not master.isBlock() and master.getType() == "CORE")
     utilization = (cell_area + macro_area) / core_area
-    report(f"check: utilization {100 * utilization:.2f}% over the core less the keep-out "
-           f"({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, {core_area:.0f} um2)")
-    if not UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1]:
-        failures.append(f"utilization: {100 * utilization:.2f}% is outside {100 * UTILIZATION_RANGE[0]:.0f} "
-                        f"to {100 * UTILIZATION_RANGE[1]:.0f}%")
+    print(f"check: utilization {100 * utilization:.2f}% over the core less the keep-out "
+          f"({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, {core_area:.0f} um2)")
+    low, high = UTILIZATION_RANGE
+    if not low <= utilization <= high:
+        yield f"utilization: {100 * utilization:.2f}% is outside {100 * low:.0f} to {100 * high:.0f}%"
 
 
-def check_pins(block, tracks, failures):
-    dbu = block.getDbUnitsPerMicron()
-    die = box_um(block.getDieArea(), dbu)
+def check_pins(block, dbu, die, tracks):
     counts = {}
     for bterm in sorted(block.getBTerms(), key=lambda item: item.getName()):
         name = bterm.getName()
         bpins = [bpin for bpin in bterm.getBPins() if bpin.getPlacementStatus() not in ("NONE", "UNPLACED")]
         if not bpins:
-            failures.append(f"pins: {name} is not placed")
+            yield f"pins: {name} is not placed"
             continue
         layers = [box.getTechLayer().getName() for bpin in bpins for box in bpin.getBoxes()]
         if bterm.getSigType() in SUPPLY:
             if set(layers) != {SUPPLY_LAYER}:
-                failures.append(f"pins: supply {name} uses {sorted(set(layers))}, not {SUPPLY_LAYER} alone")
+                yield f"pins: supply {name} uses {sorted(set(layers))}, not {SUPPLY_LAYER} alone"
             continue
         wanted = [(edge, layer) for edge, layer, patterns in PIN_EDGES
                   if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
         if not wanted:
-            failures.append(f"pins: {name} has no edge")
+            yield f"pins: {name} has no edge"
             continue
 
         # Find the edge nearest to the pin's centre
         edge, layer = wanted[0]
+        counts[edge] = counts.get(edge, 0) + 1
         box = box_um(bpins[0].getBBox(), dbu)
-        x = (box[0] + box[2]) / 2
-        y = (box[1] + box[3]) / 2
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
         distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
         found = min(distances, key=distances.get)
-        counts[edge] = counts.get(edge, 0) + 1
         if found != edge:
-            failures.append(f"pins: {name} is on the {found} edge, not the {edge}")
+            yield f"pins: {name} is on the {found} edge, not the {edge}"
         if layers[0] != layer:
-            failures.append(f"pins: {name} is on {layers[0]}, not {layer}")
+            yield f"pins: {name} is on {layers[0]}, not {layer}"
         if KEEPOUT[0] <= x <= KEEPOUT[2] and KEEPOUT[1] <= y <= KEEPOUT[3]:
-            failures.append(f"pins: {name} lies at the keep-out")
+            yield f"pins: {name} lies at the keep-out"
 
         # Hold the pin to the kit's tracks along its edge
         axis, along = ("y", y) if found in ("west", "east") else ("x", x)
         if layers[0] not in tracks:
-            failures.append(f"pins: {name} is on {layers[0]}, which has no tracks in the kit")
+            yield f"pins: {name} is on {layers[0]}, which has no tracks in the kit"
         else:
             offset, pitch = tracks[layers[0]][axis]
             if not on_grid(along, pitch, offset):
-                failures.append(f"pins: {name} at {axis} = {along:.3f} um is off the kit's {layers[0]} tracks "
-                                f"({offset} + {pitch} i um)")
+                yield (f"pins: {name} at {axis} = {along:.3f} um is off the kit's {layers[0]} tracks "
+                       f"({offset} + {pitch} i um)")
 
         # Keep each clock near the middle of its edge
         if name in CLOCK_PINS:
-            if edge in ("west", "east"):
-                middle, along, span = (die[1] + die[3]) / 2, y, die[3] - die[1]
-            else:
-                middle, along, span = (die[0] + die[2]) / 2, x, die[2] - die[0]
-            if abs(along - middle) > CLOCK_PIN_TOLERANCE * span:
-                failures.append(f"pins: {name} is {along - middle:+.1f} um from the middle of its edge")
-    report("check: pins " + ", ".join(f"{count} {edge}" for edge, count in sorted(counts.items())))
+            start, end, position = (die[1], die[3], y) if edge in ("west", "east") else (die[0], die[2], x)
+            middle = (start + end) / 2
+            if abs(position - middle) > CLOCK_PIN_TOLERANCE * (end - start):
+                yield f"pins: {name} is {position - middle:+.1f} um from the middle of its edge"
+    print("check: pins " + ", ".join(f"{count} {edge}" for edge, count in sorted(counts.items())))
 
 
-def check_macros(block, failures):
-    dbu = block.getDbUnitsPerMicron()
-    core = core_box(block, dbu)
-    site_width = block.getRows()[0].getSite().getWidth() / dbu
+def check_macros(block, dbu, core):
     macros = [inst for inst in block.getInsts() if inst.isBlock()]
     found = {}
     for label, pattern, row, column in MACROS:
         insts = [inst for inst in macros if re.fullmatch(pattern, inst.getName())]
-        if len(insts) != 1:
-            failures.append(f"macros: {label} ({pattern}) matches {len(insts)} instances")
-            continue
-        found[label] = insts[0]
+        if len(insts) == 1:
+            found[label] = insts[0]
+        else:
+            yield f"macros: {label} ({pattern}) matches {len(insts)} instances"
     if len(macros) != len(MACROS):
-        failures.append(f"macros: {len(macros)} macros, not {len(MACROS)}")
+        yield f"macros: {len(macros)} macros, not {len(MACROS)}"
     if len(found) != len(MACROS):
         return
 
+    site_width = block.getRows()[0].getSite().getWidth() / dbu
     boxes = {label: box_um(inst.getBBox(), dbu) for label, inst in found.items()}
     for label, pattern, row, column in MACROS:
-        inst = found[label]
-        box = boxes[label]
+        inst, box = found[label], boxes[label]
         orient = DEF_ORIENT[inst.getOrient()]
-        report(f"check: {label} {inst.getName()} {orient} at ({box[0]:.2f}, {box[1]:.2f})")
-        if inst.getPlacementStatus() != "FIRM":
-            failures.append(f"macros: {label} is {inst.getPlacementStatus()}, not FIXED")
-        if orient not in ("W", "E", "FW", "FE"):
-            failures.append(f"macros: {label} is not turned 90 degrees ({orient})")
+        print(f"check: {label} {inst.getName()} {orient} at ({box[0]:.2f}, {box[1]:.2f})")
         margin = min(box[0] - core[0], box[1] - core[1], core[2] - box[2], core[3] - box[3])
-        if margin < MACRO_EDGE_MIN_UM:
-            failures.append(f"macros: {label} stands {margin:.2f} um inside the core edge")
-        if not all(on_grid(value, MANUFACTURING_GRID_UM) for value in box):
-            failures.append(f"macros: {label} is off the manufacturing grid")
-        if not on_grid(box[0] - core[0], site_width):
-            failures.append(f"macros: {label} is off the site grid")
-        if not on_grid(box[3], TOP_EDGE_GRID_UM, TOP_EDGE_OFFSET_UM):
-            failures.append(f"macros: {label} top edge {box[3]:.3f} um is not {TOP_EDGE_OFFSET_UM} um "
-                            f"above a multiple of {TOP_EDGE_GRID_UM} um")
-        if overlap(box, KEEPOUT) > 0:
-            failures.append(f"macros: {label} overlaps the keep-out")
 
         # Find the sides of the port 0 data and control pins
-        data = [centre(iterm.getBBox())[0] for iterm in inst.getITerms()
-                if iterm.getMTerm().getName().startswith("dout0[")]
-        data_x = sum(data) / len(data) / dbu
-        control_y = centre(inst.findITerm("addr0[8]").getBBox())[1] / dbu
+        data = [iterm.getBBox() for iterm in inst.getITerms() if iterm.getMTerm().getName().startswith("dout0[")]
+        data_x = sum((pin.xMin() + pin.xMax()) / 2 for pin in data) / len(data) / dbu
+        control = inst.findITerm("addr0[8]").getBBox()
+        control_y = (control.yMin() + control.yMax()) / 2 / dbu
         data_side = "east" if data_x > (box[0] + box[2]) / 2 else "west"
         control_side = "north" if control_y > (box[1] + box[3]) / 2 else "south"
-        if data_side != PORT0_SIDE[column]:
-            failures.append(f"macros: port 0 of {label} faces {data_side}, not {PORT0_SIDE[column]}")
-        if control_side != CONTROL_SIDE[row]:
-            failures.append(f"macros: port 0 control of {label} faces {control_side}, not {CONTROL_SIDE[row]}")
+
+        on_manufacturing_grid = all(on_grid(value, MANUFACTURING_GRID_UM) for value in box)
+        yield from breaches([
+            (inst.getPlacementStatus() == "FIRM", f"macros: {label} is {inst.getPlacementStatus()}, not FIXED"),
+            (orient in ("W", "E", "FW", "FE"), f"macros: {label} is not turned 90 degrees ({orient})"),
+            (margin >= MACRO_EDGE_MIN_UM, f"macros: {label} stands {margin:.2f} um inside the core edge"),
+            (on_manufacturing_grid, f"macros: {label} is off the manufacturing grid"),
+            (on_grid(box[0] - core[0], site_width), f"macros: {label} is off the site grid"),
+            (on_grid(box[3], TOP_EDGE_GRID_UM, TOP_EDGE_OFFSET_UM), f"macros: {label} top edge {box[3]:.3f} um "
+             f"is not {TOP_EDGE_OFFSET_UM} um above a multiple of {TOP_EDGE_GRID_UM} um"),
+            (overlap(box, KEEPOUT) == 0, f"macros: {label} overlaps the keep-out"),
+            (data_side == PORT0_SIDE[column], f"macros: port 0 of {label} faces {data_side}, not {PORT0_SIDE[column]}"),
+            (control_side == CONTROL_SIDE[row],
+             f"macros: port 0 control of {label} faces {control_side}, not {CONTROL_SIDE[row]}"),
+        ])
 
     # Check the rows and columns of the array
     for row in ("south", "north"):
         labels = [label for label, pattern, macro_row, column in sorted(MACROS, key=lambda item: item[3])
                   if macro_row == row]
         if len({round(boxes[label][1], 3) for label in labels}) != 1:
-            failures.append(f"macros: the {row} row is not aligned")
+            yield f"macros: the {row} row is not aligned"
         for west, east in zip(labels, labels[1:]):
             gap = boxes[east][0] - boxes[west][2]
             if gap < CHANNEL_MIN_UM:
-                failures.append(f"macros: channel between {west} and {east} is {gap:.2f} um")
-        if KEEPOUT[1] < boxes[labels[-1]][3]:
-            gap = KEEPOUT[0] - boxes[labels[-1]][2]
-            if gap < CHANNEL_MIN_UM:
-                failures.append(f"macros: channel between {labels[-1]} and the keep-out is {gap:.2f} um")
-    for south, north in [("C0", "C1")] + [(f"B{bank}", f"B{bank + 4}") for bank in range(4)]:
+                yield f"macros: channel between {west} and {east} is {gap:.2f} um"
+        gap = KEEPOUT[0] - boxes[labels[-1]][2]
+        if KEEPOUT[1] < boxes[labels[-1]][3] and gap < CHANNEL_MIN_UM:
+            yield f"macros: channel between {labels[-1]} and the keep-out is {gap:.2f} um"
+    for south, north in COLUMNS:
         if abs(boxes[south][0] - boxes[north][0]) > 1e-3:
-            failures.append(f"macros: {south} and {north} are not in one column")
+            yield f"macros: {south} and {north} are not in one column"
         gap = boxes[north][1] - boxes[south][3]
         if gap < CHANNEL_MIN_UM:
-            failures.append(f"macros: middle channel above {south} is {gap:.2f} um")
+            yield f"macros: middle channel above {south} is {gap:.2f} um"
 
 
-class Cells:
-    # Pin roles of each master, read once
-    def __init__(self):
-        self.masters = {}
+# Pin roles of each master, read once
+roles_by_master = {}
 
-    def pins(self, inst):
-        master = inst.getMaster()
-        if master.getName() not in self.masters:
-            terms = {term.getName(): term.getIoType() for term in master.getMTerms() if term.getSigType() not in SUPPLY}
-            names = set(terms)
-            self.masters[master.getName()] = {
-                "inputs": [name for name, io in terms.items() if io == "INPUT"],
-                "flop": bool(names & {"CLK", "CLK_N"}) and bool(names & {"Q", "Q_N"}),
-                "gate": {"CLK", "GCLK"} <= names,
-                "scan": "SCD" in names,
-            }
-        return self.masters[master.getName()]
 
-    def source(self, net):
-        # Follow buffers, inverters and clock gates back to a port, a flop or logic
-        for _ in range(64):
-            if net is None:
-                return "none", None
-            ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
-            if ports:
-                return "port", ports[0]
-            drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getIoType() == "OUTPUT"]
-            if not drivers:
-                return "none", None
-            inst = drivers[0]
-            pins = self.pins(inst)
-            if pins["flop"]:
-                return "flop", inst.getName()
-            if pins["gate"]:
-                net = inst.findITerm("CLK").getNet()
-            elif len(pins["inputs"]) == 1:
-                net = inst.findITerm(pins["inputs"][0]).getNet()
-            else:
-                return "logic", inst.getName()
-        return "none", None
+def roles(inst):
+    master = inst.getMaster()
+    if master.getName() not in roles_by_master:
+        terms = {term.getName(): term.getIoType() for term in master.getMTerms() if term.getSigType() not in SUPPLY}
+        names = set(terms)
+        roles_by_master[master.getName()] = {
+            "inputs": [name for name, io in terms.items() if io == "INPUT"],
+            "flop": bool(names & {"CLK", "CLK_N"}) and bool(names & {"Q", "Q_N"}),
+            "gate": {"CLK", "GCLK"} <= names,
+            "scan": "SCD" in names,
+        }
+    return roles_by_master[master.getName()]
 
-    def loads(self, net):
-        # Follow buffers and inverters forward to the pins that end the net
-        found = []
-        pending = [net]
-        seen = set()
-        while pending:
-            current = pending.pop()
-            if current is None or current.getId() in seen:
+
+def source(net):
+    # Follow buffers, inverters and clock gates back to a port, a flop or logic
+    for _ in range(64):
+        if net is None:
+            return "none", None
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return "port", ports[0]
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getIoType() == "OUTPUT"]
+        if not drivers:
+            return "none", None
+        inst = drivers[0]
+        pins = roles(inst)
+        if pins["flop"]:
+            return "flop", inst.getName()
+        if not pins["gate"] and len(pins["inputs"]) != 1:
+            return "logic", inst.getName()
+        net = inst.findITerm("CLK" if pins["gate"] else pins["inputs"][0]).getNet()
+    return "none", None
+
+
+def loads(net):
+    # Follow buffers and inverters forward to the pins that end the net
+    found, pending, seen = [], [net], set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            if iterm.getMTerm().getIoType() != "INPUT":
                 continue
-            seen.add(current.getId())
-            for iterm in current.getITerms():
-                if iterm.getMTerm().getIoType() != "INPUT":
-                    continue
-                inst = iterm.getInst()
-                pins = self.pins(inst)
-                if len(pins["inputs"]) == 1 and not pins["flop"]:
-                    pending += [output.getNet() for output in inst.getITerms()
-                                if output.getMTerm().getIoType() == "OUTPUT"]
-                else:
-                    found.append((inst.getName(), iterm.getMTerm().getName()))
-        return found
+            if len(roles(inst)["inputs"]) == 1 and not roles(inst)["flop"]:
+                pending += [output.getNet() for output in inst.getITerms()
+                            if output.getMTerm().getIoType() == "OUTPUT"]
+            else:
+                found.append((inst.getName(), iterm.getMTerm().getName()))
+    return found
 
 
 def pin_net(block, inst_name, pin):
@@ -437,19 +371,17 @@ def pin_net(block, inst_name, pin):
     return iterm.getNet() if iterm is not None else None
 
 
-def check_chains(block, failures):
-    cells = Cells()
-    flops = [inst for inst in block.getInsts() if cells.pins(inst)["flop"]]
-    plain = [inst.getName() for inst in flops if not cells.pins(inst)["scan"]]
+def check_chains(block):
+    flops = [inst for inst in block.getInsts() if roles(inst)["flop"]]
+    plain = [inst.getName() for inst in flops if not roles(inst)["scan"]]
     if plain:
-        failures.append(f"scan: {len(plain)} flops have no scan input, among them {plain[0]}")
+        yield f"scan: {len(plain)} flops have no scan input, among them {plain[0]}"
 
     # Find the clock port of each scan flop
     domains = {}
     for inst in flops:
-        if cells.pins(inst)["scan"]:
-            clock = inst.findITerm("CLK") or inst.findITerm("CLK_N")
-            kind, root = cells.source(clock.getNet())
+        if roles(inst)["scan"]:
+            kind, root = source((inst.findITerm("CLK") or inst.findITerm("CLK_N")).getNet())
             domains[inst.getName()] = root if kind == "port" else None
 
     chained = set()
@@ -457,121 +389,112 @@ def check_chains(block, failures):
         scan_in = block.findBTerm(f"scan_in[{index}]")
         scan_out = block.findBTerm(f"scan_out[{index}]")
         if scan_in is None or scan_out is None:
-            failures.append(f"scan: chain {index} has no scan_in or scan_out port")
+            yield f"scan: chain {index} has no scan_in or scan_out port"
             continue
-        kind, gate = cells.source(scan_out.getNet())
+        kind, gate = source(scan_out.getNet())
         if kind != "logic":
-            failures.append(f"scan: scan_out[{index}] is not driven by the test_mode gate")
+            yield f"scan: scan_out[{index}] is not driven by the test_mode gate"
             continue
         gate_inst = block.findInst(gate)
-        gate_inputs = {gate_inst.findITerm(pin).getNet().getId() for pin in cells.pins(gate_inst)["inputs"]
-                       if gate_inst.findITerm(pin).getNet() is not None}
+        gate_nets = [gate_inst.findITerm(pin).getNet() for pin in roles(gate_inst)["inputs"]]
+        gate_inputs = {net.getId() for net in gate_nets if net is not None}
 
         # Walk from scan_in through each scan flop to the gate
-        length = 0
-        wrong_clock = 0
-        net = scan_in.getNet()
-        last = None
+        length = wrong_clock = 0
+        net, last = scan_in.getNet(), None
         while True:
-            loads = cells.loads(net)
-            next_flops = [inst for inst, pin in loads if pin == "SCD" and inst in domains]
+            ends = loads(net)
+            next_flops = [inst for inst, pin in ends if pin == "SCD" and inst in domains]
             if len(next_flops) > 1:
-                failures.append(f"scan: chain {index} forks after {last or 'scan_in'}")
+                yield f"scan: chain {index} forks after {last or 'scan_in'}"
                 break
             if not next_flops:
-                reached = any(inst == gate for inst, pin in loads) or (net is not None and net.getId() in gate_inputs)
+                reached = any(inst == gate for inst, pin in ends) or (net is not None and net.getId() in gate_inputs)
                 if not reached:
-                    failures.append(f"scan: chain {index} stops after {last or 'scan_in'} short of scan_out")
+                    yield f"scan: chain {index} stops after {last or 'scan_in'} short of scan_out"
                 break
             inst = next_flops[0]
             if inst in chained:
-                failures.append(f"scan: chain {index} loops at {inst}")
+                yield f"scan: chain {index} loops at {inst}"
                 break
             chained.add(inst)
             length += 1
-            if domains.get(inst) != clock:
-                wrong_clock += 1
+            wrong_clock += domains.get(inst) != clock
             last = inst
             net = pin_net(block, inst, "Q")
             if net is None:
-                failures.append(f"scan: {inst} has no Q net")
+                yield f"scan: {inst} has no Q net"
                 break
-        report(f"check: chain {index} on {clock}, {length} flops")
+        print(f"check: chain {index} on {clock}, {length} flops")
         if length == 0:
-            failures.append(f"scan: chain {index} is empty")
+            yield f"scan: chain {index} is empty"
         if wrong_clock:
-            failures.append(f"scan: chain {index} holds {wrong_clock} flops not clocked by {clock}")
+            yield f"scan: chain {index} holds {wrong_clock} flops not clocked by {clock}"
 
         # End no chain on a synchronizer's first stage
-        origins = [cells.source(pin_net(block, last, pin)) for pin in ("D", "RESET_B", "SET_B")] if last else []
-        for kind, origin in origins:
+        for pin in ("D", "RESET_B", "SET_B") if last else ():
+            kind, origin = source(pin_net(block, last, pin))
             if (kind == "port" and not origin.startswith("scan_")) or \
                     (kind == "flop" and domains.get(origin) != domains.get(last)):
-                failures.append(f"scan: chain {index} ends on a synchronizer's first stage, {last}")
+                yield f"scan: chain {index} ends on a synchronizer's first stage, {last}"
     missing = len(set(domains) - chained)
     if missing:
-        failures.append(f"scan: {missing} scan flops are in no chain")
-
-
-def wire_layers(net):
-    layers = set()
-    paths = odb.dbWirePathItr()
-    path = odb.dbWirePath()
-    item = odb.dbWirePathShape()
-    paths.begin(net.getWire())
-    while paths.getNextPath(path):
-        while paths.getNextShape(item):
-            if item.shape.isVia():
-                via = item.shape.getTechVia() or item.shape.getVia()
-                layers |= {via.getBottomLayer().getName(), via.getTopLayer().getName()}
-            else:
-                layers.add(item.shape.getTechLayer().getName())
-    return layers
+        yield f"scan: {missing} scan flops are in no chain"
 
 
 def metal_level(layer):
     return int(layer[3:]) if layer.startswith("met") else 0
 
 
-def check_layers(block, settings, failures):
+def check_layers(block, settings):
     for name, value in LAYER_SETTINGS.items():
         if settings.get(name) != value:
-            failures.append(f"layers: {name} is {settings.get(name)}, not {value}")
-    top = metal_level(LAYER_SETTINGS["MAX_ROUTING_LAYER"])
+            yield f"layers: {name} is {settings.get(name)}, not {value}"
+
+    # Collect the layers of every signal wire
     routed = set()
+    paths, path, item = odb.dbWirePathItr(), odb.dbWirePath(), odb.dbWirePathShape()
     for net in block.getNets():
-        if net.isSpecial():
-            if net.getSigType() not in SUPPLY:
-                failures.append(f"layers: special net {net.getName()} is {net.getSigType()}, not a supply")
-        elif net.getWire() is not None:
-            routed |= wire_layers(net)
+        if net.isSpecial() and net.getSigType() not in SUPPLY:
+            yield f"layers: special net {net.getName()} is {net.getSigType()}, not a supply"
+        if net.isSpecial() or net.getWire() is None:
+            continue
+        paths.begin(net.getWire())
+        while paths.getNextPath(path):
+            while paths.getNextShape(item):
+                if item.shape.isVia():
+                    via = item.shape.getTechVia() or item.shape.getVia()
+                    routed |= {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                else:
+                    routed.add(item.shape.getTechLayer().getName())
+
+    top = metal_level(LAYER_SETTINGS["MAX_ROUTING_LAYER"])
     above = sorted(layer for layer in routed if metal_level(layer) > top)
     if above:
-        failures.append(f"layers: signal wires on {above}")
+        yield f"layers: signal wires on {above}"
     for bterm in block.getBTerms():
         if bterm.getSigType() not in SUPPLY:
-            for bpin in bterm.getBPins():
-                for box in bpin.getBoxes():
-                    if metal_level(box.getTechLayer().getName()) > top:
-                        failures.append(f"layers: signal pin {bterm.getName()} on {box.getTechLayer().getName()}")
-    report(f"check: routing layers {LAYER_SETTINGS['MIN_ROUTING_LAYER']} to {LAYER_SETTINGS['MAX_ROUTING_LAYER']}, "
-           f"{SUPPLY_LAYER} for supplies")
+            for box in [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]:
+                if metal_level(box.getTechLayer().getName()) > top:
+                    yield f"layers: signal pin {bterm.getName()} on {box.getTechLayer().getName()}"
+    print(f"check: routing layers {LAYER_SETTINGS['MIN_ROUTING_LAYER']} to {LAYER_SETTINGS['MAX_ROUTING_LAYER']}, "
+          f"{SUPPLY_LAYER} for supplies")
 
 
 def run_checks(block, settings, tracks):
-    failures = []
-    check_outline(block, failures)
-    check_pins(block, tracks, failures)
-    check_macros(block, failures)
-    check_chains(block, failures)
-    check_layers(block, settings, failures)
-    return failures
+    dbu = block.getDbUnitsPerMicron()
+    die = box_um(block.getDieArea(), dbu)
+    rows = [box_um(row.getBBox(), dbu) for row in block.getRows()]
+    core = (min(box[0] for box in rows), min(box[1] for box in rows),
+            max(box[2] for box in rows), max(box[3] for box in rows))
+    return [*check_outline(block, dbu, die, core), *check_pins(block, dbu, die, tracks),
+            *check_macros(block, dbu, core), *check_chains(block), *check_layers(block, settings)]
 
 
 # Bad copies for the self-test, each made on a fresh read of the layout
 def replace_macro(block, label, dx=0, mirror=False):
     # Turning a macro moves its origin, so put its corner back where it was
-    pattern = next(pattern for name, pattern, row, column in MACROS if name == label)
+    pattern = {name: pattern for name, pattern, row, column in MACROS}[label]
     inst = next(inst for inst in block.getInsts() if inst.isBlock() and re.fullmatch(pattern, inst.getName()))
     x, y = inst.getLocation()
     inst.setPlacementStatus("PLACED")
@@ -602,14 +525,14 @@ def clock_pin_east(block, settings):
 
 
 def halve_keepout(block, settings):
-    frozen = tuple(round(value * block.getDbUnitsPerMicron()) for value in KEEPOUT)
+    dbu = block.getDbUnitsPerMicron()
     for blockage in block.getBlockages():
-        if not blockage.isSoft() and corners(blockage.getBBox()) == frozen:
+        if not blockage.isSoft() and same_box(box_um(blockage.getBBox(), dbu), KEEPOUT):
             odb.dbBlockage.destroy(blockage)
     for obstruction in block.getObstructions():
-        if corners(obstruction.getBBox()) == frozen:
+        if same_box(box_um(obstruction.getBBox(), dbu), KEEPOUT):
             odb.dbObstruction.destroy(obstruction)
-    x0, y0, x1, y1 = frozen
+    x0, y0, x1, y1 = (round(value * dbu) for value in KEEPOUT)
     odb.dbBlockage.create(block, (x0 + x1) // 2, y0, x1, y1)
     for layer in KEEPOUT_LAYERS:
         odb.dbObstruction.create(block, block.getTech().findLayer(layer), (x0 + x1) // 2, y0, x1, y1)
@@ -674,45 +597,55 @@ def main():
     for path in args.lef + [args.def_file, args.config, args.tracks]:
         if not path.is_file():
             abort(f"missing {path}")
-    settings = read_config(args.config)
-    tracks = read_tracks(args.tracks)
+
+    # Read the flow's settings and each layer's track offset and pitch (um)
+    settings = {}
+    for line in args.config.read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    tracks = {}
+    for line in args.tracks.read_text().splitlines():
+        words = line.split()
+        if len(words) == 10 and words[0] == "make_tracks":
+            options = dict(zip(words[2::2], (float(word) for word in words[3::2])))
+            tracks[words[1]] = {axis: (options[f"-{axis}_offset"], options[f"-{axis}_pitch"]) for axis in "xy"}
     if not tracks:
         abort(f"no make_tracks lines in {args.tracks}")
+
     try:
         layout = read_layout(args.lef, args.def_file)
     except RuntimeError as error:
         abort(f"cannot read the layout ({error})")
-    block = layout[2]
-    if block is None:
+    if layout[2] is None:
         abort(f"no design in {args.def_file}")
-
-    failures = run_checks(block, settings, tracks)
+    failures = run_checks(layout[2], settings, tracks)
     for failure in failures:
         print(f"check: FAIL {failure}")
     if failures:
         print(f"check: FAIL, {len(failures)} breaches")
         return 1
     print("check: PASS")
+    if not args.self_test:
+        return 0
 
-    if args.self_test:
-        missed = 0
-        for label, spoil in BAD_COPIES:
-            print(f"self-test: {label}")
-            with silenced():
-                bad_layout = read_layout(args.lef, args.def_file)
-            bad_settings = dict(settings)
+    # Spoil a fresh copy for each bad input, quietly, and expect a breach
+    missed = 0
+    for label, spoil in BAD_COPIES:
+        print(f"self-test: {label}")
+        bad_settings = dict(settings)
+        with silenced():
+            bad_layout = read_layout(args.lef, args.def_file)
             spoil(bad_layout[2], bad_settings)
-            progress["quiet"] = True
             caught = run_checks(bad_layout[2], bad_settings, tracks)
-            progress["quiet"] = False
-            if caught:
-                print(f"self-test: caught, {caught[0]}" + (f" and {len(caught) - 1} more" if len(caught) > 1 else ""))
-            else:
-                print("self-test: FAIL, not caught")
-                missed += 1
-        if missed:
-            return 1
-        print("self-test: PASS")
+        if caught:
+            print(f"self-test: caught, {caught[0]}" + (f" and {len(caught) - 1} more" if len(caught) > 1 else ""))
+        else:
+            print("self-test: FAIL, not caught")
+            missed += 1
+    if missed:
+        return 1
+    print("self-test: PASS")
     return 0
 
 
