@@ -97,23 +97,23 @@ testbench (``tb/saft_tb.sv``, listed in ``design.json``) or steps of the flow.
    * - C3
      - The insertion-delay table gave ranges whose sums did not match its total, and with the 0.5 ns swing its upper end passed 3.5 ns.
      - medium
-     - The table now lists the stages of the latest path of run route-3, 2.94 ns in all.
+     - The table now lists the stages of the latest path of run route-4, 2.97 ns in all.
      - the clock report of ``make signoff``
    * - C4
      - Gated and ungated registers differ by the gate's 0.4 ns, outside the tree builder's 0.3 ns aim on skew, and hold across that difference needs buffers.
      - medium
-     - The builder counts each gate's delay and delays the ungated branches; registers of ``clk`` spread over 0.33 ns in run route-3, and hold repair covers the rest.
+     - The builder counts each gate's delay and delays the ungated branches; the sinks of ``clk`` spread over 0.42 ns in run route-4, and hold repair covers the rest.
      - sign-off's clocks check (port registers within 300 ps of the mean) and hold slack at every corner
    * - C5
      - The ``axil_clk`` tree is matched to the mean of ``clk``, which leaves the crossing registers up to 0.75 ns of hold to cover at the slow corner.
      - medium
-     - The crossing is timed with 0.30 ns of hold uncertainty and repaired at both corners; the delay cells bring ``axil_clk`` within one cell of the mean of ``clk``.
+     - The crossing is timed with 0.30 ns of hold uncertainty and repaired at both corners, and the delay cells stop one cell short of the mean of ``clk``, which also keeps ``axil_clk`` below the latest sink of ``clk`` (2.51 against 2.97 ns in run route-4).
      - sign-off's slack check (hold at ss, tt and ff in every mode) and crossings check
    * - C6
      - The clock pins on met2 leave the nets from the pins to their first cells with met2 wire, which the first manufacturability rule forbids, and the list of fixed cells left out the delay cells of ``axil_clk``.
      - medium
      - Both clock pins stand on met4, halfway between two reserved tracks. The fixed cells are every cell with a pin on an upper clock net, the delay cells included, and the plan now says so.
-     - the rule report (no breach on the port nets in run route-3), the floorplan check in CI (pin layers)
+     - the rule report (no breach on the port nets from run route-3 on), the floorplan check in CI (pin layers)
    * - C7
      - With the block's met3 tracks moved by 0.17 um, a pin placed on the block's tracks would stand off the chip's grid.
      - low
@@ -132,5 +132,5 @@ testbench (``tb/saft_tb.sv``, listed in ``design.json``) or steps of the flow.
    * - C10
      - The clock slew was reported at the typical corner only, while the tree's aim is set at the slow corner.
      - low
-     - The plan gives both (0.21 ns at ss, 127 ps at tt); the limit is sign-off's 150 ps at the typical corner.
+     - The plan gives both (0.22 ns at ss by the flow's timer in run route-4, 121 ps at tt by sign-off in run signoff-2); the limit is sign-off's 150 ps at the typical corner.
      - sign-off's clocks check

@@ -7,9 +7,8 @@ instances, one for each probe pair. This page gives what you need to place,
 connect, time and test an instance. The ports and registers themselves are
 specified in :doc:`interface`.
 
-The block is not signed off while manufacturability rule 1 (clock nets above
-the final buffer level on met3 and met4 only) stays open. The README's targets
-table gives its current count of breaches.
+The README gives the state of sign-off and the measured figures, each with
+the run that made it.
 
 Outline
 -------

@@ -165,8 +165,9 @@ address, and both words are compared at the macro face. The cycle count is
 
    512 (w0) + 4 x 1,024 (read and write elements) + 512 (r0) = 5,120
 
-plus a few cycles to stop traffic and to turn between elements, about 5,150,
-against the limit of 5,500 (a margin of about 6%). The backgrounds are all
+plus a few cycles to stop traffic and to turn between elements. The
+testbench measures 5,129 cycles from the start write to ``mbist_done``,
+against the limit of 5,500 (a margin of about 7%). The backgrounds are all
 zeros and all ones, so faults between bits of one word are not targeted.
 Stuck-at, transition and coupling faults between words are detected, as the
 reference "Memory fault models and March test coverage" lays out for March C-.
@@ -186,7 +187,7 @@ Clocks, resets and modes
      - scan shift
      - contents
    * - ``clk``
-     - ``clk``, west edge
+     - ``clk``, south edge
      - 12.5 ns
      - 50 ns
      - everything but the AXI4-Lite slave
@@ -237,6 +238,11 @@ mode both synchronizers are bypassed.
      - free
      - both 50 ns
 
+The flow itself times one set of constraints with ``test_mode`` and
+``scan_en`` free, each given 40% of the core period as input delay, so that
+placement and repair see the functional paths, the shift paths and the reset
+bypass together. Sign-off times the three modes above.
+
 Full scan uses 8 chains, with chains 0 to 6 on ``clk`` and chain 7 on
 ``axil_clk``, so no chain crosses a clock. Every clock gate is an ``sdlclkp``
 whose SCE input is driven by ``scan_en``.
@@ -277,7 +283,7 @@ cycle it falls.
 Floorplan
 ---------
 
-The ten macros cover 10 x 683.1 x 416.54 um, or 2.85 mm2, and the cells are
+The ten macros cover 10 x 683.1 x 416.54 um, or 2.85 mm2, and the cells were
 planned at about 0.45 mm2. Utilization here is cell and macro area over the
 core less the keep-out. At 46% the core less the keep-out must be
 3.30 / 0.46 = 7.17 mm2. With a width W, a height W / 1.6 and a keep-out of
@@ -286,8 +292,37 @@ W / 6 on a side,
    W^2 / 1.6 - W^2 / 36 = 0.597 W^2 = 7.17 mm2
 
 gives W = 3,466 um, a height of 2,166 um and a keep-out of 578 um. The
-floorplan script repeats this derivation from the synthesized area. The
 sign-off figure divides by the whole core and therefore reads about 44%.
+
+The outline was frozen at RTL freeze from the synthesized netlist of that
+time, which had 305,603 um2 of cells. With the 2,845,385 um2 of the macros,
+46% over the core less the keep-out, and a margin of ten sites and two rows
+between die and core, the derivation above gives the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lower left (um)
+     - upper right (um)
+     - size (um)
+   * - die
+     - 0, 0
+     - 3,399.400, 2,124.320
+     - 3,399.40 x 2,124.32 (7.221 mm2)
+   * - core
+     - 4.600, 5.440
+     - 3,394.800, 2,118.880
+     - 3,390.20 x 2,113.44
+   * - keep-out
+     - 2,832.680, 1,555.840
+     - 3,399.400, 2,124.320
+     - 566.72 x 568.48
+
+The floorplan script holds these figures whatever the netlist's area, and
+reports the utilization that the synthesized netlist reaches on them (46.0%
+for the netlist of run route-4, before scan, repair and the clock tree add
+their cells). The floorplan check in CI holds the placed design to them.
 
 ::
 
@@ -318,7 +353,22 @@ slave, the register file and the self-test controller sit along the south
 edge near their pins. The macro has signal pins on all four sides, so every
 macro stands at least 20 um inside the core edge.
 
-Pins use met2 on the south edge and met3 on the east and west edges.
+Pins use met2 on the south edge and met3 on the east and west edges, each on
+the kit's own grid of its layer (met2 at x = 0.23 + 0.46 i um, met3 at
+y = 0.34 + 0.68 j um), where the chip's router meets them. The other pins of
+each edge are spread eight tracks apart on both sides of the middle. The two
+clock pins stand on met4 near the middle of the south edge, ``axil_clk`` at
+x = 1,699.70 um and ``clk`` 3.68 um east of it, each on the met4 track
+halfway between two reserved tracks. A clock pin on met2 would break the
+first manufacturability rule, because the router draws the pin's own layer
+over it and the net from the pin lies above the last buffer level.
+
+Inside the block the horizontal met3 tracks are moved by 0.17 um, to
+y = 0.51 + 0.68 j um. In every row whose cells stand in R0, these tracks then
+run over the met1 tracks at 0.51, 1.19 and 1.87 um from the row's bottom edge,
+where the input pins of the clock inverters and the clock pin of sdlclkp_4
+are entered, so that the router can stack its vias straight up from such a
+pin to met3. The pins keep the kit's grid.
 
 Power
 ~~~~~
@@ -329,7 +379,10 @@ along its short sides, which run horizontally in a turned bank, parallel to
 the core's met5 straps. The macro grid therefore lays met5 straps across the
 bars of every macro at positions taken from each instance's pin shapes, and
 joins them to the core grid. The block is fed at met5 pins at both ends of
-each met5 strap, and the drop analysis uses those pins as its sources.
+each met5 strap, and the drop analysis uses those pins as its sources. The
+straps stop at the keep-out, so those of the band beside it end at the
+keep-out's west edge, and their east pins stand there, where the chip's grid
+runs round the monitor. Every strap is therefore fed at both ends.
 
 The allowed drop is 2% of 1.8 V, or 36 mV, on each rail. The ten macros draw
 8 mW each, 80 mW in all or 44 mA, and the logic was estimated at 40 mW more, so
@@ -337,26 +390,96 @@ about 67 mA flows into each rail. The block is one level, so it takes the
 whole 2% share that the requirements give. A met5 strap fed at both ends
 carries its current at most half the block width, about 1.7 mm, so the drop
 is set by the strap pitch and width and is checked by the sign-off drop
-analysis rather than by hand. Run signoff-1 found 171 mW in all on the
-workload, 125 mW of it in the macros by their typical view, and a drop of
-1.36% (24.5 mV) on the worse rail, both estimates.
+analysis rather than by hand. Run signoff-2 found 177 mW in all on the
+workload, 125 mW of it in the macros, and a drop of 1.37% (24.6 mV) on the
+worse rail, both estimates because the macros have a typical view alone.
 
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the middle of the west edge, next to the samples, and
-``axil_clk`` at the middle of the south edge. Tree nets above the last buffer
-level are routed on met3 and met4 only. The planned insertion delay was
-2.5 ns at the slow corner, against the limit of 3.5 ns. The first routed
-database (run route-1) gives 2.21 to 3.45 ns on ``clk``, with a mean of
-3.22 ns, because the tree spans the whole 3.4 mm width from a pin at the
-middle of the west edge. The macro clock pins are taken off before the tree
-is built and hung afterwards on the register tree next to their macros, so
-that the banks and their face registers are balanced. The ``axil_clk`` tree
-is balanced to the ``clk`` tree with delay cells at its root, because the
-clocks are timed together and a shallow ``axil_clk`` tree would need about
-1.7 ns of hold buffering on the crossing at the slow corner. Its 102 sinks
-therefore arrive at 3.45 ns, close to the limit.
+``clk`` reaches 6,754 sinks (6,734 registers and 20 macro clock pins) and
+``axil_clk`` 102 registers. The registers of ``clk`` lie in a band about the
+middle channel, from the west edge to x = 3,000 um, and those of ``axil_clk``
+near the middle of the south edge. The tree is built in four parts.
+
+Trunk. A clkinv_16 beside the ``clk`` pin drives a met4 trunk 1.2 mm north to
+a second clkinv_16 in the middle channel, at the median x of the loads. At
+the slow corner with max RC the trunk has 0.157 ohm and 0.148 fF per um, so
+185 ohm and 175 fF in all, and its own delay is 0.5 RC = 16 ps. The trunk
+therefore needs no repeater, and its delay is set by the inverter driving
+its 0.25 pF, about 0.30 ns.
+
+Clock gates. Every gate is an sdlclkp_4. Before the tree is built the
+registers of each gate are split into groups of at most 8 within 40 um, and
+each further group gets a copy of the gate beside it, with the same enable
+and test enable. A gate then drives its group alone within the slew limit,
+and no register waits behind a tree under its gate. The 152 gates of the
+netlist become 877 in run route-4.
+
+Tree. Below the root the tree builder builds an inverter tree of clkinv_16
+alone on clusters of up to 32 sinks within 100 um, the gates counted as
+sinks, with a bound of 0.3 ns on skew and 0.2 ns on the slew at the clock
+pins at the slow corner. Where the smaller clkinv_8 was allowed too, the
+builder put it on long branches to the west edge (0.59 ns of slew), and
+those registers came 0.3 ns late. The ``axil_clk`` tree is built the same
+way and then delayed at its root with clkdlybuf4s25_2 cells until one more
+cell would take its mean latency past that of ``clk``, because the clocks are
+timed together and a shallow ``axil_clk`` tree would need about 1.7 ns of hold
+buffering on the crossing at the slow corner.
+
+Macro clock pins. They are taken off before the tree is built and hung
+afterwards, each through a buf_8, on the tree net whose arrival comes nearest
+the registers' mean less the buffer's delay, counting 0.3 ns a millimetre of
+the way to it.
+
+The expected insertion delay at the slow corner, with the 5% late derate, is
+the sum of the stages of the latest path. The tree builder keeps every path
+below the root at an even number of inverters, so that every sink sees the
+clock unturned, and the macro buffers are hung only on nets that carry it
+unturned. In run route-4 the latest sink of ``clk`` is a gated register of
+the linearizer, 1.5 mm west of the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - delay (ns)
+   * - port, driven by buf_4 into the trunk inverter's 0.043 pF
+     - 0.16
+   * - trunk inverter and 1.2 mm of met4 (0.25 pF)
+     - 0.29
+   * - root inverter
+     - 0.25
+   * - tree, 6 levels of clkinv_16 at 0.14 to 0.39 ns
+     - 1.77
+   * - clock gate copy driving 6 registers
+     - 0.50
+   * - total
+     - 2.97
+
+A register that hangs on the tree itself skips the gate, so the builder
+delays those branches to meet the gated ones within its 0.3 ns aim on skew.
+Run route-4 gives 2.55 to 2.97 ns on ``clk`` with a mean of 2.81 ns by the clock report, macros
+included, and 2.50 to 2.51 ns on ``axil_clk``, against the limit of 3.5 ns. The 0.5 ns
+between the latest sink and the limit is the latency swing that placement
+changes caused in run route-1. The worst clock-pin slew is 0.22 ns at the
+slow corner by the flow's timer, and 121 ps at the typical corner by sign-off
+(run signoff-2), which allows 150 ps.
+
+Tree nets above the last buffer level are routed on met3 and met4 only.
+After timing repair every cell with a pin on such a net (the tree's
+inverters, the gates, the macro buffers and the delay cells of ``axil_clk``,
+1,349 cells in run route-4) is moved into the nearest R0 row with two free
+sites on each side and fixed there, where its input pin meets a moved met3
+track (see Floorplan). Before detailed routing each pin of those nets gets a
+via stack from the pin straight up to met3, at a point inside the pin on a
+met2 track and a moved met3 track, and the router joins the stacks on met3
+and met4. Where the router moves a stack to make way, the net is stacked and
+routed again, up to five rounds. From the third round the driver's stack is
+fixed and any other upper clock net that runs over a pin of the net on met3
+is routed again with it, and from the fifth round a cell whose pin still has
+a step moves to the nearest place in another R0 row that holds only decap
+cells.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,7 +490,7 @@ Manufacturability rules
    * - rule
      - how it is met
    * - clock nets above the final buffer level on met3 and met4 only
-     - layer range of the tree's upper levels in the clock-tree step
+     - layer range of the tree's upper levels in global and detailed routing, met3 tracks moved onto the met1 tracks of the clock pins, every cell of those nets fixed in an R0 row, the clock pins on met4, and a straight via stack from each pin of those nets to met3 before detailed routing
    * - one site of padding on each side of every cell with six or more signal pins
      - ``set_placement_padding`` on the masters found by counting signal pins in the LEF, before every legalization
    * - every fourth met4 track outside the macros stays empty
@@ -391,7 +514,10 @@ to the planned 26,000. The engine and the tracker came out larger than
 planned (about 9,600 and 7,000 cells) and the register file smaller. Scan
 flops, the scan-enable tree, repair and the clock tree brought the placed
 count to 38,092 (run place-3) and the routed count to 39,530 (run
-signoff-1), against the 38,000 that the requirements estimate. A smaller
+signoff-1), against the 38,000 that the requirements estimate. The netlist of
+run route-4 has 26,897 synthesized cells, because the flow constraints now
+leave the test pins free, and 39,285 routed logic cells, 725 of them copies
+of clock gates. A smaller
 aperture would only move the design further from that figure, so
 ``APERTURE`` stays at 16, and the planned size is now about 27,000
 synthesized and 39,500 placed cells. The 51,167 tap cells are not counted.

@@ -1,5 +1,5 @@
 route-2: frozen outline, designed clock tree, upper clock cells in R0 rows
-========================================================================
+==========================================================================
 
 The design of commit 4b18a5e was taken from synthesis to the GDS on the frozen
 outline, with ``clk`` on the south edge beside ``axil_clk``, the met3 tracks

@@ -28,7 +28,7 @@ halfway between two reserved ones, and everything else is as in route-2.
    * - axil_clk latency
      - 2.53 to 2.56 ns
      - 2.98 to 2.99 ns
-   * - worst clock-pin slew, ss and tt
+   * - worst clock-pin slew, ss, and tt cells on ss parasitics
      - 131 ps at tt
      - 0.21 ns, 127 ps
    * - clock gates

@@ -3,7 +3,8 @@ rule-1: clock nets above the final buffer level on met3 and met4 only
 
 The rule report counts every met1 or met2 wire segment of a clock net above
 the last buffer level as a breach, and allows only the vias down to a pin.
-Three different attempts were made on the routed database.
+Four different attempts were made on the routed database, and the fourth
+met the rule.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +29,10 @@ Three different attempts were made on the routed database.
      - route-3
      - 220
      - 277 on 165 nets
+   * - 4, a straight via stack at every upper clock pin before detailed routing, stacked again where the router moved one
+     - route-4
+     - 277 (route-3)
+     - 0
 
 Cause
 -----
@@ -87,9 +92,31 @@ All on the routed database of route-2, detailed routing only.
      - 434
      - 1
 
-Rule 1 therefore stays open in ``signoff/pending``: its best figure is 220
-breaches (route-2), and the released database of route-3 has 277. The
-next step would be an ECO on the routed database that takes each output
-contact to the met2 track with a short li1 extension of the finger, so that
-the stack stands straight, and a met3 track kept free over each input pin
-before routing.
+Attempt 4
+---------
+
+The router keeps wires that it finds in the design where it can, and joins
+them. Before detailed routing, every pin of an upper clock net gets a wire of
+its own: a contact or via at a point inside the pin that lies on a met2 track
+and on a moved met3 track, and vias straight up to met3
+(``flow/clock_stacks.tcl``). Of the 165 nets, 49 came out of the first route
+with met1 or met2 wire again, where the router had moved a stack to make way.
+Those nets are stacked anew on the next access point of each pin and routed
+again with the rest in place (``flow/detail_route_post.tcl``). Two kinds of
+pin kept losing their stacks. The router entered some clkinv_16 outputs on a
+finger off the met2 tracks whichever stack they were given, so from the third
+round the stack at each driver is fixed, and the router joins it as it
+stands (fixing every stack at once had left 877 contact shorts inside the
+cells in a trial). Some gates' clock pins lay under another upper clock net
+that ran along the met3 track over the pin, so from the third round such
+crossing nets are routed again too, and from the fifth round a cell whose pin
+still has a step moves to the nearest place in another R0 row that holds only
+decap cells. In run route-4 (see :doc:`route-4`) 49 nets needed a second
+round, one gate moved 38 um in the fifth, and the sixth found none left. The
+router ends with no violation, and check_wiring finds no loop or open.
+
+::
+
+   rule 1: clock nets above the final buffer level on met3 and met4 only: 0 breaches, judged
+   rule 2: one free site beside each cell with six or more signal pins: 0 breaches, judged
+   rule 3: every fourth met4 track outside the macros empty: 0 breaches, judged

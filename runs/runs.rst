@@ -90,3 +90,23 @@ fillers and macros.
      - 0
      - 461,708
      - :doc:`route-3`, :doc:`rule-1`
+   * - route-4
+     - 465a2ff
+     - GDS, routed timing
+     - +1.028 (func, bist), +1.530 (shift)
+     - 0
+     - +0.550 (ss), +0.139 (ff)
+     - none on the real capacity
+     - 0
+     - 459,914
+     - :doc:`route-4`, :doc:`rule-1`
+   * - signoff-2
+     - 465a2ff
+     - whole sign-off on route-4
+     - +1.086 (func, bist), +1.466 (shift)
+     - 0
+     - +0.524 (ss), +0.129 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 459,939
+     - :doc:`signoff-2`
