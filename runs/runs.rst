@@ -110,3 +110,13 @@ fillers and macros.
      - 0 (router), DRC and LVS clean
      - 459,939
      - :doc:`signoff-2`
+   * - release-1.0
+     - f29561f
+     - clean-checkout make signoff, release bars and views
+     - +1.086 (func, bist), +1.466 (shift)
+     - 0
+     - +0.524 (ss), +0.129 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 459,939
+     - :doc:`release-1.0`

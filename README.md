@@ -19,15 +19,17 @@ the signal wires on met1 to met4.
 
 ## Status
 
-Version 1.0. The block is signed off: the whole sign-off command gives
-SIGNOFF PASS on it, the project's own checks (the manufacturability rule
-report, the clock report, the scan shift and the four-state check) pass on the
-routed layout and netlist, and `signoff/pending` is empty. The
-RTL is frozen at commit 5ada6f1; a later RTL change needs a reason from a
+Version 1.0, released from commit f29561f
+([runs/release-1.0.rst](runs/release-1.0.rst)). The block is signed off:
+in a clean-checkout `make signoff` the whole sign-off command gives SIGNOFF
+PASS, and the project's own checks (the manufacturability rule report, the
+clock report, the scan shift and the four-state check) pass on the routed
+layout and netlist. The release bars pass too, and `signoff/pending` is empty.
+The RTL is frozen at commit 5ada6f1; a later RTL change needs a reason from a
 report, a review or a failing test. The figures below come from the layout
 built at commit 465a2ff and the sign-off run signoff-2 on it
-([runs/signoff-2.rst](runs/signoff-2.rst)), which a clean checkout rebuilt byte
-for byte.
+([runs/signoff-2.rst](runs/signoff-2.rst)). The release run rebuilt that
+layout byte for byte and held every recorded figure within 2%.
 
 | target | limit | measured | run |
 |---|---|---|---|
