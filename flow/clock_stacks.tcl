@@ -95,6 +95,24 @@ proc stack_net {net choice {fixed_outputs 0}} {
   return [llength $stacks]
 }
 
+# Boxes of a net's wire on the given layers, vias left out
+proc wire_boxes {net layers} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {![$shape isVia] && [[$shape getTechLayer] getName] in $layers} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
 # Upper clock nets with any met1 or met2 wire besides their vias
 proc low_clock_nets {} {
   set found {}
@@ -102,20 +120,7 @@ proc low_clock_nets {} {
     if {[$net getWire] eq "NULL"} {
       continue
     }
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set item [odb::dbWirePathShape]
-    $paths begin [$net getWire]
-    set low 0
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $item]} {
-        set shape [$item cget -shape]
-        if {![$shape isVia] && [[$shape getTechLayer] getName] in {met1 met2}} {
-          set low 1
-        }
-      }
-    }
-    if {$low} {
+    if {[llength [wire_boxes $net {met1 met2}]] > 0} {
       lappend found $net
     }
   }
@@ -142,23 +147,13 @@ proc crossing_clock_nets {nets} {
     if {[dict exists $own [$net getId]] || [$net getWire] eq "NULL"} {
       continue
     }
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set item [odb::dbWirePathShape]
-    $paths begin [$net getWire]
     set crossing 0
-    while {!$crossing && [$paths getNextPath $path]} {
-      while {[$paths getNextShape $item]} {
-        set shape [$item cget -shape]
-        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "met3"} {
-          continue
-        }
-        foreach box $boxes {
-          lassign $box x0 y0 x1 y1
-          if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
-            set crossing 1
-            break
-          }
+    foreach wire [wire_boxes $net met3] {
+      lassign $wire wire_x0 wire_y0 wire_x1 wire_y1
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$wire_x0 < $x1 && $wire_x1 > $x0 && $wire_y0 < $y1 && $wire_y1 > $y0} {
+          set crossing 1
         }
       }
     }
@@ -172,28 +167,19 @@ proc crossing_clock_nets {nets} {
 # Cells whose pin on a net lies nearest that net's met1 or met2 wire
 proc cells_at_low_wire {net} {
   set cells {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set item [odb::dbWirePathShape]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $item]} {
-      set shape [$item cget -shape]
-      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {met1 met2}} {
-        continue
+  foreach wire [wire_boxes $net {met1 met2}] {
+    lassign $wire wire_x0 wire_y0 wire_x1 wire_y1
+    set best ""
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set distance [expr {max([$box xMin] - $wire_x1, $wire_x0 - [$box xMax], 0) + \
+        max([$box yMin] - $wire_y1, $wire_y0 - [$box yMax], 0)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance [$iterm getInst]]
       }
-      set best ""
-      foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        set distance [expr {max([$box xMin] - [$shape xMax], [$shape xMin] - [$box xMax], 0) + \
-          max([$box yMin] - [$shape yMax], [$shape yMin] - [$box yMax], 0)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance [$iterm getInst]]
-        }
-      }
-      if {$best ne ""} {
-        dict set cells [[lindex $best 1] getName] [lindex $best 1]
-      }
+    }
+    if {$best ne ""} {
+      dict set cells [[lindex $best 1] getName] [lindex $best 1]
     }
   }
   return [dict values $cells]

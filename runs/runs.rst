@@ -80,6 +80,16 @@ fillers and macros.
      - 0
      - 453,530
      - :doc:`route-2`, :doc:`clock-tree`, :doc:`rule-1`
+   * - signoff at 75e9b69
+     - 75e9b69
+     - whole sign-off on the route-2 layout of that commit, failed
+     - +0.928 (func, bist)
+     - 0
+     - +0.112 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 445,460
+     - :doc:`clock-tree` (clock slew 160 ps at tt on 24 pins, record not yet written)
    * - route-3
      - 226070d
      - GDS, routed timing

@@ -66,19 +66,12 @@ def abort(message):
 
 
 # Start again inside OpenROAD's Python, which brings the database reader
-try:
-    import odb
-    from openroad import Design, Tech
-except ImportError:
-    if os.environ.get("CHECK_FLOORPLAN_INSIDE"):
-        abort("the database reader cannot be imported")
-    os.environ["CHECK_FLOORPLAN_INSIDE"] = "1"
-    executable = os.environ.get("OPENROAD", "openroad")
-    try:
-        os.execvp(executable, [executable, "-no_splash", "-threads", "4", "-exit", "-python",
-                               str(Path(__file__).resolve())] + sys.argv[1:])
-    except OSError as error:
-        abort(f"cannot start {executable}: {error}")
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_reader import enter_openroad  # noqa: E402
+
+enter_openroad(__file__, "CHECK_FLOORPLAN_INSIDE", abort)
+import odb  # noqa: E402
+from openroad import Design, Tech  # noqa: E402
 
 
 def read_layout(lefs, def_path):
