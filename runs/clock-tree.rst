@@ -42,6 +42,20 @@ scripts between commits 2245ea4 and 4b18a5e, and only the last was kept.
      - 2.82
      - worst typical-corner clock slew 131 ps
 
+The whole sign-off run on the layout of commit 75e9b69 (gates copied per 12
+registers) passed every check but two::
+
+   FAIL  clocks       21 of 24 items passed, 342 s
+           fail slew/func/tt_025C_1v80: 160.21 ps (at most 150), u_tracker.chain[246]$_DFF_P_/CLK; 24 of 6836 pins over
+   FAIL  record       16 of 17 items passed, 0 s
+           fail timed_endpoints: 52362, recorded as 51030 (within 1.02e+03)
+   SIGNOFF FAIL saft (not signed off): 27 passed; failed: clocks, record
+
+The slew failure led to groups of eight, which the gate drives at 121 ps in
+run signoff-2, and the record failure to a new record with ``--record`` once
+the layout had settled. DRC and LVS passed in that run with the moved met3
+tracks.
+
 Moving the trunk's own buffer out and letting the builder drive the trunk from
 the pin changed nothing (3.024 ns), because the builder then adds a stage of
 its own. A looser slew aim of 0.25 ns at the slow corner shortened the tree

@@ -38,7 +38,7 @@ layout byte for byte and held every recorded figure within 2%.
 | port budgets | 5.0 ns sample, 5.6 ns image, 12.5 ns AXI4-Lite, 6.25 ns self-test status, 20 ns scan in shift | sign-off's sdc and slack checks, all items | signoff-2 |
 | starting utilization | 46% | 46.0% over the core less the keep-out for the synthesized netlist on the frozen outline (47.0% over the whole core with taps, routed) | route-4, signoff-2 |
 | die | 7,222,000 um2 at most, the outline frozen at RTL freeze | 7,221,413 um2 (3,399.40 x 2,124.32 um) | signoff-2 |
-| placed cells | about 38,000 | 39,295 routed logic cells (26,897 synthesized), 725 of them copies of clock gates | route-4 |
+| placed cells | about 38,000 | 39,295 placed cells (26,887 synthesized), 725 of them copies of clock gates | signoff-2 (cells), route-4 (copies) |
 | clock insertion delay at the slow corner | 3.5 ns at most | 2.97 ns on clk (mean 2.81 ns), 2.51 ns on axil_clk, every sink and the macros included; skew 0.30 ns, port skew 0.13 ns | clock report and signoff-2 on route-4 |
 | static IR drop per rail, 8 mW per SRAM | 2% at most | 1.37% (24.6 mV), estimate | signoff-2 |
 | column throughput | 400 cycles at most | 384 cycles, on the RTL and on the routed netlist | signoff-2, bench and gate-level `test=workload` |
@@ -75,7 +75,7 @@ the floorplan check, the four-state reset check, the scan shift simulation
 and the placed rule report, in about five minutes. `make signoff` builds
 every stage to the GDS and runs the whole sign-off and the project's own
 checks (the rule report, the clock report, the scan shift and the four-state
-check on the routed netlist), in about 45 minutes. `make views` writes the
+check on the routed netlist), in about 25 minutes on 15 cores (run release-1.0). `make views` writes the
 hand-off views below.
 
 | view | file in `build/views` |
