@@ -45,7 +45,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+# Spare groups are added ahead of detailed placement, which makes them legal, and
+# fixed after it.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_fix.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export SKIP_REPORT_METRICS = 1
 

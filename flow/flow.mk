@@ -34,7 +34,8 @@ SYNTH_INPUTS = $(SYNTH_NETLIST_FILES) $(wildcard $(PROJECT_ROOT)/constraints/*.s
   $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/flow.mk $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef $(SRAM_VIEWS)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha $(addprefix $(FLOW_SCRIPTS)/, \
   outline.tcl tracks.tcl footprint.tcl scan_replace.tcl macros.tcl tapcell.tcl reserved_tracks.tcl pdn.tcl supply_pins.tcl)
-PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(addprefix $(FLOW_SCRIPTS)/, padding.tcl scan_stitch.tcl)
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(addprefix $(FLOW_SCRIPTS)/, padding.tcl scan_stitch.tcl \
+  spares.tcl spares_fix.tcl spare_groups.py)
 VIEW_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, placed_views.tcl placed_timing.tcl layout_image.tcl)
 CTS_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, cts.tcl post_cts.tcl clock_align.tcl clock_nets.tcl padding.tcl) \
   $(FLOW_TOOL_FILES)

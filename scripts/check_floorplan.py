@@ -54,6 +54,16 @@ DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR9
 # Scan chains by index
 CHAIN_CLOCKS = ["clk"] * 7 + ["axil_clk"]
 
+# Spare groups: each holds one tie cell and this mix, and every register lies within
+# reach of a group
+SPARE_NAME = re.compile(r"spare_g(\d+)_(\w+)")
+SPARE_TIE = "sky130_fd_sc_hd__conb_1"
+SPARE_MIX = {"inv0": "inv_2", "inv1": "inv_2", "buf": "buf_2", "nand2": "nand2_2", "nor2": "nor2_2",
+             "a21o": "a21o_2", "mux2": "mux2_2", "xor2": "xor2_2", "flop": "sdfrtp_1"}
+SPARE_SHARE_RANGE = (0.008, 0.015)
+SPARE_REACH_UM = 150.0
+UNCOUNTED_CELLS = re.compile(r"sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd)")
+
 # Flow settings
 LAYER_SETTINGS = {"MIN_ROUTING_LAYER": "met1", "MAX_ROUTING_LAYER": "met4", "MIN_CLK_ROUTING_LAYER": "met3"}
 SUPPLY_LAYER = "met5"
@@ -364,6 +374,85 @@ def pin_net(block, inst_name, pin):
     return iterm.getNet() if iterm is not None else None
 
 
+def check_spares(block, dbu):
+    groups = {}
+    for inst in block.getInsts():
+        match = SPARE_NAME.fullmatch(inst.getName())
+        if match:
+            groups.setdefault(int(match.group(1)), {})[match.group(2)] = inst
+    if not groups:
+        yield "spares: no spare cells (spare_g*)"
+        return
+    counted = sum(1 for inst in block.getInsts() if not inst.isBlock() and not SPARE_NAME.fullmatch(inst.getName())
+                  and not UNCOUNTED_CELLS.match(inst.getMaster().getName()))
+    spares = sum(len(group) - 1 for group in groups.values())
+
+    # Check each group's mix, tie, inputs and outputs
+    centres = []
+    for number, group in sorted(groups.items()):
+        label = f"spare_g{number:02d}"
+        tie = group.get("tie")
+        if tie is None or tie.getMaster().getName() != SPARE_TIE:
+            yield f"spares: {label} has no {SPARE_TIE} tie cell"
+            continue
+        tie_nets = {iterm.getNet().getId() for iterm in tie.getITerms()
+                    if iterm.getMTerm().getIoType() == "OUTPUT" and iterm.getNet() is not None}
+        roles_found = sorted(role for role in group if role != "tie")
+        if roles_found != sorted(SPARE_MIX):
+            yield f"spares: {label} holds {roles_found}, not {sorted(SPARE_MIX)}"
+        for role, inst in group.items():
+            if inst.getPlacementStatus() != "FIRM":
+                yield f"spares: {inst.getName()} is {inst.getPlacementStatus()}, not FIXED"
+            if role == "tie":
+                continue
+            wanted = SPARE_MIX.get(role)
+            if wanted and inst.getMaster().getName() != f"sky130_fd_sc_hd__{wanted}":
+                yield f"spares: {inst.getName()} is {inst.getMaster().getName()}, not {wanted}"
+            for iterm in inst.getITerms():
+                term = iterm.getMTerm()
+                if term.getSigType() in SUPPLY or term.getName() in ("VPB", "VNB"):
+                    continue
+                net = iterm.getNet()
+                if term.getIoType() == "OUTPUT" and net is not None:
+                    yield f"spares: output {inst.getName()}/{term.getName()} drives {net.getName()}"
+                elif term.getIoType() == "INPUT" and (net is None or net.getId() not in tie_nets):
+                    yield (f"spares: input {inst.getName()}/{term.getName()} is on "
+                           f"{net.getName() if net else 'no net'}, not on the tie of {label}")
+        boxes = [box_um(inst.getBBox(), dbu) for inst in group.values()]
+        centres.append((label, sum(box[0] + box[2] for box in boxes) / 2 / len(boxes),
+                        sum(box[1] + box[3] for box in boxes) / 2 / len(boxes)))
+
+    # Keep the tie nets to the spares alone
+    for number, group in groups.items():
+        tie = group.get("tie")
+        for iterm in (tie.getITerms() if tie else []):
+            net = iterm.getNet()
+            if iterm.getMTerm().getIoType() == "OUTPUT" and net is not None:
+                strangers = [load.getInst().getName() for load in net.getITerms()
+                             if not SPARE_NAME.fullmatch(load.getInst().getName())]
+                if strangers or net.getBTerms():
+                    yield f"spares: tie net {net.getName()} also reaches {(strangers or ['a port'])[0]}"
+
+    # Measure the reach from every register to its nearest group
+    farthest, far_name = 0.0, None
+    for inst in block.getInsts():
+        if not roles(inst)["flop"] or SPARE_NAME.fullmatch(inst.getName()):
+            continue
+        box = box_um(inst.getBBox(), dbu)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for label, cx, cy in centres) if centres else 1e9
+        if nearest > farthest:
+            farthest, far_name = nearest, inst.getName()
+    share = spares / counted if counted else 0.0
+    print(f"check: spares {spares} in {len(groups)} groups with a tie cell each, {100 * share:.2f}% of "
+          f"{counted} functional cells, farthest register {farthest:.1f} um from a group ({far_name})")
+    low, high = SPARE_SHARE_RANGE
+    if not low <= share <= high:
+        yield f"spares: {spares} spare cells are {100 * share:.2f}% of {counted}, outside {100 * low:.1f} to {100 * high:.1f}%"
+    if farthest > SPARE_REACH_UM:
+        yield f"spares: register {far_name} is {farthest:.1f} um from the nearest spare group"
+
+
 def check_chains(block):
     flops = [inst for inst in block.getInsts() if roles(inst)["flop"]]
     plain = [inst.getName() for inst in flops if not roles(inst)["scan"]]
@@ -410,6 +499,8 @@ def check_chains(block):
             if inst in chained:
                 yield f"scan: chain {index} loops at {inst}"
                 break
+            if SPARE_NAME.fullmatch(inst):
+                yield f"scan: chain {index} runs through the spare flop {inst}"
             chained.add(inst)
             length += 1
             wrong_clock += domains.get(inst) != clock
@@ -430,9 +521,12 @@ def check_chains(block):
             if (kind == "port" and not origin.startswith("scan_")) or \
                     (kind == "flop" and domains.get(origin) != domains.get(last)):
                 yield f"scan: chain {index} ends on a synchronizer's first stage, {last}"
-    missing = len(set(domains) - chained)
+    # Leave the spare flops out of the chains, with every input tied
+    spare_flops = {name for name in domains if SPARE_NAME.fullmatch(name)}
+    missing = len(set(domains) - chained - spare_flops)
     if missing:
         yield f"scan: {missing} scan flops are in no chain"
+    print(f"check: {len(spare_flops)} spare scan flops outside the chains")
 
 
 def metal_level(layer):
@@ -481,7 +575,8 @@ def run_checks(block, settings, tracks):
     core = (min(box[0] for box in rows), min(box[1] for box in rows),
             max(box[2] for box in rows), max(box[3] for box in rows))
     return [*check_outline(block, dbu, die, core), *check_pins(block, dbu, die, tracks),
-            *check_macros(block, dbu, core), *check_chains(block), *check_layers(block, settings)]
+            *check_macros(block, dbu, core), *check_chains(block), *check_spares(block, dbu),
+            *check_layers(block, settings)]
 
 
 # Bad copies for the self-test, each made on a fresh read of the layout
@@ -560,6 +655,19 @@ def wire_on_met5(block, settings):
     encoder.end()
 
 
+def untie_spare(block, settings):
+    inst = block.findInst("spare_g00_nand2")
+    inst.findITerm("A").connect(block.findBTerm("rst_n").getNet())
+
+
+def remove_spare_groups(block, settings):
+    # Take out every group but the first, which leaves most registers out of reach
+    for inst in list(block.getInsts()):
+        match = SPARE_NAME.fullmatch(inst.getName())
+        if match and int(match.group(1)) > 0:
+            odb.dbInst.destroy(inst)
+
+
 BAD_COPIES = [
     ("bank B5 moved 46 um west",
      lambda block, settings: replace_macro(block, "B5", dx=-46 * block.getDbUnitsPerMicron())),
@@ -571,6 +679,9 @@ BAD_COPIES = [
     ("die widened by one site", widen_die),
     ("top row removed", remove_top_row),
     ("one scan input cut", cut_scan_input),
+    ("one spare input on rst_n", untie_spare),
+    ("one spare cell left movable", lambda block, settings: block.findInst("spare_g01_flop").setPlacementStatus("PLACED")),
+    ("every spare group but one removed", remove_spare_groups),
     ("rst_n wired on met5", wire_on_met5),
     ("MAX_ROUTING_LAYER set to met5", lambda block, settings: settings.update(MAX_ROUTING_LAYER="met5")),
 ]
