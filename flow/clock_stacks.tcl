@@ -98,6 +98,9 @@ proc stack_net {net choice {fixed_outputs 0}} {
 # Boxes of a net's wire on the given layers, vias left out
 proc wire_boxes {net layers} {
   set boxes {}
+  if {[$net getWire] eq "NULL"} {
+    return $boxes
+  }
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set item [odb::dbWirePathShape]
