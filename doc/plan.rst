@@ -499,6 +499,87 @@ Manufacturability rules
 A script of the project's own reads the routed database and reports every
 breach of the three rules. That report is a hand-off view.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells, so that a fault found after tape-out can be
+mended by a change of the metal and via masks alone. A late fix lands next
+to the registers that it changes, so the groups are placed to cover the
+registers. After global placement and timing repair, a greedy cover takes,
+again and again, the 10 um bin that holds the most registers not yet within
+140 um of a chosen site, until every register is covered. Each site gets one
+group, detailed placement makes the group legal with the rest of the cells,
+and the group is then fixed. The 10 um between the cover's 140 um and the
+aim of 150 um is left for the legalizer's moves.
+
+In run route-5 the cover gives 48 groups: 31 in the middle channel (one of
+them beside the sample port logic at the west edge), 10 in the vertical
+channels between the banks, 4 beside the image output in the east region and
+3 beside the AXI4-Lite slave and the self-test controller at the south edge.
+Every register lies within 142 um of the centre of a group.
+
+Each group holds the cells below and one conb_1 tie cell. The mix follows
+the fixes that this design is most likely to need: a condition or enable of
+the wrong polarity, an extra term in an enable, a valid or a next-state
+equation, a choice between two sources, a comparison, and a pipeline or
+state bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each group
+     - used for
+   * - inv_2
+     - 2
+     - a condition, enable or reset of the wrong polarity
+   * - buf_2
+     - 1
+     - a longer net or a hold fix
+   * - nand2_2, nor2_2
+     - 1 each
+     - an enable or a valid qualified by one more condition
+   * - a21o_2
+     - 1
+     - an added term in an enable or a next-state equation (AND-OR)
+   * - mux2_2
+     - 1
+     - a bypass, a register that holds its value, or a choice of source
+   * - xor2_2
+     - 1
+     - a comparison, a conditional inversion or a counter bit
+   * - sdfrtp_1
+     - 1
+     - a pipeline stage or a state bit with an asynchronous reset
+
+That is 432 spare cells and 48 tie cells, 1.10% of the 39,104 functional
+cells of run route-5 (fill, decap and tap cells aside). Every input of a
+group, the flop's reset included, is tied low through the group's tie cell,
+so the flop's output is known from power-up, and every output is left open.
+The cells are named ``spare_gNN_ROLE`` (``spare_g07_mux2``) and the tie net
+``spare_gNN_tie_lo``. The spare gates and the tie nets are kept from the
+resizer by dont_touch. The flops are left free, because a flop held by
+dont_touch stops the tree builder, and with nothing on their outputs no
+repair touches them. The spare flop has six signal pins, so it gets the
+padding of rule 2. It is a scan flop outside the chains, with SCD and SCE
+tied low, so a change that uses it can also take it into a chain.
+
+A change clocks a spare flop from the nearest leaf net of the same clock,
+that is the output net of a clock gate copy or of a last-level inverter of
+the tree, which drives registers only. Rule 1 covers the nets above the
+final buffer level, so the new met1 and met2 wire of a leaf net keeps the
+rule. The spare flop's clock must never be taken from a net that drives
+another tree cell or a gate input (a net above the last level), because its
+new wire would then breach rule 1. A gate copy drives at most 8 registers
+within 40 um, so it can take one more within its slew limit. The rule report
+judges the changed layout as before.
+
+The floorplan check holds the groups to their mix, ties, open outputs and
+fixed placement, the spare count to 0.8 to 1.5% of the functional cells and
+every register to within 150 um of a group. Scan, padding, equivalence, LVS,
+the clock report and the rule report take the spares as they are, and no
+sign-off check needs an entry for them.
+
 Sizing
 ------
 
