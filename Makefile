@@ -234,6 +234,9 @@ gds: $(ROUTED_GDS)
 # The SRAM kit has a typical Liberty view only, which every corner reads, so the macro
 # arcs of the slow and fast views, and the figures of every path through a macro, are
 # estimates.
+# The abstract covers the block and leaves open only the access to the signal pins and
+# the reserved met4 tracks. Its access check runs with its self-test, and the views
+# fail where either fails.
 # The rule report of the routed layout is handed off as it stands, because sign-off
 # fails on its breaches. The views fail where the report is not written, a rule is
 # left unjudged, the abstract breaks a rule or a view is missing.
@@ -245,11 +248,14 @@ VIEW_FILES = saft.gds saft.def saft.v saft.lef saft_pins.txt rules.rpt \
 export TYPICAL_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 export TYPICAL_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
     $(FLOW_BUILD)/macro/$(SRAM_NAME)_TT_1p8V_25C.lib
-ABSTRACT_LEF = $(FLOW_RESULTS)/7_1_abstract.lef
+VIEWS_ABSTRACT_LOG = $(FLOW_BUILD)/logs/7_1_abstract_cover.log
+VIEWS_ACCESS_LOG = $(FLOW_BUILD)/logs/7_1_abstract_check.log
 VIEWS_RULES_LOG = $(FLOW_BUILD)/logs/7_4_rules.log
+KIT_TRACKS = $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 HANDOFF_INPUTS = $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SDC_FILES) $(TYPICAL_RCX_RULES) $(TYPICAL_LIB_FILES) \
-    $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/abstract_overlap.py $(FLOW_SCRIPTS)/extract.tcl \
-    $(FLOW_SCRIPTS)/timing_view.tcl scripts/check_rules.py
+    $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/abstract_cover.py $(FLOW_SCRIPTS)/extract.tcl \
+    $(FLOW_SCRIPTS)/timing_view.tcl $(KIT_TRACKS) scripts/check_rules.py scripts/check_abstract.py \
+    scripts/layout_reader.py
 
 $(VIEWS_DIR)/inputs.sha256: STAMP_FILES = $(HANDOFF_INPUTS)
 $(VIEWS_DIR)/inputs.sha256: STAMP_NOTE = $(LAYOUT_VERSION)
@@ -260,9 +266,17 @@ $(VIEWS_DIR)/pass: $(VIEWS_DIR)/inputs.sha256
 	@rm -f $@ $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@mkdir -p $(VIEWS_DIR)
 	cp $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(VIEWS_DIR)/
-	$(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=7_1_abstract \
-	    LEF_FILE=$(ABSTRACT_LEF) PIN_FILE=$(VIEWS_DIR)/saft_pins.txt run
-	$(PYTHON) $(FLOW_SCRIPTS)/abstract_overlap.py $(ROUTED_DEF) $(ABSTRACT_LEF) $(VIEWS_DIR)/saft.lef
+	$(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=7_1_pin_order \
+	    PIN_FILE=$(VIEWS_DIR)/saft_pins.txt run
+	@echo "views: writing the abstract $(VIEWS_DIR)/saft.lef"
+	@$(PYTHON) $(FLOW_SCRIPTS)/abstract_cover.py --def $(ROUTED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
+	    --abstract $(VIEWS_DIR)/saft.lef > $(VIEWS_ABSTRACT_LOG) 2>&1 || { tail -20 $(VIEWS_ABSTRACT_LOG); exit 1; }
+	@grep "^abstract_cover: \(cover\|wrote\)" $(VIEWS_ABSTRACT_LOG) | sed 's/^abstract_cover: /views: /'
+	@echo "views: checking the access to $(VIEWS_DIR)/saft.lef"
+	@$(PYTHON) scripts/check_abstract.py --def $(ROUTED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) --tracks $(KIT_TRACKS) \
+	    --abstract $(VIEWS_DIR)/saft.lef --self-test > $(VIEWS_ACCESS_LOG) 2>&1 \
+	    || { grep "^check_abstract: .*FAIL" $(VIEWS_ACCESS_LOG) | head -20; tail -3 $(VIEWS_ACCESS_LOG); exit 1; }
+	@grep "^check_abstract: \(PASS\|self-test PASS\)" $(VIEWS_ACCESS_LOG) | sed 's/^check_abstract: /views: /'
 	$(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=7_2_extract_typical CORNER=typical \
 	    SPEF_FILE=$(VIEWS_DIR)/saft_typical.spef run
 	cp $(FINAL_DIR)/saft_slow.spef $(FINAL_DIR)/saft_fast.spef $(VIEWS_DIR)/

@@ -196,7 +196,16 @@ each horizontal met5 strap, 78 straps for each net. The west ends lie on the
 west edge. The east ends lie on the east edge, or at the west side of the
 keep-out (x = 2,827.68 to 2,831.08 um) for the straps that end there. Each
 pin is 3.40 um long and as wide as its strap (1.60 um). Connect your grid to
-every pin. Signals use met1 to met4 only, and met5 carries only the grid.
+every pin. Signals use met1 to met4 only, and met5 carries only the grid. In
+the abstract each supply pin is given as its whole straps (see `Abstract`_).
+
+Over the block, met5 holds the block's straps and nothing else. You may run
+power straps of your own on met5 over the block between the block's straps, at
+least 1.60 um (the met5 spacing) from each of them, and you may join a strap of
+the block where you continue it past its end. In the version 1.0 routed layout
+12.00 um is free between most neighbouring straps and 3.66 um at the least, so
+one of your straps fits wherever the gap is at least 4.80 um. No signal may use
+met5 over the block, and no via4 may go into it.
 
 The block's sign-off takes the whole 2% of the supply on each rail (36 mV) as
 the limit of its static drop from these pins, assuming 8 mW for each SRAM
@@ -217,7 +226,9 @@ the front end to the host. The met4 tracks stand at x = 0.46 + 0.92 k um, and
 the reserved ones are counted from the first met4 track of the core, which
 puts them at x = 5.06 + 3.68 n um (n = 0 to 921). On each of them a band one
 wire wide (0.30 um), centred on the track, is free over the die height less
-the macros and the keep-out.
+the macros and the keep-out. The block's own met4 keeps its spacing from that
+band, so none of its shapes comes within 0.45 um of the track there, and the
+abstract leaves each such stretch open 0.90 um wide.
 
 Metal fill
 ----------
@@ -309,7 +320,7 @@ Hand-off views
      - ``saft.def``
    * - netlist
      - ``saft.v``
-   * - abstract, with its overlap shape
+   * - cover abstract, with its overlap shape
      - ``saft.lef``
    * - pin order
      - ``saft_pins.txt``
@@ -349,11 +360,112 @@ following figures are therefore estimates: the macro arcs of the slow and fast
 views, the timing of every path through a macro, and the power and drop
 figures.
 
-The abstract lists every shape of the block as drawn, without growth, so that
-the keep-out and the reserved met4 tracks stay open in it. An overlap shape
-(``LAYER OVERLAP``) covers the block less the keep-out, so that your placer
-can put the monitor inside the block's bounding box. Your technology LEF must
-define a layer of type OVERLAP by that name. Without it, OpenROAD drops the
-shape with warning ODB-0176, and the whole bounding box is then taken by the
-block. The rule report judges the reserved tracks, the keep-out and the
-overlap shape on the written abstract as well as on the layout.
+Abstract
+--------
+
+The abstract ``saft.lef`` is a cover abstract. It gives the block as one
+``CLASS BLOCK`` macro the size of the die, with the signal pins and the supply
+straps as its pins, and covers the block less the keep-out on every layer from
+li1 to via4. The cover is open only where your router must reach into the
+block, at the signal pins and on the reserved met4 tracks. ``make views``
+writes it from the routed layout with ``flow/abstract_cover.py`` and checks it
+(see `Access check`_). For the version 1.0 routed layout the file is 0.14 MB
+and holds the following shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - the abstract holds
+     - shapes
+     - over the block you may
+   * - li1, met1
+     - a cover
+     - 2 on each layer
+     - route nothing
+   * - met2
+     - a cover with a notch at each south pin, the pin grown by 0.14 um and taken to the die edge
+     - 256 cover and 127 pin shapes
+     - reach the met2 pins from the south edge
+   * - met3
+     - a cover with a notch at each west and east pin, the pin grown by 0.30 um
+     - 91 cover and 87 pin shapes
+     - reach the met3 pins from the west and east edges
+   * - met4
+     - a cover, open 0.90 um wide along every free stretch of a reserved track, with a notch at each clock pin
+     - 2,058 cover and 2 pin shapes, 2,052 open stretches
+     - route on the reserved tracks along the open stretches, and reach the clock pins from the south edge
+   * - mcon, via, via2, via3, via4
+     - a cover
+     - 2 on each layer
+     - place no via
+   * - met5
+     - every supply strap as a port of ``vccd1`` or ``vssd1``
+     - 78 straps for each net
+     - run power straps of your own between them and continue them (see `Power`_)
+   * - OVERLAP
+     - one polygon over the block less the keep-out
+     - 1
+     - place the monitor in the keep-out
+
+The pins carry their direction and use but no antenna figures. Take the gate
+and diffusion areas behind each pin from the routed layout where your antenna
+check needs them.
+
+Each metal cover carries a ``DESIGNRULEWIDTH`` of the layer's minimum width
+(0.17, 0.14, 0.14, 0.30 and 0.30 um from li1 to met4). The cover stands for the
+block's drawn shapes, and every shape near an opening is narrower than the
+3 um at which the PDK's wide-metal spacing starts. A router that took a cover
+rectangle at its own width would keep 0.28 um (met1, met2) or 0.40 um (met3,
+met4) from it and find no room in the notches or beside some stretches. Your
+router must therefore apply the design rule width of a macro's obstructions.
+
+The cut layers are covered as well. The metal covers leave a via no landing in
+the block, and the cut covers also keep your vias at cut spacing from the
+block's edge, where the abstract does not show the block's own vias. Via4 is
+covered because the block's met4 under its met5 straps carries its grid and
+its signal wires. A via4 of yours would tie your grid into the block at points
+that the block's drop analysis has not seen, or short a signal, so you join the
+block's grid on met5 alone.
+
+Note that each open stretch is narrower than a routing cell of a global
+router. A global router that takes every cell which an obstruction touches as
+blocked finds no room on the reserved tracks over the block and routes around
+it. Your nets on those tracks then need guides of their own, or a global
+router that counts the free tracks inside a cell.
+
+The overlap shape (``LAYER OVERLAP``) lets your placer put the monitor inside
+the block's bounding box. Your technology LEF must define a layer of type
+OVERLAP by that name. Without it, OpenROAD drops the shape with warning
+ODB-0176, and the whole bounding box is then taken by the block. The shape
+stands last in the obstructions, because the reader drops the rest of the
+section from an unknown layer on. The rule report judges the reserved tracks,
+the keep-out and the overlap shape on the written abstract as well as on the
+layout.
+
+Access check
+~~~~~~~~~~~~
+
+The writer stops without an abstract where a drawn shape of the block lies in
+an opening of the cover (a shape of the pin's own net in its notch excepted),
+where a wide shape lies nearer an opening than its extra spacing, or where a
+met5 shape lies outside the straps. ``make views`` then reads the written
+abstract back into the router's database with the PDK's technology LEF, and
+``scripts/check_abstract.py`` shows from the abstract alone that
+
+- every signal pin touches the die edge, is at least as wide as its layer's
+  minimum width, has its centre on the PDK's track of its layer across its
+  direction of entry, and has no obstruction of its layer within the spacing
+  that a router keeps from it,
+- every free stretch of a reserved track, found in the routed layout as the
+  rule report finds it, is clear of met4 obstructions and pins over 0.90 um,
+  and every obstruction beside it stands as far from a wire on the track as
+  the router's spacing rule asks,
+- met5 holds the shapes of the supply pins and nothing else.
+
+Every shape of the file must arrive in the database, and a line that the check
+does not read fails it. Its self-test writes two bad copies into the build
+folder, one with a stretch closed by a met4 obstruction and one with a signal
+pin covered on its own layer, and fails unless each of them is caught. For the
+version 1.0 routed layout all 216 signal pins, all 2,052 free stretches and
+the 156 supply shapes passed, and both bad copies failed.

@@ -394,6 +394,17 @@ analysis rather than by hand. Run signoff-2 found 177 mW in all on the
 workload, 125 mW of it in the macros, and a drop of 1.37% (24.6 mV) on the
 worse rail, both estimates because the macros have a typical view alone.
 
+Over the block, met5 carries the grid alone, because the requirements let met5
+carry only the power grid. The abstract gives every met5 strap of the block as
+a shape of its supply pin and holds no other met5 shape. The chip may
+therefore run its own met5 power straps over the block between the block's
+straps, at the met5 spacing (1.60 um) from them, and may join a strap of the
+block where it continues it past the strap's end. No signal of the chip uses
+met5 over the block. The abstract also covers via4 over the block, so the
+chip's met5 meets the block's grid only where it continues a strap and never
+drops onto the block's met4, whose supply and signal wires the abstract does
+not show.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -494,7 +505,15 @@ Manufacturability rules
    * - one site of padding on each side of every cell with six or more signal pins
      - ``set_placement_padding`` on the masters found by counting signal pins in the LEF, before every legalization
    * - every fourth met4 track outside the macros stays empty
-     - a routing obstruction of one wire width on those tracks, counted from the first track of the core, with the met4 straps and pins between them
+     - a routing obstruction of one wire width on those tracks, counted from the first track of the core, with the met4 straps and pins between them, and an open stretch on every free part of those tracks in the abstract's met4 cover
+
+The block's router keeps its met4 at the met4 spacing (0.30 um) from the
+obstruction, so outside the macros nothing of the block comes within 0.45 um
+of a reserved track. The abstract covers met4 over the block less the keep-out
+and leaves each free stretch of a reserved track open over a wire and its
+spacing on each side, 0.30 + 2 x 0.30 = 0.90 um centred on the track. The
+stretches are found as the rule report finds them. In the version 1.0 routed
+layout the 922 reserved tracks give 2,052 open stretches.
 
 A script of the project's own reads the routed database and reports every
 breach of the three rules. That report is a hand-off view.

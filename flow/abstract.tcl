@@ -1,18 +1,9 @@
-# Abstract and pin order
+# Pin order
 
 read_db $::env(RESULTS_DIR)/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-
-# Write the abstract without the flow's own obstructions, so that the reserved
-# met4 tracks and the keep-out stay open to the chip. Write the shapes as drawn:
-# growing them by even one step merges met4 wires and vias across the reserved
-# tracks, and the default growth closes met4 over the whole block.
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_abstract_lef -bloat_factor 0 $::env(LEF_FILE)
 
 # List the signal pins edge by edge, west and east from south to north, south
 # from west to east

@@ -370,6 +370,18 @@ def lef_tokens(path):
             yield from line.split("#", 1)[0].split()
 
 
+def check_layer_options(options, layer, name):
+    # Accept the options that change only how a router spaces to the shapes, never where they lie
+    while options:
+        if options[0] == "EXCEPTPGNET":
+            options = options[1:]
+        elif options[0] in ("SPACING", "DESIGNRULEWIDTH", "MASK") and len(options) > 1:
+            float(options[1])
+            options = options[2:]
+        else:
+            raise AbstractError(f"LAYER {layer} with {' '.join(options)} in macro {name} is not read")
+
+
 def read_abstract(path, name):
     # Collect the pin and obstruction shapes of one macro, in microns from its origin
     tokens = lef_tokens(path)
@@ -422,6 +434,7 @@ def read_abstract(path, name):
         elif in_port or in_obs:
             if token == "LAYER":
                 layer = words[1]
+                check_layer_options(words[2:], layer, name)
             elif token in ("RECT", "POLYGON"):
                 values = [word for word in words[1:] if word not in ("(", ")")]
                 if values[:1] == ["MASK"]:
