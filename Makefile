@@ -35,9 +35,10 @@ include tools/route_checks.mk
 
 # Content stamps
 # A stamp lists the sums of STAMP_FILES and is written again only when they change, so
-# that its targets are rebuilt by content and not by date.
+# that its targets are rebuilt by content and not by date. Paths are listed from the
+# checkout, so that another checkout of the same files rebuilds nothing.
 update_stamp = mkdir -p $(@D); \
-    { sha256sum $(STAMP_FILES); echo "$(STAMP_NOTE)"; } > $@.new; \
+    { sha256sum $(STAMP_FILES) | sed 's| $(CURDIR)/| |'; echo "$(STAMP_NOTE)"; } > $@.new; \
     if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
@@ -248,6 +249,7 @@ VIEW_FILES = saft.gds saft.def saft.v saft.lef saft_pins.txt rules.rpt \
 export TYPICAL_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 export TYPICAL_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
     $(FLOW_BUILD)/macro/$(SRAM_NAME)_TT_1p8V_25C.lib
+ANTENNA_LEF = $(FLOW_RESULTS)/7_1_antenna.lef
 VIEWS_ABSTRACT_LOG = $(FLOW_BUILD)/logs/7_1_abstract_cover.log
 VIEWS_ACCESS_LOG = $(FLOW_BUILD)/logs/7_1_abstract_check.log
 VIEWS_RULES_LOG = $(FLOW_BUILD)/logs/7_4_rules.log
@@ -267,10 +269,10 @@ $(VIEWS_DIR)/pass: $(VIEWS_DIR)/inputs.sha256
 	@mkdir -p $(VIEWS_DIR)
 	cp $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(VIEWS_DIR)/
 	$(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=7_1_pin_order \
-	    PIN_FILE=$(VIEWS_DIR)/saft_pins.txt run
+	    PIN_FILE=$(VIEWS_DIR)/saft_pins.txt ANTENNA_LEF=$(ANTENNA_LEF) run
 	@echo "views: writing the abstract $(VIEWS_DIR)/saft.lef"
 	@$(PYTHON) $(FLOW_SCRIPTS)/abstract_cover.py --def $(ROUTED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
-	    --abstract $(VIEWS_DIR)/saft.lef > $(VIEWS_ABSTRACT_LOG) 2>&1 || { tail -20 $(VIEWS_ABSTRACT_LOG); exit 1; }
+	    --antenna $(ANTENNA_LEF) --abstract $(VIEWS_DIR)/saft.lef > $(VIEWS_ABSTRACT_LOG) 2>&1 || { tail -20 $(VIEWS_ABSTRACT_LOG); exit 1; }
 	@grep "^abstract_cover: \(cover\|wrote\)" $(VIEWS_ABSTRACT_LOG) | sed 's/^abstract_cover: /views: /'
 	@echo "views: checking the access to $(VIEWS_DIR)/saft.lef"
 	@$(PYTHON) scripts/check_abstract.py --def $(ROUTED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) --tracks $(KIT_TRACKS) \

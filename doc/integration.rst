@@ -408,9 +408,12 @@ and holds the following shapes.
      - 1
      - place the monitor in the keep-out
 
-The pins carry their direction and use but no antenna figures. Take the gate
-and diffusion areas behind each pin from the routed layout where your antenna
-check needs them.
+Each pin carries its direction, its use and the antenna figures behind it
+(partial metal, side and cut areas inside the block, the gate or diffusion
+area, and the largest cumulative ratios). They are copied from the router's
+own abstract of the same layout, which computes them from the wires and
+gates behind each pin. 208 of the 216 signal pins carry them, and the other 8
+are the unread inputs and constant outputs of the interface.
 
 Each metal cover carries a ``DESIGNRULEWIDTH`` of the layer's minimum width
 (0.17, 0.14, 0.14, 0.30 and 0.30 um from li1 to met4). The cover stands for the

@@ -1,9 +1,13 @@
-# Pin order
+# Pin order and pin antenna figures
 
 read_db $::env(RESULTS_DIR)/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+
+# Write the router's own abstract, from which the cover abstract takes the pin antenna
+# figures alone
+write_abstract_lef -bloat_occupied_layers $::env(ANTENNA_LEF)
 
 # List the signal pins edge by edge, west and east from south to north, south
 # from west to east

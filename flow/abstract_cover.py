@@ -136,8 +136,28 @@ def main():
     parser.add_argument("--lef", type=Path, action="append", required=True,
                         help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--abstract", type=Path, required=True, help="abstract to write")
+    parser.add_argument("--antenna", type=Path, required=True,
+                        help="the router's own abstract of the layout, whose pin antenna figures are copied")
     args = parser.parse_args()
     started = time.monotonic()
+
+    # Take each pin's antenna figures from the router's own abstract, which computes them
+    # from the wires and gates behind the pin
+    if not args.antenna.is_file():
+        fail(f"missing {args.antenna}")
+    antenna = {}
+    pin = None
+    for line in args.antenna.read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["PIN"] and len(words) == 2:
+            pin = words[1]
+            antenna[pin] = []
+        elif pin is not None and words == ["END", pin]:
+            pin = None
+        elif pin is not None and words and words[0].startswith("ANTENNA"):
+            antenna[pin].append(line.strip())
+    if not any(antenna.values()):
+        fail(f"no pin antenna figures in {args.antenna}")
 
     # Read the layout
     for path in args.lef + [args.def_path]:
@@ -335,8 +355,11 @@ def main():
              "END UNITS", "", f"MACRO {block.getName()}", "  CLASS BLOCK ;", f"  FOREIGN {block.getName()} 0 0 ;",
              "  ORIGIN 0 0 ;", f"  SIZE {microns(die[2] - die[0], dbu)} BY {microns(die[3] - die[1], dbu)} ;"]
     for bterm, shapes in pins:
-        lines += [f"  PIN {bterm.getName()}", f"    DIRECTION {bterm.getIoType()} ;", f"    USE {bterm.getSigType()} ;",
-                  "    PORT"]
+        if bterm.getName() not in antenna:
+            fail(f"pin {bterm.getName()} is not in {args.antenna}")
+        lines += [f"  PIN {bterm.getName()}", f"    DIRECTION {bterm.getIoType()} ;", f"    USE {bterm.getSigType()} ;"]
+        lines += [f"    {figure}" for figure in antenna[bterm.getName()]]
+        lines.append("    PORT")
         for layer, box in shapes:
             lines += [f"      LAYER {layer.getName()} ;", f"        RECT {text(box)} ;"]
         lines += ["    END", f"  END {bterm.getName()}"]
@@ -367,7 +390,8 @@ def main():
     temporary.replace(args.abstract)
     shapes = sum(len(pieces) for _, pieces in covers)
     print(f"abstract_cover: wrote {args.abstract}, {args.abstract.stat().st_size / 1e6:.2f} MB, {len(pins)} signal "
-          f"pins, {sum(len(boxes) for _, _, boxes in supplies)} supply shapes, {shapes} cover shapes, "
+          f"pins ({sum(1 for bterm, _ in pins if antenna[bterm.getName()])} with antenna figures), "
+          f"{sum(len(boxes) for _, _, boxes in supplies)} supply shapes, {shapes} cover shapes, "
           f"{time.monotonic() - started:.0f} s")
 
 

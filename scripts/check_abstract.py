@@ -15,9 +15,13 @@ BAD_DIR = ROOT / "build" / "checks" / "abstract"
 SUPPLY_LAYER = "met5"
 OVERLAP_LAYER = "OVERLAP"
 SUPPLY = ("POWER", "GROUND")
-# Statements read in each section of the abstract
+# Statements read in each section of the abstract. The database reads the pin
+# antenna figures into its antenna models, and the check judges none of them.
+ANTENNA_STATEMENTS = ("ANTENNAMODEL", "ANTENNAGATEAREA", "ANTENNADIFFAREA", "ANTENNAPARTIALMETALAREA",
+                      "ANTENNAPARTIALMETALSIDEAREA", "ANTENNAPARTIALCUTAREA", "ANTENNAMAXAREACAR",
+                      "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR")
 STATEMENTS = {None: ("VERSION", "BUSBITCHARS", "DIVIDERCHAR"), "UNITS": ("DATABASE",),
-              "MACRO": ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY"), "PIN": ("DIRECTION", "USE"),
+              "MACRO": ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY"), "PIN": ("DIRECTION", "USE", *ANTENNA_STATEMENTS),
               "PORT": ("LAYER", "RECT", "POLYGON"), "OBS": ("LAYER", "RECT", "POLYGON")}
 CHECKS = {
     "access": "every signal pin reachable from outside the block on its own layer",
