@@ -303,6 +303,34 @@ edge. The lengths are those of the scan shift simulation of the routed
 netlist, which finds every chain's pattern at its ``scan_out`` after exactly
 that many shift clocks.
 
+Spare cells
+-----------
+
+The block carries 48 groups of spare cells for a change of the metal and via
+masks after tape-out. A group holds two inv_2, a buf_2, a nand2_2, a nor2_2,
+an a21o_2, a mux2_2, an xor2_2 and an sdfrtp_1, 432 cells in all, and each
+group has its own conb_1 tie cell. Every input of a group is tied low through
+that tie cell and every output is open. The cells are named
+``spare_gNN_ROLE`` (for example ``spare_g07_mux2`` or ``spare_g31_flop``) and
+the tie nets ``spare_gNN_tie_lo``, so you find them in the netlist and the
+DEF by name. They stand fixed in the middle channel, the channels between the
+banks, and beside the port logic on the west, south and east edges, and every
+register of the block lies within 150 um of a group.
+
+A change that uses a spare must keep the block's rules, and the rule report
+must be run on the changed layout before it is handed back:
+
+- clock a spare flop from the nearest leaf net of its clock (the output of a
+  clock gate copy or of a last-level tree inverter), never from a net that
+  drives other tree cells, because nets above the last level must stay on
+  met3 and met4,
+- keep the new wiring off the reserved met4 tracks and out of the keep-out,
+- write the abstract and the timing views again, since pins' antenna
+  figures and the timing change with the wiring.
+
+The spare flops are outside the scan chains, with their scan inputs tied
+low, so the chain lengths above do not count them.
+
 Hand-off views
 --------------
 
