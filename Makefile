@@ -49,7 +49,7 @@ layout-defined:
 
 .PHONY: help
 help:
-	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed bench ci route gds views signoff"
+	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check bench ci route gds views signoff"
 
 # SRAM view
 # Remove the 0.04 ns slew limit on the address and mask pins, which no cell meets and
@@ -167,6 +167,16 @@ xcheck: $(PLACED_NETLIST) | layout-defined
 	$(PYTHON) scripts/xcheck.py --selftest --build $(CHECKS_DIR)/xcheck_rtl
 	$(PYTHON) scripts/xcheck.py --selftest --netlist $(PLACED_NETLIST) --build $(CHECKS_DIR)/xcheck_placed
 
+# Select switch check on the RTL and on the placed netlist, each with its planted
+# cases. Both runs go ahead, and the target fails at the end if either failed.
+.PHONY: select-check
+select-check: $(PLACED_NETLIST) | layout-defined
+	@failed=""; \
+	$(PYTHON) scripts/select_check.py --self-test --build $(CHECKS_DIR)/select_rtl || failed="$$failed rtl"; \
+	$(PYTHON) scripts/select_check.py --self-test --netlist $(PLACED_NETLIST) --build $(CHECKS_DIR)/select_placed \
+	    || failed="$$failed placed"; \
+	if [ -n "$$failed" ]; then echo "select-check: failed:$$failed"; exit 1; fi
+
 .PHONY: scan-shift
 scan-shift: $(PLACED_NETLIST) | layout-defined
 	$(PYTHON) scripts/scan_shift.py --netlist $(PLACED_NETLIST) --build $(CHECKS_DIR)/scan_shift
@@ -187,6 +197,7 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) scan-shift
 	$(MAKE) rules-placed
+	$(MAKE) select-check
 
 # Routing
 # Check the routed layout at the slow corner under every sign-off mode. Each run fails
@@ -306,5 +317,10 @@ signoff: $(ROUTED_GDS) $(ROUTED_DEF)
 	    || failed="$$failed scan_shift"; \
 	$(PYTHON) scripts/xcheck.py --selftest --netlist $(ROUTED_NETLIST) --build $(SIGNOFF_CHECKS_DIR)/xcheck \
 	    || failed="$$failed xcheck"; \
+	$(PYTHON) scripts/select_check.py --self-test --netlist $(ROUTED_NETLIST) --build $(SIGNOFF_CHECKS_DIR)/select_check \
+	    || failed="$$failed select_check"; \
+	SELECT_DEF=$(ROUTED_DEF) SELECT_SPEF_SLOW=$(FINAL_DIR)/saft_slow.spef SELECT_SPEF_FAST=$(FINAL_DIR)/saft_fast.spef \
+	    SELECT_SRAM_LEF=$(FLOW_SRAM_LEF) SELECT_SRAM_LIB=$(SRAM_LIB) SELECT_REPORT_DIR=$(SIGNOFF_CHECKS_DIR)/select_paths \
+	    openroad -threads 4 -exit scripts/select_paths.tcl || failed="$$failed select_paths"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"

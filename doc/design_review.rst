@@ -6,9 +6,11 @@ working concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets. A second reading of the plan added the cases S1 to
 S5. The frozen outline, the move of ``clk`` to the south edge, the moved met3
 tracks and the designed clock tree were reviewed the same way from the
-requirements and the plan alone, which gave the cases C1 to C10. Each row gives the failing case, its severity, the fix that is now in the
-plan and the test or run that covers it. Test names are runs of the
-testbench (``tb/saft_tb.sv``, listed in ``design.json``) or steps of the flow.
+requirements and the plan alone, which gave the cases C1 to C10. Case C11
+covers the self-test select, which no sign-off mode times. Each row gives the
+failing case, its severity, the fix that is now in the plan and the test or
+run that covers it. Test names are runs of the testbench (``tb/saft_tb.sv``,
+listed in ``design.json``), the project's own checks or steps of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +136,8 @@ testbench (``tb/saft_tb.sv``, listed in ``design.json``) or steps of the flow.
      - low
      - The plan gives both (0.22 ns at ss by the flow's timer in run route-4, 121 ps at tt by sign-off in run signoff-2); the limit is sign-off's 150 ps at the typical corner.
      - sign-off's clocks check
+   * - C11
+     - Both sign-off modes hold the self-test select ``u_mbist.bist_sel_q`` by case analysis, so its paths through the multiplexers in front of all twenty macro ports are untimed, and at the first edge after a self-test starts or ends each macro pin may take its value under either select.
+     - medium
+     - The plan states the exact condition under which a switch is safe. When a test ends, every port is deselected in the next cycle under both values of the select. When one starts, every port is deselected in the next cycle under the new value. The stronger condition, no port enable active in the cycle after the switch, does not hold at a start in mid-traffic, because the bank reads and writes that the engine issues in the start cycle are registered before it halts a cycle later and reach B0 to B7 without a busy gate, so they still reach the macros in the next cycle under the old value (16 reads at one start, one write at another). Those accesses are harmless, because the test writes every word before reading it, ``bist_check`` is low in the following cycle, the flush in the switch cycle empties the engine's pixel pipeline, which stays empty until the test ends, and the test passes. The flow, which leaves the select free, times it with 4.741 ns of setup and 1.778 ns of hold slack at ss, and 9.512 and 0.624 ns at ff, over 530 macro pins on the version 1.0 routed layout.
+     - ``select_check`` on the RTL and the placed and routed netlists, each with five planted breaches, ``select_paths`` on the routed layout at ss and ff

@@ -175,6 +175,72 @@ Reading both ports on every read is what lets a stuck-at fault on either
 port's read path show: with reads alternating between ports, one port would
 read only zeros.
 
+The self-test select ``u_mbist.bist_sel_q`` rises at the edge at which a start
+takes effect and falls when the test ends. It switches the multiplexers in
+front of all twenty macro ports. Both sign-off modes hold it by case analysis,
+so no sign-off mode times a switch, and at the first rising edge of ``clk``
+after a switch every macro pin may take the value that either select gives
+it. A switch is safe because nothing that such a mix can do is ever observed.
+The exact condition is this:
+
+- When a test ends, every port of every macro is deselected (``csb0`` and
+  ``csb1`` high) in the cycle after the switch under both values of the
+  select.
+- When a test starts, every port is deselected in the cycle after the switch
+  under the new value, because ``bist_en`` is still low. Under the old value
+  the bank ports that the engine issued to in the start cycle read or write.
+- Such a write cannot change a result, because the first March element,
+  up(w0), writes every word of every macro before any word is read, and it
+  begins only after the four settle cycles.
+- The data of such a read is dropped. ``bist_check`` is low in the following
+  cycle, so no checker compares it. ``bist_flush`` is high in the switch
+  cycle, which empties the engine's pixel pipeline and the capture buffer's
+  read stages, and the halted engine keeps its pipeline empty until the test
+  ends, so the data reaches no pixel.
+- The test passes.
+
+The stronger condition, that no port enable is active in the cycle after the
+switch, does not hold at a start in mid-traffic. The read units register
+their port enables from the issue of the start cycle, and the engine halts
+only in the next cycle, when ``bist_flush`` and ``bist_busy`` are high. The
+window writer passes these enables to B0 to B7 without the busy gate that the
+capture buffer puts on C0 and C1, so the bank ports issued to in the start
+cycle stay selected under the old value, and the rules above are what make
+those accesses harmless.
+
+Note that the image stream does not stop at a start. The pixels already
+queued and the zero padding of a cut column still leave while the test runs,
+as :doc:`interface` describes under "Self-test start in mid-traffic", and no
+beat follows that column's TLAST until the test ends.
+
+The condition covers the first edge after a switch. By the next edge the
+select must have settled, and the flow, which leaves the select free, times
+it as a single-cycle path. On the version 1.0 routed layout the paths from the
+select to the 530 macro pins behind the multiplexers gave the slacks below.
+They rest on the kit's typical macro view and are therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup slack (ns)
+     - hold slack (ns)
+     - endpoints
+   * - ss_100C_1v60
+     - 4.741
+     - 1.778
+     - 530
+   * - ff_n40C_1v95
+     - 9.512
+     - 0.624
+     - 530
+
+``make select-check`` runs the select testbench, which asserts every rule
+above at every switch, on the RTL and on the placed netlist, each with the
+planted breaches that it must catch. ``make signoff`` runs it on the routed
+netlist and reports the select's slack on the routed layout at the slow and
+fast corners.
+
 Clocks, resets and modes
 ------------------------
 
