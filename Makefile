@@ -260,7 +260,8 @@ VIEW_FILES = saft.gds saft.def saft.v saft.lef saft_pins.txt rules.rpt \
 export TYPICAL_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 export TYPICAL_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
     $(FLOW_BUILD)/macro/$(SRAM_NAME)_TT_1p8V_25C.lib
-ANTENNA_LEF = $(FLOW_RESULTS)/7_1_antenna.lef
+# Keep it out of the results folder, whose LEF files the GDS merge reads
+ANTENNA_LEF = $(FLOW_BUILD)/abstract/saft_router.lef
 VIEWS_ABSTRACT_LOG = $(FLOW_BUILD)/logs/7_1_abstract_cover.log
 VIEWS_ACCESS_LOG = $(FLOW_BUILD)/logs/7_1_abstract_check.log
 VIEWS_RULES_LOG = $(FLOW_BUILD)/logs/7_4_rules.log
@@ -277,7 +278,7 @@ $(VIEWS_DIR)/inputs.sha256: $(HANDOFF_INPUTS) FORCE | route-defined
 
 $(VIEWS_DIR)/pass: $(VIEWS_DIR)/inputs.sha256
 	@rm -f $@ $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR) $(dir $(ANTENNA_LEF))
 	cp $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(VIEWS_DIR)/
 	$(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=7_1_pin_order \
 	    PIN_FILE=$(VIEWS_DIR)/saft_pins.txt ANTENNA_LEF=$(ANTENNA_LEF) run

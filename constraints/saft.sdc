@@ -55,9 +55,9 @@ if {$saft_mode eq "func" || $saft_mode eq "bist"} {
 # old value at a start are harmless, because the test writes every word before reading
 # it, no checker compares in the next cycle, and the flush keeps the read data out of
 # every pixel.
-# select_tb asserts this at every switch on the RTL and the netlists. The flow times
-# the select with 4.741 ns of setup and 1.778 ns of hold slack at ss, and 9.512 and
-# 0.624 ns at ff, on the version 1.0 routed layout (select_paths).
+# select_tb asserts this at every switch on the RTL and the netlists, and the flow,
+# which times the select, records its setup and hold slack at ss and ff on the routed
+# layout (select_paths).
 if {$saft_mode eq "func"} {
     # Hold the self-test select low: the units own both ports of every macro, and the
     # self-test multiplexers in front of the macros pass only functional paths.

@@ -7,7 +7,10 @@ changes, and the budgets. A second reading of the plan added the cases S1 to
 S5. The frozen outline, the move of ``clk`` to the south edge, the moved met3
 tracks and the designed clock tree were reviewed the same way from the
 requirements and the plan alone, which gave the cases C1 to C10. Case C11
-covers the self-test select, which no sign-off mode times. Each row gives the
+covers the self-test select, which no sign-off mode times. The spare cells,
+the cover abstract and the stated condition of the select switch were
+reviewed the same way from the requirements and the plan alone, which gave
+the cases D1 to D7. Each row gives the
 failing case, its severity, the fix that is now in the plan and the test or
 run that covers it. Test names are runs of the testbench (``tb/saft_tb.sv``,
 listed in ``design.json``), the project's own checks or steps of the flow.
@@ -139,5 +142,40 @@ listed in ``design.json``), the project's own checks or steps of the flow.
    * - C11
      - Both sign-off modes hold the self-test select ``u_mbist.bist_sel_q`` by case analysis, so its paths through the multiplexers in front of all twenty macro ports are untimed, and at the first edge after a self-test starts or ends each macro pin may take its value under either select.
      - medium
-     - The plan states the exact condition under which a switch is safe. When a test ends, every port is deselected in the next cycle under both values of the select. When one starts, every port is deselected in the next cycle under the new value. The stronger condition, no port enable active in the cycle after the switch, does not hold at a start in mid-traffic, because the bank reads and writes that the engine issues in the start cycle are registered before it halts a cycle later and reach B0 to B7 without a busy gate, so they still reach the macros in the next cycle under the old value (16 reads at one start, one write at another). Those accesses are harmless, because the test writes every word before reading it, ``bist_check`` is low in the following cycle, the flush in the switch cycle empties the engine's pixel pipeline, which stays empty until the test ends, and the test passes. The flow, which leaves the select free, times it with 4.741 ns of setup and 1.778 ns of hold slack at ss, and 9.512 and 0.624 ns at ff, over 530 macro pins on the version 1.0 routed layout.
+     - The plan states the exact condition under which a switch is safe. When a test ends, every port is deselected in the next cycle under both values of the select. When one starts, every port is deselected in the next cycle under the new value. The stronger condition, no port enable active in the cycle after the switch, does not hold at a start in mid-traffic, because the bank reads and writes that the engine issues in the start cycle are registered before it halts a cycle later and reach B0 to B7 without a busy gate, so they still reach the macros in the next cycle under the old value (16 reads at one start, one write at another). Those accesses are harmless, because the test writes every word before reading it, ``bist_check`` is low in the following cycle, the flush in the switch cycle empties the engine's pixel pipeline, which stays empty until the test ends, and the test passes. The flow, which leaves the select free, times it with 5.097 ns of setup and 1.975 ns of hold slack at ss, and 9.662 and 0.683 ns at ff, over 530 macro pins on the layout of run route-5.
      - ``select_check`` on the RTL and the placed and routed netlists, each with five planted breaches, ``select_paths`` on the routed layout at ss and ff
+   * - D1
+     - The plan clocked a spare flop from the nearest leaf net. The nearest is often a clock gate copy, whose enable belongs to other registers, so a new pipeline stage would hold its value whenever that gate is off, and a net that feeds ungated registers often drives gate inputs too, which rule 1 bars.
+     - medium
+     - A leaf net is chosen by its gating before its distance: a last-level tree inverter that drives registers only for a flop that must see every edge, or a gate copy with the needed enable. The plan and the integration notes give the distances from every spare flop to the nearest ungated leaf in run route-5 (half within 15 um, all but two within 125 um, the two in the gated east region 251 and 327 um).
+     - the rule report and the clock checks on a changed layout, as the integration notes require; the distances by a query of the route-5 layout
+   * - D2
+     - The block took the whole 2% of the drop limit, while the chip's grid up to the block's pins adds its own drop, so a chip drop above 0.63% would take cells of the block past 2%.
+     - medium
+     - The 2% is shared out: 1.5% (27 mV) for the block from its pins, held by a goal of the sign-off configuration, and 0.5% (9 mV) for the chip's grid up to those pins, stated in the integration notes.
+     - sign-off's ir check (2%) and goals check (1.5%), 1.37% in run signoff-3
+   * - D3
+     - The PDK's technology LEF defines no OVERLAP layer, so the overlap shape is dropped by a reader with that LEF, and the notes said that the access check reads the abstract with the PDK's LEF alone.
+     - medium
+     - The integration notes give the layer statement that the chip's technology LEF must carry, and say that the check defines that layer before it reads the abstract.
+     - ``check_abstract`` in ``make views`` (every shape of the file read back)
+   * - D4
+     - The n-well of the cells at a row end reaches 0.19 um past the cell, so a monitor placed against the keep-out could break the n-well spacing if the rows ran up to the keep-out.
+     - low
+     - Not a fault of this layout: the rows stop short of the keep-out, and in the GDS of run route-5 no shape of the block lies within 5.33 um of its west edge or 6.74 um of its south edge, apart from the met5 strap ends 1.60 um from it. The integration notes now give these clearances. The GDS also no longer carries the placement blockages, which the stream-out wrote on a layer that the PDK does not have.
+     - a query of the route-5 GDS, sign-off's DRC
+   * - D5
+     - A gate copy that drives 8 registers cannot take a spare flop 140 um away within the clock slew limit of 150 ps at the typical corner.
+     - low
+     - A new branch on a gate copy is kept to about 50 um (about 10 fF at 2.7 ps per fF), and the clock checks are run again after any change.
+     - sign-off's clocks check on a changed layout
+   * - D6
+     - The notes offered all 2,052 open stretches for routing, but the stretches in the middle channel have no way out and those that end at a macro lead nowhere, so only the tracks that cross the block serve the chip's nets.
+     - low
+     - The integration notes and the plan give the 357 tracks that cross from edge to edge and their x ranges.
+     - ``check_abstract`` (every stretch open), the rule report
+   * - D7
+     - The spare share of 1.10% left out the tie cells, 1.23% with them.
+     - low
+     - The plan gives both and says that the floorplan check holds the spares alone to 0.8 to 1.5%.
+     - the floorplan check in CI

@@ -202,24 +202,29 @@ the abstract each supply pin is given as its whole straps (see `Abstract`_).
 Over the block, met5 holds the block's straps and nothing else. You may run
 power straps of your own on met5 over the block between the block's straps, at
 least 1.60 um (the met5 spacing) from each of them, and you may join a strap of
-the block where you continue it past its end. In the version 1.0 routed layout
+the block where you continue it past its end. In the layout of run route-5
 12.00 um is free between most neighbouring straps and 3.66 um at the least, so
 one of your straps fits wherever the gap is at least 4.80 um. No signal may use
 met5 over the block, and no via4 may go into it.
 
-The block's sign-off takes the whole 2% of the supply on each rail (36 mV) as
-the limit of its static drop from these pins, assuming 8 mW for each SRAM
-macro. At the chip the drop of your own grid up to the pins adds to the
-block's, because the drops of the levels of a hierarchy add. You must
-therefore budget your grid's drop on top of the block's. The block's measured
-drop is in the README's targets table.
+The static drop limit of 2% of the supply on each rail (36 mV) is shared
+between your grid and the block's, because their drops add. The block takes
+1.5% (27 mV) from its pins, assuming 8 mW for each SRAM macro, and its
+sign-off holds it there. Your grid must deliver the supply to every pin of
+the block within the other 0.5% (9 mV) of the supply, at the block's power
+of about 180 mW. The block's measured drop is in the README's targets table.
 
 Keep-out and reserved tracks
 ----------------------------
 
 The northeast corner, from 2,832.680 1,555.840 to 3,399.400 2,124.320 um
 (566.72 x 568.48 um), is left for your process and temperature monitor. The
-block has no cells there and no shapes on met1 to met5.
+block has no cells there and no shape on any layer. Its rows stop short of
+the keep-out, so in the GDS of run route-5 no shape of the block, n-well
+included, lies within 5.33 um of the keep-out's west edge or 6.74 um of its
+south edge, apart from the ends of the met5 straps, 1.60 um west of it (see
+`Power`_). You can therefore place the monitor against the keep-out's edges
+with your own well spacing measured from those figures.
 
 Every fourth met4 track outside the macros is left empty for your routing from
 the front end to the host. The met4 tracks stand at x = 0.46 + 0.92 k um, and
@@ -229,6 +234,17 @@ wire wide (0.30 um), centred on the track, is free over the die height less
 the macros and the keep-out. The block's own met4 keeps its spacing from that
 band, so none of its shapes comes within 0.45 um of the track there, and the
 abstract leaves each such stretch open 0.90 um wide.
+
+Only the tracks that pass beside the macro columns cross the block. The 922
+reserved tracks give 2,052 free stretches. 357 tracks run unbroken from the
+south edge to the north edge (or, east of x = 2,832.68 um, to the keep-out and
+on through it), at x = 5.06 to 108.10, 527.62 to 737.38, 1,156.90 to 1,263.62,
+1,683.14 to 1,786.18, 2,205.70 to 2,308.74 and 2,728.26 to 3,394.34 um. Each of
+the other 565 tracks crosses a macro column and is cut into a stretch from the
+south edge to the south macro row, one in the middle channel and one from the
+north macro row to the north edge. The middle stretches can be reached by no
+via, because every cut layer is covered, so your front-end-to-host nets must
+use the 357 tracks that cross.
 
 Metal fill
 ----------
@@ -320,10 +336,18 @@ register of the block lies within 150 um of a group.
 A change that uses a spare must keep the block's rules, and the rule report
 must be run on the changed layout before it is handed back:
 
-- clock a spare flop from the nearest leaf net of its clock (the output of a
-  clock gate copy or of a last-level tree inverter), never from a net that
-  drives other tree cells, because nets above the last level must stay on
-  met3 and met4,
+- clock a spare flop from a leaf net of its clock, a net that drives
+  registers only, and choose that net by its gating before its distance: the
+  output of a last-level tree inverter for a flop that must see every edge,
+  or the output of a clock gate copy whose enable is the one the flop needs.
+  Never take a net that drives other tree cells or a gate, because nets above
+  the last level must stay on met3 and met4. In run route-5 half of the spare
+  flops lie within 15 um of a sink of an ungated leaf net and all but two
+  within 125 um. The two in the east region, where every register is gated,
+  lie 251 and 327 um from one,
+- keep a new branch on a gate copy to about 50 um, because the copy drives up
+  to 8 registers and the typical-corner slew limit of 150 ps leaves it room
+  for about 10 fF more, and run the clock checks again after any new branch,
 - keep the new wiring off the reserved met4 tracks and out of the keep-out,
 - write the abstract and the timing views again, since pins' antenna
   figures and the timing change with the wiring.
@@ -397,7 +421,7 @@ straps as its pins, and covers the block less the keep-out on every layer from
 li1 to via4. The cover is open only where your router must reach into the
 block, at the signal pins and on the reserved met4 tracks. ``make views``
 writes it from the routed layout with ``flow/abstract_cover.py`` and checks it
-(see `Access check`_). For the version 1.0 routed layout the file is 0.14 MB
+(see `Access check`_). For the layout of run route-5 the file is 0.20 MB
 and holds the following shapes.
 
 .. list-table::
@@ -466,9 +490,17 @@ it. Your nets on those tracks then need guides of their own, or a global
 router that counts the free tracks inside a cell.
 
 The overlap shape (``LAYER OVERLAP``) lets your placer put the monitor inside
-the block's bounding box. Your technology LEF must define a layer of type
-OVERLAP by that name. Without it, OpenROAD drops the shape with warning
-ODB-0176, and the whole bounding box is then taken by the block. The shape
+the block's bounding box. The PDK's technology LEF has no such layer, so
+yours must define one by that name::
+
+   LAYER OVERLAP
+     TYPE OVERLAP ;
+   END OVERLAP
+
+Without it, OpenROAD drops the shape with warning ODB-0176, and the whole
+bounding box is then taken by the block. The access check below defines that
+layer in its own database before it reads the abstract, as your technology
+must. The shape
 stands last in the obstructions, because the reader drops the rest of the
 section from an unknown layer on. The rule report judges the reserved tracks,
 the keep-out and the overlap shape on the written abstract as well as on the
@@ -481,7 +513,8 @@ The writer stops without an abstract where a drawn shape of the block lies in
 an opening of the cover (a shape of the pin's own net in its notch excepted),
 where a wide shape lies nearer an opening than its extra spacing, or where a
 met5 shape lies outside the straps. ``make views`` then reads the written
-abstract back into the router's database with the PDK's technology LEF, and
+abstract back into the router's database with the PDK's technology LEF and an
+overlap layer, and
 ``scripts/check_abstract.py`` shows from the abstract alone that
 
 - every signal pin touches the die edge, is at least as wide as its layer's
@@ -498,5 +531,5 @@ Every shape of the file must arrive in the database, and a line that the check
 does not read fails it. Its self-test writes two bad copies into the build
 folder, one with a stretch closed by a met4 obstruction and one with a signal
 pin covered on its own layer, and fails unless each of them is caught. For the
-version 1.0 routed layout all 216 signal pins, all 2,052 free stretches and
-the 156 supply shapes passed, and both bad copies failed.
+layout of run route-5 all 216 signal pins, all 2,052 free stretches and the
+156 supply shapes passed, and both bad copies failed.

@@ -215,7 +215,7 @@ beat follows that column's TLAST until the test ends.
 
 The condition covers the first edge after a switch. By the next edge the
 select must have settled, and the flow, which leaves the select free, times
-it as a single-cycle path. On the version 1.0 routed layout the paths from the
+it as a single-cycle path. On the layout of run route-5 the paths from the
 select to the 530 macro pins behind the multiplexers gave the slacks below.
 They rest on the kit's typical macro view and are therefore estimates.
 
@@ -227,12 +227,12 @@ They rest on the kit's typical macro view and are therefore estimates.
      - hold slack (ns)
      - endpoints
    * - ss_100C_1v60
-     - 4.741
-     - 1.778
+     - 5.097
+     - 1.975
      - 530
    * - ff_n40C_1v95
-     - 9.512
-     - 0.624
+     - 9.662
+     - 0.683
      - 530
 
 ``make select-check`` runs the select testbench, which asserts every rule
@@ -387,7 +387,7 @@ between die and core, the derivation above gives the frozen outline:
 
 The floorplan script holds these figures whatever the netlist's area, and
 reports the utilization that the synthesized netlist reaches on them (46.0%
-for the netlist of run route-4, before scan, repair and the clock tree add
+for the netlist of run route-5, before scan, repair and the clock tree add
 their cells). The floorplan check in CI holds the placed design to them.
 
 ::
@@ -452,13 +452,17 @@ runs round the monitor. Every strap is therefore fed at both ends.
 
 The allowed drop is 2% of 1.8 V, or 36 mV, on each rail. The ten macros draw
 8 mW each, 80 mW in all or 44 mA, and the logic was estimated at 40 mW more, so
-about 67 mA flows into each rail. The block is one level, so it takes the
-whole 2% share that the requirements give. A met5 strap fed at both ends
-carries its current at most half the block width, about 1.7 mm, so the drop
-is set by the strap pitch and width and is checked by the sign-off drop
-analysis rather than by hand. Run signoff-2 found 177 mW in all on the
-workload, 125 mW of it in the macros, and a drop of 1.37% (24.6 mV) on the
-worse rail, both estimates because the macros have a typical view alone.
+about 67 mA flows into each rail. The chip's grid up to the block's pins and
+the block's own grid are two levels whose drops add, so the 2% is shared out:
+the block takes 1.5% (27 mV) from its pins, and the chip must deliver the
+supply to every pin of the block within 0.5% (9 mV). The sign-off
+configuration holds the block's drop to its 1.5% by a goal, beside the 2%
+limit. A met5 strap fed at both ends carries its current at most half the
+block width, about 1.7 mm, so the drop is set by the strap pitch and width
+and is checked by the sign-off drop analysis rather than by hand. Run
+signoff-3 found 176 mW in all on the workload, 125 mW of it in the macros,
+and a drop of 1.37% (24.6 mV) on the worse rail, both estimates because the
+macros have a typical view alone.
 
 Over the block, met5 carries the grid alone, because the requirements let met5
 carry only the power grid. The abstract gives every met5 strap of the block as
@@ -491,7 +495,7 @@ registers of each gate are split into groups of at most 8 within 40 um, and
 each further group gets a copy of the gate beside it, with the same enable
 and test enable. A gate then drives its group alone within the slew limit,
 and no register waits behind a tree under its gate. The 152 gates of the
-netlist become 877 in run route-4.
+netlist become 873 in run route-5.
 
 Tree. Below the root the tree builder builds an inverter tree of clkinv_16
 alone on clusters of up to 32 sinks within 100 um, the gates counted as
@@ -513,46 +517,47 @@ The expected insertion delay at the slow corner, with the 5% late derate, is
 the sum of the stages of the latest path. The tree builder keeps every path
 below the root at an even number of inverters, so that every sink sees the
 clock unturned, and the macro buffers are hung only on nets that carry it
-unturned. In run route-4 the latest sink of ``clk`` is a gated register of
-the linearizer, 1.5 mm west of the pin:
+unturned. In run route-5 the latest sink of ``clk`` is an ungated capture
+register at the west end of the middle channel, 1.1 mm west of the root:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - delay (ns)
-   * - port, driven by buf_4 into the trunk inverter's 0.043 pF
+   * - port, driven by buf_4 into the trunk inverter's 0.044 pF
      - 0.16
    * - trunk inverter and 1.2 mm of met4 (0.25 pF)
      - 0.29
    * - root inverter
-     - 0.25
-   * - tree, 6 levels of clkinv_16 at 0.14 to 0.39 ns
-     - 1.77
-   * - clock gate copy driving 6 registers
-     - 0.50
+     - 0.24
+   * - tree, 8 levels of clkinv_16 at 0.14 to 0.44 ns, the last driving 13 registers
+     - 2.38
    * - total
-     - 2.97
+     - 3.07
 
-A register that hangs on the tree itself skips the gate, so the builder
-delays those branches to meet the gated ones within its 0.3 ns aim on skew.
-Run route-4 gives 2.55 to 2.97 ns on ``clk`` with a mean of 2.81 ns by the clock report, macros
-included, and 2.50 to 2.51 ns on ``axil_clk``, against the limit of 3.5 ns. The 0.5 ns
-between the latest sink and the limit is the latency swing that placement
-changes caused in run route-1. The worst clock-pin slew is 0.22 ns at the
-slow corner by the flow's timer, and 121 ps at the typical corner by sign-off
-(run signoff-2), which allows 150 ps.
+A gated register waits behind its gate's 0.4 to 0.5 ns, so the builder puts
+the ungated branches deeper to meet the gated ones within its 0.3 ns aim on
+skew. Run route-5 gives 2.657 to 3.075 ns on ``clk`` with a mean of
+2.900 ns by the clock report, macros included, and 2.537 to 2.554 ns on
+``axil_clk``, against the limit of 3.5 ns. Route-4 gave 2.546 to 2.967 ns
+with a mean of 2.811 ns. The tree builder took the same settings and sinks for both, and its
+tree moved with the registers' positions by 0.1 ns (see run route-5). The
+0.42 ns between the latest sink and the limit is about the latency swing that
+placement changes caused in run route-1. The worst clock-pin slew is 0.21 ns
+at the slow corner by the flow's timer, and 118 ps at the typical corner by
+sign-off (run signoff-3), which allows 150 ps.
 
 Tree nets above the last buffer level are routed on met3 and met4 only.
 After timing repair every cell with a pin on such a net (the tree's
 inverters, the gates, the macro buffers and the delay cells of ``axil_clk``,
-1,349 cells in run route-4) is moved into the nearest R0 row with two free
+1,281 cells in run route-5) is moved into the nearest R0 row with two free
 sites on each side and fixed there, where its input pin meets a moved met3
 track (see Floorplan). Before detailed routing each pin of those nets gets a
 via stack from the pin straight up to met3, at a point inside the pin on a
 met2 track and a moved met3 track, and the router joins the stacks on met3
 and met4. Where the router moves a stack to make way, the net is stacked and
-routed again, up to five rounds. From the third round the driver's stack is
+routed again, up to seven rounds. From the third round the driver's stack is
 fixed and any other upper clock net that runs over a pin of the net on met3
 is routed again with it, and from the fifth round a cell whose pin still has
 a step moves to the nearest place in another R0 row that holds only decap
@@ -578,8 +583,12 @@ obstruction, so outside the macros nothing of the block comes within 0.45 um
 of a reserved track. The abstract covers met4 over the block less the keep-out
 and leaves each free stretch of a reserved track open over a wire and its
 spacing on each side, 0.30 + 2 x 0.30 = 0.90 um centred on the track. The
-stretches are found as the rule report finds them. In the version 1.0 routed
-layout the 922 reserved tracks give 2,052 open stretches.
+stretches are found as the rule report finds them. In the layout of run
+route-5 the 922 reserved tracks give 2,052 open stretches. 357 of the tracks
+pass beside the macro columns and cross the block from edge to edge. Each of
+the other 565 is cut by a macro column into three stretches, of which the one
+in the middle channel has no way out, since the abstract covers every cut
+layer.
 
 A script of the project's own reads the routed database and reports every
 breach of the three rules. That report is a hand-off view.
@@ -637,8 +646,9 @@ state bit.
      - 1
      - a pipeline stage or a state bit with an asynchronous reset
 
-That is 432 spare cells and 48 tie cells, 1.10% of the 39,104 functional
-cells of run route-5 (fill, decap and tap cells aside). Every input of a
+That is 432 spare cells and 48 tie cells. The spares alone are 1.10% of the
+39,104 functional cells of run route-5 (fill, decap and tap cells aside), and
+1.23% with the tie cells. The floorplan check holds the first figure. Every input of a
 group, the flop's reset included, is tied low through the group's tie cell,
 so the flop's output is known from power-up, and every output is left open.
 The cells are named ``spare_gNN_ROLE`` (``spare_g07_mux2``) and the tie net
@@ -649,15 +659,24 @@ repair touches them. The spare flop has six signal pins, so it gets the
 padding of rule 2. It is a scan flop outside the chains, with SCD and SCE
 tied low, so a change that uses it can also take it into a chain.
 
-A change clocks a spare flop from the nearest leaf net of the same clock,
-that is the output net of a clock gate copy or of a last-level inverter of
-the tree, which drives registers only. Rule 1 covers the nets above the
-final buffer level, so the new met1 and met2 wire of a leaf net keeps the
-rule. The spare flop's clock must never be taken from a net that drives
+A change clocks a spare flop from a leaf net of the same clock, a net that
+drives registers only, chosen by its gating before its distance. A flop that
+must see every edge takes the output of a last-level inverter of the tree
+whose loads are all registers. A flop that may share an enable takes the
+output of a clock gate copy with that enable, since a copy of another gate
+would hold the flop whenever that gate's enable is low. Rule 1 covers the
+nets above the final buffer level, so the new met1 and met2 wire of a leaf
+net keeps the rule. The clock must never be taken from a net that drives
 another tree cell or a gate input (a net above the last level), because its
-new wire would then breach rule 1. A gate copy drives at most 8 registers
-within 40 um, so it can take one more within its slew limit. The rule report
-judges the changed layout as before.
+new wire would then breach rule 1. In run route-5 half of the spare flops lie
+within 15 um of a sink of such an ungated leaf net and all but two within
+125 um. The two in the east region, where every register is gated, lie 251
+and 327 um from one. A gate copy drives up to 8 registers, and its
+sdlclkp_4 output rises by about 2.7 ps of slew per fF at the typical
+corner, so the 30 ps between the worst clock-pin slew (118 ps in run
+signoff-3) and the limit of 150 ps leaves room for a flop and about 50 um of
+wire. The changed layout must pass the clock checks and the rule report
+again.
 
 The floorplan check holds the groups to their mix, ties, open outputs and
 fixed placement, the spare count to 0.8 to 1.5% of the functional cells and
@@ -681,9 +700,10 @@ planned (about 9,600 and 7,000 cells) and the register file smaller. Scan
 flops, the scan-enable tree, repair and the clock tree brought the placed
 count to 38,092 (run place-3) and the routed count to 39,530 (run
 signoff-1), against the 38,000 that the requirements estimate. The netlist of
-run route-4 has 26,897 synthesized cells, because the flow constraints now
-leave the test pins free, and 39,285 routed logic cells, 725 of them copies
-of clock gates. A smaller
+run route-5 has 26,887 synthesized cells, because the flow constraints now
+leave the test pins free, and 39,584 placed cells by sign-off (run
+signoff-3): 39,104 functional cells, 721 of them copies of clock gates, and
+432 spare cells with their 48 tie cells. A smaller
 aperture would only move the design further from that figure, so
 ``APERTURE`` stays at 16, and the planned size is now about 27,000
 synthesized and 39,500 placed cells. The 51,167 tap cells are not counted.

@@ -76,3 +76,9 @@ reason = "every access gets an OKAY response"
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]"]
 reason = "registers are word aligned and a sample is 12 bits wide, as the interface specifies"
+
+# Hold the block to its share of the static drop. The chip's grid up to the block's
+# pins adds its own drop, so it takes the other 0.5% of the 2% limit.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
