@@ -318,14 +318,16 @@ views: $(VIEWS_DIR)/pass
 # Sign-off
 # Build every stage to the GDS, run the whole sign-off and then the project's own
 # checks on the routed layout and its netlist. Every check runs, and the target fails
-# at the end if any of them failed.
+# at the end if any of them failed. SIGNOFF_FLAGS passes options to the sign-off
+# command, such as --record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS_DIR := $(SIGNOFF_DIR)/checks
 
 .PHONY: signoff
 signoff: $(ROUTED_GDS) $(ROUTED_DEF)
 	@mkdir -p $(SIGNOFF_CHECKS_DIR)
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_DIR)/saft || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/saft || failed="$$failed signoff"; \
 	$(PYTHON) scripts/check_rules.py --def $(ROUTED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
 	    --report $(SIGNOFF_CHECKS_DIR)/rules.rpt || failed="$$failed check_rules"; \
 	CLOCK_DEF=$(ROUTED_DEF) CLOCK_SPEF=$(FINAL_DIR)/saft_slow.spef CLOCK_REPORT=$(SIGNOFF_CHECKS_DIR)/clock.rpt \
