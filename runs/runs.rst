@@ -5,7 +5,9 @@ Each row is a run of the flow that decided something. WNS and TNS are setup
 at ss_100C_1v60 with the derates and uncertainty of the constraints, from
 the checks of the stage reached, in every mode. Hold is not judged before the
 clock tree, where the clocks are still ideal. Area is cell area without taps,
-fillers and macros.
+fillers and macros, spare cells included. Cells are the placed cells without
+taps, fillers and decap cells, and from route-5 on the functional cells are
+given apart from the spare cells and their tie cells.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +21,7 @@ fillers and macros.
      - overflow
      - DRC
      - area (um2)
+     - cells
      - record
    * - place-1
      - not recorded (flow scripts before eb4d43f)
@@ -28,6 +31,7 @@ fillers and macros.
      - n/a
      - 1,230 gcells over capacity
      - not routed
+     - n/a
      - n/a
      - :doc:`place-1`
    * - place-2
@@ -39,6 +43,7 @@ fillers and macros.
      - 1 to 2 gcells
      - not routed
      - 422,131
+     - not recorded
      - :doc:`place-2`
    * - place-3
      - 5ada6f1
@@ -49,6 +54,7 @@ fillers and macros.
      - 10 gcells (estimate)
      - not routed
      - 422,131
+     - 38,092
      - :doc:`place-3`
    * - route-1
      - 107cb99
@@ -59,6 +65,7 @@ fillers and macros.
      - none on the real capacity
      - 0
      - 453,120
+     - not recorded
      - :doc:`route-1`
    * - signoff-1
      - 62e6eb2
@@ -69,6 +76,7 @@ fillers and macros.
      - none
      - 0 (router), DRC and LVS clean
      - 453,210
+     - 39,530
      - :doc:`signoff-1`
    * - route-2
      - 4b18a5e
@@ -79,6 +87,7 @@ fillers and macros.
      - none on the real capacity
      - 0
      - 453,530
+     - not recorded
      - :doc:`route-2`, :doc:`clock-tree`, :doc:`rule-1`
    * - signoff at 75e9b69
      - 75e9b69
@@ -89,6 +98,7 @@ fillers and macros.
      - none
      - 0 (router), DRC and LVS clean
      - 445,460
+     - not recorded
      - :doc:`clock-tree` (clock slew 160 ps at tt on 24 pins, record not yet written)
    * - route-3
      - 226070d
@@ -99,6 +109,7 @@ fillers and macros.
      - none on the real capacity
      - 0
      - 461,708
+     - 39,167
      - :doc:`route-3`, :doc:`rule-1`
    * - route-4
      - 465a2ff
@@ -109,6 +120,7 @@ fillers and macros.
      - none on the real capacity
      - 0
      - 459,914
+     - 39,285
      - :doc:`route-4`, :doc:`rule-1`
    * - signoff-2
      - 465a2ff
@@ -119,6 +131,7 @@ fillers and macros.
      - none
      - 0 (router), DRC and LVS clean
      - 459,939
+     - 39,295
      - :doc:`signoff-2`
    * - release-1.0
      - f29561f
@@ -129,4 +142,27 @@ fillers and macros.
      - none
      - 0 (router), DRC and LVS clean
      - 459,939
+     - 39,295
      - :doc:`release-1.0`
+   * - route-5
+     - 4b9c2f2
+     - GDS, routed timing
+     - +1.008 (func, bist), +1.597 (shift)
+     - 0
+     - +0.571 (ss), +0.128 (ff)
+     - none on the real capacity
+     - 0
+     - 465,443
+     - 39,104 functional, 432 spare, 48 tie
+     - :doc:`route-5`
+   * - signoff-3
+     - b780fd0
+     - whole sign-off on route-5
+     - +1.182 (func, bist), +1.497 (shift)
+     - 0
+     - +0.563 (ss), +0.127 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 465,443
+     - 39,104 functional, 432 spare, 48 tie
+     - :doc:`signoff-3`

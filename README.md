@@ -11,50 +11,69 @@ ten 512x32 SRAMs and a March C- self-test of all of them.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed design of run route-4, drawn by
-`flow/layout_image.tcl` and scaled to 900 pixels: the ten macros, the
-keep-out at the northeast corner, the logic in the middle channel and the
-channels between the banks, the pins on the west, east and south edges, and
-the signal wires on met1 to met4.
+The picture is the routed design of run route-5, drawn by
+`flow/layout_image.tcl` and scaled to 900 pixels with ImageMagick: the ten
+macros, the keep-out at the northeast corner, the logic in the middle channel
+and the channels between the banks, the pins on the west, east and south
+edges, and the signal wires on met1 to met4.
 
 ## Status
 
-Version 1.0, released from commit f29561f
-([runs/release-1.0.rst](runs/release-1.0.rst)). The block is signed off:
-in a clean-checkout `make signoff` the whole sign-off command gives SIGNOFF
-PASS, and the project's own checks (the manufacturability rule report, the
-clock report, the scan shift and the four-state check) pass on the routed
-layout and netlist. The release bars pass too, and `signoff/pending` is empty.
-The RTL is frozen at commit 5ada6f1; a later RTL change needs a reason from a
-report, a review or a failing test. The figures below come from the layout
-built at commit 465a2ff and the sign-off run signoff-2 on it
-([runs/signoff-2.rst](runs/signoff-2.rst)). The release run rebuilt that
-layout byte for byte and held every recorded figure within 2%.
+Version 1.1, released from commit RELEASE_COMMIT
+([runs/release-1.1.rst](runs/release-1.1.rst)). The block is signed off: in a
+clean-checkout `make signoff` the whole sign-off command gives SIGNOFF PASS,
+and the project's own checks (the manufacturability rule report, the clock
+report, the scan shift, the four-state check and the self-test select check
+with the slack of its paths) pass on the routed layout and netlist. The
+release bars pass too, and `signoff/pending` is empty. The RTL is frozen at
+commit 5ada6f1 and is unchanged since version 1.0. The figures below come
+from the layout built at commit 4b9c2f2 (run route-5) and the sign-off run
+signoff-3 on it ([runs/signoff-3.rst](runs/signoff-3.rst)), which the
+release run rebuilt byte for byte.
+
+Version 1.1 closes three things that stood between version 1.0 and its use
+on the chip through late changes:
+
+- a cover abstract of 0.20 MB in place of the 137 MB abstract of every
+  drawn shape, read back and checked for pin access and open reserved tracks
+  ([doc/integration.rst](doc/integration.rst)),
+- 48 groups of spare cells, 432 cells with 48 tie cells, placed over the
+  registers for a metal-only change ([doc/plan.rst](doc/plan.rst), Spare
+  cells),
+- the condition that makes each switch of the self-test select safe, which
+  no sign-off mode times, asserted at RTL and on the routed netlist, with the
+  flow's slack on those paths (plan, Self-test).
+
+Version 1.0 builds as it was from its tag: `git checkout v1.0`, then
+`make signoff` and `make views` in a clean checkout.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at ss_100C_1v60 with OCV | no negative slack | +1.086 ns (func, bist), +1.466 ns (shift) | signoff-2 |
-| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.524 ns (ss), +0.243 ns (tt), +0.129 ns (ff) | signoff-2 |
-| port budgets | 5.0 ns sample, 5.6 ns image, 12.5 ns AXI4-Lite, 6.25 ns self-test status, 20 ns scan in shift | sign-off's sdc and slack checks, all items | signoff-2 |
-| starting utilization | 46% | 46.0% over the core less the keep-out for the synthesized netlist on the frozen outline (47.0% over the whole core with taps, routed) | route-4, signoff-2 |
-| die | 7,222,000 um2 at most, the outline frozen at RTL freeze | 7,221,413 um2 (3,399.40 x 2,124.32 um) | signoff-2 |
-| placed cells | about 38,000 | 39,295 placed cells (26,887 synthesized), 725 of them copies of clock gates | signoff-2 (cells), route-4 (copies) |
-| clock insertion delay at the slow corner | 3.5 ns at most | 2.97 ns on clk (mean 2.81 ns), 2.51 ns on axil_clk, every sink and the macros included; skew 0.30 ns, port skew 0.13 ns | clock report and signoff-2 on route-4 |
-| static IR drop per rail, 8 mW per SRAM | 2% at most | 1.37% (24.6 mV), estimate | signoff-2 |
-| column throughput | 400 cycles at most | 384 cycles, on the RTL and on the routed netlist | signoff-2, bench and gate-level `test=workload` |
-| self-test of all macros, pass/fail per macro over AXI4-Lite | 5,500 cycles at most | 5,129 cycles, on the RTL and on the routed netlist | signoff-2, bench and gate-level `test=faults`, `test=bist_traffic`, `test=resets` |
-| clock nets above the last buffer level on met3 and met4 only | 0 breaches | 0 breaches on 165 nets | route-4, signoff-2 |
-| one free site beside cells with six or more signal pins | 0 breaches | 0 breaches | route-4, signoff-2 |
-| every fourth met4 track outside the macros empty | 0 breaches, on the layout and on the abstract | 0 breaches on both | route-4, signoff-2 |
+| setup at ss_100C_1v60 with OCV | no negative slack | +1.182 ns (func, bist), +1.497 ns (shift) | signoff-3 |
+| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.563 ns (ss), +0.255 ns (tt), +0.127 ns (ff) | signoff-3 |
+| port budgets | 5.0 ns sample, 5.6 ns image, 12.5 ns AXI4-Lite, 6.25 ns self-test status, 20 ns scan in shift | sign-off's sdc and slack checks, all items | signoff-3 |
+| starting utilization | 46% | 46.0% over the core less the keep-out for the synthesized netlist on the frozen outline (47.1% over the whole core with taps and spares, routed) | route-5, signoff-3 |
+| die | 7,222,000 um2 at most, the outline frozen at RTL freeze | 7,221,413 um2 (3,399.40 x 2,124.32 um) | signoff-3 |
+| placed cells | about 38,000 | 39,584 placed cells: 39,104 functional (721 of them copies of clock gates), 432 spare and 48 spare tie cells; 26,887 synthesized | signoff-3 (cells), route-5 (split) |
+| clock insertion delay at the slow corner | 3.5 ns at most | 3.08 ns on clk (mean 2.90 ns), 2.55 ns on axil_clk, every sink and the macros included; skew 0.33 ns, port skew 0.14 ns | clock report and signoff-3 on route-5 |
+| static IR drop per rail, 8 mW per SRAM | 2% at most, of which 1.5% for the block | 1.37% (24.6 mV), estimate | signoff-3 |
+| column throughput | 400 cycles at most | 384 cycles, on the RTL and on the routed netlist | signoff-3, bench and gate-level `test=workload` |
+| self-test of all macros, pass/fail per macro over AXI4-Lite | 5,500 cycles at most | 5,129 cycles, on the RTL and on the routed netlist | signoff-3, bench and gate-level `test=faults`, `test=bist_traffic`, `test=resets` |
+| clock nets above the last buffer level on met3 and met4 only | 0 breaches | 0 breaches on 140 nets | route-5, signoff-3 |
+| one free site beside cells with six or more signal pins | 0 breaches | 0 breaches | route-5, signoff-3 |
+| every fourth met4 track outside the macros empty | 0 breaches, on the layout and on the abstract | 0 breaches on both | route-5, release-1.1 |
 
 DRC and LVS are clean, the router reports no violations and no antenna
 remains. The macro has only a typical timing and power view, so every figure
-that rests on it (SRAM paths, the power of 177 mW, the IR drop) is an
-estimate. Nothing is left open. Three things are not checked: the metal
-density, because the block carries no metal fill
-([doc/integration.rst](doc/integration.rst) names what the chip's fill must
-leave free), the inside of the SRAM macros, which DRC and LVS take as black
-boxes, and glitch power.
+that rests on it (SRAM paths, the power of 176 mW, the IR drop, the slack of
+the self-test select paths) is an estimate. Nothing is left open. Two margins
+of version 1.0 moved: the latest clock sink from 2.97 to 3.08 ns, because the
+tree builder's tree below the root moved with the registers' positions once
+the spares were placed (run route-5), and hold at the fast corner from
++0.129 to +0.127 ns. Three things are not checked: the metal density, because
+the block carries no metal fill ([doc/integration.rst](doc/integration.rst)
+names what the chip's fill must leave free), the inside of the SRAM macros,
+which DRC and LVS take as black boxes, and glitch power.
 
 ## Using the repository
 
@@ -71,18 +90,21 @@ The test command, which CI runs through `.ci/run`, is
 It runs the testbench, coverage and mutants under sign-off, the flow through
 placement with its checks in every mode, the equivalence proof of the placed
 netlist against the RTL, sign-off's early check of the constraints and taps,
-the floorplan check, the four-state reset check, the scan shift simulation
-and the placed rule report, in about five minutes. `make signoff` builds
-every stage to the GDS and runs the whole sign-off and the project's own
-checks (the rule report, the clock report, the scan shift and the four-state
-check on the routed netlist), in about 25 minutes on 15 cores (run release-1.0). `make views` writes the
-hand-off views below.
+the floorplan check (spare groups included), the four-state reset check, the
+scan shift simulation, the placed rule report and the self-test select check
+on the RTL and the placed netlist, in about CI_MINUTES minutes. `make signoff`
+builds every stage to the GDS and runs the whole sign-off and the project's
+own checks (the rule report, the clock report, the scan shift, the
+four-state check and the select check on the routed netlist, and the slack
+of the select paths), in about SIGNOFF_MINUTES minutes on 15 cores (run
+release-1.1). `make views` writes the hand-off views below and checks the
+abstract.
 
 | view | file in `build/views` |
 |---|---|
 | layout | `saft.gds`, `saft.def` |
 | netlist | `saft.v` |
-| LEF abstract, with an overlap shape over the block less the keep-out | `saft.lef` |
+| cover abstract (pins with antenna figures, covers with the reserved met4 tracks open, met5 straps as supply pins, an overlap shape over the block less the keep-out) | `saft.lef` |
 | pin order (edge, name, direction, layer, position) | `saft_pins.txt` |
 | parasitics at ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80 | `saft_slow.spef`, `saft_fast.spef`, `saft_typical.spef` |
 | timing views at the same corners, SRAM arcs estimated | `saft_slow.lib`, `saft_fast.lib`, `saft_typical.lib` |
