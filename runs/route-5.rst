@@ -50,8 +50,10 @@ flow is unchanged, apart from one fault that the new placement reached.
      - 0
      - 0
 
-Detailed placement moved cells by 0.9 um on average, as in route-4, and the
-placed timing gave +0.743 ns in func and bist against +0.745 ns.
+The change was judged at placement and global route before detailed routing.
+Detailed placement moved cells by 0.9 um on average, as in route-4, the
+placed timing gave +0.743 ns in func and bist against +0.745 ns, and global
+routing ended with the same overflow on the reduced capacity as route-4.
 
 The first detailed route stopped in its seventh stacking round with a
 TypeError in the wire walk. A cell move in a late round takes the wires off

@@ -99,9 +99,10 @@ signoff-2 it was a macro read path at +1.086 ns. The gate-level testbench
 on the routed netlist printed ``FIGURE column_cycles 384`` in its workload
 runs and ``FIGURE mbist_cycles 5129`` in its self-test runs.
 
-What moved against version 1.0: the latest clock sink by +0.11 ns (see
-:doc:`route-5`) and hold at the fast corner by -2 ps. Every other margin held
-or grew. Hold at the fast corner (+0.127 ns) is still the thinnest; the flow
+What moved against version 1.0: the latest clock sink by +0.11 ns and the
+clock skew by +0.03 ns, both with the tree (see :doc:`route-5`), the port
+skew by +0.012 ns, and hold at the fast corner by -2 ps. Every other margin
+held or grew. Hold at the fast corner (+0.127 ns) is still the thinnest; the flow
 repairs hold with a margin of 0.15 ns at both corners.
 
 Not checked: metal density (the block has no metal fill), the inside of the

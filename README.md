@@ -64,11 +64,13 @@ Version 1.0 builds as it was from its tag: `git checkout v1.0`, then
 DRC and LVS are clean, the router reports no violations and no antenna
 remains. The macro has only a typical timing and power view, so every figure
 that rests on it (SRAM paths, the power of 176 mW, the IR drop, the slack of
-the self-test select paths) is an estimate. Nothing is left open. Two margins
-of version 1.0 moved: the latest clock sink from 2.97 to 3.08 ns, because the
-tree builder's tree below the root moved with the registers' positions once
-the spares were placed (run route-5), and hold at the fast corner from
-+0.129 to +0.127 ns. Three things are not checked: the metal density, because
+the self-test select paths) is an estimate. Nothing is left open. Four margins
+of version 1.0 moved, each within its limit: the latest clock sink from 2.97
+to 3.08 ns and the clock skew from 0.30 to 0.33 ns, because the tree
+builder's tree below the root moved with the registers' positions once the
+spares were placed (run route-5), the port skew from 0.13 to 0.14 ns with it,
+and hold at the fast corner from +0.129 to +0.127 ns. Setup, hold at the slow
+and typical corners, the clock slew and the IR drop held or improved. Three things are not checked: the metal density, because
 the block carries no metal fill ([doc/integration.rst](doc/integration.rst)
 names what the chip's fill must leave free), the inside of the SRAM macros,
 which DRC and LVS take as black boxes, and glitch power.
