@@ -166,3 +166,14 @@ given apart from the spare cells and their tie cells.
      - 465,443
      - 39,104 functional, 432 spare, 48 tie
      - :doc:`signoff-3`
+   * - release-1.1
+     - 09e995e
+     - clean-checkout make signoff, release bars and views
+     - +1.182 (func, bist), +1.497 (shift)
+     - 0
+     - +0.563 (ss), +0.127 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 465,443
+     - 39,104 functional, 432 spare, 48 tie
+     - :doc:`release-1.1`

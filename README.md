@@ -19,15 +19,18 @@ edges, and the signal wires on met1 to met4.
 
 ## Status
 
-Version 1.1. The block is signed off: in `make signoff` the whole sign-off
-command gives SIGNOFF PASS,
+Version 1.1, released from commit 09e995e
+([runs/release-1.1.rst](runs/release-1.1.rst)). The block is signed off: in a
+clean-checkout `make signoff` the whole sign-off command gives SIGNOFF PASS,
 and the project's own checks (the manufacturability rule report, the clock
 report, the scan shift, the four-state check and the self-test select check
 with the slack of its paths) pass on the routed layout and netlist. The
 release bars pass too, and `signoff/pending` is empty. The RTL is frozen at
 commit 5ada6f1 and is unchanged since version 1.0. The figures below come
 from the layout built at commit 4b9c2f2 (run route-5) and the sign-off run
-signoff-3 on it ([runs/signoff-3.rst](runs/signoff-3.rst)).
+signoff-3 on it ([runs/signoff-3.rst](runs/signoff-3.rst)). The release run
+rebuilt that layout byte for byte, held every recorded figure within 2% and
+passed the release bars.
 
 Version 1.1 closes three things that stood between version 1.0 and its use
 on the chip through late changes:
@@ -59,7 +62,7 @@ Version 1.0 builds as it was from its tag: `git checkout v1.0`, then
 | self-test of all macros, pass/fail per macro over AXI4-Lite | 5,500 cycles at most | 5,129 cycles, on the RTL and on the routed netlist | signoff-3, bench and gate-level `test=faults`, `test=bist_traffic`, `test=resets` |
 | clock nets above the last buffer level on met3 and met4 only | 0 breaches | 0 breaches on 140 nets | route-5, signoff-3 |
 | one free site beside cells with six or more signal pins | 0 breaches | 0 breaches | route-5, signoff-3 |
-| every fourth met4 track outside the macros empty | 0 breaches, on the layout and on the abstract | 0 breaches on both | route-5, signoff-3, views of route-5 |
+| every fourth met4 track outside the macros empty | 0 breaches, on the layout and on the abstract | 0 breaches on both | route-5, signoff-3, release-1.1 views |
 
 DRC and LVS are clean, the router reports no violations and no antenna
 remains. The macro has only a typical timing and power view, so every figure
@@ -96,7 +99,7 @@ on the RTL and the placed netlist, in about five minutes. `make signoff`
 builds every stage to the GDS and runs the whole sign-off and the project's
 own checks (the rule report, the clock report, the scan shift, the
 four-state check and the select check on the routed netlist, and the slack
-of the select paths), in about 22 minutes on 15 cores (run signoff-3). `make views` writes the hand-off views below and checks the
+of the select paths), in about 22 minutes on 15 cores (run release-1.1). `make views` writes the hand-off views below and checks the
 abstract.
 
 | view | file in `build/views` |
