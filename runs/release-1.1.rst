@@ -115,6 +115,11 @@ the SRAM's typical Liberty view are estimates.
      - 282 s
      - 302 s, with the release build running beside it
 
+Version 1.0 stays buildable from its tag ``v1.0`` (commit f29561f). A clean
+clone of that tag ran ``make gds`` in 1 min 32 s, and its routed DEF came out
+byte for byte as in run route-4 (SHA-256 35b24389...). Its whole sign-off was
+not run again here.
+
 Two sign-off checks were new to this release: the goal on the block's 1.5%
 share of the drop limit, and, among the project's own checks, the select
 check and the slack of the select paths. The lock check compared the limits

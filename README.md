@@ -46,7 +46,8 @@ on the chip through late changes:
   flow's slack on those paths (plan, Self-test).
 
 Version 1.0 builds as it was from its tag: `git checkout v1.0`, then
-`make signoff` and `make views` in a clean checkout.
+`make signoff` and `make views` in a clean checkout. Its routed layout was
+rebuilt byte for byte from the tag in run release-1.1.
 
 | target | limit | measured | run |
 |---|---|---|---|
