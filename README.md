@@ -27,8 +27,10 @@ report, the scan shift, the four-state check and the self-test select check
 with the slack of its paths) pass on the routed layout and netlist. The
 release bars pass too, and `signoff/pending` is empty. The RTL is frozen at
 commit 5ada6f1 and is unchanged since version 1.0. The figures below come
-from the layout built at commit 4b9c2f2 (run route-5) and the sign-off run
-signoff-3 on it ([runs/signoff-3.rst](runs/signoff-3.rst)). The release run
+from the routed layout of run route-5, whose flow scripts are those of commit
+4b9c2f2 (the GDS step of commit abc7a2f on drops the placement blockages
+from the GDS), and the sign-off run signoff-3 on it
+([runs/signoff-3.rst](runs/signoff-3.rst)). The release run
 rebuilt that layout byte for byte, held every recorded figure within 2% and
 passed the release bars.
 
@@ -74,8 +76,9 @@ to 3.08 ns and the clock skew from 0.30 to 0.33 ns, because the tree
 builder's tree below the root moved with the registers' positions once the
 spares were placed (run route-5), the port skew from 0.13 to 0.14 ns with it,
 and hold at the fast corner from +0.129 to +0.127 ns. Setup, hold at the slow
-and typical corners, the clock slew and the IR drop held or improved. Three things are not checked: the metal density, because
-the block carries no metal fill ([doc/integration.rst](doc/integration.rst)
+and typical corners, the clock slew and the IR drop held or improved. Three
+things are not checked: the metal density, because the block carries no
+metal fill ([doc/integration.rst](doc/integration.rst)
 names what the chip's fill must leave free), the inside of the SRAM macros,
 which DRC and LVS take as black boxes, and glitch power.
 
