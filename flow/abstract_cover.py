@@ -2,7 +2,6 @@
 # Cover abstract
 
 import argparse
-import bisect
 import sys
 import time
 from collections import defaultdict
@@ -22,7 +21,7 @@ def fail(message):
 
 # Start again inside OpenROAD's Python, which brings the database reader
 sys.path.insert(0, str(ROOT / "scripts"))
-from layout_reader import enter_openroad  # noqa: E402
+from layout_reader import Shapes, enter_openroad, grow, overlaps, rect  # noqa: E402
 
 enter_openroad(__file__, "ABSTRACT_COVER_INSIDE", fail)
 import odb  # noqa: E402
@@ -32,19 +31,6 @@ import check_rules  # noqa: E402
 def microns(value, dbu):
     text = f"{value / dbu:.{len(str(dbu)) - 1}f}"
     return text.rstrip("0").rstrip(".") if "." in text else text
-
-
-def rect(box):
-    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-
-
-def overlaps(first, second):
-    return (first[0] < second[2] and second[0] < first[2]
-            and first[1] < second[3] and second[1] < first[3])
-
-
-def grow(box, margin):
-    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
 
 
 def clip(box, window):
@@ -111,23 +97,6 @@ def master_shapes(inst):
                 if box.getTechLayer() is not None:
                     iterm = inst.findITerm(mterm.getName())
                     yield box.getTechLayer().getName(), transformed(inst, box), iterm.getNet() if iterm else None
-
-
-class Openings:
-    # Keep the openings of one layer sorted by their west edge for quick lookup
-    def __init__(self, items):
-        self.items = sorted(items, key=lambda item: item[0])
-        self.lefts = [item[0][0] for item in self.items]
-        self.widest = max((item[0][2] - item[0][0] for item in self.items), default=0)
-
-    def near(self, box):
-        first = bisect.bisect_left(self.lefts, box[0] - self.widest)
-        for index in range(first, len(self.items)):
-            opening, owner = self.items[index]
-            if opening[0] >= box[2]:
-                break
-            if overlaps(opening, box):
-                yield opening, owner
 
 
 def main():
@@ -301,7 +270,7 @@ def main():
 
     # Hold every drawn shape out of the openings, a wide one by its extra spacing
     # too, because the cover gives the router only the layer's least spacing
-    openings = {name: Openings(items) for name, items in holes.items() if items}
+    openings = {name: Shapes(items) for name, items in holes.items() if items}
     intrusions = []
     for name, box, net, _ in drawn:
         if name not in openings:

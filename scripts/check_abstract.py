@@ -2,7 +2,6 @@
 # Abstract access check
 
 import argparse
-import bisect
 import os
 import sys
 import time
@@ -38,44 +37,15 @@ def abort(message):
 
 # Start again inside OpenROAD's Python, which brings the database reader
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from layout_reader import enter_openroad  # noqa: E402
+from layout_reader import Shapes, enter_openroad, grow, overlaps, rect  # noqa: E402
 
 enter_openroad(__file__, "CHECK_ABSTRACT_INSIDE", abort)
 import odb  # noqa: E402
 import check_rules  # noqa: E402
 
 
-def rect(box):
-    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-
-
-def overlaps(first, second):
-    return (first[0] < second[2] and second[0] < first[2]
-            and first[1] < second[3] and second[1] < first[3])
-
-
-def grow(box, margin):
-    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
-
-
 def text(box, dbu):
     return "({:.3f} {:.3f}) ({:.3f} {:.3f})".format(*(value / dbu for value in box))
-
-
-class Shapes:
-    # Keep the shapes of one layer sorted by their west edge for quick lookup
-    def __init__(self, items):
-        self.items = sorted(items, key=lambda item: item[0])
-        self.lefts = [item[0][0] for item in self.items]
-        self.widest = max((item[0][2] - item[0][0] for item in self.items), default=0)
-
-    def near(self, box):
-        first = bisect.bisect_left(self.lefts, box[0] - self.widest)
-        for index in range(first, len(self.items)):
-            if self.items[index][0][0] >= box[2]:
-                break
-            if overlaps(self.items[index][0], box):
-                yield self.items[index]
 
 
 def read_tracks(path, dbu):
