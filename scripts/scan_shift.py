@@ -380,7 +380,7 @@ def main():
         if not path.is_file():
             fail(f"missing file {path}")
     file_list = args.build / "files.f"
-    lines = ["+define+FUNCTIONAL", "+define+UNIT_DELAY="]
+    lines = ["+define+FUNCTIONAL", "+define+UNIT_DELAY=", f"+incdir+{ROOT / 'tb'}"]
     lines += [f"-v {path}" for path in CELL_MODELS]
     lines += [str(SRAM_MODEL), str(args.netlist.resolve()), str(HARNESS)]
     lines += [f"+delay{index}={delays[index]}" for index in range(CHAINS)]

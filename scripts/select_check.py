@@ -160,7 +160,7 @@ def run_case(args, sources, label, names, plant, build):
     write_probe(build / "select_probe.svh", *names)
     design = json.loads((ROOT / "design.json").read_text())
     file_list = build / "files.f"
-    lines = ["+define+FUNCTIONAL", "+define+UNIT_DELAY=", f"+incdir+{build.resolve()}"]
+    lines = ["+define+FUNCTIONAL", "+define+UNIT_DELAY=", f"+incdir+{build.resolve()}", f"+incdir+{ROOT / 'tb'}"]
     lines += [f"+incdir+{ROOT / folder}" for folder in design.get("inc", [])]
     lines += [f"-v {path}" for path in CELL_MODELS]
     lines += [str(SRAM_MODEL)] + [str(path) for path in sources] + [str(BENCH)]

@@ -62,7 +62,7 @@ def main():
     # Write the file list
     args.build.mkdir(parents=True, exist_ok=True)
     file_list = args.build / "files.f"
-    lines = ["+define+FUNCTIONAL", "+define+UNIT_DELAY="]
+    lines = ["+define+FUNCTIONAL", "+define+UNIT_DELAY=", f"+incdir+{ROOT / 'tb'}"]
     lines += [f"+incdir+{ROOT / folder}" for folder in design.get("inc", [])]
     lines += [f"-v {path}" for path in CELL_MODELS]
     lines += [str(SRAM_MODEL)] + [str(path) for path in sources] + [str(HARNESS)]

@@ -34,88 +34,9 @@ module select_tb;
   localparam logic [31:0] MBIST_DONE_BIT = 32'h1_0000;
   localparam logic [31:0] MBIST_BUSY_BIT = 32'h2_0000;
 
-  logic clk = 1'b0;
-  logic axil_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic axil_rst_n = 1'b0;
+  `include "saft_ports.svh"
 
-  logic [15:0] s_axis_tdata = '0;
-  logic [15:0] s_axis_tuser = '0;
-  logic        s_axis_tlast = 1'b0;
-  logic        s_axis_tvalid = 1'b0;
-  logic        s_axis_tready;
-
-  logic [31:0] m_axis_tdata;
-  logic [15:0] m_axis_tuser;
-  logic        m_axis_tlast;
-  logic        m_axis_tvalid;
-  logic        m_axis_tready = 1'b1;
-
-  logic [11:0] s_axil_awaddr = '0;
-  logic        s_axil_awvalid = 1'b0;
-  logic        s_axil_awready;
-  logic [31:0] s_axil_wdata = '0;
-  logic [3:0]  s_axil_wstrb = '0;
-  logic        s_axil_wvalid = 1'b0;
-  logic        s_axil_wready;
-  logic [1:0]  s_axil_bresp;
-  logic        s_axil_bvalid;
-  logic        s_axil_bready = 1'b1;
-  logic [11:0] s_axil_araddr = '0;
-  logic        s_axil_arvalid = 1'b0;
-  logic        s_axil_arready;
-  logic [31:0] s_axil_rdata;
-  logic [1:0]  s_axil_rresp;
-  logic        s_axil_rvalid;
-  logic        s_axil_rready = 1'b1;
-
-  logic        mbist_done;
-  logic        mbist_fail;
-
-  logic        test_mode = 1'b0;
-  logic        scan_en = 1'b0;
-  logic [7:0]  scan_in = '0;
-  logic [7:0]  scan_out;
-
-  saft dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .s_axis_tdata   (s_axis_tdata),
-    .s_axis_tuser   (s_axis_tuser),
-    .s_axis_tlast   (s_axis_tlast),
-    .s_axis_tvalid  (s_axis_tvalid),
-    .s_axis_tready  (s_axis_tready),
-    .m_axis_tdata   (m_axis_tdata),
-    .m_axis_tuser   (m_axis_tuser),
-    .m_axis_tlast   (m_axis_tlast),
-    .m_axis_tvalid  (m_axis_tvalid),
-    .m_axis_tready  (m_axis_tready),
-    .axil_clk       (axil_clk),
-    .axil_rst_n     (axil_rst_n),
-    .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_awvalid (s_axil_awvalid),
-    .s_axil_awready (s_axil_awready),
-    .s_axil_wdata   (s_axil_wdata),
-    .s_axil_wstrb   (s_axil_wstrb),
-    .s_axil_wvalid  (s_axil_wvalid),
-    .s_axil_wready  (s_axil_wready),
-    .s_axil_bresp   (s_axil_bresp),
-    .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (s_axil_bready),
-    .s_axil_araddr  (s_axil_araddr),
-    .s_axil_arvalid (s_axil_arvalid),
-    .s_axil_arready (s_axil_arready),
-    .s_axil_rdata   (s_axil_rdata),
-    .s_axil_rresp   (s_axil_rresp),
-    .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (s_axil_rready),
-    .mbist_done     (mbist_done),
-    .mbist_fail     (mbist_fail),
-    .test_mode      (test_mode),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
+  `include "saft_instance.svh"
 
   // Macro pins, C0, C1 and B0 to B7, assigned in the probe include
   wire [MACROS-1:0]      pin_csb0;
