@@ -1,4 +1,4 @@
-# Layout database reader and box helpers
+# Layout database reader and box functions
 
 import bisect
 import os
