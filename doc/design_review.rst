@@ -148,7 +148,7 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - The plan clocked a spare flop from the nearest leaf net. The nearest is often a clock gate copy, whose enable belongs to other registers, so a new pipeline stage would hold its value whenever that gate is off, and a net that feeds ungated registers often drives gate inputs too, which rule 1 bars.
      - medium
      - A leaf net is chosen by its gating before its distance: a last-level tree inverter that drives registers only for a flop that must see every edge, or a gate copy with the needed enable. The plan and the integration notes give the distances from every spare flop to the nearest ungated leaf in run route-5 (half within 15 um, all but two within 125 um, the two in the gated east region 251 and 327 um).
-     - the rule report and the clock checks on a changed layout, as the integration notes require; the distances by a query of the route-5 layout
+     - the rule report and the clock checks on a changed layout, as the integration notes require; the distances come from a one-off query of the route-5 layout that is not kept as a check
    * - D2
      - The block took the whole 2% of the drop limit, while the chip's grid up to the block's pins adds its own drop, so a chip drop above 0.63% would take cells of the block past 2%.
      - medium
@@ -163,7 +163,7 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - The n-well of the cells at a row end reaches 0.19 um past the cell, so a monitor placed against the keep-out could break the n-well spacing if the rows ran up to the keep-out.
      - low
      - Not a fault of this layout: the rows stop short of the keep-out, and in the GDS of run route-5 no shape of the block lies within 5.33 um of its west edge or 6.74 um of its south edge, apart from the met5 strap ends 1.60 um from it. The integration notes now give these clearances. The GDS also no longer carries the placement blockages, which the stream-out wrote on a layer that the PDK does not have.
-     - a query of the route-5 GDS, sign-off's DRC
+     - sign-off's DRC on the route-5 GDS; the clearances come from a one-off query of that GDS that is not kept as a check
    * - D5
      - A gate copy that drives 8 registers cannot take a spare flop 140 um away within the clock slew limit of 150 ps at the typical corner.
      - low

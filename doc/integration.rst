@@ -219,7 +219,8 @@ Keep-out and reserved tracks
 
 The northeast corner, from 2,832.680 1,555.840 to 3,399.400 2,124.320 um
 (566.72 x 568.48 um), is left for your process and temperature monitor. The
-block has no cells there and no shape on any layer. Its rows stop short of
+block has no cells there and no shape on any layer but the die boundary
+(prBoundary). Its rows stop short of
 the keep-out, so in the GDS of run route-5 no shape of the block, n-well
 included, lies within 5.33 um of the keep-out's west edge or 6.74 um of its
 south edge, apart from the ends of the met5 straps, 1.60 um west of it (see

@@ -518,7 +518,7 @@ the sum of the stages of the latest path. The tree builder keeps every path
 below the root at an even number of inverters, so that every sink sees the
 clock unturned, and the macro buffers are hung only on nets that carry it
 unturned. In run route-5 the latest sink of ``clk`` is an ungated capture
-register at the west end of the middle channel, 1.1 mm west of the root:
+register in the middle channel between C0 and C1, 1.0 mm west of the root:
 
 .. list-table::
    :header-rows: 1
@@ -536,9 +536,10 @@ register at the west end of the middle channel, 1.1 mm west of the root:
    * - total
      - 3.07
 
-A gated register waits behind its gate's 0.4 to 0.5 ns, so the builder puts
-the ungated branches deeper to meet the gated ones within its 0.3 ns aim on
-skew. Run route-5 gives 2.657 to 3.075 ns on ``clk`` with a mean of
+In route-4 the latest sink was a gated register behind six tree levels and
+its gate copy (0.50 ns). In route-5 it is an ungated register behind eight
+levels, because the builder delays the ungated branches to meet the gated
+ones within its 0.3 ns aim on skew. Run route-5 gives 2.657 to 3.075 ns on ``clk`` with a mean of
 2.900 ns by the clock report, macros included, and 2.537 to 2.554 ns on
 ``axil_clk``, against the limit of 3.5 ns. Route-4 gave 2.546 to 2.967 ns
 with a mean of 2.811 ns. The tree builder took the same settings and sinks for both, and its
@@ -585,7 +586,8 @@ and leaves each free stretch of a reserved track open over a wire and its
 spacing on each side, 0.30 + 2 x 0.30 = 0.90 um centred on the track. The
 stretches are found as the rule report finds them. In the layout of run
 route-5 the 922 reserved tracks give 2,052 open stretches. 357 of the tracks
-pass beside the macro columns and cross the block from edge to edge. Each of
+pass beside the macro columns and cross the block from the south edge to the
+north edge or, east of x = 2,832.68 um, to the keep-out. Each of
 the other 565 is cut by a macro column into three stretches, of which the one
 in the middle channel has no way out, since the abstract covers every cut
 layer.

@@ -81,7 +81,7 @@ The insertion delay of ``clk`` grew by 0.09 ns on its mean and 0.11 ns at its
 latest sink. The tree builder was given the same settings and sinks, and its
 own estimate at the tree stage was 1.96 to 2.11 ns below the root against
 1.85 to 2.04 ns in route-4, with less skew (150 against 187 ps). The latest
-sink is a capture register at the west edge, behind a branch whose fourth and
+sink is a capture register between C0 and C1, 1.0 mm west of the root, behind a branch whose fourth and
 fifth levels drive 0.28 and 0.37 pF (0.37 and 0.44 ns), where route-4's
 latest branch had no stage over 0.36 ns. None of the moved inverters is on
 that branch. The limit of 3.5 ns is met with 0.43 ns to spare. The 2.97 ns of

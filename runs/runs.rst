@@ -144,6 +144,17 @@ given apart from the spare cells and their tie cells.
      - 459,939
      - 39,295
      - :doc:`release-1.0`
+   * - route-5, first attempt
+     - 85707c4
+     - detailed routing, stopped with a TypeError in the seventh stacking round
+     - n/a
+     - n/a
+     - n/a
+     - none on the real capacity
+     - not finished
+     - n/a
+     - 37,889 functional, 432 spare, 48 tie (placed)
+     - :doc:`route-5`
    * - route-5
      - 4b9c2f2
      - GDS, routed timing

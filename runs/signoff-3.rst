@@ -16,7 +16,10 @@ it, and every check passed::
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS saft: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The fourth goal is new: it holds the block's static drop to its 1.5% share of
+An earlier whole run on the same layout, made before the drop goal and the
+documents of this release were written, had also passed (29 checks, its
+figures within 2% of those of signoff-2); it first showed that no check needs
+an entry for the spare cells. The fourth goal is new: it holds the block's static drop to its 1.5% share of
 the 2% limit. The record check wrote ``runs/signoff.csv``, to which later runs
 are held within 2%. The spare cells needed no entry in the configuration.
 Equivalence, the RTL check, the structure check, gate-level simulation, LVS,
