@@ -19,7 +19,8 @@ Every output is driven from a register, except the constant response codes
 and ``scan_out``, which is gated by ``test_mode``. Every data and valid input is
 registered right behind its pin, and the three ready inputs (``m_axis_tready``,
 ``s_axil_bready``, ``s_axil_rready``) drive the load enables of output
-buffers directly.
+buffers directly. ``s_axis_tvalid`` also feeds the register of the HELD flag
+through two gates.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +301,7 @@ domain and take their reset values on a core reset.
    * - 0x000
      - ID
      - RO
-     - 0x5AF70100
+     - 0x5AF70102
      - block identifier and version
    * - 0x004
      - CTRL
@@ -321,7 +322,7 @@ domain and take their reset values on a core reset.
      - ERROR
      - RW1C
      - 0
-     - [0] OVERLONG, [1] PEAK, [2] GATE, sticky, write 1 to clear
+     - [0] OVERLONG, [1] PEAK, [2] GATE, [3] HELD, sticky, write 1 to clear
    * - 0x014
      - GATE
      - RW
@@ -375,7 +376,24 @@ domain and take their reset values on a core reset.
 
 Every register reads back what was written to its fields, so GATE_LENGTH
 reads back a value above 128 as written. An error event in the same cycle as a
-write that clears its ERROR bit leaves the bit set. The FAIL bits of
+write that clears its ERROR bit leaves the bit set.
+
+ID holds 0x5AF7 in its upper half and the version in its lower half, major in
+bits 15:8 and minor in bits 7:0. Version 1.2 reads 0x5AF70102. Version 1.1
+kept 0x5AF70100, the value of 1.0, because its function was that of 1.0.
+
+HELD tells software that the block held the sample stream back while it was
+enabled, so that the front end may have lost samples. It is set by every
+rising ``clk`` edge at which CTRL.ENABLE is 1, ``s_axis_tvalid`` is high and
+``s_axis_tready`` is low. That includes the cycles of a self-test and those in
+which the window quota holds the input back. It is not set while CTRL.ENABLE
+is 0, because the stream is then stopped on purpose, nor by a beat that is
+taken. A read returns the registers as they are just before the first ``clk``
+edge after the ``axil_clk`` edge of its AR handshake, so HELD reads 1 in every
+read whose AR handshake completes at the edge of the event or later. A write of
+1 to bit 3 clears it at the first ``clk`` edge after the ``axil_clk`` edge of
+the write's handshakes, unless that edge is itself such an event, and a write
+of 0 to bit 3 leaves it as it is. The FAIL bits of
 MBIST_STATUS are ordered C0, C1, B0 to B7 from bit 0, and they update while a
 self-test runs. The
 capture buffers are C0 and C1, and the window banks are B0 to B7.
@@ -436,7 +454,7 @@ Self-test start in mid-traffic
 
 Core reset alone
    ``rst_n`` low returns every register, buffer and counter of the core to its
-   reset state, configuration included. ``s_axis_tready``, ``m_axis_tvalid``,
+   reset state, configuration and the error flags included. ``s_axis_tready``, ``m_axis_tvalid``,
    ``mbist_done`` and ``mbist_fail`` go low at once, and the AXI4-Lite slave
    holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low
    until the core reset has ended. An AXI4-Lite transaction already accepted
@@ -451,14 +469,17 @@ AXI4-Lite reset alone
    after it rises. In that time every ready and valid output of the slave is
    low. A transaction in flight is dropped without a response. If its request
    had already reached the core, the register access is still carried out
-   once and never repeated. Configuration and processing go on untouched.
+   once and never repeated. Configuration, processing and the error flags go
+   on untouched, and HELD goes on recording beats that are held back.
 
 First cycle after a reset
    After ``rst_n`` rises, the core leaves reset on the second ``clk`` edge.
    An AXI4-Lite request presented at the first edge after either reset ends
    waits for the ready outputs, and is then carried out exactly once. A
    sample offered at the first edge after the core reset is held, because
-   CTRL.ENABLE is 0, and is accepted once you set it.
+   CTRL.ENABLE is 0, and is accepted once you set it. A sample held back
+   during the core reset or at the first edge after it does not set HELD,
+   because CTRL.ENABLE is 0 until software writes it.
 
 Self-test
 ---------

@@ -14,6 +14,7 @@ module axis_ingest (
   // configuration and status
   input  logic        cfg_enable,
   output logic        err_overlong,
+  output logic        err_held,
   output logic        stat_scan_pulse,
   output logic        ingest_active,
 
@@ -188,5 +189,8 @@ module axis_ingest (
   end
 
   assign ingest_active = scan_open || pin_valid || skid_count != 2'd0;
+
+  // Report a beat held back while enabled
+  assign err_held = cfg_enable && s_axis_tvalid && !s_axis_tready;
 
 endmodule

@@ -25,6 +25,7 @@ module csr
   output logic [191:0] cfg_lane,
 
   input  logic         err_overlong,
+  input  logic         err_held,
   input  logic         err_peak,
   input  logic         err_gate,
   input  logic         t0_update,
@@ -75,7 +76,7 @@ module csr
   logic                         read_access;
   logic                         ctrl_enable_q;
   logic                         mbist_start_q;
-  logic [2:0]                   error_q;
+  logic [3:0]                   error_q;
   logic [15:0]                  time_origin_q;
   logic [15:0]                  scan_count_q;
   logic [15:0]                  column_count_q;
@@ -155,12 +156,12 @@ module csr
   // A new error in the cycle of the clearing write is kept, to avoid losing it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_q <= 3'd0;
+      error_q <= 4'd0;
     end else begin
       if (write_access && (req_addr == ADDR_ERROR[11:2]) && req_wstrb[0]) begin
-        error_q <= (error_q & ~req_wdata[2:0]) | {err_gate, err_peak, err_overlong};
+        error_q <= (error_q & ~req_wdata[3:0]) | {err_held, err_gate, err_peak, err_overlong};
       end else begin
-        error_q <= error_q | {err_gate, err_peak, err_overlong};
+        error_q <= error_q | {err_held, err_gate, err_peak, err_overlong};
       end
     end
   end
@@ -196,7 +197,7 @@ module csr
         ADDR_ID[11:2]:              read_value = ID_VALUE;
         ADDR_CTRL[11:2]:            read_value = {31'd0, ctrl_enable_q};
         ADDR_STATUS[11:2]:          read_value = {29'd0, front_active || back_active, mbist_done, mbist_busy};
-        ADDR_ERROR[11:2]:           read_value = {29'd0, error_q};
+        ADDR_ERROR[11:2]:           read_value = {28'd0, error_q};
         ADDR_GATE[11:2]:            read_value = config_word[0];
         ADDR_HALF_SEPARATION[11:2]: read_value = config_word[1];
         ADDR_DEPTH_STEP[11:2]:      read_value = config_word[2];

@@ -82,6 +82,7 @@ module saft #(
   logic [15:0]  cfg_line_length;
   logic [191:0] cfg_lane;
   logic         err_overlong;
+  logic         err_held;
   logic         err_peak;
   logic         err_gate;
   logic         t0_update;
@@ -187,6 +188,7 @@ module saft #(
     .s_axis_tready   (s_axis_tready),
     .cfg_enable      (cfg_enable),
     .err_overlong    (err_overlong),
+    .err_held        (err_held),
     .stat_scan_pulse (stat_scan_pulse),
     .ingest_active   (ingest_active),
     .bist_busy       (bist_busy),
@@ -456,6 +458,7 @@ module saft #(
     .cfg_line_length   (cfg_line_length),
     .cfg_lane          (cfg_lane),
     .err_overlong      (err_overlong),
+    .err_held          (err_held),
     .err_peak          (err_peak),
     .err_gate          (err_gate),
     .t0_update         (t0_update),
