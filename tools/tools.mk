@@ -8,14 +8,14 @@ EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
 
 # Place and route
 export OPENROAD_EXE := $(shell command -v laypnr)
-export SYNTH_NETLIST_FILES = $(abspath $(SYNTH_NETLIST))
+export SYNTH_NETLIST_FILES = $(abspath $(BASE_NETLIST))
 
 # Synthesis
 # Run under --no-guess, so that an SDC command that fails or a name that matches nothing
-# ends the run with 2.
-SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/synth.run.json --no-guess tools/synth.tcl \
-    $(SYNTH_DIR) $(SYNTH_SDC) $(SRAM_LIB) $(RTL_FILES)
-SYNTHESIS_SUMMARY = cat $(SYNTH_DIR)/counts.txt; grep -h 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log | cut -c1-200
+# ends the run with 2. The arguments are the output folder and the RTL files.
+synthesize = gatesyn --run-record $(1)/synth.run.json --no-guess tools/synth.tcl \
+    $(1) $(SYNTH_SDC) $(SRAM_LIB) $(2)
+synthesis_summary = cat $(1)/counts.txt; grep -h 'FLOW-04[0-2]' $(1)/synth.log | cut -c1-200
 
 # Placement checks
 # Allow STA-9790 under --no-guess: the SRAM view carries default_connection_class, which
