@@ -9,10 +9,19 @@ patience = 2
 # axil_clk is divided from clk on the chip and shares its edges
 related_clocks = [["clk", "axil_clk"]]
 
+# synth is the netlist of version 1.2, and the layout is that of version 1.1 with the
+# spare cell patch of eco/held_flag.txt
 [files]
 synth = "build/synth/saft.v"
-def = "build/flow/final/saft.def"
-gds = "build/flow/final/saft.gds"
+def = "build/eco/final/saft.def"
+gds = "build/eco/final/saft.gds"
+
+# Version 1.2 changes the metal and vias of version 1.1 alone
+[frozen]
+start = "build/flow/final/saft.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_g02_flop"]
+reason = "the spare flop that holds ERROR[3] is a new sink of an ungated clk leaf, so the tree gains one sink and no cell"
 
 # functional mode, the main one
 [[mode]]
@@ -82,3 +91,20 @@ reason = "registers are word aligned and a sample is 12 bits wide, as the interf
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# A change of the metal and vias alone adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
