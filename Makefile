@@ -357,8 +357,10 @@ views: $(VIEWS_DIR)/pass
 	@ls $(VIEWS_DIR) | grep -v 'pass\|inputs' | sed 's/^/views: /'
 
 # Sign-off
-# Build every stage to the GDS, run the whole sign-off and then the project's own
-# checks on the routed layout and its netlist. Every check runs, and the target fails
+# Build every stage to the GDS, the version 1.1 layout and its patch included, run the
+# whole sign-off and then the project's own checks on the patched layout and its
+# netlist. The patched paths' slack and the spare flop's clock are read from the
+# sign-off's own timing. Every check runs, and the target fails
 # at the end if any of them failed. SIGNOFF_FLAGS passes options to the sign-off
 # command, such as --record to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -371,6 +373,8 @@ signoff: $(ECO_GDS) $(ECO_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/saft || failed="$$failed signoff"; \
 	$(PYTHON) scripts/check_rules.py --def $(ECO_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
 	    --report $(SIGNOFF_CHECKS_DIR)/rules.rpt || failed="$$failed check_rules"; \
+	$(PYTHON) scripts/eco_paths.py --timing $(SIGNOFF_DIR)/saft/timing --report $(SIGNOFF_CHECKS_DIR)/eco_paths.rpt \
+	    || failed="$$failed eco_paths"; \
 	CLOCK_DEF=$(ECO_DEF) CLOCK_SPEF=$(ECO_FINAL_DIR)/saft_slow.spef CLOCK_REPORT=$(SIGNOFF_CHECKS_DIR)/clock.rpt \
 	    openroad -threads 4 -exit scripts/clock_report.tcl || failed="$$failed clock_report"; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_NETLIST) --report $(ECO_BUILD)/reports/scan_chains.rpt \

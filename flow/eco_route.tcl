@@ -19,6 +19,19 @@ proc cell_places {block} {
 }
 set before [cell_places $block]
 
+# Record each signal net's wire length
+proc wire_lengths {block} {
+  set lengths {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    dict set lengths [$net getName] [[$net getWire] getLength]
+  }
+  return $lengths
+}
+set lengths_before [wire_lengths $block]
+
 # Route with the layers and adjustments of the global route
 source [file join [file dirname [info script]] global_route.tcl]
 
@@ -62,6 +75,42 @@ if {$after ne $before} {
   }
   utl::error FLW 973 "The patch changed $differences cells and the count from [dict size $before] to [dict size $after]."
 }
+
+# Report the nets that the patch changed and those that the router moved
+set dbu [$block getDbUnitsPerMicron]
+set lengths_after [wire_lengths $block]
+set patched [lmap net $changed {$net getName}]
+set lines {}
+set moved 0
+set total_before 0
+set total_after 0
+dict for {name length} $lengths_before {
+  incr total_before $length
+}
+dict for {name length} $lengths_after {
+  incr total_after $length
+  set old [expr {[dict exists $lengths_before $name] ? [dict get $lengths_before $name] : 0}]
+  if {$name in $patched} {
+    lappend lines [format "patched %s %.1f %.1f" $name [expr {double($old) / $dbu}] [expr {double($length) / $dbu}]]
+  } elseif {$length != $old} {
+    incr moved
+    lappend lines [format "moved %s %.1f %.1f" $name [expr {double($old) / $dbu}] [expr {double($length) / $dbu}]]
+  }
+}
+foreach name $patched {
+  if {![dict exists $lengths_after $name]} {
+    lappend lines [format "patched %s %.1f 0.0" $name [expr {[dict exists $lengths_before $name] ? \
+      double([dict get $lengths_before $name]) / $dbu : 0.0}]]
+  }
+}
+set summary [format "nets_patched %d nets_moved %d signal_wire_before_um %.1f signal_wire_after_um %.1f" \
+  [llength $patched] $moved [expr {double($total_before) / $dbu}] [expr {double($total_after) / $dbu}]]
+puts "Patch: $summary"
+set report [open $::env(REPORTS_DIR)/eco_route.rpt w]
+puts $report $summary
+puts $report "kind net wire_before_um wire_after_um"
+puts $report [join $lines "\n"]
+close $report
 
 # Report the chains with the flag in them
 write_chain_report $::env(BASE_CHAIN_REPORT) $::env(REPORTS_DIR)/scan_chains.rpt
