@@ -12,7 +12,8 @@ LANES = 16
 MAX_SAMPLES = 1024
 GATE_MAX = 128
 
-ERROR_BITS = {"OVERLONG": 0x1, "PEAK": 0x2, "GATE": 0x4}
+ID_VALUE = 0x5AF70102
+ERROR_BITS = {"OVERLONG": 0x1, "PEAK": 0x2, "GATE": 0x4, "HELD": 0x8}
 
 CELL_FAULTS = ("stuck0", "stuck1", "trans_up", "trans_down")
 COUPLING_FAULTS = ("coupling_inv", "coupling_set0", "coupling_set1")
@@ -218,6 +219,20 @@ def pair_words(values):
 
 def error_bits(flags):
     return sum(ERROR_BITS[name] for name in flags)
+
+
+def version(value=ID_VALUE):
+    return value >> 8 & 0xFF, value & 0xFF
+
+
+def held_flag(edges, held=False):
+    # Each edge gives CTRL.ENABLE, TVALID and TREADY as sampled there, and whether a write of 1 to HELD takes effect
+    flags = []
+    for enable, valid, ready, clear in edges:
+        held_beat = bool(enable and valid and not ready)
+        held = held_beat or (held and not clear)
+        flags.append(held)
+    return flags
 
 
 def register_writes(cfg):

@@ -108,3 +108,32 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Faults in the HELD flag and its clear, each of which a bench run must catch
+[[fault]]
+patch = "tests/cases/faults/held_enable_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/held_tready_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/held_tvalid_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/held_clear_ignores_data.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/held_not_sticky.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/held_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/held_axil_reset_clears.patch"
+fails = "bench"

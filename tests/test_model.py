@@ -9,6 +9,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.saft_model import (  # noqa: E402
     DEPTHS,
+    ERROR_BITS,
+    ID_VALUE,
     LANES,
     Config,
     FaultyMemory,
@@ -17,6 +19,7 @@ from model.saft_model import (  # noqa: E402
     column_beats,
     correlate,
     error_bits,
+    held_flag,
     lane_depth,
     linearize,
     march_c_minus,
@@ -24,6 +27,7 @@ from model.saft_model import (  # noqa: E402
     process,
     register_writes,
     track,
+    version,
 )
 
 IMPULSE = [1] + [0] * 15
@@ -352,6 +356,48 @@ def test_overlong_scan_is_cut_at_1024():
         assert y[14] == 16 * 100
         assert y[15:] == [0] * (DEPTHS - 15)
     assert error_bits(result.flags[0]) == 0x3
+
+
+# Registers
+
+def test_id_holds_version_1_2():
+    assert ID_VALUE >> 16 == 0x5AF7
+    assert version() == (1, 2)
+    assert version(0x5AF70100) == (1, 0)
+
+
+def test_error_bits():
+    assert ERROR_BITS == {"OVERLONG": 0x1, "PEAK": 0x2, "GATE": 0x4, "HELD": 0x8}
+    assert error_bits({"HELD", "GATE"}) == 0xC
+
+
+def test_held_needs_enable_valid_and_no_ready():
+    for enable in (0, 1):
+        for valid in (0, 1):
+            for ready in (0, 1):
+                want = bool(enable and valid and not ready)
+                assert held_flag([(enable, valid, ready, 0)]) == [want]
+
+
+def test_held_is_sticky():
+    edges = [(1, 1, 0, 0), (1, 1, 1, 0), (0, 1, 0, 0), (1, 0, 0, 0)]
+    assert held_flag(edges) == [True] * 4
+
+
+def test_held_cleared_by_write_of_one():
+    edges = [(1, 1, 0, 0), (1, 0, 1, 1), (1, 0, 1, 0)]
+    assert held_flag(edges) == [True, False, False]
+
+
+def test_held_kept_by_beat_at_the_clearing_edge():
+    edges = [(1, 1, 0, 0), (1, 1, 0, 1), (1, 1, 1, 0)]
+    assert held_flag(edges) == [True, True, True]
+    assert held_flag([(1, 1, 0, 1)], held=False) == [True]
+
+
+def test_held_clear_with_enable_off():
+    edges = [(0, 1, 0, 1), (0, 1, 0, 0)]
+    assert held_flag(edges, held=True) == [False, False]
 
 
 def test_register_writes():

@@ -33,7 +33,6 @@ REG_DEPTH_STEP = 0x01C
 REG_LINE_LENGTH = 0x020
 REG_TEMPLATE = 0x040
 REG_LANE = 0x080
-FLAG_BITS = {"OVERLONG": 0x1, "PEAK": 0x2, "GATE": 0x4}
 
 # Fault classes, one each for every macro over the fault runs
 MACROS = ("C0", "C1", "B0", "B1", "B2", "B3", "B4", "B5", "B6", "B7")
@@ -130,7 +129,9 @@ def config_writes(cfg, enable=True):
 
 
 def flag_bits(flags):
-    return sum(FLAG_BITS[name] for name in flags)
+    # Only the scan flags travel in the case files, since HELD depends on cycle timing
+    assert "HELD" not in flags
+    return model.error_bits(flags)
 
 
 def depth_reach(cfg, t0):
