@@ -70,18 +70,25 @@ $(SRAM_LIB): $(SRAM_KIT_LIB)
 # Version 1.1 sources
 # The layout is that of version 1.1, which version 1.2 changes in metal alone. Its RTL
 # is rtl/ with eco/rtl-1.2.patch taken back, so that every stage up to the routed
-# database of version 1.1 repeats exactly while rtl/ holds version 1.2.
+# database of version 1.1 repeats exactly while rtl/ holds version 1.2. An edit of
+# rtl/ outside the patch would pass into that copy unseen, so the copy must match
+# eco/rtl-1.1.sha256, the sums of the RTL files of commit 09e995e (sha256sum).
 RTL_PATCH := eco/rtl-1.2.patch
+BASE_RTL_SUMS := eco/rtl-1.1.sha256
 BASE_RTL_FILES := $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL_FILES))
 
-$(BASE_DIR)/rtl.sha256: STAMP_FILES = $(RTL_FILES) $(RTL_PATCH)
-$(BASE_DIR)/rtl.sha256: $(RTL_FILES) $(RTL_PATCH) FORCE
+$(BASE_DIR)/rtl.sha256: STAMP_FILES = $(RTL_FILES) $(RTL_PATCH) $(BASE_RTL_SUMS)
+$(BASE_DIR)/rtl.sha256: $(RTL_FILES) $(RTL_PATCH) $(BASE_RTL_SUMS) FORCE
 	@$(update_stamp)
 
 $(BASE_RTL_FILES) &: $(BASE_DIR)/rtl.sha256
 	rm -rf $(BASE_DIR)/rtl
 	cp -r rtl $(BASE_DIR)/rtl
 	patch -R -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(BASE_DIR) < $(RTL_PATCH)
+	cd $(BASE_DIR) && sha256sum --check --strict --quiet $(CURDIR)/$(BASE_RTL_SUMS) \
+	    || { echo "base: the rebuilt RTL is not that of version 1.1"; exit 1; }
+	test $$(ls $(BASE_DIR)/rtl | wc -l) -eq $$(wc -l < $(BASE_RTL_SUMS)) \
+	    || { echo "base: rtl/ holds files that version 1.1 did not have"; exit 1; }
 	@echo "base: version 1.1 RTL in $(BASE_DIR)/rtl"
 
 # Synthesis
@@ -186,7 +193,7 @@ $(SIGNOFF_DIR)/bench.sha256: $(BENCH_INPUTS) FORCE
 
 $(SIGNOFF_DIR)/bench.pass: $(SIGNOFF_DIR)/bench.sha256
 	@rm -f $@
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_DIR)/bench
 	@touch $@
 
 .PHONY: bench

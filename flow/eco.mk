@@ -12,6 +12,13 @@ ECO_PLACED_DEF = $(ECO_BUILD)/saft_placed.def
 ECO_PLACED_NETLIST = $(ECO_BUILD)/saft_placed.v
 ECO_CHAIN_REPORT = $(ECO_BUILD)/reports/scan_chains.rpt
 
+# The table names cells and pins of one layout, so patch only that layout: the placed
+# and routed DEF of version 1.1 as run route-5 wrote them (sha256sum)
+BASE_PLACED_SUM = 6378e7291b4c4782b5d729326d878f07210fe5123634d1e1bb545713217172be
+BASE_ROUTED_SUM = 34f9f24c603fa53f2189e29b00e11e5edad3a02121d5099516e0238b85e64b01
+check_base = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$(2)" \
+  || { echo "patch: $(1) is not the layout of version 1.1 that the table was made on"; exit 1; }
+
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_SCRIPTS)/config.mk \
   FLOW_BUILD=$(FLOW_BUILD) \
@@ -29,7 +36,7 @@ define eco_stamp
 endef
 
 ECO_PATCH_FILES = $(ECO_TABLE) $(FLOW_SCRIPTS)/eco_patch.tcl
-ECO_PLACE_INPUTS = $(FLOW_STAMPS)/place.sha $(ECO_PATCH_FILES) $(FLOW_SCRIPTS)/eco_placed.tcl
+ECO_PLACE_INPUTS = $(FLOW_STAMPS)/views.sha $(ECO_PATCH_FILES) $(FLOW_SCRIPTS)/eco_placed.tcl
 ECO_ROUTE_INPUTS = $(FLOW_STAMPS)/final.sha $(ECO_PATCH_FILES) $(addprefix $(FLOW_SCRIPTS)/, eco_route.tcl \
   global_route.tcl clock_nets.tcl padding.tcl) $(FLOW_TOOL_FILES)
 ECO_FINAL_INPUTS = $(ECO_STAMPS)/route.sha $(addprefix $(FLOW_SCRIPTS)/, final.tcl extract.tcl final_timing.tcl \
@@ -47,6 +54,7 @@ $(ECO_STAMPS)/gds.sha: $(ECO_GDS_INPUTS) flow-always
 
 # Patch the placed layout, and write its DEF, netlist and chain report
 $(ECO_PLACED_DEF): $(ECO_STAMPS)/place.sha | $(PLACED_DEF)
+	@$(call check_base,$(PLACED_DEF),$(BASE_PLACED_SUM))
 	@mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	$(ECO_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_placed.tcl RUN_LOG_NAME_STEM=3_9_eco_placed \
 	  BASE_ODB=$(FLOW_RESULTS)/3_place.odb BASE_SDC=$(FLOW_RESULTS)/3_place.sdc ECO_TABLE=$(ECO_TABLE) \
@@ -57,6 +65,7 @@ $(ECO_PLACED_DEF): $(ECO_STAMPS)/place.sha | $(PLACED_DEF)
 
 # Patch the routed layout of version 1.1 and route the changed nets
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route.sha | $(ROUTED_DEF)
+	@$(call check_base,$(ROUTED_DEF),$(BASE_ROUTED_SUM))
 	@mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	$(ECO_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
 	  BASE_ODB=$(FLOW_RESULTS)/6_final.odb BASE_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_TABLE=$(ECO_TABLE) \
