@@ -10,7 +10,10 @@ requirements and the plan alone, which gave the cases C1 to C10. Case C11
 covers the self-test select, which no sign-off mode times. The spare cells,
 the cover abstract and the stated condition of the select switch were
 reviewed the same way from the requirements and the plan alone, which gave
-the cases D1 to D7. Each row gives the
+the cases D1 to D7. The change of version 1.2 on the spare cells adds the
+cases E1 to E4, the risks that any such change carries, and a review of that
+change from the requirements, the interface, the plan and the patch table
+alone gave the cases E5 to E9. Each row gives the
 failing case, its severity, the fix that is now in the plan and the test or
 run that covers it. Test names are runs of the testbench (``tb/saft_tb.sv``,
 listed in ``design.json``), the project's own checks or steps of the flow.
@@ -179,3 +182,48 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - low
      - The plan gives both and says that the floorplan check holds the spares alone to 0.8 to 1.5%.
      - the floorplan check in CI
+   * - E1
+     - A spare flop clocked from the nearest ``clk`` net can take a net above the last buffer level: 42 of the leaf nets of ``clk`` also drive clock gates, and the new met1 and met2 wire to the flop would then breach rule 1.
+     - high
+     - The flag's flop takes the clock of ``u_csr.column_count_q[15]``, whose leaf net drives registers only and has a sink 12 um from the flop, so its new wire is leaf wire.
+     - the rule report on the patched layout (rule 1 on 140 nets), sign-off's frozen check (the clock tree of version 1.1 with the one new sink) and clocks check
+   * - E2
+     - The event that sets HELD starts at the ingest and ends 1,000 um away at the register file. Driven by one spare gate it reached 1.06 ns of slew against the limit of 0.5 ns, and a long new wire moves the setup and hold of the paths that end at the flag.
+     - high
+     - Six spare buffers repeat the event, no stage longer than about 280 um, and the slack of every patched path is listed at each corner and mode.
+     - run eco-1 (21, 8, 2 and then 0 slew misses), sign-off's electrical and slack checks, ``eco_paths`` on the sign-off timing
+   * - E3
+     - Taking the flag into a chain makes the chain one flop longer, so a pattern or a shift check of the old length would compare every bit one cycle off, and the new link from an ungated register into a gated one can miss hold in shift.
+     - medium
+     - The flag joins chain 3 on the link that passes nearest, the patch script traces the chains and writes their report again, and the integration notes give 963 flops for chain 3.
+     - ``scan_shift`` on the patched placed netlist in CI and on the patched routed netlist in ``make signoff``, sign-off's hold slack in shift, ``eco_paths`` (hold at both ends of the new link)
+   * - E4
+     - The router that routes the changed nets again can put met4 on a reserved track, because the DEF of version 1.1 no longer carries the routing obstructions.
+     - medium
+     - The patch starts from the routed database of version 1.1, which still holds the obstructions on every fourth met4 track, and not from its DEF.
+     - the rule report on the patched layout (rule 3 on 922 tracks), ``check_abstract`` in ``make views`` (every stretch open)
+   * - E5
+     - The layout of version 1.1 is rebuilt from rtl/ with the patch taken back. An edit of rtl/ outside the patch's lines passes into that copy unseen (and with fuzz, one beside them too), so the base netlist and the cell names that the table uses would no longer be those of run route-5, and the table would wire other cells.
+     - high
+     - The patch is taken back at fuzz 0, the copy must match the sums of the RTL files of commit 09e995e in ``eco/rtl-1.1.sha256`` file for file, and the patch stages refuse a placed or routed layout whose DEF differs from that of run route-5.
+     - ``make`` (the copy's sums), the patch on the placed layout in CI (the placed DEF's sum), the release run (the routed DEF's sum)
+   * - E6
+     - ``s_axis_tready`` rises one cycle after CTRL.ENABLE, so when software enables the block while the front end already offers a beat, that first edge sets HELD, and a later check of HELD cannot tell it from a real hold.
+     - medium
+     - None in the logic, because the specification defines the event at the edge and a delayed copy of CTRL.ENABLE would take a second spare flop. The interface states the behaviour and tells you to clear HELD once the stream runs.
+     - the bench's port monitor, which predicts HELD at every edge, in the runs that clear and set CTRL.ENABLE in traffic (``test=stalls``)
+   * - E7
+     - The interface said that a self-test leaves the error flags as they were, while HELD is set by every beat that the test holds back with CTRL.ENABLE at 1.
+     - medium
+     - The interface now says that a self-test leaves ERROR bits 2:0 as they were and sets HELD if a beat is offered while CTRL.ENABLE is 1.
+     - ``test=bist_traffic`` (the self-test must set HELD)
+   * - E8
+     - The interface said that HELD reads 1 in every read from the event on, which a clearing write in between contradicts.
+     - low
+     - The interface now says until a write clears it. The point at which a read samples the registers is given from its own AR handshake, which comes after any write served ahead of it.
+     - ``test=resets`` (a read one ``axil_clk`` edge before the held beat returns 0, at the beat's edge 1)
+   * - E9
+     - The documents said that two gates lie between ``s_axis_tvalid`` and the flag, where the table has three gates and six buffers, the plan still said that every valid input is registered right behind its pin, and no document gave the slack of that path, which the review put at about 0.6 ns from the slow Liberty.
+     - low
+     - The interface, the plan and the integration notes now give the path as it is, and the slack of every patched path is listed at each corner in every mode.
+     - ``eco_paths`` on the sign-off timing, sign-off's slack and electrical checks

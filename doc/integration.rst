@@ -184,7 +184,9 @@ Every input is assumed to be driven by ``sky130_fd_sc_hd__buf_4``, and every
 output to drive 20 fF.
 
 The data and valid inputs are registered behind their pins, and the stream,
-AXI4-Lite and status outputs leave from registers. The three ready inputs
+AXI4-Lite and status outputs leave from registers. ``s_axis_tvalid`` also
+reaches the HELD flag's register through three gates and six buffers, within
+its budget. The three ready inputs
 (``m_axis_tready``, ``s_axil_bready``, ``s_axil_rready``) drive the load
 enables of output buffers directly, within the same budgets.
 
@@ -308,9 +310,12 @@ controls must be low in normal operation.
    * - chain
      - clock
      - flops
-   * - 0 to 6
+   * - 0 to 2, 4 to 6
      - ``clk``
      - 962 each
+   * - 3
+     - ``clk``
+     - 963
    * - 7
      - ``axil_clk``
      - 102
@@ -354,7 +359,23 @@ must be run on the changed layout before it is handed back:
   figures and the timing change with the wiring.
 
 The spare flops are outside the scan chains, with their scan inputs tied
-low, so the chain lengths above do not count them.
+low, so the chain lengths above do not count them, but for the one that
+holds HELD since version 1.2.
+
+Version 1.2 uses 15 spare cells in 11 groups (see :doc:`plan`, Spare cells).
+For the chip it changes:
+
+- nothing at the pins: the outline, the pin shapes, their order and layers,
+  their antenna figures, the supply pins and the keep-out are those of
+  version 1.1, because the new gates lie behind the first cell of every pin,
+- the timing views, which carry the new path from ``s_axis_tvalid`` to the
+  HELD flag, so write them again and use those of version 1.2,
+- ID, which reads 0x5AF70102, so that software can tell version 1.2 from 1.1
+  and 1.0, which read 0x5AF70100,
+- scan chain 3, which is one flop longer (see Scan).
+
+The routing of the block changed on 45 nets, all below met5 and off the
+reserved met4 tracks, so what the chip routes over the block is unchanged.
 
 Hand-off views
 --------------

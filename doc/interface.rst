@@ -20,7 +20,7 @@ and ``scan_out``, which is gated by ``test_mode``. Every data and valid input is
 registered right behind its pin, and the three ready inputs (``m_axis_tready``,
 ``s_axil_bready``, ``s_axil_rready``) drive the load enables of output
 buffers directly. ``s_axis_tvalid`` also feeds the register of the HELD flag
-through two gates.
+through three gates and six buffers.
 
 .. list-table::
    :header-rows: 1
@@ -390,10 +390,15 @@ which the window quota holds the input back. It is not set while CTRL.ENABLE
 is 0, because the stream is then stopped on purpose, nor by a beat that is
 taken. A read returns the registers as they are just before the first ``clk``
 edge after the ``axil_clk`` edge of its AR handshake, so HELD reads 1 in every
-read whose AR handshake completes at the edge of the event or later. A write of
-1 to bit 3 clears it at the first ``clk`` edge after the ``axil_clk`` edge of
-the write's handshakes, unless that edge is itself such an event, and a write
-of 0 to bit 3 leaves it as it is. The FAIL bits of
+read whose AR handshake completes at the edge of the event or later, until a
+write clears it. A write of 1 to bit 3 clears it at the first ``clk`` edge
+after the ``axil_clk`` edge of the write's handshakes, unless that edge is
+itself such an event, and a write of 0 to bit 3 leaves it as it is.
+
+``s_axis_tready`` rises one ``clk`` cycle after CTRL.ENABLE, so a beat that is
+already offered when you set CTRL.ENABLE sets HELD at the first edge after
+the write takes effect. Clear HELD once the stream runs if you enable the
+block with the front end already sending, and read it again later. The FAIL bits of
 MBIST_STATUS are ordered C0, C1, B0 to B7 from bit 0, and they update while a
 self-test runs. The
 capture buffers are C0 and C1, and the window banks are B0 to B7.
@@ -450,7 +455,9 @@ Self-test start in mid-traffic
    after 256 beats. After the test, the beats of a cut A-scan are discarded
    through its TLAST, and the next A-scan is scan 0 of a new line. A start
    while a self-test runs is ignored. The self-test leaves the configuration
-   registers and the error flags as they were.
+   registers and ERROR bits 2:0 as they were. HELD is set if CTRL.ENABLE is 1
+   and a beat is offered while the test runs, because ``s_axis_tready`` stays
+   low.
 
 Core reset alone
    ``rst_n`` low returns every register, buffer and counter of the core to its

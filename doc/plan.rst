@@ -318,7 +318,9 @@ Port budgets
 
 Every data and valid input is registered right behind its pin, and every
 output leaves from a register, so the budgets below leave most of the period
-inside the block.
+inside the block. Since version 1.2, ``s_axis_tvalid`` also reaches the HELD
+flag through three gates and six buffers across 1,000 um, the one input path
+that is not short.
 
 .. list-table::
    :header-rows: 1
@@ -685,6 +687,81 @@ fixed placement, the spare count to 0.8 to 1.5% of the functional cells and
 every register to within 150 um of a group. Scan, padding, equivalence, LVS,
 the clock report and the rule report take the spares as they are, and no
 sign-off check needs an entry for them.
+
+Version 1.2 on the spares
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first use of the spares is version 1.2, which adds ERROR[3] HELD and the
+version in ID (see :doc:`interface`, Registers). It changes the metal and via
+masks of version 1.1 alone. The change is the table ``eco/held_flag.txt``,
+one row for each pin that it connects, with the net and the reason.
+``flow/eco_patch.tcl`` finds every spare by its name and every net by a pin
+of the version 1.1 layout (``CELL/PIN``), reads them all before it changes
+anything, and refuses a spare that is not free: an input off its group's tie
+net or an output already driven. It then connects the pins and rewrites the
+scan chain report by tracing each chain. The table uses 15 spare cells in 11
+groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares
+     - why there
+   * - s_axis_tvalid while s_axis_tready is low, then with CTRL.ENABLE
+     - g43 mux2, g07 mux2
+     - 60 um from the sample register's gate and 65 um from the ready's gate,
+       which has a copy of CTRL.ENABLE
+   * - repeat the event to the register file
+     - g00, g37, g23, g08, g33, g11 buf
+     - the path is 1,000 um long and a buf_2 or mux2_2 meets the 0.5 ns slew
+       limit over about 280 um, so no stage is longer
+   * - HELD, its next state and its clear by a write of 1
+     - g02 flop, a21o, nand2, buf
+     - beside the other error flags, the clearing write's decode and the
+       write data of bit 3
+   * - read ERROR[3]
+     - g26 nand2, a21o
+     - between the ERROR read decode and the read data register of bit 3
+   * - read ID bit 1
+     - g35 a21o
+     - 11 um from the ID read decode
+
+The flag needs only one gate after the event, an a21o whose AND term keeps
+the flag unless a write of 1 clears it and whose OR term is the event, so an
+event in the cycle of the clearing write wins. Both read bits are added
+where synthesis had already formed the rest of the read value: bit 3 as an
+AND into the inverted value that the bit's register selects, and bit 1 as an
+OR of the ID read term into the value that its register loads.
+
+The flop takes the clock of ``u_csr.column_count_q[15]``, whose leaf net
+drives registers only and has a sink 12 um from the flop, and the core reset
+and scan enable of that register. It joins chain 3 between that register and
+the one that followed it, the link that passes 5 um from the flop, so the
+chain grows from 962 to 963 flops. Every pin of the new wiring is a leaf net
+or a data net, so no net above the last clock buffer level changes, and the
+router keeps off the reserved met4 tracks as it did in the first route.
+
+The patched routed layout comes from the routed database of version 1.1:
+the patch, the removal of the wire of every net whose pins changed, an
+incremental global route and a detailed route that cures antennas with metal
+alone, because a diode would be a new cell. The script fails if a cell was
+added, removed, moved or resized. In run eco-1 that route took 30 s, changed
+39 nets and moved 6 others by up to 1.4 um, and added 3,088 um of signal
+wire. The first three tables of that run left 21, 8 and 2 slew misses on the
+long wire and on gates too weak for their new load (runs/eco-1.rst).
+
+Rebuilding version 1.1
+^^^^^^^^^^^^^^^^^^^^^^
+
+rtl/ holds version 1.2, and ``eco/rtl-1.2.patch`` holds its difference from
+version 1.1. ``make`` copies rtl/ to ``build/base/rtl`` and takes the patch
+back there, synthesizes that copy to ``build/base/synth/saft.v``, and runs
+every layout stage of version 1.1 from it, unchanged, to the routed database
+in ``build/flow``. Its DEF is byte for byte that of run route-5. The patch
+stages write the patched placed and routed layouts in ``build/eco``, and
+every check past the floorplan reads those. rtl/ itself is synthesized to
+``build/synth/saft.v``, with which sign-off compares the patched netlist.
 
 Sizing
 ------
