@@ -158,7 +158,7 @@ EQUIV_INPUTS = $(RTL_FILES) $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(SRAM_LIB) \
 
 $(EQUIV_DIR)/inputs.sha256: STAMP_FILES = $(EQUIV_INPUTS)
 $(EQUIV_DIR)/inputs.sha256: STAMP_NOTE = $(EQUIVALENCE_VERSION)
-$(EQUIV_DIR)/inputs.sha256: $(or $(ECO_PLACED_DEF),$(SYNTH_NETLIST)) $(SRAM_LIB) FORCE
+$(EQUIV_DIR)/inputs.sha256: $(ECO_PLACED_DEF) $(SYNTH_NETLIST) $(SRAM_LIB) FORCE
 	@$(update_stamp)
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
@@ -374,7 +374,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS_DIR := $(SIGNOFF_DIR)/checks
 
 .PHONY: signoff
-signoff: $(ECO_GDS) $(ECO_DEF)
+signoff: $(SYNTH_NETLIST) $(ECO_GDS) $(ECO_DEF)
 	@mkdir -p $(SIGNOFF_CHECKS_DIR)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/saft || failed="$$failed signoff"; \
