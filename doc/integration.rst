@@ -369,7 +369,11 @@ For the chip it changes:
   their antenna figures, the supply pins and the keep-out are those of
   version 1.1, because the new gates lie behind the first cell of every pin,
 - the timing views, which carry the new path from ``s_axis_tvalid`` to the
-  HELD flag, so write them again and use those of version 1.2,
+  HELD flag, so use those of version 1.2. In the slow view the setup time of
+  ``s_axis_tvalid`` rises from -1.14 ns to +3.10 ns (for the fastest input
+  slew), which leaves 9.4 ns of the period outside the block against the
+  5.0 ns of its budget. The other arcs moved by a few picoseconds with the
+  rerouted nets,
 - ID, which reads 0x5AF70102, so that software can tell version 1.2 from 1.1
   and 1.0, which read 0x5AF70100,
 - scan chain 3, which is one flop longer (see Scan).

@@ -188,3 +188,36 @@ given apart from the spare cells and their tie cells.
      - 465,443
      - 39,104 functional, 432 spare, 48 tie
      - :doc:`release-1.1`
+   * - eco-1, tables 1 to 3
+     - not recorded (tables before ca52300)
+     - patched and routed from route-5, slew misses
+     - +1.007, +1.004, +0.746 (func, bist)
+     - 0
+     - +0.571 (ss), +0.128 (ff)
+     - none
+     - 0 (router)
+     - 465,443
+     - 39,104 functional, 432 spare (9, 14, 15 used), 48 tie
+     - :doc:`eco-1`
+   * - eco-1
+     - 2fe6ea1
+     - patched and routed from route-5, GDS, routed timing
+     - +0.901 (func, bist), +1.596 (shift)
+     - 0
+     - +0.571 (ss), +0.129 (ff)
+     - none
+     - 0 (router)
+     - 465,443
+     - 39,104 functional, 432 spare (15 used), 48 tie
+     - :doc:`eco-1`
+   * - signoff-4
+     - 43a8c6c
+     - whole sign-off on eco-1
+     - +0.983 (func, bist), +1.496 (shift)
+     - 0
+     - +0.563 (ss), +0.128 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 465,443
+     - 39,104 functional, 432 spare (15 used), 48 tie
+     - :doc:`signoff-4`
