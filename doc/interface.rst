@@ -376,7 +376,10 @@ domain and take their reset values on a core reset.
 
 Every register reads back what was written to its fields, so GATE_LENGTH
 reads back a value above 128 as written. An error event in the same cycle as a
-write that clears its ERROR bit leaves the bit set.
+write that clears its ERROR bit leaves the bit set. The FAIL bits of
+MBIST_STATUS are ordered C0, C1, B0 to B7 from bit 0, and they update while a
+self-test runs. The capture buffers are C0 and C1, and the window banks are
+B0 to B7.
 
 ID holds 0x5AF7 in its upper half and the version in its lower half, major in
 bits 15:8 and minor in bits 7:0. Version 1.2 reads 0x5AF70102. Version 1.1
@@ -398,10 +401,7 @@ itself such an event, and a write of 0 to bit 3 leaves it as it is.
 ``s_axis_tready`` rises one ``clk`` cycle after CTRL.ENABLE, so a beat that is
 already offered when you set CTRL.ENABLE sets HELD at the first edge after
 the write takes effect. Clear HELD once the stream runs if you enable the
-block with the front end already sending, and read it again later. The FAIL bits of
-MBIST_STATUS are ordered C0, C1, B0 to B7 from bit 0, and they update while a
-self-test runs. The
-capture buffers are C0 and C1, and the window banks are B0 to B7.
+block with the front end already sending, and read it again later.
 
 When configuration takes effect
 -------------------------------

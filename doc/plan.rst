@@ -746,9 +746,9 @@ The patched routed layout comes from the routed database of version 1.1:
 the patch, the removal of the wire of every net whose pins changed, an
 incremental global route and a detailed route that cures antennas with metal
 alone, because a diode would be a new cell. The script fails if a cell was
-added, removed, moved or resized. In run eco-1 that route took 30 s, changed
-39 nets and moved 6 others by up to 1.4 um, and added 3,088 um of signal
-wire. The first three tables of that run left 21, 8 and 2 slew misses on the
+added, removed, moved or resized. In run eco-1 that route took 30 s. It
+routed the 39 nets whose pins changed, changed the wire length of 6 others by
+at most 1.4 um, and added 3,088 um of signal wire. The first three tables of that run left 21, 8 and 2 slew misses on the
 long wire and on gates too weak for their new load (runs/eco-1.rst).
 
 Rebuilding version 1.1

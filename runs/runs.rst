@@ -221,3 +221,14 @@ given apart from the spare cells and their tie cells.
      - 465,443
      - 39,104 functional, 432 spare (15 used), 48 tie
      - :doc:`signoff-4`
+   * - release-1.2
+     - f42010e
+     - clean-checkout make signoff, release bars and views
+     - +0.983 (func, bist), +1.496 (shift)
+     - 0
+     - +0.563 (ss), +0.128 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 465,443
+     - 39,104 functional, 432 spare (15 used), 48 tie
+     - :doc:`release-1.2`

@@ -19,7 +19,8 @@ edges, and the signal wires on met1 to met4.
 
 ## Status
 
-Version 1.2. It adds the sticky flag ERROR[3] HELD, which tells software that
+Version 1.2, released from commit f42010e
+([runs/release-1.2.rst](runs/release-1.2.rst)). It adds the sticky flag ERROR[3] HELD, which tells software that
 the block held the sample stream back while it was enabled, and reports its
 version in ID (0x5AF70102) ([doc/interface.rst](doc/interface.rst),
 Registers). It is made as a change of the metal and via masks alone on the
@@ -32,17 +33,21 @@ frozen check finds no cell added, removed, moved or resized against the 1.1
 layout, and the project's own checks pass on the patched layout and netlist
 (the rule report, the clock report, the patched paths' slack, the scan shift,
 the four-state check and the self-test select check). `signoff/pending` is
-empty. The figures below are those of run signoff-4 on the patched layout of
-run eco-1 ([runs/signoff-4.rst](runs/signoff-4.rst)).
+empty. The figures below are those of run signoff-4 at commit 43a8c6c
+([runs/signoff-4.rst](runs/signoff-4.rst)), on the patched layout of run
+eco-1, which the later commits leave byte for byte as it was. The release run,
+from a clean clone of f42010e, rebuilt the 1.1 layout and the patched layout
+byte for byte, held every recorded figure within 2% and passed the release
+bars.
 
 Releases are named by their commit, since a copy of the repository may carry
-no tags:
+no tags (where it does, they are v1.0, v1.1 and v1.2):
 
 | version | commit | what it is |
 |---|---|---|
 | 1.0 | f29561f | the first signed-off layout (run route-4) |
 | 1.1 | 09e995e | 1.0 with the cover abstract, 48 spare groups and the self-test select condition (run route-5) |
-| 1.2 | this one | 1.1 with HELD and the version in ID, by a metal-only change |
+| 1.2 | f42010e | 1.1 with HELD and the version in ID, by a metal-only change (run eco-1) |
 
 To build 1.0 or 1.1 as it was released, check out its commit in a clean clone
 (`git checkout 09e995e`) and run `make signoff` and `make views`. In this
@@ -121,7 +126,7 @@ and runs the whole sign-off and the project's own checks (the rule report,
 the clock report, the patched paths' slack, the scan shift, the four-state
 check and the select check on the patched routed netlist, and the slack of
 the select paths), in about 25 minutes on 15 cores (run
-signoff-4). `make views` writes the hand-off views below and checks the
+release-1.2). `make views` writes the hand-off views below and checks the
 abstract.
 
 | view | file in `build/views` |
