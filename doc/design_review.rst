@@ -211,7 +211,7 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - ``s_axis_tready`` rises one cycle after CTRL.ENABLE, so when software enables the block while the front end already offers a beat, that first edge sets HELD, and a later check of HELD cannot tell it from a real hold.
      - medium
      - None in the logic, because the specification defines the event at the edge and a delayed copy of CTRL.ENABLE would take a second spare flop. The interface states the behaviour and tells you to clear HELD once the stream runs.
-     - the bench's port monitor, which predicts HELD at every edge, in the runs that clear and set CTRL.ENABLE in traffic (``test=stalls``)
+     - the interface's statement only: the bench's port monitor predicts HELD at every edge, and ``test=stalls`` sets CTRL.ENABLE again with beats waiting, but no read of ERROR falls between that edge and the next hold, so no run tells this case apart (a miss of the bench, listed in the README)
    * - E7
      - The interface said that a self-test leaves the error flags as they were, while HELD is set by every beat that the test holds back with CTRL.ENABLE at 1.
      - medium

@@ -372,8 +372,9 @@ For the chip it changes:
   HELD flag, so use those of version 1.2. In the slow view the setup time of
   ``s_axis_tvalid`` rises from -1.14 ns to +3.10 ns (for the fastest input
   slew), which leaves 9.4 ns of the period outside the block against the
-  5.0 ns of its budget. The other arcs moved by a few picoseconds with the
-  rerouted nets,
+  5.0 ns of its budget. The clock-to-output of ``s_axis_tready`` grew by up
+  to 61 ps in the slow view, because its register now drives one more gate,
+  and every other arc moved by 3.5 ps at most,
 - ID, which reads 0x5AF70102, so that software can tell version 1.2 from 1.1
   and 1.0, which read 0x5AF70100,
 - scan chain 3, which is one flop longer (see Scan).

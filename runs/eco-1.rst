@@ -9,9 +9,9 @@ judged on the placed layout first, where equivalence with the 1.2 RTL takes
 seconds, and then routed. Each routed try took about 30 s from the routed
 database of version 1.1 to the timing of every mode at both corners.
 
-The first table used nine spares: one gate at the ingest for the held beat,
-one buffer halfway, the flag's logic and flop beside the error flags, and an
-a21o each for the two read bits. Equivalence passed at once, and so did
+The first table used nine spares in six groups: one gate at the ingest for
+the held beat, one buffer halfway, the flag's logic and flop beside the error
+flags, a nand2 and an a21o for the read of bit 3 and an a21o for bit 1. Equivalence passed at once, and so did
 timing, but the routed timing listed 21 slew misses against the limit of
 0.5 ns. The spare flop (sdfrtp_1) drove its three loads over 400 um at
 1.16 ns, the mux2 at the ingest drove 650 um to the buffer at 1.06 ns, the
@@ -39,17 +39,17 @@ stage of 279 um. The fourth went round by the groups g33 and g11 instead.
      - setup WNS, ss, func
      - hold WNS, ss and ff
    * - 1
-     - 9, 5
+     - 9, 6
      - 21 (1.16 ns)
      - +1.007 ns
      - +0.571, +0.128 ns
    * - 2
-     - 14, 10
+     - 12, 8
      - 8 (0.72 ns)
      - +1.004 ns
      - +0.571, +0.128 ns
    * - 3
-     - 15, 11
+     - 15, 10
      - 2 (0.52 ns)
      - +0.746 ns
      - +0.571, +0.128 ns

@@ -84,7 +84,9 @@ files, because the
 patch lies behind the first cell of every pin and under the abstract's
 covers. The three timing views changed: in the slow view the setup time of
 ``s_axis_tvalid`` rose from -1.14 to +3.10 ns for the fastest input slew,
-and the other arcs moved by a few picoseconds. The figures of the timing
+the arcs of ``s_axis_tready`` moved by up to 61 ps, because its register now
+drives one more gate, and every other arc by 3.5 ps at most (a comparison of
+the two views, pin by pin). The figures of the timing
 views that rest on the SRAM's typical Liberty view are estimates.
 
 .. list-table::

@@ -197,7 +197,7 @@ given apart from the spare cells and their tie cells.
      - none
      - 0 (router)
      - 465,443
-     - 39,104 functional, 432 spare (9, 14, 15 used), 48 tie
+     - 39,104 functional, 432 spare (9, 12, 15 used), 48 tie
      - :doc:`eco-1`
    * - eco-1
      - 2fe6ea1
@@ -210,6 +210,17 @@ given apart from the spare cells and their tie cells.
      - 465,443
      - 39,104 functional, 432 spare (15 used), 48 tie
      - :doc:`eco-1`
+   * - signoff-4, first attempt
+     - 2fe6ea1, before the bench of 2f03bb8
+     - whole sign-off on eco-1, failed where the bench of 1.1 ran on 1.2
+     - +0.983 (func, bist), +1.496 (shift)
+     - 0
+     - +0.563 (ss), +0.128 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 465,443
+     - 39,104 functional, 432 spare (15 used), 48 tie
+     - :doc:`signoff-4`
    * - signoff-4
      - 43a8c6c
      - whole sign-off on eco-1

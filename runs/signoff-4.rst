@@ -3,8 +3,8 @@ signoff-4: whole sign-off on the patched layout
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran at commit 43a8c6c in the working
 build, on the patched layout of run eco-1. The 1.1 stages were up to date and
-not run again. The sign-off command took 23 minutes with 12 cores, DRC most
-of it, and every check passed::
+not run again. ``make signoff`` took 23 minutes with 12 cores for the
+sign-off command, DRC most of it, and every check passed::
 
    PASS  frozen       6 of 6 items passed, 200 s
    PASS  slack        69 of 69 items passed, 203 s
@@ -23,8 +23,8 @@ and found 0 cells added, removed, moved and resized, the base layers, pins,
 pin order and outline unchanged, and the clock tree unchanged but for the one
 new sink that the configuration allows. It counted 45 rerouted nets. The
 equivalence check proved the patched netlist equal to the 1.2 netlist, and
-the RTL check to the 1.2 RTL, with the same 216 compare points of the
-linearizer's multiplier resting on random cycles as in version 1.1. The new
+the RTL check to the 1.2 RTL, with 216 compare points of the linearizer's
+multiplier resting on random cycles, as the check notes. The new
 faults check planted the seven bugs of the HELD logic, and the bench caught
 each. The record check wrote ``runs/signoff.csv`` anew, because the setup
 slack and the counts of the 1.2 netlist moved. An earlier whole run on the

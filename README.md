@@ -91,7 +91,9 @@ Known weaknesses of version 1.2:
 - a beat that is already offered when software sets CTRL.ENABLE sets HELD,
   because `s_axis_tready` follows ENABLE a cycle later. The interface says
   so and tells software to clear HELD once the stream runs
-  ([doc/design_review.rst](doc/design_review.rst), E6),
+  ([doc/design_review.rst](doc/design_review.rst), E6). No run of the bench
+  reads ERROR between such an edge and the next hold, so the bench does not
+  show this case apart,
 - the clock leaf that the flag takes and the 42 leaf nets of `clk` that
   also drive clock gates come from a one-off query of the route-5 layout,
   as do the spare flop distances of version 1.1,
