@@ -21,6 +21,7 @@ SRAM_CELL = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SRAM_MODEL = ROOT / "tb" / f"{SRAM_CELL}.sv"
 BENCH = ROOT / "tb" / "select_tb.sv"
 TIME_LIMIT = 90
+PERIODS = [10.0, 12.5]
 MIN_TRAFFIC_STARTS = 2
 MIN_IDLE_STARTS = 1
 PIPELINE_BITS = 8
@@ -59,6 +60,7 @@ PLANTS = {
 
 COUNTS = re.compile(r"select_tb: checked (\d+) rising and (\d+) falling switches of (\d+) self-tests, "
                     r"(\d+) started in mid-traffic and (\d+) from idle")
+PERIOD_LINE = re.compile(r"select_tb: clk period ([\d.]+) ns, axil_clk period ([\d.]+) ns")
 STRAYS = re.compile(r"select_tb: (\d+) functional reads and (\d+) functional writes seen under the old select")
 INSTANCE = re.compile(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 OUTPUT_PIN = re.compile(r"\.Q\s*\(\s*(\\\S+\s|[A-Za-z_][\w$]*(?:\s*\[\d+\])?)\s*\)")
@@ -154,7 +156,7 @@ def write_probe(path, nets, macros):
     path.write_text("\n".join(lines) + "\n")
 
 
-def run_case(args, sources, label, names, plant, build):
+def run_case(args, sources, label, names, plant, period, build):
     # Write the probe and the file list of one run
     build.mkdir(parents=True, exist_ok=True)
     write_probe(build / "select_probe.svh", *names)
@@ -164,6 +166,7 @@ def run_case(args, sources, label, names, plant, build):
     lines += [f"+incdir+{ROOT / folder}" for folder in design.get("inc", [])]
     lines += [f"-v {path}" for path in CELL_MODELS]
     lines += [str(SRAM_MODEL)] + [str(path) for path in sources] + [str(BENCH)]
+    lines.append(f"+period_ns={period:g}")
     if plant:
         lines.append(f"+plant={plant}")
     file_list.write_text("\n".join(lines) + "\n")
@@ -175,7 +178,7 @@ def run_case(args, sources, label, names, plant, build):
         raise CheckError(str(error))
     command = ["timeout", "-k", "10", str(args.time_limit)] + command
     case = f"planted case {plant}" if plant else "good case"
-    print(f"select_check: {case} on {label}")
+    print(f"select_check: {case} on {label} at a clk period of {period:g} ns")
     print(f"select_check: {' '.join(command)}")
     log_path = build / "select.log"
     started = time.monotonic()
@@ -188,6 +191,12 @@ def run_case(args, sources, label, names, plant, build):
         result["problems"].append(f"the simulator was stopped after {args.time_limit} s")
     if summary is None:
         result["problems"].append("the bench printed no summary")
+    clocks = PERIOD_LINE.search(log)
+    if clocks is None:
+        result["problems"].append("the bench printed no clock period")
+    elif abs(float(clocks.group(1)) - period) > 1e-3 or abs(float(clocks.group(2)) - 2.0 * period) > 1e-3:
+        result["problems"].append(f"the bench ran at {clocks.group(1)} and {clocks.group(2)} ns, "
+                                  f"not {period:g} and {2.0 * period:g} ns")
 
     # Hold the run to the switches and starts it needs
     counts = COUNTS.search(log)
@@ -243,17 +252,57 @@ def judge_plant(result, plant, good_log=""):
     return planted and not missed and not shown and failed and not result["problems"]
 
 
+def check_period(args, sources, label, names, period, build):
+    # Run the good case and every plant, or one of them, at one period
+    try:
+        if args.self_test:
+            good_result = run_case(args, sources, label, names, None, period, build / "good")
+            good = judge_good(good_result)
+            print(f"select_check: good case at {period:g} ns {'passed' if good else 'failed'}")
+            caught = 0
+            for plant in PLANTS:
+                result = run_case(args, sources, label, names, plant, period, build / f"plant_{plant}")
+                if judge_plant(result, plant, good_result["log"]):
+                    print(f"select_check: planted case {plant} at {period:g} ns caught")
+                    caught += 1
+                else:
+                    print(f"select_check: planted case {plant} at {period:g} ns missed")
+            missed = len(PLANTS) - caught
+            print(f"select_check: at {period:g} ns the good case {'passed' if good else 'failed'} and "
+                  f"{caught} of {len(PLANTS)} planted cases were caught")
+            return good and missed == 0, int(good) + caught, int(not good) + missed
+        if args.plant:
+            caught = judge_plant(run_case(args, sources, label, names, args.plant, period, build), args.plant)
+            print(f"select_check: planted case {args.plant} at {period:g} ns {'caught' if caught else 'missed'}")
+            return caught, int(caught), int(not caught)
+        result = run_case(args, sources, label, names, None, period, build)
+    except CheckError as error:
+        print(f"select_check: {error}")
+        return False, 0, 1
+    good = judge_good(result)
+    print(f"select_check: good case at {period:g} ns {'passed' if good else 'failed'}")
+    passed, failed = result["summary"] if result["summary"] else (0, 1)
+    return good, passed, max(failed, 0 if good else 1)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the macro ports at every self-test select switch.")
     parser.add_argument("--netlist", type=Path, help="gate-level netlist in place of the RTL")
     parser.add_argument("--plant", choices=sorted(PLANTS), help="run only this planted case")
     parser.add_argument("--self-test", action="store_true",
                         help="run the good case and then every planted one, each of which must fail")
+    parser.add_argument("--period-ns", type=float, action="append", metavar="NS",
+                        help="clk period to run at, axil_clk at twice it; repeat for more "
+                             f"(default {' and '.join(f'{period:g}' for period in PERIODS)})")
     parser.add_argument("--time-limit", type=int, default=TIME_LIMIT, metavar="SECONDS",
                         help=f"stop a run after this long (default {TIME_LIMIT})")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "checks" / "select_check")
     args = parser.parse_args()
     started = time.monotonic()
+    periods = list(dict.fromkeys(args.period_ns or PERIODS))
+    if any(period <= 0.0 for period in periods):
+        print("select_check: every --period-ns must be above 0")
+        finish(False, 0, 1)
 
     # Collect the design files
     design = json.loads((ROOT / "design.json").read_text())
@@ -271,40 +320,25 @@ def main():
             print(f"select_check: missing file {path}")
             finish(False, 0, 1)
 
-    # Run the good case and every plant
+    # Find the probe's nets once, then run every period in a folder of its own
     try:
         if args.netlist:
             names = find_netlist_names(args.netlist)
         else:
             names = RTL_NETS, {macro: f"dut.{macro}.u_macro" for macro in MACROS}
-        if args.self_test:
-            good_result = run_case(args, sources, label, names, None, args.build / "good")
-            good = judge_good(good_result)
-            print(f"select_check: good case {'passed' if good else 'failed'}")
-            caught = 0
-            for plant in PLANTS:
-                result = run_case(args, sources, label, names, plant, args.build / f"plant_{plant}")
-                if judge_plant(result, plant, good_result["log"]):
-                    print(f"select_check: planted case {plant} caught")
-                    caught += 1
-                else:
-                    print(f"select_check: planted case {plant} missed")
-            print(f"select_check: {time.monotonic() - started:.0f} s in all")
-            missed = len(PLANTS) - caught
-            finish(good and missed == 0, int(good) + caught, int(not good) + missed)
-        if args.plant:
-            caught = judge_plant(run_case(args, sources, label, names, args.plant, args.build), args.plant)
-            print(f"select_check: planted case {args.plant} {'caught' if caught else 'missed'}")
-            print(f"select_check: {time.monotonic() - started:.0f} s in all")
-            finish(caught, int(caught), int(not caught))
-        result = run_case(args, sources, label, names, None, args.build)
     except CheckError as error:
         print(f"select_check: {error}")
         finish(False, 0, 1)
-    good = judge_good(result)
-    passed, failed = result["summary"] if result["summary"] else (0, 1)
-    print(f"select_check: {time.monotonic() - started:.0f} s in all")
-    finish(good, passed, max(failed, 0 if good else 1))
+    results = []
+    for period in periods:
+        results.append((period, check_period(args, sources, label, names, period, args.build / f"{period:g}ns")))
+
+    # Report each period and the total
+    for period, (verdict, passed, failed) in results:
+        print(f"select_check: {period:g} ns {'PASS' if verdict else 'FAIL'}, {passed} passed, {failed} failed")
+    print(f"select_check: {len(results)} periods on {label} in {time.monotonic() - started:.0f} s")
+    finish(all(result[0] for _, result in results), sum(result[1] for _, result in results),
+           sum(result[2] for _, result in results))
 
 
 if __name__ == "__main__":

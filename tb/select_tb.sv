@@ -4,11 +4,7 @@
 
 module select_tb;
 
-  localparam realtime CLK_PERIOD = 12.5ns;
-  localparam realtime PROBE_DELAY = 1.0ns;
-  localparam realtime SETTLE_DELAY = 1.0ns;
-  localparam realtime PLANT_DELAY = 0.5ns;
-  localparam realtime PLANT_HOLD = 4.0ns;
+  localparam real DEFAULT_PERIOD_NS = 10.0;
   localparam int RESET_CYCLES = 16;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int SELFTEST_CYCLES = 5500;
@@ -48,21 +44,48 @@ module select_tb;
   // Probe, plant and pin access of the check script
   `include "select_probe.svh"
 
+  // Check totals
+  int passed = 0;
+  int failed = 0;
+
+  // Clock period and the delays that scale with it
+  // The probe and every plant that acts in the high phase of clk must finish before the
+  // falling edge, at which the macros act, so their delays are fractions of the period.
+  real period_ns = 0.0;
+  realtime clock_period;
+  realtime probe_delay;
+  realtime settle_delay;
+  realtime plant_delay;
+  realtime plant_hold;
+
   // Generate both clocks from one process, so every axil_clk edge falls on a clk rising edge
-  initial begin
+  initial begin : clocks
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = DEFAULT_PERIOD_NS;
+    end
+    if (period_ns <= 0.0) begin
+      $display("select_tb: FAIL +period_ns must give a clk period above 0 ns");
+      failed++;
+      report();
+      $finish;
+    end
+    clock_period = period_ns * 1ns;
+    probe_delay = clock_period / 10.0;
+    settle_delay = clock_period / 10.0;
+    plant_delay = clock_period / 20.0;
+    plant_hold = clock_period * 0.4;
+    $display("select_tb: clk period %0.3f ns, axil_clk period %0.3f ns", period_ns, 2.0 * period_ns);
     forever begin
-      #(CLK_PERIOD / 2.0);
+      #(clock_period / 2.0);
       clk = 1'b1;
       axil_clk = ~axil_clk;
-      #(CLK_PERIOD / 2.0);
+      #(clock_period / 2.0);
       clk = 1'b0;
     end
   end
 
   // Count core cycles and stop a hung run
   int cycle = 0;
-  int passed = 0;
-  int failed = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -144,7 +167,7 @@ module select_tb;
     compare_due = 1'b0;
     forever begin
       @(posedge clk);
-      #(PROBE_DELAY);
+      #(probe_delay);
       now = select_value();
       if (compare_due) begin
         check_compare();
@@ -170,7 +193,7 @@ module select_tb;
                             output logic [PORTS-1:0] selects, output logic [MACROS-1:0] write_enables);
     logic restored;
     force_select(old_value);
-    #(SETTLE_DELAY);
+    #(settle_delay);
     selects = chip_selects();
     write_enables = ~pin_web0;
     release_select();
@@ -456,7 +479,7 @@ module select_tb;
     previous = 1'bx;
     forever begin
       @(posedge clk);
-      #(PLANT_DELAY);
+      #(plant_delay);
       now = select_value();
       if (previous === !value && now === value && tests_started == number) begin
         return;
@@ -478,24 +501,24 @@ module select_tb;
           wait_switch(1'b0, FALLING_PLANT_TEST);
           plant_note(kind, $sformatf("forces bist_en high after falling switch %0d", FALLING_PLANT_TEST));
           force_enable_high();
-          #(PLANT_HOLD);
+          #(plant_hold);
           release_enable();
         end
         "rising-enable": begin
           wait_switch(1'b1, RISING_PLANT_TEST);
           plant_note(kind, $sformatf("forces bist_en high after rising switch %0d", RISING_PLANT_TEST));
           force_enable_high();
-          #(PLANT_HOLD);
+          #(plant_hold);
           release_enable();
         end
         "rising-check": begin
           wait_switch(1'b1, RISING_PLANT_TEST);
           @(posedge clk);
-          #(PLANT_DELAY);
+          #(plant_delay);
           plant_note(kind, $sformatf("forces bist_check high in the second cycle after rising switch %0d",
                                      RISING_PLANT_TEST));
           force_check_high();
-          #(PLANT_HOLD);
+          #(plant_hold);
           release_check();
         end
         "rising-flush": begin
@@ -503,7 +526,7 @@ module select_tb;
           wait_switch(1'b1, RISING_PLANT_TEST);
           plant_note(kind, $sformatf("holds bist_flush low after rising switch %0d", RISING_PLANT_TEST));
           force_flush_low();
-          #(CLK_PERIOD);
+          #(clock_period);
           release_flush();
         end
         "rising-order": begin
@@ -511,11 +534,11 @@ module select_tb;
           wait_switch(1'b1, RISING_PLANT_TEST);
           do begin
             @(posedge clk);
-            #(PLANT_DELAY);
+            #(plant_delay);
           end while (selftest_enable() !== 1'b1);
           plant_note(kind, $sformatf("holds bist_we low in the first March cycle of self-test %0d", RISING_PLANT_TEST));
           force_write_low();
-          #(CLK_PERIOD);
+          #(clock_period);
           release_write();
         end
         default: begin

@@ -4,7 +4,7 @@
 
 module xcheck_tb;
 
-  localparam realtime CLK_PERIOD = 12.5ns;
+  localparam real DEFAULT_PERIOD_NS = 10.0;
   localparam int RESET_CYCLES = 16;
   localparam int SETTLE_CYCLES = 8;
   localparam int WATCHDOG_CYCLES = 20000;
@@ -25,13 +25,24 @@ module xcheck_tb;
 
   `include "saft_instance.svh"
 
+  real period_ns = 0.0;
+
   // Generate both clocks from one process, so every axil_clk edge falls on a clk rising edge
-  initial begin
+  initial begin : clocks
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = DEFAULT_PERIOD_NS;
+    end
+    if (period_ns <= 0.0) begin
+      $error("xcheck: +period_ns must give a clk period above 0 ns");
+      report();
+      $finish;
+    end
+    $display("xcheck: clk period %0.3f ns, axil_clk period %0.3f ns", period_ns, 2.0 * period_ns);
     forever begin
-      #(CLK_PERIOD / 2.0);
+      #(period_ns / 2.0 * 1ns);
       clk = 1'b1;
       axil_clk = ~axil_clk;
-      #(CLK_PERIOD / 2.0);
+      #(period_ns / 2.0 * 1ns);
       clk = 1'b0;
     end
   end
