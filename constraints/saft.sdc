@@ -1,29 +1,42 @@
 # Linville-SAFT constraints
 
 # Periods
+# The core period is that of the speed grade, 10 ns (100 MHz) unless the caller sets
+# SAFT_CORE_PERIOD_NS, which the 80 MHz grade sets to 12.5. axil_clk is divided by two
+# from the core clock on the chip.
+if {[info exists ::env(SAFT_CORE_PERIOD_NS)]} {
+    set grade_period $::env(SAFT_CORE_PERIOD_NS)
+} else {
+    set grade_period 10.0
+}
 if {$saft_mode eq "shift"} {
     set core_period 50.0
     set axil_period 50.0
 } else {
-    set core_period 12.5
-    set axil_period 25.0
+    set core_period $grade_period
+    set axil_period [expr {2.0 * $grade_period}]
 }
+
+# Setup uncertainty is 3% of the period, but never below 0.375 ns on clk and 0.75 ns on
+# axil_clk, the figures of the 80 MHz grade, which the 100 MHz grade keeps.
+set core_uncertainty [expr {max(0.03 * $core_period, 0.375)}]
+set axil_uncertainty [expr {max(0.03 * $axil_period, 0.75)}]
 
 # Core clock
 create_clock -name clk -period $core_period [get_ports clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # AXI4-Lite clock
 create_clock -name axil_clk -period $axil_period [get_ports axil_clk]
-set_clock_uncertainty -setup [expr {0.03 * $axil_period}] [get_clocks axil_clk]
+set_clock_uncertainty -setup $axil_uncertainty [get_clocks axil_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axil_clk]
 
 # Add the 0.25 ns that the chip may skew axil_clk against clk at the block's ports, on
 # top of the capturing clock's own uncertainty.
 set port_skew 0.25
-set_clock_uncertainty -setup [expr {0.03 * $axil_period + $port_skew}] -from [get_clocks clk] -to [get_clocks axil_clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period + $port_skew}] -from [get_clocks axil_clk] -to [get_clocks clk]
+set_clock_uncertainty -setup [expr {$axil_uncertainty + $port_skew}] -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -setup [expr {$core_uncertainty + $port_skew}] -from [get_clocks axil_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold [expr {0.05 + $port_skew}] -from [get_clocks clk] -to [get_clocks axil_clk]
 set_clock_uncertainty -hold [expr {0.05 + $port_skew}] -from [get_clocks axil_clk] -to [get_clocks clk]
 
@@ -165,14 +178,22 @@ if {$saft_mode eq "flow"} {
 set_input_delay {*}$core_ports 0.0 [get_ports rst_n]
 set_input_delay {*}$axil_ports 0.0 [get_ports axil_rst_n]
 
-# Bound the core reset to one functional core period and drop its hold check. It is
-# asynchronous to both clocks and clears the core reset synchronizer directly, or in
-# shift mode every core register through the test_mode bypass.
-set_max_delay -ignore_clock_latency 12.5 -from [get_ports rst_n]
+# Bound both resets to one functional core period, and to 12.5 ns in shift, the bound
+# that the chip is given for every grade.
+if {$saft_mode eq "shift"} {
+    set reset_bound 12.5
+} else {
+    set reset_bound $grade_period
+}
+
+# Bound the core reset and drop its hold check. It is asynchronous to both clocks and
+# clears the core reset synchronizer directly, or in shift mode every core register
+# through the test_mode bypass.
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Bound the AXI4-Lite reset to one functional core period and drop its hold check. It
-# is asynchronous to both clocks and enters a two-flop synchronizer, or in shift mode
-# every AXI4-Lite register through the test_mode bypass.
-set_max_delay -ignore_clock_latency 12.5 -from [get_ports axil_rst_n]
+# Bound the AXI4-Lite reset and drop its hold check. It is asynchronous to both clocks
+# and enters a two-flop synchronizer, or in shift mode every AXI4-Lite register through
+# the test_mode bypass.
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports axil_rst_n]
 set_false_path -hold -from [get_ports axil_rst_n]

@@ -21,10 +21,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(FLOW_BUILD)/objects
 
 # Record a stage's inputs by content, touching the stamp only when they change.
-# The tool's version counts as an input too.
+# The tool's version and the core period count as inputs too.
 define stamp
 	@mkdir -p $(FLOW_STAMPS)
-	@{ cat $(1); echo "$(LAYOUT_VERSION)"; } | sha256sum > $@.new
+	@{ cat $(1); echo "$(LAYOUT_VERSION) $(SAFT_CORE_PERIOD_NS)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
