@@ -8,7 +8,7 @@ EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
 
 # Place and route
 export OPENROAD_EXE := $(shell command -v laypnr)
-export SYNTH_NETLIST_FILES = $(abspath $(BASE_NETLIST))
+export SYNTH_NETLIST_FILES = $(abspath $(SYNTH_NETLIST))
 
 # Synthesis
 # Run under --no-guess, so that an SDC command that fails or a name that matches nothing
