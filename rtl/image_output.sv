@@ -32,6 +32,8 @@ module image_output (
   localparam logic [4:0] STORAGE = 5'd18;
 
   logic [4:0] reserved;
+  logic [4:0] reserved_kept;
+  logic [4:0] reserved_sent;
   logic [3:0] in_flight;
   logic [8:0] pad_left;
   logic [7:0] column_fill;
@@ -75,16 +77,22 @@ module image_output (
   assign sent = out_valid && m_axis_tready;
   assign output_room = reserved < STORAGE && pad_left == 9'd0;
 
+  // Form both counts ahead of m_axis_tready, which then only picks one of them, so
+  // that the port reaches the counter through a multiplexer and no adder.
+  assign reserved_kept = bist_flush ? reserved - {1'b0, in_flight} : reserved + {4'd0, pixel_issue} + {4'd0, pad_push};
+  assign reserved_sent = reserved_kept - 5'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= 5'd0;
       in_flight <= 4'd0;
-    end else if (bist_flush) begin
-      reserved <= reserved - {1'b0, in_flight} - {4'd0, sent};
-      in_flight <= 4'd0;
     end else begin
-      reserved <= reserved + {4'd0, pixel_issue} + {4'd0, pad_push} - {4'd0, sent};
-      in_flight <= in_flight + {3'd0, pixel_issue} - {3'd0, pixel_valid};
+      reserved <= sent ? reserved_sent : reserved_kept;
+      if (bist_flush) begin
+        in_flight <= 4'd0;
+      end else begin
+        in_flight <= in_flight + {3'd0, pixel_issue} - {3'd0, pixel_valid};
+      end
     end
   end
 
