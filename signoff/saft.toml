@@ -6,14 +6,14 @@ design = "$design_file"
 # the flat block with its fill takes the checks' tools longer than their default time-outs
 patience = 2
 
+# axil_clk is divided from clk on the chip and shares its edges
+related_clocks = [["clk", "axil_clk"]]
+
 # The 100 MHz grade is the main one. The same layout is checked at 80 MHz with
 # -D design_file=design_80mhz.json -D core_period=12.5, which make signoff runs.
 [vars]
 design_file = "design.json"
 core_period = "10.0"
-
-# axil_clk is divided from clk on the chip and shares its edges
-related_clocks = [["clk", "axil_clk"]]
 
 [files]
 synth = "build/synth/saft.v"
