@@ -66,8 +66,10 @@ if {$saft_mode eq "func" || $saft_mode eq "bist"} {
 # select. That is safe because every port is then deselected under both values when a
 # test ends, and under the new value when one starts. The bank accesses left under the
 # old value at a start are harmless, because the test writes every word before reading
-# it, no checker compares in the next cycle, and the flush keeps the read data out of
-# every pixel.
+# it, the flush keeps the read data out of every pixel, and bist_check stays low for
+# the two cycles in which that data passes the checkers' byte flags. At that first
+# edge the checker flops take only data read before the switch, and the sticky bits
+# are cleared at a start and hold at an end.
 # select_tb asserts this at every switch on the RTL and the netlists, and the flow,
 # which times the select, records its setup and hold slack at ss and ff on the routed
 # layout (select_paths).

@@ -165,38 +165,102 @@ address, and both words are compared at the macro face. The cycle count is
 
    512 (w0) + 4 x 1,024 (read and write elements) + 512 (r0) = 5,120
 
-plus a few cycles to stop traffic and to turn between elements. The
-testbench measures 5,129 cycles from the start write to ``mbist_done``,
-against the limit of 5,500 (a margin of about 7%). The backgrounds are all
-zeros and all ones, so faults between bits of one word are not targeted.
-Stuck-at, transition and coupling faults between words are detected, as the
-reference "Memory fault models and March test coverage" lays out for March C-.
-Reading both ports on every read is what lets a stuck-at fault on either
-port's read path show: with reads alternating between ports, one port would
-read only zeros.
+plus three settle cycles before the first element, three drain cycles after
+the last and the register write that starts the test. The testbench measures
+5,129 cycles from the start write to ``mbist_done``, against the limit of
+5,500 (a margin of about 7%). The backgrounds are all zeros and all ones, so
+faults between bits of one word are not targeted. Stuck-at, transition and
+coupling faults between words are detected, as the reference "Memory fault
+models and March test coverage" lays out for March C-. Reading both ports on
+every read is what lets a stuck-at fault on either port's read path show:
+with reads alternating between ports, one port would read only zeros.
+
+Checker
+~~~~~~~
+
+The read data is valid only from about the falling edge, so the compare is
+split over two edges. At the first, each face registers one mismatch flag for
+each byte of its port, which is the byte compared with the expected
+background and reduced by one 8-input OR. At the second, the four flags of
+each port are ORed into that port's sticky fail bit. The two ports of a
+turned bank sit on opposite faces about 416 um apart, so each port keeps its
+own flags and sticky bit, and only their OR travels to the controller.
+
+.. list-table:: Pipeline of one self-test read
+   :header-rows: 1
+
+   * - cycle
+     - step
+     - place
+   * - n
+     - address, ``bist_en`` high and ``bist_we`` low at the macro pins
+     - macro pins
+   * - n + 1
+     - macro read with ``bist_ebit`` as the expected background, four byte flags a port registered at the edge that ends the cycle
+     - macro face
+   * - n + 2
+     - ``bist_check`` high, flags ORed into the sticky bits at the edge that ends the cycle
+     - macro face
+   * - n + 3
+     - sticky bits seen by the controller in MBIST_STATUS FAIL and, after the last read, in ``mbist_fail``
+     - controller
+
+The controller delays ``bist_check`` by one cycle more than ``bist_ebit``. The
+clear needs no delay, because it acts at the first edge after a start and no
+flag is checked before the first read of up(r0,w1). The drain of three cycles
+lets ``mbist_done`` rise only after the last compare has reached the sticky
+bits. The split adds 81 flops: 80 flags (four for each port of each macro),
+which are datapath registers without reset, and one strobe stage in the
+controller. Registering the data itself would take 640 flops.
+
+In run signoff-2 the half-cycle path into a sticky bit, which then held the
+32-bit compare, the strobe and the sticky update, had 1.086 ns of setup slack
+at ss (``u_window.u_bank3.u_macro`` to ``u_checker.fail1_q``). That is too
+little for the 10 ns period of the 100 MHz grade, which the same layout must
+also meet. One XOR and an 8-input OR now sit in front of the flags. The slack
+of the new path needs a new layout and, like every figure on the macro's
+read path, rests on the kit's typical macro view.
+
+The sum of the settle and drain cycles is kept even, so that a test takes an
+odd number of cycles. Register writes take effect only at every other
+``clk`` edge, and the testbench clears HELD at the last edge at which a test
+holds the sample stream back.
+
+Select switch
+~~~~~~~~~~~~~
 
 The self-test select ``u_mbist.bist_sel_q`` rises at the edge at which a start
 takes effect and falls when the test ends. It switches the multiplexers in
 front of all twenty macro ports. Both sign-off modes hold it by case analysis,
 so no sign-off mode times a switch, and at the first rising edge of ``clk``
 after a switch every macro pin may take the value that either select gives
-it. A switch is safe because nothing that such a mix can do is ever observed.
-The exact condition is this:
+it. No checker flop sees the select itself, but the byte flags take what the
+macros return for that access one edge later. A switch is safe because
+nothing that such a mix can do is ever observed. With the switch at edge S,
+the exact condition is this:
 
 - When a test ends, every port of every macro is deselected (``csb0`` and
   ``csb1`` high) in the cycle after the switch under both values of the
-  select.
+  select, so no macro makes an access at S + 1.
 - When a test starts, every port is deselected in the cycle after the switch
   under the new value, because ``bist_en`` is still low. Under the old value
-  the bank ports that the engine issued to in the start cycle read or write.
+  the bank ports that the engine issued to in the start cycle read or write
+  at S + 1.
 - Such a write cannot change a result, because the first March element,
-  up(w0), writes every word of every macro before any word is read, and it
-  begins only after the four settle cycles.
-- The data of such a read is dropped. ``bist_check`` is low in the following
-  cycle, so no checker compares it. ``bist_flush`` is high in the switch
+  up(w0), writes every word of every macro before any word is read. Its
+  first write reaches the macros at S + 4, after the three settle cycles.
+- The data of such a read is dropped. It reaches the byte flags at S + 2 and
+  could reach a sticky bit only at S + 3, but ``bist_check`` is low in both
+  cycles after the switch. It first rises two cycles after the first read of
+  up(r0,w1), more than 512 cycles later. ``bist_flush`` is high in the switch
   cycle, which empties the engine's pixel pipeline and the capture buffer's
   read stages, and the halted engine keeps its pipeline empty until the test
   ends, so the data reaches no pixel.
+- At S + 1 the byte flags take the data of the access made at S, under a
+  settled select, and the sticky bits take nothing from the flags. At a start
+  ``bist_clear`` clears them. At an end ``bist_check`` has been low since
+  S - 1, and the controller took the sticky bits into ``mbist_fail`` and
+  MBIST_STATUS at S and samples them again only in the next test.
 - The test passes.
 
 The stronger condition, that no port enable is active in the cycle after the

@@ -24,9 +24,15 @@ module mbist_controller (
   output logic       mbist_fail
 );
 
-  localparam int SETTLE_CYCLES = 4;
-  localparam int DRAIN_CYCLES  = 2;
   localparam logic [8:0] TOP_ADDRESS = 9'd511;
+
+  // Drain for three cycles, because the compare of the last read reaches the sticky
+  // bits two edges after the macros return its data. Keep the sum of both counts even,
+  // so that a test still takes 5,129 cycles. Register writes land only on every other
+  // core edge, so a test of even length would move the edge on which software that
+  // times a write against the end of a test sees it land.
+  localparam int SETTLE_CYCLES = 3;
+  localparam int DRAIN_CYCLES  = 3;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -46,6 +52,7 @@ module mbist_controller (
   logic       bist_we_q;
   logic [8:0] bist_addr_q;
   logic       bist_wbit_q;
+  logic       bist_read_q;
   logic       bist_check_q;
   logic       bist_ebit_q;
   logic       bist_clear_q;
@@ -165,13 +172,17 @@ module mbist_controller (
     end
   end
 
-  // Check each read in the following cycle
+  // Check each read over the two cycles that follow it
+  // The expected bit comes with the read data, which the checkers reduce to byte
+  // flags at the edge after. The check strobe follows the flags a cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bist_read_q  <= 1'b0;
       bist_check_q <= 1'b0;
       bist_ebit_q  <= 1'b0;
     end else begin
-      bist_check_q <= bist_en_q && !bist_we_q;
+      bist_read_q  <= bist_en_q && !bist_we_q;
+      bist_check_q <= bist_read_q;
       bist_ebit_q  <= read_bit;
     end
   end

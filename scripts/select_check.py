@@ -52,7 +52,7 @@ NETLIST_REGISTERS = {
 PLANTS = {
     "falling-enable": [r"FAIL falling switch 2 at cycle \d+: selected with the select forced back to 1"],
     "rising-enable": [r"FAIL rising switch 3 at cycle \d+: the self-test side is not idle"],
-    "rising-check": [r"FAIL rising switch 3 at cycle \d+: bist_check = 1 in the cycle after the switch"],
+    "rising-check": [r"FAIL rising switch 3 at cycle \d+: bist_check = 1 in cycle 2 after the switch"],
     "rising-flush": [r"FAIL rising switch 3 at cycle \d+: bist_flush = 0 in the switch cycle",
                      r"FAIL self-test 3 at cycle \d+: the engine's pixel pipeline holds"],
     "rising-order": [r"FAIL self-test 3 at cycle \d+: \S+ port \d reads word \d+ before the self-test wrote it"],

@@ -153,8 +153,8 @@ module select_tb;
   // Check every select switch
   // No sign-off mode times the select through the multiplexers, because each holds it
   // by case analysis, so at the edge after a switch every macro pin may take its value
-  // under either select. The bench asserts, in the cycle after the switch, that no such
-  // mix can be observed.
+  // under either select. The bench asserts, in the two cycles after the switch, that no
+  // such mix can be observed.
   // Probe in the high phase of clk, in which no flop captures and the clock-gate
   // latches are closed. The macros act at the falling edge on what they took at the
   // rising edge, so forcing the select back for a moment changes only combinational
@@ -162,16 +162,16 @@ module select_tb;
   initial begin : probe
     logic previous;
     logic now;
-    bit compare_due;
+    int compare_due;
     previous = 1'bx;
-    compare_due = 1'b0;
+    compare_due = 0;
     forever begin
       @(posedge clk);
       #(probe_delay);
       now = select_value();
-      if (compare_due) begin
-        check_compare();
-        compare_due = 1'b0;
+      if (compare_due > 0) begin
+        check_compare(3 - compare_due);
+        compare_due--;
       end
       if (test_running) begin
         check_pipeline();
@@ -179,7 +179,7 @@ module select_tb;
       if ((now === 1'b0 || now === 1'b1) && (previous === 1'b0 || previous === 1'b1) && now !== previous) begin
         if (now) begin
           check_rising();
-          compare_due = 1'b1;
+          compare_due = 2;
         end else begin
           check_falling();
         end
@@ -209,8 +209,8 @@ module select_tb;
   // Rising switch
   // The self-test side must be idle under the new select. The functional side may make
   // an access under the old one, which is counted here and harmless because the test
-  // writes every word before reading it, no checker compares in the next cycle, the
-  // flush empties the engine's pixel pipeline, and the test passes.
+  // writes every word before reading it, no checker checks its data in the two cycles
+  // after the switch, the flush empties the engine's pixel pipeline, and the test passes.
   task automatic check_rising();
     logic [PORTS-1:0] new_selects;
     logic [PORTS-1:0] old_selects;
@@ -298,13 +298,15 @@ module select_tb;
     test_running = 1'b1;
   endtask
 
-  // Check the cycle after a rising switch, in which the data of a stray read is out
-  task automatic check_compare();
+  // Check the two cycles after a rising switch
+  // The data of a stray read is out in the first and in the checkers' byte flags in the
+  // second, and a flag reaches a sticky bit only while bist_check is high.
+  task automatic check_compare(input int after);
     logic compare;
     compare = check_value();
     if (compare !== 1'b0) begin
-      $display("select_tb: FAIL rising switch %0d at cycle %0d: bist_check = %b in the cycle after the switch",
-               tests_started, cycle, compare);
+      $display("select_tb: FAIL rising switch %0d at cycle %0d: bist_check = %b in cycle %0d after the switch",
+               tests_started, cycle, compare, after);
       failed++;
     end else begin
       passed++;
@@ -512,10 +514,13 @@ module select_tb;
           release_enable();
         end
         "rising-check": begin
+          // Force it in the cycle in which the byte flags hold a stray read's data
           wait_switch(1'b1, RISING_PLANT_TEST);
           @(posedge clk);
           #(plant_delay);
-          plant_note(kind, $sformatf("forces bist_check high in the second cycle after rising switch %0d",
+          @(posedge clk);
+          #(plant_delay);
+          plant_note(kind, $sformatf("forces bist_check high in cycle 2 after rising switch %0d",
                                      RISING_PLANT_TEST));
           force_check_high();
           #(plant_hold);
