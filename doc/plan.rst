@@ -577,7 +577,8 @@ buffering on the crossing at the slow corner.
 Macro clock pins. They are taken off before the tree is built and hung
 afterwards, each through a buf_8, on the tree net whose arrival comes nearest
 the registers' mean less the buffer's delay, counting 0.3 ns a millimetre of
-the way to it.
+the way to it. A tree net takes the pins of one macro at most, because a leaf
+that took the buffers of both capture macros rose to 0.56 ns of slew.
 
 The expected insertion delay at the slow corner, with the 5% late derate, is
 the sum of the stages of the latest path. The tree builder keeps every path
@@ -674,6 +675,23 @@ group, detailed placement makes the group legal with the rest of the cells,
 and the group is then fixed. The 10 um between the cover's 140 um and the
 aim of 150 um is left for the legalizer's moves.
 
+A site is taken only within 70 um of a register that ``clk`` reaches through
+buffers and inverters alone, so that a spare flop finds an ungated leaf net
+within 100 um. The tree builder puts every such register on a leaf net that
+drives registers alone (all 2,733 of them, on 255 leaf nets, whose sinks span
+at most 95 um within the 100 um cluster bound and whose drivers lie a median
+28 um from their farthest sink). The register's own clock pin is therefore a
+pin of that leaf net. The 30 um left of the 100 um is for the flop's place in
+its group (about 6 um), the group's legalization (up to 17 um) and the
+register's moves in the later stages (14 um for 99% of them). These seldom
+add up, and the clock report checks the result on the routed layout. A register
+farther than 210 um from every ungated register cannot also lie within 140 um
+of a site. Such a register gets the site nearest to it that the rule allows,
+within one bin, and the cover lists it in the placement log. On the current
+netlist the cover gives 51 groups, and 53 registers (face registers of the
+banks in the vertical channels) lie beyond 140 um of every allowed site, the
+farthest 247 um from its group.
+
 In run route-5 the cover gives 48 groups: 31 in the middle channel (one of
 them beside the sample port logic at the west edge), 10 in the vertical
 channels between the banks, 4 beside the image output in the east region and
@@ -698,6 +716,9 @@ state bit.
    * - buf_2
      - 1
      - a longer net or a hold fix
+   * - buf_8
+     - 1
+     - a stage of a long repeated wire, which a buf_2 drives only about 280 um within the slew limit
    * - nand2_2, nor2_2
      - 1 each
      - an enable or a valid qualified by one more condition
@@ -714,9 +735,11 @@ state bit.
      - 1
      - a pipeline stage or a state bit with an asynchronous reset
 
-That is 432 spare cells and 48 tie cells. The spares alone are 1.10% of the
-39,104 functional cells of run route-5 (fill, decap and tap cells aside), and
-1.23% with the tie cells. The floorplan check holds the first figure. Every input of a
+With 51 groups that is 510 spare cells and 51 tie cells. The spares alone
+are 1.25% of the 40,716 functional cells of the placed layout (fill, decap and
+tap cells aside). The floorplan check holds that figure. The cells of a group
+stand in two rows centred on its site, with the flop in the middle of the
+lower row. Every input of a
 group, the flop's reset included, is tied low through the group's tie cell,
 so the flop's output is known from power-up, and every output is left open.
 The cells are named ``spare_gNN_ROLE`` (``spare_g07_mux2``) and the tie net
@@ -736,10 +759,10 @@ would hold the flop whenever that gate's enable is low. Rule 1 covers the
 nets above the final buffer level, so the new met1 and met2 wire of a leaf
 net keeps the rule. The clock must never be taken from a net that drives
 another tree cell or a gate input (a net above the last level), because its
-new wire would then breach rule 1. In run route-5 half of the spare flops lie
-within 15 um of a sink of such an ungated leaf net and all but two within
-125 um. The two in the east region, where every register is gated, lie 251
-and 327 um from one. A gate copy drives up to 8 registers, and its
+new wire would then breach rule 1. Every group must lie within 100 um of a
+pin of an ungated leaf net on the routed layout, measured from the clock pin
+of its flop. Before the clock rule of the cover, five of 47 groups were
+farther (the worst 221 um). With it, every one of the 51 is within 92 um. A gate copy drives up to 8 registers, and its
 sdlclkp_4 output rises by about 2.7 ps of slew per fF at the typical
 corner, so the 30 ps between the worst clock-pin slew (118 ps in run
 signoff-3) and the limit of 150 ps leaves room for a flop and about 50 um of
@@ -747,10 +770,15 @@ wire. The changed layout must pass the clock checks and the rule report
 again.
 
 The floorplan check holds the groups to their mix, ties, open outputs and
-fixed placement, the spare count to 0.8 to 1.5% of the functional cells and
-every register to within 150 um of a group. Scan, padding, equivalence, LVS,
-the clock report and the rule report take the spares as they are, and no
-sign-off check needs an entry for them.
+fixed placement, the spare count to 0.8 to 1.5% of the functional cells, every
+group to within 80 um of an ungated register and every register to within
+150 um of a group. A register that lies too far from every ungated register
+for the 150 um must lie within its distance from the nearest one less 40 um.
+The clock report traces the ungated part of ``clk`` on the routed layout,
+lists each group with its distance to the nearest leaf pin and that net, and
+fails when a group is farther than 100 um (``CLOCK_SPARE_LIMIT_UM`` lowers the
+limit, to see it fail). Scan, padding, equivalence, LVS and the rule report
+take the spares as they are, and no sign-off check needs an entry for them.
 
 Version 1.2 on the spares
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -124,18 +124,29 @@ puts [format "clk: %d registers on the tree itself, mean arrival %.3f ns" [lleng
 
 # Hang each SRAM clock pin through a clock buffer on the tree net that meets the
 # aim less the buffer's delay. A macro pin straight on an upper net would take
-# that net off met3 and met4 in routing.
+# that net off met3 and met4 in routing. A net serves the pins of one macro
+# alone, because each buffer can bring up to a millimetre of wire, and one leaf
+# that took four buffers from two columns rose to 0.56 ns of slew.
 set macro_buffer sky130_fd_sc_hd__buf_8
 set macro_buffer_delay 0.45
 set hung {}
+set net_macros [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name port_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [nearest_arrival $tree [expr {$aim - $macro_buffer_delay}] $pin_x $pin_y] \
+  set free_nets {}
+  foreach item $tree {
+    set id [[lindex $item 0] getId]
+    if {![dict exists $net_macros $id] || [dict get $net_macros $id] eq $inst_name} {
+      lappend free_nets $item
+    }
+  }
+  lassign [nearest_arrival $free_nets [expr {$aim - $macro_buffer_delay}] $pin_x $pin_y] \
     net cost distance
+  dict set net_macros [$net getId] $inst_name
   $iterm connect $net
   insert_buffer -load_pins [sta::db_to_sta_pin $iterm] -buffer_cell $macro_buffer \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \

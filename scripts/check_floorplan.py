@@ -4,6 +4,7 @@
 import argparse
 import contextlib
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -58,10 +59,16 @@ CHAIN_CLOCKS = ["clk"] * 7 + ["axil_clk"]
 # reach of a group
 SPARE_NAME = re.compile(r"spare_g(\d+)_(\w+)")
 SPARE_TIE = "sky130_fd_sc_hd__conb_1"
-SPARE_MIX = {"inv0": "inv_2", "inv1": "inv_2", "buf": "buf_2", "nand2": "nand2_2", "nor2": "nor2_2",
-             "a21o": "a21o_2", "mux2": "mux2_2", "xor2": "xor2_2", "flop": "sdfrtp_1"}
+SPARE_MIX = {"inv0": "inv_2", "inv1": "inv_2", "buf": "buf_2", "buf8": "buf_8", "nand2": "nand2_2",
+             "nor2": "nor2_2", "a21o": "a21o_2", "mux2": "mux2_2", "xor2": "xor2_2", "flop": "sdfrtp_1"}
 SPARE_SHARE_RANGE = (0.008, 0.015)
 SPARE_REACH_UM = 150.0
+# A group stands within 70 um of a register that clk reaches without a gate, and
+# legalization may take it 10 um further. A register too far from every such register
+# for both rules must lie within its distance from the nearest one less 40 um, which
+# leaves 30 um of the 70 for the candidate grid and the legalizer.
+SPARE_CLOCK_REACH_UM = 80.0
+SPARE_STRANDED_GAIN_UM = 40.0
 UNCOUNTED_CELLS = re.compile(r"sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd)")
 
 # Flow settings
@@ -374,6 +381,36 @@ def pin_net(block, inst_name, pin):
     return iterm.getNet() if iterm is not None else None
 
 
+def ungated_registers(block, dbu):
+    # Follow clk through single-input, single-output cells to the register clock pins
+    # that no clock gate stands before
+    found = []
+    pending = [block.findBTerm("clk").getNet()]
+    visited = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in visited:
+            continue
+        visited.add(net.getId())
+        for iterm in net.getITerms():
+            if iterm.getMTerm().getIoType() != "INPUT":
+                continue
+            inst = iterm.getInst()
+            role = roles(inst)
+            if inst.isBlock() or role["gate"]:
+                continue
+            if role["flop"]:
+                if iterm.getMTerm().getName() == "CLK" and not SPARE_NAME.fullmatch(inst.getName()):
+                    box = box_um(inst.getBBox(), dbu)
+                    found.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+                continue
+            outputs = [term.getNet() for term in inst.getITerms() if term.getMTerm().getIoType() == "OUTPUT"
+                       and term.getMTerm().getSigType() not in SUPPLY]
+            if len(role["inputs"]) == 1 and len(outputs) == 1:
+                pending.append(outputs[0])
+    return found
+
+
 def check_spares(block, dbu):
     groups = {}
     for inst in block.getInsts():
@@ -433,24 +470,52 @@ def check_spares(block, dbu):
                 if strangers or net.getBTerms():
                     yield f"spares: tie net {net.getName()} also reaches {(strangers or ['a port'])[0]}"
 
+    # Hold every group near an ungated register
+    ungated = ungated_registers(block, dbu)
+    if not ungated:
+        yield "spares: clk reaches no register without a clock gate"
+        return
+
+    def nearest_ungated(x, y):
+        return min(math.dist((x, y), point) for point in ungated)
+
+    clock_worst = max(nearest_ungated(cx, cy) for label, cx, cy in centres) if centres else 0.0
+    for label, cx, cy in centres:
+        distance = nearest_ungated(cx, cy)
+        if distance > SPARE_CLOCK_REACH_UM:
+            yield f"spares: {label} is {distance:.1f} um from every register on clk without a clock gate"
+
     # Measure the reach from every register to its nearest group
     farthest, far_name = 0.0, None
+    stranded, stranded_worst = 0, 0.0
     for inst in block.getInsts():
         if not roles(inst)["flop"] or SPARE_NAME.fullmatch(inst.getName()):
             continue
         box = box_um(inst.getBBox(), dbu)
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        nearest = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for label, cx, cy in centres) if centres else 1e9
+        nearest = min(math.dist((x, y), (cx, cy)) for label, cx, cy in centres) if centres else 1e9
         if nearest > farthest:
             farthest, far_name = nearest, inst.getName()
+        if nearest <= SPARE_REACH_UM:
+            continue
+        reach = nearest_ungated(x, y) - SPARE_STRANDED_GAIN_UM
+        if reach <= SPARE_REACH_UM:
+            yield f"spares: register {inst.getName()} is {nearest:.1f} um from the nearest spare group"
+        elif nearest > reach:
+            yield (f"spares: register {inst.getName()} is {nearest:.1f} um from the nearest spare group, "
+                   f"above the {reach:.1f} um that its ungated clock allows")
+        else:
+            stranded += 1
+            stranded_worst = max(stranded_worst, nearest)
     share = spares / counted if counted else 0.0
     print(f"check: spares {spares} in {len(groups)} groups with a tie cell each, {100 * share:.2f}% of "
           f"{counted} functional cells, farthest register {farthest:.1f} um from a group ({far_name})")
+    print(f"check: every group within {clock_worst:.1f} um of one of {len(ungated)} registers on clk without a "
+          f"clock gate, {stranded} registers too far from those for {SPARE_REACH_UM:.0f} um, the farthest "
+          f"{stranded_worst:.1f} um from a group")
     low, high = SPARE_SHARE_RANGE
     if not low <= share <= high:
         yield f"spares: {spares} spare cells are {100 * share:.2f}% of {counted}, outside {100 * low:.1f} to {100 * high:.1f}%"
-    if farthest > SPARE_REACH_UM:
-        yield f"spares: register {far_name} is {farthest:.1f} um from the nearest spare group"
 
 
 def check_chains(block):
@@ -668,6 +733,21 @@ def remove_spare_groups(block, settings):
             odb.dbInst.destroy(inst)
 
 
+def strand_spare_group(block, settings):
+    # Move the first group onto the register that lies farthest from every ungated one
+    dbu = block.getDbUnitsPerMicron()
+    ungated = ungated_registers(block, dbu)
+    flops = [inst for inst in block.getInsts() if roles(inst)["flop"] and not SPARE_NAME.fullmatch(inst.getName())]
+    target = max(flops, key=lambda inst: min(math.dist(inst.getLocation(), (x * dbu, y * dbu)) for x, y in ungated))
+    x, y = target.getLocation()
+    for inst in block.getInsts():
+        match = SPARE_NAME.fullmatch(inst.getName())
+        if match and int(match.group(1)) == 0:
+            inst.setPlacementStatus("PLACED")
+            inst.setLocation(x, y)
+            inst.setPlacementStatus("FIRM")
+
+
 BAD_COPIES = [
     ("bank B5 moved 46 um west",
      lambda block, settings: replace_macro(block, "B5", dx=-46 * block.getDbUnitsPerMicron())),
@@ -682,6 +762,7 @@ BAD_COPIES = [
     ("one spare input on rst_n", untie_spare),
     ("one spare cell left movable", lambda block, settings: block.findInst("spare_g01_flop").setPlacementStatus("PLACED")),
     ("every spare group but one removed", remove_spare_groups),
+    ("one spare group moved away from the ungated registers", strand_spare_group),
     ("rst_n wired on met5", wire_on_met5),
     ("MAX_ROUTING_LAYER set to met5", lambda block, settings: settings.update(MAX_ROUTING_LAYER="met5")),
 ]

@@ -137,10 +137,124 @@ foreach clock [all_clocks] {
   }
 }
 
-# Write the table
+# Classify a load pin as a repeater, a register clock pin or anything else
+set load_kinds [dict create]
+proc load_kind {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set key "[$master getName]/[[$iterm getMTerm] getName]"
+  if {![dict exists $::load_kinds $key]} {
+    set kind other
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {[$master isBlock] || $cell eq ""} {
+      set kind other
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      set kind repeater
+    } else {
+      set port [lindex [get_lib_pins -quiet */$key] 0]
+      if {$port ne "" && [get_property $port is_register_clock]} {
+        set kind register
+      }
+    }
+    dict set ::load_kinds $key $kind
+  }
+  return [dict get $::load_kinds $key]
+}
+
+# Trace the ungated part of clk
+# Buffers and inverters carry the clock on, and a clock gate, a macro or any other
+# cell ends it. A leaf net drives register clock pins and nothing else, because a
+# new wire on a net that also drives a tree cell or a gate would break rule 1.
+set block [ord::get_db_block]
+set leaf_nets {}
+set tree_nets 0
+set pending [list [[$block findBTerm clk] getNet]]
+set visited [dict create]
+while {[llength $pending] > 0} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $visited [$net getId]]} {
+    continue
+  }
+  dict set visited [$net getId] 1
+  incr tree_nets
+  set kinds {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set kind [load_kind $iterm]
+    lappend kinds $kind
+    if {$kind eq "repeater"} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  if {"register" in $kinds && "repeater" ni $kinds && "other" ni $kinds} {
+    lappend leaf_nets $net
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set leaf_pins {}
+foreach net $leaf_nets {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend leaf_pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [$net getName] \
+      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+puts "clock_report: clk has $tree_nets ungated tree nets, [llength $leaf_nets] of them leaf nets with\
+  [llength $leaf_pins] pins"
+
+# Measure each spare group from its flop's clock pin to the nearest leaf pin
+# The reach is a straight line, as in the spare cover. Lower CLOCK_SPARE_LIMIT_UM
+# to see the check fail.
+set spare_limit [setting CLOCK_SPARE_LIMIT_UM 100]
+set spare_lines [list "group  distance_um  limit_um  leaf net  nearest pin"]
+set spare_flops [lsort [lmap inst [$block getInsts] {
+  expr {[string match spare_g*_flop [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+if {[llength $spare_flops] == 0 || [llength $leaf_pins] == 0} {
+  puts "clock_report: FAIL no spare flops or no ungated leaf nets of clk to measure"
+  incr failed
+}
+set spare_worst 0.0
+foreach name $spare_flops {
+  set group [string range $name 0 end-5]
+  set box [[[$block findInst $name] findITerm CLK] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set nearest ""
+  foreach pin $leaf_pins {
+    lassign $pin pin_x pin_y
+    set distance [expr {hypot($pin_x - $x, $pin_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [concat $distance [lrange $pin 2 3]]
+    }
+  }
+  lassign $nearest distance net pin
+  set spare_worst [expr {max($spare_worst, $distance)}]
+  lappend spare_lines [format "%s  %.1f  %.0f  %s  %s" $group $distance $spare_limit $net $pin]
+  if {$distance > $spare_limit} {
+    puts [format "clock_report: FAIL %s is %.1f um from the ungated leaf net %s, above %.0f um" \
+      $group $distance $net $spare_limit]
+    incr failed
+  } else {
+    incr passed
+  }
+}
+puts [format "clock_report: %d spare groups, farthest %.1f um from an ungated leaf net of clk, limit %.0f um" \
+  [llength $spare_flops] $spare_worst $spare_limit]
+
+# Write the tables
 file mkdir [file dirname $report_file]
 set handle [open $report_file w]
 puts $handle [join $lines "\n"]
+puts $handle ""
+puts $handle [join $spare_lines "\n"]
 close $handle
 puts "clock_report: table in $report_file"
 finish $passed $failed
