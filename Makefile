@@ -9,6 +9,14 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
+# Speed grades
+# The core period of the speed grade reaches the SDC through SAFT_CORE_PERIOD_NS.
+# Synthesis and the layout run at the 100 MHz grade, and the checks and views below
+# also run at the 80 MHz grade's period.
+export SAFT_CORE_PERIOD_NS ?= 10.0
+SLOW_GRADE_PERIOD := 12.5
+GRADE_PERIODS := $(SAFT_CORE_PERIOD_NS) $(SLOW_GRADE_PERIOD)
+
 # Inputs
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
@@ -50,7 +58,7 @@ layout-defined:
 
 .PHONY: help
 help:
-	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check bench ci route gds views signoff"
+	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check bench ci route gds views signoff ir-estimate"
 
 # SRAM view
 # Remove the 0.04 ns slew limit on the address and mask pins, which no cell meets and
@@ -61,11 +69,6 @@ $(SRAM_LIB): $(SRAM_KIT_LIB)
 	@echo "sram: $$(grep -c 'max_transition *: *0\.04' $<) pin limits removed"
 
 # Synthesis
-# The core period of the speed grade reaches the SDC through SAFT_CORE_PERIOD_NS.
-# Synthesis and the layout run at the 100 MHz grade, and the checks below run at each
-# period of GRADE_PERIODS.
-export SAFT_CORE_PERIOD_NS ?= 10.0
-GRADE_PERIODS := 10.0 12.5
 SYNTHESIS_INPUTS = $(RTL_FILES) $(SDC_FILES) $(SRAM_LIB) tools/synth.tcl tools/tools.mk
 
 $(SYNTH_DIR)/inputs.sha256: STAMP_FILES = $(SYNTHESIS_INPUTS)
@@ -197,6 +200,19 @@ rules-placed: $(PLACED_DEF) | layout-defined
 	$(PYTHON) scripts/check_rules.py --def $(PLACED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
 	    --placed --report $(CHECKS_DIR)/rules_placed.rpt
 
+# Drop estimate
+# Estimate the static drop of the placed layout from the instance power of an earlier
+# whole sign-off run and 10 mW for each macro, the figure of the locked limits. Cells
+# that later stages add draw nothing here. Only the sign-off's own analysis judges it.
+IR_POWER ?= $(SIGNOFF_DIR)/saft/power/instances.tsv
+KIT_TECH_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+.PHONY: ir-estimate
+ir-estimate: $(PLACED_DEF) | layout-defined
+	IR_DEF=$(PLACED_DEF) IR_LEFS="$(FLOW_LEFS)" IR_POWER=$(IR_POWER) IR_MACRO_MW=10.0 IR_KIT_LEF=$(KIT_TECH_LEF) \
+	    IR_REPORT=$(CHECKS_DIR)/ir_estimate/placed.rpt openroad -threads 4 -exit scripts/ir_estimate.tcl \
+	    | grep "^ir_estimate: "
+
 # Continuous integration
 .PHONY: ci
 ci:
@@ -241,7 +257,8 @@ $(ROUTE_CHECK_DIR)/pass: $(ROUTE_CHECK_DIR)/inputs.sha256
 
 .PHONY: route
 route: $(ROUTED_DEF) $(ROUTE_CHECK_DIR)/pass
-	@cat $(FLOW_BUILD)/reports/final_*_*.rpt | grep "^mode" | sed 's/^/route: /'
+	@cat $(FLOW_BUILD)/reports/final_*_*.rpt | grep "^mode" | sed 's/^/route: 100 MHz: /'
+	@cat $(SLOW_GRADE_REPORTS)/final_*_*.rpt | grep "^mode" | sed 's/^/route: 80 MHz: /'
 	@echo "route: $(ROUTED_DEF)"
 
 .PHONY: gds
@@ -264,9 +281,11 @@ gds: $(ROUTED_GDS)
 # left unjudged, the abstract breaks a rule or a view is missing.
 VIEWS_DIR := $(CURDIR)/build/views
 VIEW_CORNERS := slow fast typical
+GRADES := 100mhz 80mhz
 VIEW_FILES = saft.gds saft.def saft.v saft.lef saft_pins.txt rules.rpt \
-    $(foreach corner,$(VIEW_CORNERS),saft_$(corner).spef saft_$(corner).lib) \
-    $(foreach mode,$(FINAL_MODES),saft_$(mode).sdc)
+    $(foreach corner,$(VIEW_CORNERS),saft_$(corner).spef) \
+    $(foreach grade,$(GRADES),$(foreach corner,$(VIEW_CORNERS),saft_$(grade)_$(corner).lib) \
+        $(foreach mode,$(FINAL_MODES),saft_$(grade)_$(mode).sdc))
 export TYPICAL_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 export TYPICAL_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
     $(FLOW_BUILD)/macro/$(SRAM_NAME)_TT_1p8V_25C.lib
@@ -276,10 +295,11 @@ VIEWS_ABSTRACT_LOG = $(FLOW_BUILD)/logs/7_1_abstract_cover.log
 VIEWS_ACCESS_LOG = $(FLOW_BUILD)/logs/7_1_abstract_check.log
 VIEWS_RULES_LOG = $(FLOW_BUILD)/logs/7_4_rules.log
 KIT_TRACKS = $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
+BOUNDARY_REFERENCE = tests/cases/boundary_1.2.txt
 HANDOFF_INPUTS = $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SDC_FILES) $(TYPICAL_RCX_RULES) $(TYPICAL_LIB_FILES) \
     $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/abstract_cover.py $(FLOW_SCRIPTS)/extract.tcl \
     $(FLOW_SCRIPTS)/timing_view.tcl $(KIT_TRACKS) scripts/check_rules.py scripts/check_abstract.py \
-    scripts/layout_reader.py
+    scripts/layout_reader.py scripts/check_boundary.py $(BOUNDARY_REFERENCE)
 
 $(VIEWS_DIR)/inputs.sha256: STAMP_FILES = $(HANDOFF_INPUTS)
 $(VIEWS_DIR)/inputs.sha256: STAMP_NOTE = $(LAYOUT_VERSION)
@@ -304,12 +324,22 @@ $(VIEWS_DIR)/pass: $(VIEWS_DIR)/inputs.sha256
 	$(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=7_2_extract_typical CORNER=typical \
 	    SPEF_FILE=$(VIEWS_DIR)/saft_typical.spef run
 	cp $(FINAL_DIR)/saft_slow.spef $(FINAL_DIR)/saft_fast.spef $(VIEWS_DIR)/
-	@for corner in $(VIEW_CORNERS); do \
-	    $(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/timing_view.tcl RUN_LOG_NAME_STEM=7_3_timing_view_$$corner \
-	        CORNER=$$corner MODE_SDC=$(CURDIR)/constraints/func.sdc SPEF_FILE=$(VIEWS_DIR)/saft_$$corner.spef \
-	        LIBERTY_FILE=$(VIEWS_DIR)/saft_$$corner.lib run || exit 1; \
+	@for grade in $(GRADES); do \
+	    period=$$([ $$grade = 80mhz ] && echo $(SLOW_GRADE_PERIOD) || echo $(SAFT_CORE_PERIOD_NS)); \
+	    for corner in $(VIEW_CORNERS); do \
+	        SAFT_CORE_PERIOD_NS=$$period $(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/timing_view.tcl \
+	            RUN_LOG_NAME_STEM=7_3_timing_view_$${grade}_$$corner CORNER=$$corner \
+	            MODE_SDC=$(CURDIR)/constraints/func.sdc SPEF_FILE=$(VIEWS_DIR)/saft_$$corner.spef \
+	            LIBERTY_FILE=$(VIEWS_DIR)/saft_$${grade}_$$corner.lib run || exit 1; \
+	    done; \
 	done
-	@for mode in $(FINAL_MODES); do cp $(FLOW_BUILD)/reports/final_$${mode}_slow.sdc $(VIEWS_DIR)/saft_$$mode.sdc; done
+	@for mode in $(FINAL_MODES); do \
+	    cp $(FLOW_BUILD)/reports/final_$${mode}_slow.sdc $(VIEWS_DIR)/saft_100mhz_$$mode.sdc; \
+	    cp $(SLOW_GRADE_REPORTS)/final_$${mode}_slow.sdc $(VIEWS_DIR)/saft_80mhz_$$mode.sdc; \
+	done
+	@echo "views: checking the boundary against version 1.2"
+	@$(PYTHON) scripts/check_boundary.py --pins $(VIEWS_DIR)/saft_pins.txt --abstract $(VIEWS_DIR)/saft.lef \
+	    --reference $(BOUNDARY_REFERENCE) --self-test | sed 's/^check_boundary: /views: /'
 	@echo "views: checking the rules on $(ROUTED_DEF) and $(VIEWS_DIR)/saft.lef"
 	@$(PYTHON) scripts/check_rules.py --def $(ROUTED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
 	    --abstract $(VIEWS_DIR)/saft.lef --report $(VIEWS_DIR)/rules.rpt > $(VIEWS_RULES_LOG) 2>&1 \

@@ -139,6 +139,9 @@ ROUTED_NETLIST = $(FINAL_DIR)/saft.v
 ROUTED_IMAGE = $(FLOW_BUILD)/routed.png
 FINAL_CORNERS = slow fast
 FINAL_MODES = func bist shift
+# Time the same layout at the 80 MHz grade too, into a folder of its own
+SLOW_GRADE_PERIOD ?= 12.5
+SLOW_GRADE_REPORTS = $(FLOW_BUILD)/reports/80mhz
 $(ROUTED_DEF): $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/5_route.odb
 	@mkdir -p $(FINAL_DIR)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
@@ -151,6 +154,13 @@ $(ROUTED_DEF): $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/5_route.odb
 	  $(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/final_timing.tcl RUN_LOG_NAME_STEM=6_3_timing_$${mode}_$$corner \
 	    CORNER=$$corner MODE=$$mode MODE_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
 	    SPEF_FILE=$(FINAL_DIR)/saft_$$corner.spef SDC_OUT=$(FLOW_BUILD)/reports/final_$${mode}_$$corner.sdc run || exit 1; \
+	done; done
+	mkdir -p $(SLOW_GRADE_REPORTS)
+	for corner in $(FINAL_CORNERS); do for mode in $(FINAL_MODES); do \
+	  SAFT_CORE_PERIOD_NS=$(SLOW_GRADE_PERIOD) $(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/final_timing.tcl \
+	    RUN_LOG_NAME_STEM=6_3_timing_80mhz_$${mode}_$$corner REPORTS_DIR=$(SLOW_GRADE_REPORTS) \
+	    CORNER=$$corner MODE=$$mode MODE_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
+	    SPEF_FILE=$(FINAL_DIR)/saft_$$corner.spef SDC_OUT=$(SLOW_GRADE_REPORTS)/final_$${mode}_$$corner.sdc run || exit 1; \
 	done; done
 	QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(FLOW_SCRIPTS)/layout_image.tcl \
 	  RUN_LOG_NAME_STEM=6_4_routed_image IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(ROUTED_IMAGE) run
