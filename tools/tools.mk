@@ -27,6 +27,11 @@ check_placement = CHECK_DEF=$(1) CHECK_SDC=$(2) SRAM_LIB=$(SRAM_LIB) \
 EQUIVALENCE_FILES = tools/eqcheck.sh tools/eqcheck.yaml
 EQUIVALENCE = tools/eqcheck.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(SRAM_LIB) $(EQUIV_DIR) $(RTL_FILES)
 
+# Mutant equivalence
+# scripts/mutant_proof.py runs this command with its work folder, the top module, the
+# folders of the original and the mutated RTL and the file names.
+export MUTANT_EQUIVALENCE = tools/mutant_eqcheck.sh
+
 # Simulation
 # The project's own checks run the simulator through these lines, so that their
 # scripts name no tool. {files} is a file list and {top} the top module.
