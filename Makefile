@@ -58,7 +58,7 @@ layout-defined:
 
 .PHONY: help
 help:
-	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check bench ci route gds views signoff ir-estimate"
+	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check mutant-proof bench ci route gds views signoff ir-estimate"
 
 # SRAM view
 # Remove the 0.04 ns slew limit on the address and mask pins, which no cell meets and
@@ -212,6 +212,15 @@ ir-estimate: $(PLACED_DEF) | layout-defined
 	IR_DEF=$(PLACED_DEF) IR_LEFS="$(FLOW_LEFS)" IR_POWER=$(IR_POWER) IR_MACRO_MW=10.0 IR_KIT_LEF=$(KIT_TECH_LEF) \
 	    IR_REPORT=$(CHECKS_DIR)/ir_estimate/placed.rpt openroad -threads 4 -exit scripts/ir_estimate.tcl \
 	    | grep "^ir_estimate: "
+
+# Mutant proof
+# Prove the tracker mutant that no testbench run catches equivalent to the RTL, and show
+# with the planted mutant that the proof finds a difference where there is one.
+MUTANT_PROOF_DIR := $(CURDIR)/build/mutant_proof
+
+.PHONY: mutant-proof
+mutant-proof:
+	$(PYTHON) scripts/mutant_proof.py --self-test --build $(MUTANT_PROOF_DIR)
 
 # Continuous integration
 .PHONY: ci

@@ -131,6 +131,12 @@ the select paths), in about 25 minutes on 15 cores (run
 release-1.2). `make views` writes the hand-off views below and checks the
 abstract.
 
+`make mutant-proof` proves that the tracker mutant which no testbench run
+catches (the flush value of `previous_searched`) cannot change any port of
+the block, and shows with a planted mutant that the same proof finds a
+difference where there is one. It takes about four to five minutes, outside CI
+(run mutant-proof-1).
+
 | view | file in `build/views` |
 |---|---|
 | layout | `saft.gds`, `saft.def` |
