@@ -373,7 +373,7 @@ views: $(VIEWS_DIR)/pass
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS_DIR := $(SIGNOFF_DIR)/checks
 SLOW_GRADE = -D design_file=design_80mhz.json -D core_period=12.5
-SLOW_GRADE_CHECKS = design,bench,gatesim,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+SLOW_GRADE_CHECKS = design,bench,gatesim,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,power,ir
 
 .PHONY: signoff
 signoff: $(SYNTH_NETLIST) $(ROUTED_GDS) $(ROUTED_DEF)
