@@ -32,6 +32,13 @@ create_clock -name axil_clk -period $axil_period [get_ports axil_clk]
 set_clock_uncertainty -setup $axil_uncertainty [get_clocks axil_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axil_clk]
 
+# Allow the core clock's duty cycle 2% of the period each way. The macros launch
+# their read data from the falling edge, so every read path into a face register,
+# a capture buffer register or a checker flag has half a period, which a late
+# falling edge shortens.
+set duty_allowance [expr {0.02 * $core_period}]
+set_clock_uncertainty -setup [expr {$core_uncertainty + $duty_allowance}] -fall_from [get_clocks clk] -rise_to [get_clocks clk]
+
 # Add the 0.25 ns that the chip may skew axil_clk against clk at the block's ports, on
 # top of the capturing clock's own uncertainty.
 set port_skew 0.25
@@ -181,8 +188,9 @@ set_input_delay {*}$core_ports 0.0 [get_ports rst_n]
 set_input_delay {*}$axil_ports 0.0 [get_ports axil_rst_n]
 
 # Bound both resets to one functional core period, and to 12.5 ns in shift, the bound
-# that the chip is given for every grade.
-if {$saft_mode eq "shift"} {
+# that the chip is given for every grade. The flow leaves test_mode free, so its reset
+# paths include the bypass to every register and take the shift bound.
+if {$saft_mode eq "shift" || $saft_mode eq "flow"} {
     set reset_bound 12.5
 } else {
     set reset_bound $grade_period
