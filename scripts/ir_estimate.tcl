@@ -16,6 +16,7 @@ set layout [setting IR_DEF]
 set lefs [setting IR_LEFS]
 set power_file [setting IR_POWER]
 set macro_mw [setting IR_MACRO_MW 10.0]
+set macro_rule [setting IR_MACRO_RULE add]
 set report [setting IR_REPORT]
 file mkdir [file dirname $report]
 set kit_lef [setting IR_KIT_LEF]
@@ -76,7 +77,9 @@ while {[gets $table line] >= 0} {
 close $table
 puts "ir_estimate: [dict size $watts] instances in $power_file"
 
-# Set the power of every instance, and add the macros' own share
+# Set the power of every instance
+# A macro takes its figure from the table plus IR_MACRO_MW, as sign-off adds it, or
+# IR_MACRO_MW alone with IR_MACRO_RULE=total, the figure that the requirements assume.
 set matched 0
 set unmatched 0
 set total 0.0
@@ -91,7 +94,11 @@ foreach inst [$block getInsts] {
     incr unmatched
   }
   if {[[$inst getMaster] isBlock]} {
-    set power [expr {$power + $macro_mw / 1000.0}]
+    if {$macro_rule eq "add"} {
+      set power [expr {$power + $macro_mw / 1000.0}]
+    } else {
+      set power [expr {$macro_mw / 1000.0}]
+    }
   }
   if {$power > 0.0} {
     psm::set_inst_power $inst $scene $power
