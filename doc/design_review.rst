@@ -13,7 +13,12 @@ reviewed the same way from the requirements and the plan alone, which gave
 the cases D1 to D7. The change of version 1.2 on the spare cells adds the
 cases E1 to E4, the risks that any such change carries, and a review of that
 change from the requirements, the interface, the plan and the patch table
-alone gave the cases E5 to E9. Each row gives the
+alone gave the cases E5 to E9. Their patch and its checks belong to version
+1.2 (commit f42010e), because version 1.3 is a fresh layout of the same
+function. The 100 MHz grade of version 1.3 was reviewed from the
+requirements and the plan for what breaks when the core period moves from
+12.5 to 10 ns, which gave the cases G1 to G5, and the work on it found G6
+to G9. Each row gives the
 failing case, its severity, the fix that is now in the plan and the test or
 run that covers it. Test names are runs of the testbench (``tb/saft_tb.sv``,
 listed in ``design.json``), the project's own checks or steps of the flow.
@@ -227,3 +232,78 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - low
      - The interface, the plan and the integration notes now give the path as it is, and the slack of every patched path is listed at each corner in every mode.
      - ``eco_paths`` on the sign-off timing, sign-off's slack and electrical checks
+   * - G1
+     - At 100 MHz with 10 mW a macro the block draws about 220 mW against 176 mW, so the drop rises from 1.37% to about 1.7%, over the block's 1.5%. Adding or widening met5 straps moves the abstract's supply pins, beside which the chip runs its own met5 at 1.60 um.
+     - high
+     - The met5 straps and their pins stay as in version 1.2. The drop was estimated at placement (1.66%), and two changes inside the boundary were tried, tiled bar vias and denser met4 (1.68%). The rest lies along the single met5 strap of each macro's supply bar (G6). The 220 mW holds each macro at 15.6 mW, because sign-off adds the limits' 10 mW to the macro's Liberty power. At the 10 mW in all that the requirements assume, the estimate gives 1.12%. The block's share stands open in ``signoff/pending`` with both figures, and the integration notes give the current of each rail at both grades.
+     - sign-off's drop analysis at 10 ns (run signoff-5), ``make ir-estimate``, run ir-1, and the boundary check of ``make views`` against the abstract and pin order of version 1.2
+   * - G2
+     - The reset bounds (one period) are the worst shift path in every run. Made one period of 10 ns in every mode, shift fails by about 1 ns, and the integration notes promise the chip 12.5 ns.
+     - medium
+     - The bound is one core period in ``func`` and ``bist`` and 12.5 ns in ``shift`` at both grades.
+     - setup in ``shift`` at ss in run signoff-5 and its 80 MHz checks, and the bounds in the integration notes
+   * - G3
+     - The locked testbench holds a column to 384 cycles and fixes HELD's edge. A pipeline stage in the column sequencer, the ring shift or the write quota gives 385 cycles, and one on ``s_axis_tvalid`` to HELD moves the edge.
+     - high
+     - No stage was added. The RTL changes are the output credit count (the same count in every cycle, only formed ahead of ``m_axis_tready``) and the checker's byte flags, which keep the self-test at 5,129 cycles. The HELD path is met by placement.
+     - the locked testbench's lines and HELD runs at 10 ns and 12.5 ns on the RTL and on both netlists (``bench`` and ``gatesim`` at both grades in run signoff-5)
+   * - G4
+     - ``design.json`` set 12.5 and 25 ns, which the testbench, the power workload and the sdc check read. select_tb and xcheck_tb fixed 12.5 ns. The SDC's 3% formula gives 0.30 and 0.60 ns at the new periods, below the locked 0.375 and 0.75 ns.
+     - high
+     - ``design.json`` gives 10 and 20 ns, and the 80 MHz grade is a variant of the sign-off configuration with ``design_80mhz.json``. Both benches take ``+period_ns``. The uncertainty is 3% of the period but never below the locked figures.
+     - sign-off's design, bench and sdc checks at both grades (run signoff-5), ``make xcheck`` and ``make select-check`` at both periods
+   * - G5
+     - The tightest half-cycle path is the macro read data into the self-test checker flops at each face (+1.086 ns at 12.5 ns, about -0.16 ns at 10 ns on the typical view), not a crossbar.
+     - high
+     - Each checker registers four byte mismatch flags per port at the face, and the sticky bits take them a cycle later. The select-switch argument covers the delayed compare.
+     - setup at ss on those endpoints (runs place-4 and route-6), select_tb on the RTL and the netlists at both periods
+   * - G6
+     - The grid generator keeps only one strap of each pair of vccd1 and vssd1 bars 3.4 um apart, so each macro reaches each rail through one bar, and the drop analysis feeds it at one node in the middle of that bar. 16 mV of the worst 30.8 mV lie along 208 um of 1.6 um met5.
+     - medium
+     - None inside the frozen boundary. A second strap per bar or a wider one is the met5 change that the drop needs (G1).
+     - run ir-1
+   * - G7
+     - A spare group within 100 um of an ungated ``clk`` leaf and every register within 140 um of a group cannot both hold: 53 bank face registers in the vertical channels lie farther from every allowed site.
+     - low
+     - Sites are taken within 70 um of an ungated register, those registers get the nearest allowed site, and the floorplan check lets them lie within their distance from the nearest ungated register less 40 um.
+     - the clock report on the routed layout (every group within 100 um) and the floorplan check, each with a planted case
+   * - G8
+     - In the sign-off configuration a ``[vars]`` table above a top-level key takes that key into the table. The clock relation was read as a variable and the crossing check found 3,697 unlisted crossings between the related clocks.
+     - medium
+     - ``[vars]`` stands after every top-level key.
+     - the crossing check in run signoff-5
+   * - G9
+     - With the compare a cycle later, a stray bank read at a rising select switch reaches the byte flags in the second cycle after the switch. A check strobe high then would set a fail bit from functional data.
+     - medium
+     - ``bist_check`` is low in both cycles after a start. The settle count falls from 4 to 3 and the drain rises from 2 to 3, so a test still takes 5,129 cycles.
+     - select_tb asserts both cycles and catches its planted case in the second, on the RTL and the netlists at both periods
+   * - G10
+     - The macros launch their read data from the falling edge of ``clk``, so every read path into a face register, a capture buffer register or a checker flag has half a period, timed at an exact 50% duty cycle. Nothing bounds the duty cycle of the ADC's clock at the block's pin, and a 52/48 clock takes 0.2 ns from each of these paths at 10 ns.
+     - medium
+     - The integration notes bound the duty cycle of ``clk`` at the pin to 48 to 52%, and the constraints add 2% of the period to the setup uncertainty from the falling to the rising edge of ``clk``.
+     - setup at ss in every mode (run signoff-6 and its 80 MHz checks)
+   * - G11
+     - The plan still described the rebuild of version 1.1 and its spare-cell patch, which a fresh layout of changed RTL cannot pass.
+     - low
+     - The plan describes the fresh layout of rtl/. Version 1.2 and its patch build from commit f42010e.
+     - ``make signoff`` on a clean checkout (run release-1.3)
+   * - G12
+     - The flow leaves ``test_mode`` free, so its reset paths run through the bypass to every register, and a bound of one 10 ns period there would show a false miss of about 1 ns that repair spends its passes on.
+     - low
+     - The flow takes the shift bound of 12.5 ns on the resets. Sign-off holds ``func`` and ``bist`` to one period.
+     - the recovery and maximum-delay slack of ``func`` at ss in run signoff-6
+   * - G13
+     - The spare cover takes sites within 70 um of an ungated register and covers registers within 140 um, while a group's legalization moves it up to 17 um, so a group can end 87 um from its ungated register and a register 157 um from its group.
+     - low
+     - None in the cover. The floorplan check holds the placed groups and the clock report the routed ones, so such a layout fails before it is routed.
+     - the floorplan check and the clock report on every layout
+   * - G14
+     - The interface still gave the periods of the 80 MHz grade alone, the path to HELD through the spare cells of version 1.2 and the ID of version 1.2 without saying that 1.3 keeps it, and the scan chain lengths grew with the checker's flags.
+     - low
+     - The interface gives both grades, the HELD path as synthesized and the ID of 1.3, and the integration notes give the chain lengths of the routed netlist.
+     - the scan shift simulation of the routed netlist, which checks every chain length
+   * - G15
+     - ``s_axil_bvalid`` and ``s_axil_rvalid`` may stay high for up to two ``axil_clk`` edges after ``axil_rst_n`` falls, because the slave's reset passes two stages in both directions. AXI4-Lite asks for them low during reset, and a protocol checker at the chip would flag it.
+     - low
+     - None. The function of version 1.2 is kept, and a master in reset ignores them. The interface states the behaviour.
+     - ``test=resets`` (an AXI4-Lite reset in mid-traffic) and the interface's statement; listed in the README

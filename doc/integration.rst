@@ -45,12 +45,17 @@ Clocks
      - scan shift
    * - ``clk``
      - south edge, met4, x = 1,703.38 um
-     - 12.5 ns (80 MHz), the ADC sample clock
+     - 10 ns (100 MHz grade) or 12.5 ns (80 MHz grade), the ADC sample clock
      - 50 ns
    * - ``axil_clk``
      - south edge, met4, x = 1,699.70 um
-     - 25 ns (40 MHz), divided by two from ``clk``
+     - 20 ns or 25 ns (50 or 40 MHz), divided by two from ``clk``
      - 50 ns
+
+One layout serves both grades. You choose the grade by the clock you give
+the block, and use the timing views and constraints of that grade (see
+`Hand-off views`_). The block is signed off at 100 MHz and timed again at
+80 MHz on the same layout.
 
 The two clock pins stand side by side on met4, 3.68 um apart near the middle
 of the south edge, each on the met4 track halfway between two reserved
@@ -65,12 +70,19 @@ uncertainty between the two clocks in the block's constraints, and the hold
 margins of the crossing rest on it. If your clock network cannot hold
 0.25 ns, the block must be timed again with your figure.
 
+The SRAM macros return their read data from the falling edge of ``clk``, and
+the block registers it at the next rising edge. Keep the high phase of
+``clk`` at its pin within 48 to 52% of the period. The block's constraints
+allow that much on every path from a falling to a rising edge.
+
 Resets
 ------
 
 ``rst_n`` and ``axil_rst_n`` are active low and asynchronous to both clocks,
 and you may assert either of them at any time. The block bounds every path
-from a reset pin to 12.5 ns and checks no hold on it.
+from a reset pin to one core period in functional and self-test operation (10
+or 12.5 ns) and to 12.5 ns in scan shift at both grades, and checks no hold
+on it.
 
 ``rst_n`` is the core reset. It is asserted at once and released through a
 two-stage synchronizer, so the core leaves reset on the second ``clk`` edge
@@ -183,10 +195,11 @@ the path outside before the next edge. In scan shift every port has 20 ns.
 Every input is assumed to be driven by ``sky130_fd_sc_hd__buf_4``, and every
 output to drive 20 fF.
 
-The data and valid inputs are registered behind their pins, and the stream,
-AXI4-Lite and status outputs leave from registers. ``s_axis_tvalid`` also
-reaches the HELD flag's register through three gates and six buffers, within
-its budget. The three ready inputs
+The budgets are the same at both grades, so at 100 MHz the block keeps 2.5 ns
+less of each core period and 5 ns less of each AXI4-Lite period than at
+80 MHz. The data and valid inputs are registered behind their pins, and the
+stream, AXI4-Lite and status outputs leave from registers. ``s_axis_tvalid``
+also reaches the HELD flag's register, with no stage, within its budget. The three ready inputs
 (``m_axis_tready``, ``s_axil_bready``, ``s_axil_rready``) drive the load
 enables of output buffers directly, within the same budgets.
 

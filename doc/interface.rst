@@ -7,8 +7,10 @@ read 256-pixel image columns from an AXI4-Stream master. This document gives
 everything that is visible at the ports and registers, in enough detail to
 build a bit-exact model and a testbench from it.
 
-All processing runs on the core clock ``clk`` (80 MHz). The AXI4-Lite slave
-runs on ``axil_clk`` (40 MHz), which the chip divides from ``clk``. Every
+All processing runs on the core clock ``clk``, at 100 MHz (10 ns) in the main
+speed grade or 80 MHz (12.5 ns) in the other. The AXI4-Lite slave runs on
+``axil_clk`` at half the core clock (50 or 40 MHz), which the chip divides
+from ``clk``. Everything below is counted in cycles and holds at both grades. Every
 rising edge of ``axil_clk`` coincides with a rising edge of ``clk``, within the
 skew that :doc:`integration` allows between the two clock pins.
 
@@ -20,7 +22,7 @@ and ``scan_out``, which is gated by ``test_mode``. Every data and valid input is
 registered right behind its pin, and the three ready inputs (``m_axis_tready``,
 ``s_axil_bready``, ``s_axil_rready``) drive the load enables of output
 buffers directly. ``s_axis_tvalid`` also feeds the register of the HELD flag
-through three gates and six buffers.
+through logic, with no register between.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +35,7 @@ through three gates and six buffers.
    * - ``clk``
      - in
      - 1
-     - core clock, 12.5 ns
+     - core clock, 10 ns or 12.5 ns
    * - ``rst_n``
      - in
      - 1
@@ -81,7 +83,7 @@ through three gates and six buffers.
    * - ``axil_clk``
      - in
      - 1
-     - AXI4-Lite clock, 25 ns, rising with every other rising edge of ``clk``
+     - AXI4-Lite clock, twice the core period, rising with every other rising edge of ``clk``
    * - ``axil_rst_n``
      - in
      - 1
@@ -382,8 +384,10 @@ self-test runs. The capture buffers are C0 and C1, and the window banks are
 B0 to B7.
 
 ID holds 0x5AF7 in its upper half and the version in its lower half, major in
-bits 15:8 and minor in bits 7:0. Version 1.2 reads 0x5AF70102. Version 1.1
-kept 0x5AF70100, the value of 1.0, because its function was that of 1.0.
+bits 15:8 and minor in bits 7:0. Version 1.2 reads 0x5AF70102. Version 1.3
+keeps that value at both grades, because its function and registers are those
+of 1.2 and software sees no change, as version 1.1 kept 0x5AF70100, the value
+of 1.0.
 
 HELD tells software that the block held the sample stream back while it was
 enabled, so that the front end may have lost samples. It is set by every

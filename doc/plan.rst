@@ -7,8 +7,10 @@ finds each scan's lateral-wave arrival, resamples the scan onto 256 uniform
 depth points, and focuses a sliding window of 32 scans into image columns by
 delay and sum along the defect hyperbola. The chip carries two copies, one for
 each side of the weld. This block is one hard macro on sky130_fd_sc_hd with
-ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, closed at 80 MHz and signed
-off flat as the level ``saft``.
+ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, signed off flat as the level
+``saft``. One layout serves two speed grades: the core clock runs at 100 MHz
+(10 ns, the main grade) or at 80 MHz (12.5 ns), with the AXI4-Lite clock at
+half the core clock in both.
 
 What the block does at its ports and registers is specified in
 :doc:`interface`. This document covers the structure, the floorplan, the
@@ -318,21 +320,31 @@ Clocks, resets and modes
      - contents
    * - ``clk``
      - ``clk``, south edge
-     - 12.5 ns
+     - 10 ns (100 MHz grade) or 12.5 ns (80 MHz grade)
      - 50 ns
      - everything but the AXI4-Lite slave
    * - ``axil_clk``
      - ``axil_clk``, south edge
-     - 25 ns, rising with every other rising edge of ``clk``
+     - twice the core period, rising with every other rising edge of ``clk``
      - 50 ns
      - AXI4-Lite handshakes and holding registers
 
 Both clocks are created on their ports and timed together, because the chip
 divides ``axil_clk`` from the core clock. A register access crosses into the
-core as a toggle and takes effect in exactly one core cycle. Setup
-uncertainty is 3% of each period (0.375, 0.75 and 1.5 ns), and hold
-uncertainty is 0.05 ns. Between the two clocks 0.25 ns more is added to both,
-for the skew between the two clock ports that the chip must hold.
+core as a toggle and takes effect in exactly one core cycle. The constraints
+take the core period from ``SAFT_CORE_PERIOD_NS`` (10 ns unless it is set),
+and ``design.json`` and ``design_80mhz.json`` give the periods that the
+testbench and the power workload run at. Setup uncertainty is 3% of each
+period, but never below 0.375 ns on ``clk`` and 0.75 ns on ``axil_clk``, the
+figures of the 80 MHz grade, so both grades have 0.375 and 0.75 ns and shift
+has 1.5 ns. Hold uncertainty is 0.05 ns. Between the two clocks 0.25 ns more
+is added to both, for the skew between the two clock ports that the chip must
+hold.
+
+The resets are asynchronous inputs with a maximum delay and no hold check.
+In ``func`` and ``bist`` the bound is one core period, 10 or 12.5 ns. In
+shift it stays 12.5 ns at both grades, the figure that the chip has been
+given since version 1.0.
 
 The toggles of the crossing and their copies are cleared only by the core
 reset. An AXI4-Lite reset alone therefore never makes the core see a change
@@ -356,12 +368,12 @@ mode both synchronizers are bypassed.
      - 0
      - 0
      - 0
-     - 12.5 and 25 ns
+     - core period and twice it
    * - ``bist``
      - 0
      - 0
      - 1
-     - 12.5 and 25 ns
+     - core period and twice it
    * - ``shift``
      - 1
      - 1
@@ -382,9 +394,10 @@ Port budgets
 
 Every data and valid input is registered right behind its pin, and every
 output leaves from a register, so the budgets below leave most of the period
-inside the block. Since version 1.2, ``s_axis_tvalid`` also reaches the HELD
-flag through three gates and six buffers across 1,000 um, the one input path
-that is not short.
+inside the block. ``s_axis_tvalid`` also reaches the HELD flag, whose edge the
+interface fixes, so that path has no stage and is met by placement alone. The
+figures inside are those of the 100 MHz grade, and the 80 MHz grade leaves
+2.5 ns more on the core ports and 5 ns more on AXI4-Lite.
 
 .. list-table::
    :header-rows: 1
@@ -394,23 +407,26 @@ that is not short.
      - left inside (period less budget and setup uncertainty)
    * - sample stream
      - 5.0 ns each way
-     - 7.1 ns
+     - 4.6 ns
    * - image stream
      - 5.6 ns each way
-     - 6.5 ns
+     - 4.0 ns
    * - AXI4-Lite
      - 12.5 ns each way
-     - 11.75 ns
+     - 6.75 ns
    * - self-test status
      - 6.25 ns
-     - 5.9 ns
+     - 3.4 ns
 
 The three ready inputs ``m_axis_tready``, ``s_axil_bready`` and
 ``s_axil_rready`` are not registered. A registered ready lets a master drop or
 repeat a beat, so each one drives the load enable of a two-entry output buffer
-directly, within the 6.5 ns and 11.75 ns left inside. ``s_axis_tready`` leaves
+directly, within the 4.0 ns and 6.75 ns left inside. ``s_axis_tready`` leaves
 from a register, and a two-entry skid buffer keeps the beats accepted in the
-cycle it falls.
+cycle it falls. ``m_axis_tready`` also decides whether the output credit
+count falls by one. Both counts are formed from registers ahead of it, so
+the port reaches the counter through one multiplexer. Placed at 10 ns with an
+adder behind the port, that path missed by 1.0 ns (run place-4).
 
 Floorplan
 ---------
@@ -516,19 +532,28 @@ straps stop at the keep-out, so those of the band beside it end at the
 keep-out's west edge, and their east pins stand there, where the chip's grid
 runs round the monitor. Every strap is therefore fed at both ends.
 
-The allowed drop is 2% of 1.8 V, or 36 mV, on each rail. The ten macros draw
-8 mW each, 80 mW in all or 44 mA, and the logic was estimated at 40 mW more, so
-about 67 mA flows into each rail. The chip's grid up to the block's pins and
-the block's own grid are two levels whose drops add, so the 2% is shared out:
-the block takes 1.5% (27 mV) from its pins, and the chip must deliver the
-supply to every pin of the block within 0.5% (9 mV). The sign-off
-configuration holds the block's drop to its 1.5% by a goal, beside the 2%
-limit. A met5 strap fed at both ends carries its current at most half the
-block width, about 1.7 mm, so the drop is set by the strap pitch and width
-and is checked by the sign-off drop analysis rather than by hand. Run
-signoff-3 found 176 mW in all on the workload, 125 mW of it in the macros,
-and a drop of 1.37% (24.6 mV) on the worse rail, both estimates because the
-macros have a typical view alone.
+The allowed drop is 2% of 1.8 V, or 36 mV, on each rail. The chip's grid up
+to the block's pins and the block's own grid are two levels whose drops add,
+so the 2% is shared out: the block takes 1.5% (27 mV) from its pins, and the
+chip must deliver the supply to every pin of the block within 0.5% (9 mV).
+The sign-off configuration holds the block's drop to its 1.5% by a goal,
+beside the 2% limit. The requirements assume 8 mW for each macro at 80 MHz,
+10 mW at 100 MHz. The locked limits give 10 mW for both grades, and the
+sign-off's power analysis adds it to the macro's own Liberty power (5.6 mW on
+the 10 ns workload), so each macro counts 15.6 mW there.
+
+A met5 strap fed at both ends carries its current at most half the block
+width, about 1.7 mm. The macros draw most of the current, and the grid
+generator joins each macro to each rail through one of its two bars, because
+it keeps only one strap of each vccd1 and vssd1 pair of bars 3.4 um apart. The
+drop analysis feeds a macro at one node in the middle of that bar, 208 um of
+1.6 um strap from the channels on either side, which is 16 mV of the worst
+figure (run ir-1). Only a met5 change would lower that part, and the met5
+straps and their pins are frozen as in version 1.2, because the chip runs its
+own met5 beside them. ``make ir-estimate`` estimates the drop of the placed
+layout from the instance power of an earlier sign-off run, for floorplan
+decisions. The figures of the current layout at both grades, and at the
+requirements' macro power, are in the README.
 
 Over the block, met5 carries the grid alone, because the requirements let met5
 carry only the power grid. The abstract gives every met5 strap of the block as
@@ -692,12 +717,6 @@ netlist the cover gives 51 groups, and 53 registers (face registers of the
 banks in the vertical channels) lie beyond 140 um of every allowed site, the
 farthest 247 um from its group.
 
-In run route-5 the cover gives 48 groups: 31 in the middle channel (one of
-them beside the sample port logic at the west edge), 10 in the vertical
-channels between the banks, 4 beside the image output in the east region and
-3 beside the AXI4-Lite slave and the self-test controller at the south edge.
-Every register lies within 142 um of the centre of a group.
-
 Each group holds the cells below and one conb_1 tie cell. The mix follows
 the fixes that this design is most likely to need: a condition or enable of
 the wrong polarity, an extra term in an enable, a valid or a next-state
@@ -780,80 +799,11 @@ fails when a group is farther than 100 um (``CLOCK_SPARE_LIMIT_UM`` lowers the
 limit, to see it fail). Scan, padding, equivalence, LVS and the rule report
 take the spares as they are, and no sign-off check needs an entry for them.
 
-Version 1.2 on the spares
-^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The first use of the spares is version 1.2, which adds ERROR[3] HELD and the
-version in ID (see :doc:`interface`, Registers). It changes the metal and via
-masks of version 1.1 alone. The change is the table ``eco/held_flag.txt``,
-one row for each pin that it connects, with the net and the reason.
-``flow/eco_patch.tcl`` finds every spare by its name and every net by a pin
-of the version 1.1 layout (``CELL/PIN``), reads them all before it changes
-anything, and refuses a spare that is not free: an input off its group's tie
-net or an output already driven. It then connects the pins and rewrites the
-scan chain report by tracing each chain. The table uses 15 spare cells in 11
-groups.
-
-.. list-table::
-   :header-rows: 1
-
-   * - function
-     - spares
-     - why there
-   * - s_axis_tvalid while s_axis_tready is low, then with CTRL.ENABLE
-     - g43 mux2, g07 mux2
-     - 60 um from the sample register's gate and 65 um from the ready's gate,
-       which has a copy of CTRL.ENABLE
-   * - repeat the event to the register file
-     - g00, g37, g23, g08, g33, g11 buf
-     - the path is 1,000 um long and a buf_2 or mux2_2 meets the 0.5 ns slew
-       limit over about 280 um, so no stage is longer
-   * - HELD, its next state and its clear by a write of 1
-     - g02 flop, a21o, nand2, buf
-     - beside the other error flags, the clearing write's decode and the
-       write data of bit 3
-   * - read ERROR[3]
-     - g26 nand2, a21o
-     - between the ERROR read decode and the read data register of bit 3
-   * - read ID bit 1
-     - g35 a21o
-     - 11 um from the ID read decode
-
-The flag needs only one gate after the event, an a21o whose AND term keeps
-the flag unless a write of 1 clears it and whose OR term is the event, so an
-event in the cycle of the clearing write wins. Both read bits are added
-where synthesis had already formed the rest of the read value: bit 3 as an
-AND into the inverted value that the bit's register selects, and bit 1 as an
-OR of the ID read term into the value that its register loads.
-
-The flop takes the clock of ``u_csr.column_count_q[15]``, whose leaf net
-drives registers only and has a sink 12 um from the flop, and the core reset
-and scan enable of that register. It joins chain 3 between that register and
-the one that followed it, the link that passes 5 um from the flop, so the
-chain grows from 962 to 963 flops. Every pin of the new wiring is a leaf net
-or a data net, so no net above the last clock buffer level changes, and the
-router keeps off the reserved met4 tracks as it did in the first route.
-
-The patched routed layout comes from the routed database of version 1.1:
-the patch, the removal of the wire of every net whose pins changed, an
-incremental global route and a detailed route that cures antennas with metal
-alone, because a diode would be a new cell. The script fails if a cell was
-added, removed, moved or resized. In run eco-1 that route took 30 s. It
-routed the 39 nets whose pins changed, changed the wire length of 6 others by
-at most 1.4 um, and added 3,088 um of signal wire. The first three tables of that run left 21, 8 and 2 slew misses on the
-long wire and on gates too weak for their new load (runs/eco-1.rst).
-
-Rebuilding version 1.1
-^^^^^^^^^^^^^^^^^^^^^^
-
-rtl/ holds version 1.2, and ``eco/rtl-1.2.patch`` holds its difference from
-version 1.1. ``make`` copies rtl/ to ``build/base/rtl`` and takes the patch
-back there, synthesizes that copy to ``build/base/synth/saft.v``, and runs
-every layout stage of version 1.1 from it, unchanged, to the routed database
-in ``build/flow``. Its DEF is byte for byte that of run route-5. The patch
-stages write the patched placed and routed layouts in ``build/eco``, and
-every check past the floorplan reads those. rtl/ itself is synthesized to
-``build/synth/saft.v``, with which sign-off compares the patched netlist.
+Version 1.2 made HELD and the version in ID from 15 spares in 11 groups of
+the 1.1 layout, by a change of the metal and via masks alone (commit
+f42010e). Version 1.3 is a fresh layout of the same function, in which
+synthesis builds that logic like the rest, so every spare group of 1.3 is
+free.
 
 Sizing
 ------
