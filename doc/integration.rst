@@ -323,12 +323,12 @@ controls must be low in normal operation.
    * - chain
      - clock
      - flops
-   * - 0 to 2, 4 to 6
+   * - 0 and 3
      - ``clk``
-     - 962 each
-   * - 3
+     - 973 each
+   * - 1, 2, 4, 5 and 6
      - ``clk``
-     - 963
+     - 974 each
    * - 7
      - ``axil_clk``
      - 102
@@ -341,59 +341,61 @@ that many shift clocks.
 Spare cells
 -----------
 
-The block carries 48 groups of spare cells for a change of the metal and via
-masks after tape-out. A group holds two inv_2, a buf_2, a nand2_2, a nor2_2,
-an a21o_2, a mux2_2, an xor2_2 and an sdfrtp_1, 432 cells in all, and each
-group has its own conb_1 tie cell. Every input of a group is tied low through
-that tie cell and every output is open. The cells are named
+The block carries 49 groups of spare cells for a change of the metal and via
+masks after tape-out. A group holds two inv_2, a buf_2, a buf_8, a nand2_2, a
+nor2_2, an a21o_2, a mux2_2, an xor2_2 and an sdfrtp_1, 490 cells in all, and
+each group has its own conb_1 tie cell. Every input of a group is tied low
+through that tie cell and every output is open. The cells are named
 ``spare_gNN_ROLE`` (for example ``spare_g07_mux2`` or ``spare_g31_flop``) and
 the tie nets ``spare_gNN_tie_lo``, so you find them in the netlist and the
-DEF by name. They stand fixed in the middle channel, the channels between the
-banks, and beside the port logic on the west, south and east edges, and every
-register of the block lies within 150 um of a group.
+DEF by name. Every register of the block lies within 150 um of a group, and
+every group within 100 um of a leaf net of ``clk`` that no clock gate
+feeds. The clock report lists each group with that net.
 
 A change that uses a spare must keep the block's rules, and the rule report
 must be run on the changed layout before it is handed back:
 
 - clock a spare flop from a leaf net of its clock, a net that drives
   registers only, and choose that net by its gating before its distance: the
-  output of a last-level tree inverter for a flop that must see every edge,
-  or the output of a clock gate copy whose enable is the one the flop needs.
+  output of a last-level tree cell for a flop that must see every edge, or
+  the output of a clock gate copy whose enable is the one the flop needs.
   Never take a net that drives other tree cells or a gate, because nets above
-  the last level must stay on met3 and met4. In run route-5 half of the spare
-  flops lie within 15 um of a sink of an ungated leaf net and all but two
-  within 125 um. The two in the east region, where every register is gated,
-  lie 251 and 327 um from one,
+  the last level must stay on met3 and met4,
 - keep a new branch on a gate copy to about 50 um, because the copy drives up
   to 8 registers and the typical-corner slew limit of 150 ps leaves it room
   for about 10 fF more, and run the clock checks again after any new branch,
+- use the buf_8 for each stage of a long wire, since a buf_2 drives only
+  about 280 um within the slew limit of 0.5 ns,
 - keep the new wiring off the reserved met4 tracks and out of the keep-out,
 - write the abstract and the timing views again, since pins' antenna
   figures and the timing change with the wiring.
 
 The spare flops are outside the scan chains, with their scan inputs tied
-low, so the chain lengths above do not count them, but for the one that
-holds HELD since version 1.2.
+low, so the chain lengths above do not count them.
 
-Version 1.2 uses 15 spare cells in 11 groups (see :doc:`plan`, Spare cells).
-For the chip it changes:
+What version 1.3 changes for the chip
+-------------------------------------
 
-- nothing at the pins: the outline, the pin shapes, their order and layers,
-  their antenna figures, the supply pins and the keep-out are those of
-  version 1.1, because the new gates lie behind the first cell of every pin,
-- the timing views, which carry the new path from ``s_axis_tvalid`` to the
-  HELD flag, so use those of version 1.2. In the slow view the setup time of
-  ``s_axis_tvalid`` rises from -1.14 ns to +3.10 ns (for the fastest input
-  slew), which leaves 9.4 ns of the period outside the block against the
-  5.0 ns of its budget. The clock-to-output of ``s_axis_tready`` grew by up
-  to 61 ps in the slow view, because its register now drives one more gate,
-  and every other arc moved by 3.5 ps at most,
-- ID, which reads 0x5AF70102, so that software can tell version 1.2 from 1.1
-  and 1.0, which read 0x5AF70100,
-- scan chain 3, which is one flop longer (see Scan).
+Version 1.3 is a new layout of the function of version 1.2, for the 100 MHz
+and 80 MHz grades.
 
-The routing of the block changed on 45 nets, all below met5 and off the
-reserved met4 tracks, so what the chip routes over the block is unchanged.
+- Nothing at the pins changes. The outline, the keep-out, the pin shapes,
+  their order and layers, and the met5 straps with their supply pins are
+  those of version 1.2, which ``make views`` checks against a record of the
+  1.2 views. The pins' antenna figures in the abstract are those of the new
+  wiring.
+- The clock may run at 100 MHz. Give the block the clock of the grade you
+  build, with ``axil_clk`` at half of it, and keep the duty cycle of ``clk``
+  within 48 to 52% at the pin.
+- Use the timing views and constraints of your grade (below). Every internal
+  path is new, so every arc of the views may have moved.
+- The reset bound is one core period in functional and self-test operation
+  and stays 12.5 ns in scan shift.
+- The block draws more current at 100 MHz (see Power). Your grid must
+  deliver it within your 0.5% share.
+- The scan chains on ``clk`` hold 6,816 flops against 6,735, the 80 byte
+  flags of the self-test checkers and one flop of the controller more, and
+  the spare groups are new.
 
 Hand-off views
 --------------
@@ -418,10 +420,14 @@ Hand-off views
      - ``saft_pins.txt``
    * - parasitics
      - ``saft_slow.spef``, ``saft_fast.spef``, ``saft_typical.spef``
-   * - timing
-     - ``saft_slow.lib``, ``saft_fast.lib``, ``saft_typical.lib``
-   * - constraints of each mode
-     - ``saft_func.sdc``, ``saft_bist.sdc``, ``saft_shift.sdc``
+   * - timing, 100 MHz grade
+     - ``saft_100mhz_slow.lib``, ``saft_100mhz_fast.lib``, ``saft_100mhz_typical.lib``
+   * - timing, 80 MHz grade
+     - ``saft_80mhz_slow.lib``, ``saft_80mhz_fast.lib``, ``saft_80mhz_typical.lib``
+   * - constraints of each mode, 100 MHz grade
+     - ``saft_100mhz_func.sdc``, ``saft_100mhz_bist.sdc``, ``saft_100mhz_shift.sdc``
+   * - constraints of each mode, 80 MHz grade
+     - ``saft_80mhz_func.sdc``, ``saft_80mhz_bist.sdc``, ``saft_80mhz_shift.sdc``
    * - manufacturability rule report
      - ``rules.rpt``
 
@@ -443,9 +449,9 @@ Hand-off views
 
 Sign-off times the slow and fast corners only. Each Liberty view is written
 in a session of its own with only its corner loaded, from the functional
-constraints without the assumed port drivers. The SDC of each mode is the one
-that the routed timing read, with the port budgets counted from this clock
-tree's registers.
+constraints of its grade without the assumed port drivers. The SDC of each
+mode and grade is the one that the routed timing read at that grade, with the
+port budgets counted from this clock tree's registers.
 
 The SRAM kit has a typical Liberty view only, which every corner reads. The
 following figures are therefore estimates: the macro arcs of the slow and fast

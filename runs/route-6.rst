@@ -49,3 +49,28 @@ and 40 registers of the AXI4-Lite slave by the south edge lie beyond 140 um of
 every allowed site, the farthest 214 um from its group. Every group lies within
 100 um of an ungated leaf net, and the floorplan check passed. The whole
 sign-off on this layout is run signoff-5.
+
+Whole sign-off (signoff-5)
+--------------------------
+
+``make signoff`` on this layout (commit a7ba4fb) ended ``SIGNOFF OPEN``:
+every check passed but the drop goal, which ``signoff/pending`` lists
+(run ir-1). The 80 MHz checks of the same layout passed. Of the project's own
+checks, the rule report failed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN saft (not signed off): 29 passed; open: goals; ...
+   figures: ... power_mw=222.17 period_ns=10 setup_slack_ns=0.43174 hold_slack_ns=0.13586 ...
+   check_rules: rule 1 breach: net clknet_1_0_0_clk_root wire on met2, 0.650 um at (1388.440 1137.400) (1388.580 1138.050)
+   check_rules: FAIL rule 1, 5 breaches (clock nets above the final buffer level on met3 and met4 only)
+   signoff: failed: check_rules
+
+The detailed route's seven rounds of clock stacks left three upper clock nets
+with short met1 and met2 pieces at pins (``Left 3 upper clock nets with met1
+or met2 wire``), which sign-off does not judge and the rule report does. The
+next layout (run route-7, with the duty-cycle allowance of design review
+G10) left none, and its rule report passed. The rounds stay a heuristic, as
+the README says. An earlier whole run on the layout of commit 5a1b367 had
+failed the crossing check, because a ``[vars]`` table above
+``related_clocks`` took the clock relation into it (G8).

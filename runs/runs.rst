@@ -243,3 +243,58 @@ given apart from the spare cells and their tie cells.
      - 465,443
      - 39,104 functional, 432 spare (15 used), 48 tie
      - :doc:`release-1.2`
+   * - place-4
+     - 5a1b367, then 9c171e5
+     - detailed placement of the 1.2 netlist at 10 ns
+     - -1.000, then +0.149 (func, bist); +3.556, then +1.213 (shift)
+     - -2.290, then 0
+     - ideal clocks
+     - not judged
+     - not routed
+     - not recorded
+     - not recorded
+     - :doc:`place-4`
+   * - route-6
+     - 36d109b
+     - GDS, routed timing at 10 and 12.5 ns
+     - +0.285 (func, bist), +3.012 (shift) at 10 ns; +2.437 at 12.5 ns
+     - 0
+     - +0.560 (ss), +0.140 (ff)
+     - none on the real capacity
+     - 0 (router)
+     - 473,676
+     - 41,447 functional, 460 spare, 46 tie
+     - :doc:`route-6`
+   * - signoff-5
+     - a7ba4fb
+     - whole sign-off on route-6 at 10 ns, and the 80 MHz checks; open on the drop goal, failed on 5 rule 1 breaches
+     - +0.432 (func, bist), +2.915 (shift) at 10 ns; +2.463 at 12.5 ns
+     - 0
+     - +0.549 (ss), +0.136 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 473,676
+     - 41,953 placed
+     - :doc:`route-6`, :doc:`ir-1`
+   * - ir-1
+     - 5a1b367 and 9c171e5
+     - drop at 10 ns: two grid changes, the estimate and the macro power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`ir-1`
+   * - mutant-proof-1
+     - cdad388, repeated at 76b4d03
+     - proof of the tracker mutant at the ports of saft
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutant-proof-1`
