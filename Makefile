@@ -376,7 +376,7 @@ SLOW_GRADE = -D design_file=design_80mhz.json -D core_period=12.5
 SLOW_GRADE_CHECKS = design,bench,gatesim,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,power,ir
 
 .PHONY: signoff
-signoff: $(SYNTH_NETLIST) $(ROUTED_GDS) $(ROUTED_DEF)
+signoff: $(SYNTH_NETLIST) $(PLACED_DEF) $(ROUTED_GDS) $(ROUTED_DEF)
 	@mkdir -p $(SIGNOFF_CHECKS_DIR)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/saft || failed="$$failed signoff"; \
