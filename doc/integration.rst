@@ -222,12 +222,49 @@ the block where you continue it past its end. In the layout of run route-5
 one of your straps fits wherever the gap is at least 4.80 um. No signal may use
 met5 over the block, and no via4 may go into it.
 
+The met5 straps and their pins are those of version 1.2, since the layout of
+version 1.3 keeps them where your met5 runs beside them.
+
 The static drop limit of 2% of the supply on each rail (36 mV) is shared
 between your grid and the block's, because their drops add. The block takes
-1.5% (27 mV) from its pins, assuming 8 mW for each SRAM macro, and its
-sign-off holds it there. Your grid must deliver the supply to every pin of
-the block within the other 0.5% (9 mV) of the supply, at the block's power
-of about 180 mW. The block's measured drop is in the README's targets table.
+1.5% (27 mV) from its pins, and your grid must deliver the supply to every
+pin of the block within the other 0.5% (9 mV). Size your grid for the current
+below, which each of ``vccd1`` and ``vssd1`` carries, spread over the block's
+pins. The power comes from the testbench's sustained workload at each grade
+and is an estimate, because the macros have a typical view only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - macro power assumed
+     - block power
+     - current per rail
+     - block's own drop
+   * - 100 MHz
+     - Liberty's 5.6 mW and 10 mW more (sign-off)
+     - 223.4 mW
+     - 124 mA
+     - 1.71% (30.9 mV)
+   * - 100 MHz
+     - 10 mW in all (the requirements)
+     - 167.5 mW
+     - 93 mA
+     - 1.12% (20.2 mV), estimate
+   * - 80 MHz
+     - Liberty's 4.5 mW and 10 mW more (sign-off)
+     - 198.7 mW
+     - 110 mA
+     - 1.58% (28.5 mV)
+   * - 80 MHz
+     - 8 mW in all (the requirements)
+     - 134.0 mW
+     - 74 mA
+     - 0.90% (16.2 mV), estimate
+
+At the sign-off's macro power the block's own drop is over its 1.5%, so at
+that power you have 0.29% (100 MHz) or 0.42% (80 MHz) of the supply for your
+grid, not 0.5%. The README says why the item is open.
 
 Keep-out and reserved tracks
 ----------------------------

@@ -219,9 +219,10 @@ In run signoff-2 the half-cycle path into a sticky bit, which then held the
 32-bit compare, the strobe and the sticky update, had 1.086 ns of setup slack
 at ss (``u_window.u_bank3.u_macro`` to ``u_checker.fail1_q``). That is too
 little for the 10 ns period of the 100 MHz grade, which the same layout must
-also meet. One XOR and an 8-input OR now sit in front of the flags. The slack
-of the new path needs a new layout and, like every figure on the macro's
-read path, rests on the kit's typical macro view.
+also meet. One XOR and an 8-input OR now sit in front of the flags, and on
+the layout of run route-7 these paths lie more than 0.6 ns above the worst
+path at ss. Like every figure on the macro's read path, that rests on the
+kit's typical macro view.
 
 The sum of the settle and drain cycles is kept even, so that a test takes an
 odd number of cycles. Register writes take effect only at every other
@@ -712,10 +713,10 @@ register's moves in the later stages (14 um for 99% of them). These seldom
 add up, and the clock report checks the result on the routed layout. A register
 farther than 210 um from every ungated register cannot also lie within 140 um
 of a site. Such a register gets the site nearest to it that the rule allows,
-within one bin, and the cover lists it in the placement log. On the current
-netlist the cover gives 51 groups, and 53 registers (face registers of the
-banks in the vertical channels) lie beyond 140 um of every allowed site, the
-farthest 247 um from its group.
+within one bin, and the cover lists it in the placement log. On the layout of
+run route-7 the cover gives 49 groups and leaves no register beyond 140 um,
+while in run route-6 it left 40 registers of the AXI4-Lite slave, the farthest
+214 um from its group.
 
 Each group holds the cells below and one conb_1 tie cell. The mix follows
 the fixes that this design is most likely to need: a condition or enable of
@@ -754,9 +755,9 @@ state bit.
      - 1
      - a pipeline stage or a state bit with an asynchronous reset
 
-With 51 groups that is 510 spare cells and 51 tie cells. The spares alone
-are 1.25% of the 40,716 functional cells of the placed layout (fill, decap and
-tap cells aside). The floorplan check holds that figure. The cells of a group
+With 49 groups that is 490 spare cells and 49 tie cells. The spares alone
+are 1.22% of the 40,298 functional cells of the placed layout of run route-7
+(fill, decap and tap cells aside). The floorplan check holds that figure. The cells of a group
 stand in two rows centred on its site, with the flop in the middle of the
 lower row. Every input of a
 group, the flop's reset included, is tied low through the group's tie cell,
@@ -781,7 +782,8 @@ another tree cell or a gate input (a net above the last level), because its
 new wire would then breach rule 1. Every group must lie within 100 um of a
 pin of an ungated leaf net on the routed layout, measured from the clock pin
 of its flop. Before the clock rule of the cover, five of 47 groups were
-farther (the worst 221 um). With it, every one of the 51 is within 92 um. A gate copy drives up to 8 registers, and its
+farther (the worst 221 um). In run route-7 every one of the 49 is within
+70.1 um. A gate copy drives up to 8 registers, and its
 sdlclkp_4 output rises by about 2.7 ps of slew per fF at the typical
 corner, so the 30 ps between the worst clock-pin slew (118 ps in run
 signoff-3) and the limit of 150 ps leaves room for a flop and about 50 um of

@@ -298,3 +298,25 @@ given apart from the spare cells and their tie cells.
      - n/a
      - n/a
      - :doc:`mutant-proof-1`
+   * - route-7, signoff-6
+     - 4b33c76, run at 8a8f71b
+     - whole sign-off at 10 ns and the 80 MHz checks, open on the drop goal
+     - +0.184 (func, bist), +1.206 (shift) at 10 ns; +2.586 at 12.5 ns
+     - 0
+     - +0.524 (ss), +0.105 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 473,869
+     - 42,163 placed, 490 spare, 49 tie
+     - :doc:`signoff-6`
+   * - release-1.3
+     - 583afc4
+     - clean-checkout make signoff, release bars (failed on the drop goal) and views
+     - +0.184 (func, bist), +1.206 (shift) at 10 ns; +2.586 at 12.5 ns
+     - 0
+     - +0.524 (ss), +0.105 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 473,869
+     - 42,163 placed, 490 spare, 49 tie
+     - :doc:`release-1.3`

@@ -6,12 +6,14 @@ input, finds each scan's lateral-wave arrival with a 16-tap correlator,
 resamples the scan onto 256 depth points, and focuses a sliding window of 32
 scans into 256-pixel image columns by delay and sum over an aperture of 16
 scans. Columns leave on a 32-bit AXI4-Stream, and configuration arrives over
-AXI4-Lite. The block is one flat hard macro on sky130_fd_sc_hd at 80 MHz with
-ten 512x32 SRAMs and a March C- self-test of all of them.
+AXI4-Lite. The block is one flat hard macro on sky130_fd_sc_hd with ten
+512x32 SRAMs and a March C- self-test of all of them. One layout serves two
+speed grades: the core clock runs at 100 MHz, the main grade, or at 80 MHz,
+with AXI4-Lite at half the core clock.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed design of version 1.2 (run eco-1), drawn by
+The picture is the routed design of version 1.3 (run route-7), drawn by
 `flow/layout_image.tcl` and scaled to 900 pixels with ImageMagick: the ten
 macros, the keep-out at the northeast corner, the logic in the middle channel
 and the channels between the banks, the pins on the west, east and south
@@ -19,89 +21,98 @@ edges, and the signal wires on met1 to met4.
 
 ## Status
 
-Version 1.2, released from commit f42010e
-([runs/release-1.2.rst](runs/release-1.2.rst)). It adds the sticky flag ERROR[3] HELD, which tells software that
-the block held the sample stream back while it was enabled, and reports its
-version in ID (0x5AF70102) ([doc/interface.rst](doc/interface.rst),
-Registers). It is made as a change of the metal and via masks alone on the
-routed layout of version 1.1, with 15 of its spare cells in 11 groups
-([eco/held_flag.txt](eco/held_flag.txt), [doc/plan.rst](doc/plan.rst), Spare
-cells, [runs/eco-1.rst](runs/eco-1.rst)). The block is signed off: in a
-`make signoff`, which rebuilds the 1.1 layout byte for byte, applies the
-patch and routes it, the whole sign-off command gives SIGNOFF PASS, its
-frozen check finds no cell added, removed, moved or resized against the 1.1
-layout, and the project's own checks pass on the patched layout and netlist
-(the rule report, the clock report, the patched paths' slack, the scan shift,
-the four-state check and the self-test select check). `signoff/pending` is
-empty. The figures below are those of run signoff-4 at commit 43a8c6c
-([runs/signoff-4.rst](runs/signoff-4.rst)), on the patched layout of run
-eco-1, which the later commits leave byte for byte as it was. The release run,
-from a clean clone of f42010e, rebuilt the 1.1 layout and the patched layout
-byte for byte, held every recorded figure within 2% and passed the release
-bars.
+Version 1.3, released from commit 583afc4
+([runs/release-1.3.rst](runs/release-1.3.rst)). It is a fresh layout of the
+function of version 1.2 that closes at 100 MHz and still closes at 80 MHz, on
+the outline, keep-out, pin order and met5 straps of version 1.2, so that the
+chip takes it in place of 1.2 with no change at its boundary. The registers
+and ID (0x5AF70102) are those of 1.2. Two RTL changes serve the timing and
+neither adds a cycle: the image-stream ready selects between two credit
+counts formed ahead of it (run place-4), and each self-test checker registers
+byte mismatch flags at its macro face and compares a cycle later, so the
+self-test still takes 5,129 cycles. The spare groups now stand near ungated
+clock leaves ([doc/plan.rst](doc/plan.rst)).
+
+**The block is not signed off.** `make signoff` gives SIGNOFF OPEN at
+100 MHz: every check passes but the project's goal that holds the block's
+static drop to its 1.5% share of the 2% limit. The drop is 1.71% (30.8 mV),
+because the locked limits add 10 mW to each macro's Liberty power of 5.6 mW,
+so the analysis takes 15.6 mW a macro. The requirements assume 8 mW a
+macro at 80 MHz, 10 mW at 100 MHz. If that is the macro's whole power, the
+locked limit overstates it and the block meets its share: the project's
+estimate gives 1.12% at 10 mW a macro. If it comes on top of Liberty's, the
+block misses its share, and only a met5 change would close it. The 2% limit
+holds either way. Half of the worst drop lies along the single
+met5 strap of each macro's supply bar, which the frozen boundary keeps, and
+denser met4 gave 1.68% (run ir-1). The item stands in `signoff/pending`, so
+`signoff run --release` fails on it. The 80 MHz checks of the same layout
+(timing, constraints, bench, gate-level, power and drop) pass, and so does
+every check of the project's own.
 
 Releases are named by their commit, since a copy of the repository may carry
-no tags (where it does, they are v1.0, v1.1 and v1.2):
+no tags (where it does, they are v1.0 to v1.3):
 
 | version | commit | what it is |
 |---|---|---|
-| 1.0 | f29561f | the first signed-off layout (run route-4) |
+| 1.0 | f29561f | the first signed-off layout at 80 MHz (run route-4) |
 | 1.1 | 09e995e | 1.0 with the cover abstract, 48 spare groups and the self-test select condition (run route-5) |
 | 1.2 | f42010e | 1.1 with HELD and the version in ID, by a metal-only change (run eco-1) |
+| 1.3 | 583afc4 | a fresh layout of 1.2 for the 100 and 80 MHz grades (run route-7) |
 
-To build 1.0 or 1.1 as it was released, check out its commit in a clean clone
-(`git checkout 09e995e`) and run `make signoff` and `make views`. In this
-version, `make flow-gds` builds the unchanged 1.1 layout in `build/flow`, from
-rtl/ with [eco/rtl-1.2.patch](eco/rtl-1.2.patch) taken back.
+To build an earlier version as it was released, check out its commit in a
+clean clone (`git checkout f42010e` for 1.2) and run `make signoff` and
+`make views`. Version 1.2 rebuilds the 1.1 layout from its own tree and
+patches it there.
 
-| target | limit | measured in version 1.2 | version 1.1 | run |
-|---|---|---|---|---|
-| setup at ss_100C_1v60 with OCV | no negative slack | +0.983 ns (func, bist, the new path from `s_axis_tvalid` to HELD), +1.496 ns (shift) | +1.182 ns, +1.497 ns | signoff-4 |
-| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.563 ns (ss), +0.255 ns (tt), +0.128 ns (ff) | +0.563, +0.255, +0.127 ns | signoff-4 |
-| patched paths (flag, chain link, read data bits 1 and 3), every mode | no negative slack | setup +0.983 ns at ss, hold +0.283 ns at ff (the chain link into the flag) | new | signoff-4, `eco_paths` |
-| port budgets | 5.0 ns sample, 5.6 ns image, 12.5 ns AXI4-Lite, 6.25 ns self-test status, 20 ns scan in shift | sign-off's sdc and slack checks, all items | all items | signoff-4 |
-| starting utilization | 46% | 46.0% over the core less the keep-out for the synthesized 1.1 netlist on the frozen outline, unchanged by the patch | 46.0% | route-5 |
-| die | 7,222,000 um2 at most, frozen at RTL freeze | 7,221,413 um2 (3,399.40 x 2,124.32 um) | the same | signoff-4 |
-| placed cells | about 38,000 | 39,584 placed cells: 39,104 functional, 432 spare (15 of them used) and 48 spare tie cells; 26,887 synthesized cells in the 1.1 netlist that the layout comes from, 26,940 in the 1.2 netlist that sign-off compares with | 39,584 | signoff-4 |
-| metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0; 45 nets rerouted (39 of the patch, 6 moved by the router), 3,088 um of signal wire added | n/a | signoff-4, eco-1 |
-| clock insertion delay at the slow corner | 3.5 ns at most | 3.08 ns on clk (mean 2.90 ns), 2.55 ns on axil_clk; skew 0.33 ns, port skew 0.14 ns, clock slew 118 ps; the flag's flop at 2.86 ns with 84 ps of slew at ss | 3.08 ns, 2.55 ns; 0.33, 0.14 ns, 118 ps | clock report and signoff-4 |
-| static IR drop per rail, 8 mW per SRAM | 2% at most, of which 1.5% for the block | 1.37% (24.6 mV), estimate; power 176.0 mW on the workload, estimate | 1.37%, 176.0 mW | signoff-4 |
-| column throughput | 400 cycles at most | 384 cycles, on the RTL and on the patched netlist | 384 | signoff-4, `test=workload` |
-| self-test of all macros, pass/fail per macro over AXI4-Lite | 5,500 cycles at most | 5,129 cycles, on the RTL and on the patched netlist | 5,129 | signoff-4, `test=faults`, `test=bist_traffic`, `test=resets` |
-| clock nets above the last buffer level on met3 and met4 only | 0 breaches | 0 breaches on 140 nets | 0 | eco-1, signoff-4 |
-| one free site beside cells with six or more signal pins | 0 breaches | 0 breaches | 0 | eco-1, signoff-4 |
-| every fourth met4 track outside the macros empty | 0 breaches, on the layout and on the abstract | 0 breaches on both | 0 on both | eco-1, signoff-4, release-1.2 views |
+| target | limit | 1.3 at 100 MHz | 1.3 at 80 MHz | 1.2 at 80 MHz | run |
+|---|---|---|---|---|---|
+| core period | 10 ns (goal), 12.5 ns | 10 ns, `axil_clk` 20 ns | 12.5 ns, `axil_clk` 25 ns | 12.5 ns | signoff-6 |
+| setup at ss_100C_1v60 with OCV | no negative slack | +0.184 ns (func, bist), +1.206 ns (shift) | +2.586 ns (func, bist), +1.206 ns (shift) | +0.983 ns, +1.496 ns | signoff-6 |
+| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.524 ns (ss), +0.249 ns (tt), +0.105 ns (ff) | the same | +0.563, +0.255, +0.128 ns | signoff-6 |
+| port budgets | 5.0 ns sample, 5.6 ns image, 12.5 ns AXI4-Lite, 6.25 ns self-test status, 20 ns scan in shift | sign-off's sdc and slack checks, all items | all items | all items | signoff-6 |
+| setup uncertainty | 3% of the period, at least 0.375 ns (`clk`) and 0.75 ns (`axil_clk`) | 0.375 and 0.75 ns, 0.2 ns more from the falling to the rising edge of `clk` | 0.375 and 0.75 ns, 0.25 ns more | 0.375 and 0.75 ns | signoff-6 |
+| starting utilization | 46% | 46.1% over the core less the keep-out for the synthesized netlist on the frozen outline (47.9% placed) | the same layout | 46.0% | route-7 |
+| die | 7,222,000 um2 at most, frozen at RTL freeze | 7,221,413 um2 (3,399.40 x 2,124.32 um), pin order and pin shapes those of 1.2 | the same | the same | signoff-6, views |
+| placed cells | about 38,000 | 42,163 placed cells, 490 of them spare cells in 49 groups and 49 spare tie cells; 28,398 synthesized cells | the same | 39,584; 26,940 | signoff-6 |
+| clock insertion delay at the slow corner | 3.5 ns at most | 2.94 ns on `clk` (mean 2.83 ns), 2.72 ns on `axil_clk`; skew 0.23 ns, port skew 0.12 ns, clock slew 113 ps | the same tree | 3.08 ns, 2.55 ns | clock report, signoff-6 |
+| static IR drop per rail | 2% at most, of which 1.5% for the block | 1.71% (30.9 mV) at 223.4 mW with 15.6 mW a macro, **over the block's 1.5%**; 1.12% with 10 mW a macro in all, estimate | 1.58% (28.5 mV) at 198.7 mW, over 1.5%; 0.90% with 8 mW a macro, estimate | 1.37% at 176.0 mW | signoff-6, ir-1 |
+| column throughput | 400 cycles at most | 384 cycles, on the RTL and on the routed netlist | 384 cycles, the same | 384 | signoff-6, `test=workload` |
+| self-test of all macros, pass/fail per macro over AXI4-Lite | 5,500 cycles at most | 5,129 cycles, on the RTL and on the routed netlist | 5,129 cycles, the same | 5,129 | signoff-6, `test=faults`, `test=bist_traffic`, `test=resets` |
+| clock nets above the last buffer level on met3 and met4 only | 0 breaches | 0 breaches on 204 nets | the same layout | 0 | signoff-6 rule report |
+| one free site beside cells with six or more signal pins | 0 breaches | 0 breaches | the same layout | 0 | signoff-6 rule report |
+| every fourth met4 track outside the macros empty | 0 breaches, on the layout and on the abstract | 0 breaches on both | the same layout | 0 on both | signoff-6, views |
 
 DRC and LVS are clean, the router reports no violations and no antenna
 remains. The macro has only a typical timing and power view, so every figure
 that rests on it (SRAM paths, power, the IR drop, the slack of the self-test
-select paths) is an estimate. Nothing is left open.
+select paths) is an estimate. Three things are still not checked: the metal
+density, because the block carries no metal fill
+([doc/integration.rst](doc/integration.rst) names what the chip's fill must
+leave free), the inside of the SRAM macros, which DRC and LVS take as black
+boxes, and glitch power.
 
-Version 1.2 moves one margin of version 1.1, within its limit: the worst
-setup slack at the slow corner falls from +1.182 to +0.983 ns, because the
-new path from `s_axis_tvalid`, with its input delay of 5.0 ns, crosses
-1,000 um through six spare buffers to the flag. Hold, the clock figures, the
-power and the drop move by no more than 3 ps, 0.01 mW and 0.1 mV. Three things are still not checked: the metal density, because
-the block carries no metal fill ([doc/integration.rst](doc/integration.rst)
-names what the chip's fill must leave free), the inside of the SRAM macros,
-which DRC and LVS take as black boxes, and glitch power.
+Known weaknesses of version 1.3:
 
-Known weaknesses of version 1.2:
-
+- the static drop at the sign-off's macro power is over the block's 1.5%
+  (above),
 - a beat that is already offered when software sets CTRL.ENABLE sets HELD,
   because `s_axis_tready` follows ENABLE a cycle later. The interface says
-  so and tells software to clear HELD once the stream runs
-  ([doc/design_review.rst](doc/design_review.rst), E6). No run of the bench
-  reads ERROR between such an edge and the next hold, so the bench does not
-  show this case apart,
-- the clock leaf that the flag takes and the 42 leaf nets of `clk` that
-  also drive clock gates come from a one-off query of the route-5 layout,
-  as do the spare flop distances of version 1.1,
-- the path from `s_axis_tvalid` to the flag is the worst setup path, and
-  every one of its stages lies near the slew limit of 0.5 ns,
-- the 1.1 layout is rebuilt only while the tools give the same netlist and
-  layout byte for byte: the patch stages refuse any other 1.1 layout, so a
-  new tool release needs a new patch table.
+  so ([doc/design_review.rst](doc/design_review.rst), E6), and no run of the
+  bench reads ERROR between such an edge and the next hold, so the bench
+  does not show this case apart,
+- `s_axil_bvalid` and `s_axil_rvalid` may stay high for up to two
+  `axil_clk` edges after `axil_rst_n` falls (G15), kept from 1.2,
+- the repair that keeps clock nets above the last buffer level on met3 and
+  met4 is a heuristic of seven rounds. On one layout of this work
+  (run signoff-5) it left three nets with short met1 or met2 pieces at
+  their pins, which the rule report failed, and on the released layout it
+  left none,
+- spare groups are kept within 100 um of an ungated `clk` leaf, which can
+  leave registers beyond the 140 um of the cover (40 AXI4-Lite registers up
+  to 221 um away in run route-6, none on the released layout, G7 and G13),
+- the mutant at `lateral_tracker.sv:223` is proved unobservable at the
+  block's ports (run mutant-proof-1), but the sign-off's mutant check may
+  still count it as a survivor in a later draw.
 
 ## Using the repository
 
@@ -116,36 +127,32 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the testbench, coverage, mutants and the seven planted faults of
-the HELD flag under sign-off, the flow through placement of the 1.1 layout
-and the spare cell patch on it, with its checks in every mode, the
-equivalence proof of the patched placed netlist against the RTL, sign-off's
-early check of the constraints and taps, the floorplan check (spare groups
-included), the four-state reset check, the scan shift simulation with the
-patched chains, the placed rule report and the self-test select check on the
-RTL and the patched placed netlist, in about six minutes. `make signoff`
-builds every stage to the GDS (the 1.1 layout, then the patch and its route)
-and runs the whole sign-off and the project's own checks (the rule report,
-the clock report, the patched paths' slack, the scan shift, the four-state
-check and the select check on the patched routed netlist, and the slack of
-the select paths), in about 25 minutes on 15 cores (run
-release-1.2). `make views` writes the hand-off views below and checks the
-abstract.
-
-`make mutant-proof` proves that the tracker mutant which no testbench run
-catches (the flush value of `previous_searched`) cannot change any port of
-the block, and shows with a planted mutant that the same proof finds a
-difference where there is one. It takes about four to five minutes, outside CI
-(run mutant-proof-1).
+the HELD flag under sign-off, the flow through placement with its checks in
+every mode, the equivalence proof of the placed netlist against the RTL,
+sign-off's early check of the constraints and taps, the floorplan check
+(spare groups included), the four-state reset check and the self-test
+select check on the RTL and the placed netlist at both periods, the scan
+shift simulation and the placed rule report, in about seven minutes.
+`make signoff` builds every stage to the GDS and runs the whole sign-off at
+100 MHz, the 80 MHz checks of the same layout, and the project's own checks
+(the rule report, the clock report with the spare groups, the scan shift,
+the four-state check and the select check on the routed netlist, the slack
+of the select paths at both periods, and the floorplan check), in about
+31 minutes on 15 cores (run release-1.3). `make views` writes
+the hand-off views below and checks the abstract and the boundary against
+version 1.2. `make mutant-proof` proves the tracker mutant above
+unobservable, and `make ir-estimate` estimates the drop of the placed
+layout, both outside CI.
 
 | view | file in `build/views` |
 |---|---|
 | layout | `saft.gds`, `saft.def` |
 | netlist | `saft.v` |
 | cover abstract (pins with antenna figures, covers with the reserved met4 tracks open, met5 straps as supply pins, an overlap shape over the block less the keep-out) | `saft.lef` |
-| pin order (edge, name, direction, layer, position) | `saft_pins.txt` |
+| pin order (edge, name, direction, layer, position), that of version 1.2 | `saft_pins.txt` |
 | parasitics at ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80 | `saft_slow.spef`, `saft_fast.spef`, `saft_typical.spef` |
-| timing views at the same corners, SRAM arcs estimated | `saft_slow.lib`, `saft_fast.lib`, `saft_typical.lib` |
-| constraints of each mode | `saft_func.sdc`, `saft_bist.sdc`, `saft_shift.sdc` |
+| timing views at the same corners for each grade, SRAM arcs estimated | `saft_100mhz_slow.lib` and so on, `saft_80mhz_slow.lib` and so on |
+| constraints of each mode for each grade | `saft_100mhz_func.sdc`, `saft_100mhz_bist.sdc`, `saft_100mhz_shift.sdc`, and the same for `80mhz` |
 | manufacturability rule report, on the layout and the abstract | `rules.rpt` |
 
 | folder | contents |
@@ -153,13 +160,13 @@ difference where there is one. It takes about four to five minutes, outside CI
 | `rtl/` | the RTL, one module per file, top `saft` |
 | `tb/` | the testbench and its macro model ([tb/README.rst](tb/README.rst)) |
 | `model/` | the bit-exact reference model |
-| `tests/` | the model's tests and the generated case files |
+| `tests/` | the model's tests, the generated case files, the planted faults, the mutant proof's cases and the boundary of version 1.2 |
 | `constraints/` | the constraints of each mode |
-| `flow/` | the floorplan, grid, placement, scan, clock-tree, routing, patch and view scripts and the flow settings |
-| `eco/` | the RTL change from version 1.1 to 1.2, the sums of the 1.1 RTL files and the spare cell patch table |
+| `flow/` | the floorplan, grid, placement, scan, clock-tree, routing and view scripts and the flow settings |
 | `scripts/` | the project's own checks |
 | `tools/` | the tool settings and the synthesis script ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
+| `design.json`, `design_80mhz.json` | the design description of each grade, which sign-off reads |
 | `doc/` | the [plan](doc/plan.rst), the [interface](doc/interface.rst), the [integration notes](doc/integration.rst) and the [design review](doc/design_review.rst) |
 | `runs/` | the table of runs and their records ([runs/runs.rst](runs/runs.rst)) |
 
