@@ -276,7 +276,8 @@ gds: $(ROUTED_GDS)
 
 # Hand-off views
 # One session for each corner writes its timing view, from the functional SDC with its
-# drivers left out. The SDC of each mode is the one that the routed timing read, with
+# drivers left out. With several corners loaded, the fast view would get the slow
+# clock-to-output and hide hold misses at the chip, so a check compares the views. The SDC of each mode is the one that the routed timing read, with
 # the port budgets against this tree's registers. The typical corner is extracted here
 # from the routed database, since sign-off times only the slow and fast ones.
 # The SRAM kit has a typical Liberty view only, which every corner reads, so the macro
@@ -308,7 +309,7 @@ BOUNDARY_REFERENCE = tests/cases/boundary_1.2.txt
 HANDOFF_INPUTS = $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SDC_FILES) $(TYPICAL_RCX_RULES) $(TYPICAL_LIB_FILES) \
     $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/abstract_cover.py $(FLOW_SCRIPTS)/extract.tcl \
     $(FLOW_SCRIPTS)/timing_view.tcl $(KIT_TRACKS) scripts/check_rules.py scripts/check_abstract.py \
-    scripts/layout_reader.py scripts/check_boundary.py $(BOUNDARY_REFERENCE)
+    scripts/layout_reader.py scripts/check_boundary.py scripts/check_views.py $(BOUNDARY_REFERENCE)
 
 $(VIEWS_DIR)/inputs.sha256: STAMP_FILES = $(HANDOFF_INPUTS)
 $(VIEWS_DIR)/inputs.sha256: STAMP_NOTE = $(LAYOUT_VERSION)
@@ -341,6 +342,14 @@ $(VIEWS_DIR)/pass: $(VIEWS_DIR)/inputs.sha256
 	            MODE_SDC=$(CURDIR)/constraints/func.sdc SPEF_FILE=$(VIEWS_DIR)/saft_$$corner.spef \
 	            LIBERTY_FILE=$(VIEWS_DIR)/saft_$${grade}_$$corner.lib run || exit 1; \
 	    done; \
+	done
+	@echo "views: checking that each timing view is slower at each slower corner"
+	@for grade in $(GRADES); do \
+	    $(PYTHON) scripts/check_views.py --fast $(VIEWS_DIR)/saft_$${grade}_fast.lib \
+	        --typical $(VIEWS_DIR)/saft_$${grade}_typical.lib --slow $(VIEWS_DIR)/saft_$${grade}_slow.lib \
+	        --self-test > $(FLOW_BUILD)/logs/7_3_views_$$grade.log 2>&1 \
+	        || { grep FAIL $(FLOW_BUILD)/logs/7_3_views_$$grade.log | head; exit 1; }; \
+	    grep "^check_views: saft\|self-test PASS\|^check_views: PASS" $(FLOW_BUILD)/logs/7_3_views_$$grade.log | sed 's/^check_views: /views: /'; \
 	done
 	@for mode in $(FINAL_MODES); do \
 	    cp $(FLOW_BUILD)/reports/final_$${mode}_slow.sdc $(VIEWS_DIR)/saft_100mhz_$$mode.sdc; \
