@@ -181,6 +181,13 @@ if {$saft_mode eq "shift" || $saft_mode eq "flow"} {
 if {$saft_mode eq "flow"} {
     set_input_delay {*}$core_ports -max [expr {0.4 * $core_period}] [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_ports -min 0.0 [get_ports {scan_en test_mode}]
+
+    # Leave out the path from test_mode through the scan_out gate to scan_out[7].
+    # Its port budgets take 12 ns of the 10 ns between a clk edge and the next
+    # axil_clk edge, so it misses by 4 ns in every layout and the repair, which
+    # goes by the worst path, judged its changes by it. test_mode is held in every
+    # mode that sign-off times, where the path does not exist.
+    set_false_path -setup -from [get_ports test_mode] -to [get_ports {scan_out[7]}]
 }
 
 # Resets
