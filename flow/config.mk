@@ -36,7 +36,7 @@ export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export PRE_PDN_TCL = $(FLOW_SCRIPTS)/reserved_tracks.tcl
-export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_pins.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_additions.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60

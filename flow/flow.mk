@@ -33,7 +33,8 @@ SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SYNTH_INPUTS = $(SYNTH_NETLIST_FILES) $(wildcard $(PROJECT_ROOT)/constraints/*.sdc) \
   $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/flow.mk $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef $(SRAM_VIEWS)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha $(addprefix $(FLOW_SCRIPTS)/, \
-  outline.tcl tracks.tcl footprint.tcl scan_replace.tcl macros.tcl tapcell.tcl reserved_tracks.tcl pdn.tcl supply_pins.tcl)
+  outline.tcl tracks.tcl footprint.tcl scan_replace.tcl macros.tcl tapcell.tcl reserved_tracks.tcl pdn.tcl \
+  grid_additions.tcl macro_bars.tcl grid_ties.tcl supply_pins.tcl)
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(addprefix $(FLOW_SCRIPTS)/, padding.tcl scan_stitch.tcl \
   spares.tcl spares_fix.tcl spare_groups.py)
 VIEW_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, placed_views.tcl placed_timing.tcl layout_image.tcl)
