@@ -18,7 +18,9 @@ alone gave the cases E5 to E9. Their patch and its checks belong to version
 function. The 100 MHz grade of version 1.3 was reviewed from the
 requirements and the plan for what breaks when the core period moves from
 12.5 to 10 ns, which gave the cases G1 to G5, and the work on it found G6
-to G9. Each row gives the
+to G9. A further review of the grade from the requirements and the plan alone
+gave G10 to G15. The work that brought the drop within the block's share
+found G16, and the timing views gave G17. Each row gives the
 failing case, its severity, the fix that is now in the plan and the test or
 run that covers it. Test names are runs of the testbench (``tb/saft_tb.sv``,
 listed in ``design.json``), the project's own checks or steps of the flow.
@@ -235,8 +237,8 @@ listed in ``design.json``), the project's own checks or steps of the flow.
    * - G1
      - At 100 MHz with 10 mW a macro the block draws about 220 mW against 176 mW, so the drop rises from 1.37% to about 1.7%, over the block's 1.5%. Adding or widening met5 straps moves the abstract's supply pins, beside which the chip runs its own met5 at 1.60 um.
      - high
-     - The met5 straps and their pins stay as in version 1.2. The drop was estimated at placement (1.66%), and two changes inside the boundary were tried, tiled bar vias and denser met4 (1.68%). The rest lies along the single met5 strap of each macro's supply bar (G6). The 220 mW holds each macro at 15.6 mW, because sign-off adds the limits' 10 mW to the macro's Liberty power. At the 10 mW in all that the requirements assume, the estimate gives 1.12%. The block's share stands open in ``signoff/pending`` with both figures, and the integration notes give the current of each rail at both grades.
-     - sign-off's drop analysis at 10 ns (run signoff-5), ``make ir-estimate``, run ir-1, and the boundary check of ``make views`` against the abstract and pin order of version 1.2
+     - The met5 straps and their pins stay as in version 1.2. Tiled bar vias and denser met4 alone did not hold it (1.68%, run ir-1). The via array under each strapped macro bar is split into tiles, each strapped bar is widened on met4 up to the macro's obstructions, and met4 ties in the channels of the macro rows join the met5 straps (run ir-2). The 220 mW holds each macro at 15.6 mW, because sign-off adds the limits' 10 mW to the macro's Liberty power, and the integration notes give the current of each rail at both grades.
+     - sign-off's drop analysis at 10 ns and 12.5 ns (run signoff-7), ``make ir-estimate``, runs ir-1 and ir-2, and the boundary check of ``make views`` against the abstract and pin order of version 1.2
    * - G2
      - The reset bounds (one period) are the worst shift path in every run. Made one period of 10 ns in every mode, shift fails by about 1 ns, and the integration notes promise the chip 12.5 ns.
      - medium
@@ -260,8 +262,8 @@ listed in ``design.json``), the project's own checks or steps of the flow.
    * - G6
      - The grid generator keeps only one strap of each pair of vccd1 and vssd1 bars 3.4 um apart, so each macro reaches each rail through one bar, and the drop analysis feeds it at one node in the middle of that bar. 16 mV of the worst 30.8 mV lie along 208 um of 1.6 um met5.
      - medium
-     - None inside the frozen boundary. A second strap per bar or a wider one is the met5 change that the drop needs (G1).
-     - run ir-1
+     - The strapped bars carry their via arrays in tiles and are widened on met4 up to the macro's obstructions, and met4 ties in the channels of the macro rows join the met5 straps, which brings the worst figure to 26.2 mV (G1). The bars themselves stay fed from met5 alone, because the macro's obstructions leave no met4 way to them.
+     - runs ir-1 and ir-2
    * - G7
      - A spare group within 100 um of an ungated ``clk`` leaf and every register within 140 um of a group cannot both hold: 53 bank face registers in the vertical channels lie farther from every allowed site.
      - low
@@ -307,3 +309,13 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - low
      - None. The function of version 1.2 is kept, and a master in reset ignores them. The interface states the behaviour.
      - ``test=resets`` (an AXI4-Lite reset in mid-traffic) and the interface's statement; listed in the README
+   * - G16
+     - The flow's constraints leave ``test_mode`` free, and the path from it through the scan-out gate to ``scan_out[7]`` takes 12 ns of port budgets in the 10 ns between a ``clk`` edge and the next ``axil_clk`` edge. It missed by about 4 ns in every layout, and the repair at global routing, which keeps or takes back its changes by the worst path, kept a round that turned the full adders of a read unit's stepper into ``fa_1``. That layout missed setup by 0.72 ns after routing.
+     - medium
+     - The flow's constraints leave that one path out, with the reason written beside it. ``test_mode`` is held in every mode that sign-off times, where the path does not exist.
+     - the flow's route checks and sign-off's setup at ss in every mode (runs ir-2 and signoff-7)
+   * - G17
+     - A timing view written in a session with several corners loaded gets the slow corner's clock-to-output in its fast view, which hides hold misses at the chip.
+     - medium
+     - Each corner's view is written in a session of its own, and ``make views`` checks that every clock-to-output and combinational arc is slower at each slower corner, at both grades.
+     - ``scripts/check_views.py`` in ``make views``, with its self-test, which gives the slow view as the fast one and must fail

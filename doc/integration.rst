@@ -222,8 +222,8 @@ the block where you continue it past its end. In the layout of run route-5
 one of your straps fits wherever the gap is at least 4.80 um. No signal may use
 met5 over the block, and no via4 may go into it.
 
-The met5 straps and their pins are those of version 1.2, since the layout of
-version 1.3 keeps them where your met5 runs beside them.
+The met5 straps and their pins are those of version 1.2, since the layouts of
+versions 1.3 and 1.3.1 keep them where your met5 runs beside them.
 
 The static drop limit of 2% of the supply on each rail (36 mV) is shared
 between your grid and the block's, because their drops add. The block takes
@@ -243,28 +243,29 @@ and is an estimate, because the macros have a typical view only.
      - block's own drop
    * - 100 MHz
      - Liberty's 5.6 mW and 10 mW more (sign-off)
-     - 223.4 mW
+     - 223.6 mW
      - 124 mA
-     - 1.71% (30.9 mV)
+     - 1.46% (26.2 mV)
    * - 100 MHz
      - 10 mW in all (the requirements)
-     - 167.5 mW
+     - 167.7 mW
      - 93 mA
-     - 1.12% (20.2 mV), estimate
+     - 1.03% (18.5 mV), estimate
    * - 80 MHz
      - Liberty's 4.5 mW and 10 mW more (sign-off)
-     - 198.7 mW
-     - 110 mA
-     - 1.58% (28.5 mV)
+     - 198.9 mW
+     - 111 mA
+     - 1.33% (23.9 mV)
    * - 80 MHz
      - 8 mW in all (the requirements)
-     - 134.0 mW
-     - 74 mA
-     - 0.90% (16.2 mV), estimate
+     - 134.2 mW
+     - 75 mA
+     - 0.82% (14.8 mV), estimate
 
-At the sign-off's macro power the block's own drop is over its 1.5%, so at
-that power you have 0.29% (100 MHz) or 0.42% (80 MHz) of the supply for your
-grid, not 0.5%. The README says why the item is open.
+The figures are those of version 1.3.1 (run signoff-7). The estimates come
+from the project's drop script on the routed layout, with each macro at the
+requirements' figure in all. The block's own drop is within its 1.5% at every
+grade, so your grid has the full 0.5%.
 
 Keep-out and reserved tracks
 ----------------------------
@@ -434,6 +435,21 @@ and 80 MHz grades.
   flags of the self-test checkers and one flop of the controller more, and
   the spare groups are new.
 
+What version 1.3.1 changes for the chip
+---------------------------------------
+
+Version 1.3.1 is the layout of version 1.3 with more met4 in the block's grid,
+which brings its own drop within its 1.5%.
+
+- Nothing at the pins changes, and the abstract's covers and supply pins are
+  those of version 1.3.
+- The block's grid holds met4 ties in the channels between the banks, joined
+  to its met5 straps, and wider met4 along the strapped supply bars of each
+  macro. None of it reaches the block's edge, and via4 stays covered.
+- Every internal path is routed anew, so use the timing views of 1.3.1.
+- The block's drop is within its share at both grades (see Power), so your
+  grid has the full 0.5% of the supply.
+
 Hand-off views
 --------------
 
@@ -486,7 +502,10 @@ Hand-off views
 
 Sign-off times the slow and fast corners only. Each Liberty view is written
 in a session of its own with only its corner loaded, from the functional
-constraints of its grade without the assumed port drivers. The SDC of each
+constraints of its grade without the assumed port drivers, and ``make views``
+checks that every clock-to-output and combinational arc is slower at each
+slower corner (180 arcs a grade). With several corners loaded, the fast view
+would carry the slow clock-to-output and hide hold misses at your level. The SDC of each
 mode and grade is the one that the routed timing read at that grade, with the
 port budgets counted from this clock tree's registers.
 

@@ -384,7 +384,13 @@ mode both synchronizers are bypassed.
 The flow itself times one set of constraints with ``test_mode`` and
 ``scan_en`` free, each given 40% of the core period as input delay, so that
 placement and repair see the functional paths, the shift paths and the reset
-bypass together. Sign-off times the three modes above.
+bypass together. Sign-off times the three modes above. One path of that set
+is left out: from ``test_mode`` through the scan-out gate to ``scan_out[7]``,
+whose port budgets take 12 ns of the 10 ns between a ``clk`` edge and the next
+``axil_clk`` edge. It missed by about 4 ns in every layout, and the flow's
+repair, which keeps or takes back its changes by the worst path, was steered
+by it (design review G16). ``test_mode`` is held in every mode that sign-off
+times, where the path does not exist.
 
 Full scan uses 8 chains, with chains 0 to 6 on ``clk`` and chain 7 on
 ``axil_clk``, so no chain crosses a clock. Every clock gate is an ``sdlclkp``
@@ -544,17 +550,35 @@ sign-off's power analysis adds it to the macro's own Liberty power (5.6 mW on
 the 10 ns workload), so each macro counts 15.6 mW there.
 
 A met5 strap fed at both ends carries its current at most half the block
-width, about 1.7 mm. The macros draw most of the current, and the grid
-generator joins each macro to each rail through one of its two bars, because
-it keeps only one strap of each vccd1 and vssd1 pair of bars 3.4 um apart. The
-drop analysis feeds a macro at one node in the middle of that bar, 208 um of
-1.6 um strap from the channels on either side, which is 16 mV of the worst
-figure (run ir-1). Only a met5 change would lower that part, and the met5
-straps and their pins are frozen as in version 1.2, because the chip runs its
-own met5 beside them. ``make ir-estimate`` estimates the drop of the placed
-layout from the instance power of an earlier sign-off run, for floorplan
-decisions. The figures of the current layout at both grades, and at the
-requirements' macro power, are in the README.
+width, about 1.7 mm. The macros draw most of the current. Each rail reaches a
+macro through one of its two bars, the one under its met5 strap, because the
+grid generator keeps only one strap of each vccd1 and vssd1 pair of bars
+3.4 um apart, and the drop analysis ties the macro to the middle of that bar.
+With the grid of version 1.2 the worst drop was 1.71%, and 16 mV of its
+30.8 mV lay along the bar (run ir-1). The met5 straps and their pins stay as in
+version 1.2, because the chip runs its own met5 beside them, so three
+additions on met4 hold the block's share (run ir-2):
+
+- the via array under each strapped bar is split into tiles of four cuts, so
+  that the bar's met4 carries current beside the strap, where the analysis
+  would take one array as one via at its centre,
+- each strapped bar is widened on met4 to 2.14 um, up to the macro's
+  obstructions and at the 0.40 um wide-metal spacing from them, which the
+  router takes,
+- met4 ties stand in free strap places between the reserved tracks, in the
+  channels of the two macro rows, and join the met5 straps of their net and
+  nothing below. vccd1 takes two places of each 25.76 um period and vssd1 one,
+  because the vccd1 bars are the inner ones of their pairs, which no met4 can
+  reach from outside the macro.
+
+``flow/macro_bars.tcl`` and ``flow/grid_ties.tcl`` add them after the grid
+generator. The ties take 22% of the met4 capacity that global routing counts,
+so they stay out of the margins and of the channel between the rows, where
+they lowered the drop by at most 0.4 mV and took the met4 that the upper
+clock tree needs. ``make ir-estimate`` estimates
+the drop of the placed layout from the instance power of an earlier sign-off
+run, for floorplan decisions. The figures of the current layout at both
+grades, and at the requirements' macro power, are in the README.
 
 Over the block, met5 carries the grid alone, because the requirements let met5
 carry only the power grid. The abstract gives every met5 strap of the block as

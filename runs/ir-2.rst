@@ -38,9 +38,11 @@ The additions
   straps of their net and to nothing below. vccd1 takes two places in each
   25.76 um period and vssd1 one: 278 ties.
 
-Placed everywhere, the ties left 56 breaches of rule 1, because the upper
-clock tree runs in the channel between the rows, and outside the macro rows
-they lowered the estimate by less than 0.1 mV. They stand in the rows alone.
+Placed everywhere, the ties left 56 breaches of rule 1, most of them in the
+channel between the rows, where the upper clock tree runs. In trials on the release
+database, with the additions applied by a script that is not kept, the ties
+outside the macro rows lowered the worst drop by at most 0.4 mV. They stand
+in the rows alone.
 Global routing then counts 199,775 met4 resources against 256,226.
 
 The first routed layout with the additions missed setup by 0.720 ns at the
