@@ -320,3 +320,36 @@ given apart from the spare cells and their tie cells.
      - 473,869
      - 42,163 placed, 490 spare, 49 tie
      - :doc:`release-1.3`
+   * - ir-2
+     - 9d6191b, and its tree with the former flow constraints
+     - drop at 10 ns: macro-bar tiles and widening, met4 ties; the first routed layout
+     - -0.720 (66 ends) in the flow's route checks
+     - not recorded
+     - not judged
+     - none
+     - 0 (router)
+     - n/a
+     - n/a
+     - :doc:`ir-2`
+   * - route-8, signoff-7
+     - 9d6191b
+     - whole sign-off at 10 ns and the 80 MHz checks, failed only on the removed row of the drop goal
+     - +0.261 (func, bist), +1.808 (shift) at 10 ns; +2.555 at 12.5 ns
+     - 0
+     - +0.520 (ss), +0.120 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 473,500
+     - 41,538 placed, 480 spare, 48 tie
+     - :doc:`signoff-7`
+   * - release-1.3.1
+     - 9d6191b
+     - clean-checkout make signoff (SIGNOFF PASS), release bars (SIGNOFF PASS) and views
+     - +0.261 (func, bist), +1.808 (shift) at 10 ns; +2.555 at 12.5 ns
+     - 0
+     - +0.520 (ss), +0.120 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 473,500
+     - 41,538 placed, 480 spare, 48 tie
+     - :doc:`release-1.3.1`

@@ -13,7 +13,7 @@ with AXI4-Lite at half the core clock.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed design of version 1.3 (run route-7), drawn by
+The picture is the routed design of version 1.3.1 (run signoff-7), drawn by
 `flow/layout_image.tcl` and scaled to 900 pixels with ImageMagick: the ten
 macros, the keep-out at the northeast corner, the logic in the middle channel
 and the channels between the banks, the pins on the west, east and south
@@ -21,66 +21,65 @@ edges, and the signal wires on met1 to met4.
 
 ## Status
 
-Version 1.3, released from commit 583afc4
-([runs/release-1.3.rst](runs/release-1.3.rst)). It is a fresh layout of the
-function of version 1.2 that closes at 100 MHz and still closes at 80 MHz, on
-the outline, keep-out, pin order and met5 straps of version 1.2, so that the
-chip takes it in place of 1.2 with no change at its boundary. The registers
-and ID (0x5AF70102) are those of 1.2. Two RTL changes serve the timing and
+Version 1.3.1, released from commit 9d6191b
+([runs/release-1.3.1.rst](runs/release-1.3.1.rst)), is signed off: `make
+signoff` gives SIGNOFF PASS at 100 MHz, the 80 MHz checks of the same layout
+pass, and so does every check of the project's own. It is the layout of
+version 1.3 with three additions to the power grid on met4, which bring the
+block's static drop within its 1.5% share at 100 MHz (run ir-2), and with one
+path left out of the flow's constraints, which had steered the timing repair
+(design review G16). The function, the registers, the ID (0x5AF70102), the
+pin order, the outline and the met5 straps with their supply pins are those
+of versions 1.2 and 1.3, so the chip takes 1.3.1 in place of either with no
+change at its boundary. Version 1.3 (583afc4) was released without sign-off,
+with a drop of 1.71% over the block's share.
+
+Version 1.3 was a fresh layout of the function of version 1.2 that closes at
+100 MHz and still closes at 80 MHz. Two RTL changes serve the timing and
 neither adds a cycle: the image-stream ready selects between two credit
 counts formed ahead of it (run place-4), and each self-test checker registers
 byte mismatch flags at its macro face and compares a cycle later, so the
-self-test still takes 5,129 cycles. The spare groups now stand near ungated
+self-test still takes 5,129 cycles. The spare groups stand near ungated
 clock leaves ([doc/plan.rst](doc/plan.rst)).
 
-**The block is not signed off.** `make signoff` gives SIGNOFF OPEN at
-100 MHz: every check passes but the project's goal that holds the block's
-static drop to its 1.5% share of the 2% limit. The drop is 1.71% (30.8 mV),
-because the locked limits add 10 mW to each macro's Liberty power of 5.6 mW,
-so the analysis takes 15.6 mW a macro. The requirements assume 8 mW a
-macro at 80 MHz, 10 mW at 100 MHz. If that is the macro's whole power, the
-locked limit overstates it and the block meets its share: the project's
-estimate gives 1.12% at 10 mW a macro. If it comes on top of Liberty's, the
-block misses its share, and only a met5 change would close it. The 2% limit
-holds either way. Half of the worst drop lies along the single
-met5 strap of each macro's supply bar, which the frozen boundary keeps, and
-denser met4 gave 1.68% (run ir-1). The item stands in `signoff/pending`, so
-`signoff run --release` fails on it. The 80 MHz checks of the same layout
-(timing, constraints, bench, gate-level, power and drop) pass, and so does
-every check of the project's own.
+The drop analysis adds the locked limits' 10 mW to each macro's Liberty power
+of 5.6 mW, so it takes 15.6 mW a macro, where the requirements assume 8 mW a
+macro at 80 MHz, 10 mW at 100 MHz. The block meets its share at the higher
+figure, by 1.0 mV on vccd1 and 0.8 mV on vssd1.
 
 Releases are named by their commit, since a copy of the repository may carry
-no tags (where it does, they are v1.0 to v1.3):
+no tags (where it does, they are v1.0 to v1.3.1):
 
 | version | commit | what it is |
 |---|---|---|
 | 1.0 | f29561f | the first signed-off layout at 80 MHz (run route-4) |
 | 1.1 | 09e995e | 1.0 with the cover abstract, 48 spare groups and the self-test select condition (run route-5) |
 | 1.2 | f42010e | 1.1 with HELD and the version in ID, by a metal-only change (run eco-1) |
-| 1.3 | 583afc4 | a fresh layout of 1.2 for the 100 and 80 MHz grades (run route-7) |
+| 1.3 | 583afc4 | a fresh layout of 1.2 for the 100 and 80 MHz grades (run route-7), not signed off |
+| 1.3.1 | 9d6191b | 1.3 with the met4 grid additions that hold the drop, signed off (run signoff-7) |
 
 To build an earlier version as it was released, check out its commit in a
 clean clone (`git checkout f42010e` for 1.2) and run `make signoff` and
 `make views`. Version 1.2 rebuilds the 1.1 layout from its own tree and
 patches it there.
 
-| target | limit | 1.3 at 100 MHz | 1.3 at 80 MHz | 1.2 at 80 MHz | run |
+| target | limit | 1.3.1 at 100 MHz | 1.3.1 at 80 MHz | 1.2 at 80 MHz | run |
 |---|---|---|---|---|---|
-| core period | 10 ns (goal), 12.5 ns | 10 ns, `axil_clk` 20 ns | 12.5 ns, `axil_clk` 25 ns | 12.5 ns | signoff-6 |
-| setup at ss_100C_1v60 with OCV | no negative slack | +0.184 ns (func, bist), +1.206 ns (shift) | +2.586 ns (func, bist), +1.206 ns (shift) | +0.983 ns, +1.496 ns | signoff-6 |
-| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.524 ns (ss), +0.249 ns (tt), +0.105 ns (ff) | the same | +0.563, +0.255, +0.128 ns | signoff-6 |
-| port budgets | 5.0 ns sample, 5.6 ns image, 12.5 ns AXI4-Lite, 6.25 ns self-test status, 20 ns scan in shift | sign-off's sdc and slack checks, all items | all items | all items | signoff-6 |
-| setup uncertainty | 3% of the period, at least 0.375 ns (`clk`) and 0.75 ns (`axil_clk`) | 0.375 and 0.75 ns, 0.2 ns more from the falling to the rising edge of `clk` | 0.375 and 0.75 ns, 0.25 ns more | 0.375 and 0.75 ns | signoff-6 |
-| starting utilization | 46% | 46.1% over the core less the keep-out for the synthesized netlist on the frozen outline (47.9% placed) | the same layout | 46.0% | route-7 |
-| die | 7,222,000 um2 at most, frozen at RTL freeze | 7,221,413 um2 (3,399.40 x 2,124.32 um), pin order and pin shapes those of 1.2 | the same | the same | signoff-6, views |
-| placed cells | about 38,000 | 42,163 placed cells, 490 of them spare cells in 49 groups and 49 spare tie cells; 28,398 synthesized cells | the same | 39,584; 26,940 | signoff-6 |
-| clock insertion delay at the slow corner | 3.5 ns at most | 2.94 ns on `clk` (mean 2.83 ns), 2.72 ns on `axil_clk`; skew 0.23 ns, port skew 0.12 ns, clock slew 113 ps | the same tree | 3.08 ns, 2.55 ns | clock report, signoff-6 |
-| static IR drop per rail | 2% at most, of which 1.5% for the block | 1.71% (30.9 mV) at 223.4 mW with 15.6 mW a macro, **over the block's 1.5%**; 1.12% with 10 mW a macro in all, estimate | 1.58% (28.5 mV) at 198.7 mW, over 1.5%; 0.90% with 8 mW a macro, estimate | 1.37% at 176.0 mW | signoff-6, ir-1 |
-| column throughput | 400 cycles at most | 384 cycles, on the RTL and on the routed netlist | 384 cycles, the same | 384 | signoff-6, `test=workload` |
-| self-test of all macros, pass/fail per macro over AXI4-Lite | 5,500 cycles at most | 5,129 cycles, on the RTL and on the routed netlist | 5,129 cycles, the same | 5,129 | signoff-6, `test=faults`, `test=bist_traffic`, `test=resets` |
-| clock nets above the last buffer level on met3 and met4 only | 0 breaches | 0 breaches on 204 nets | the same layout | 0 | signoff-6 rule report |
-| one free site beside cells with six or more signal pins | 0 breaches | 0 breaches | the same layout | 0 | signoff-6 rule report |
-| every fourth met4 track outside the macros empty | 0 breaches, on the layout and on the abstract | 0 breaches on both | the same layout | 0 on both | signoff-6, views |
+| core period | 10 ns (goal), 12.5 ns | 10 ns, `axil_clk` 20 ns | 12.5 ns, `axil_clk` 25 ns | 12.5 ns | signoff-7 |
+| setup at ss_100C_1v60 with OCV | no negative slack | +0.261 ns (func, bist), +1.808 ns (shift) | +2.555 ns (func, bist), +1.808 ns (shift) | +0.983 ns, +1.496 ns | signoff-7 |
+| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.520 ns (ss), +0.239 ns (tt), +0.120 ns (ff) | the same | +0.563, +0.255, +0.128 ns | signoff-7 |
+| port budgets | 5.0 ns sample, 5.6 ns image, 12.5 ns AXI4-Lite, 6.25 ns self-test status, 20 ns scan in shift | sign-off's sdc and slack checks, all items | all items | all items | signoff-7 |
+| setup uncertainty | 3% of the period, at least 0.375 ns (`clk`) and 0.75 ns (`axil_clk`) | 0.375 and 0.75 ns, 0.2 ns more from the falling to the rising edge of `clk` | 0.375 and 0.75 ns, 0.25 ns more | 0.375 and 0.75 ns | signoff-7 |
+| starting utilization | 46% | 46.1% over the core less the keep-out for the synthesized netlist on the frozen outline (47.9% placed) | the same layout | 46.0% | signoff-7 |
+| die | 7,222,000 um2 at most, frozen at RTL freeze | 7,221,413 um2 (3,399.40 x 2,124.32 um), pin order and pin shapes those of 1.2 | the same | the same | signoff-7, views |
+| placed cells | about 38,000 | 41,538 placed cells, 480 of them spare cells in 48 groups and 48 spare tie cells; 27,931 synthesized cells | the same | 39,584; 26,940 | signoff-7 |
+| clock insertion delay at the slow corner | 3.5 ns at most | 3.16 ns on `clk` (mean 2.96 ns), 2.66 ns on `axil_clk`; skew 0.29 ns, port skew 0.16 ns, clock slew 111 ps | the same tree | 3.08 ns, 2.55 ns | clock report, signoff-7 |
+| static IR drop per rail | 2% at most, of which 1.5% for the block | 1.46% (26.2 mV, vssd1) and 1.45% (26.0 mV, vccd1) at 223.6 mW with 15.6 mW a macro | 1.33% (23.9 mV) at 198.9 mW | 1.37% at 176.0 mW | signoff-7, ir-2 |
+| column throughput | 400 cycles at most | 384 cycles, on the RTL and on the routed netlist | 384 cycles, the same | 384 | signoff-7, `test=workload` |
+| self-test of all macros, pass/fail per macro over AXI4-Lite | 5,500 cycles at most | 5,129 cycles, on the RTL and on the routed netlist | 5,129 cycles, the same | 5,129 | signoff-7, `test=faults`, `test=bist_traffic`, `test=resets` |
+| clock nets above the last buffer level on met3 and met4 only | 0 breaches | 0 breaches on 182 nets | the same layout | 0 | signoff-7 rule report |
+| one free site beside cells with six or more signal pins | 0 breaches | 0 breaches | the same layout | 0 | signoff-7 rule report |
+| every fourth met4 track outside the macros empty | 0 breaches, on the layout and on the abstract | 0 breaches on both | the same layout | 0 on both | signoff-7, views |
 
 DRC and LVS are clean, the router reports no violations and no antenna
 remains. The macro has only a typical timing and power view, so every figure
@@ -91,10 +90,12 @@ density, because the block carries no metal fill
 leave free), the inside of the SRAM macros, which DRC and LVS take as black
 boxes, and glitch power.
 
-Known weaknesses of version 1.3:
+Known weaknesses of version 1.3.1:
 
-- the static drop at the sign-off's macro power is over the block's 1.5%
-  (above),
+- the block's drop is within its share by 1.0 mV on vccd1 and 0.8 mV on
+  vssd1 (run ir-2), and a later layout can lose that margin, which
+  `make ir-estimate` shows at placement. The met4 ties in the channels of
+  the macro rows take 22% of the met4 capacity that global routing counts,
 - a beat that is already offered when software sets CTRL.ENABLE sets HELD,
   because `s_axis_tready` follows ENABLE a cycle later. The interface says
   so ([doc/design_review.rst](doc/design_review.rst), E6), and no run of the
@@ -105,8 +106,13 @@ Known weaknesses of version 1.3:
 - the repair that keeps clock nets above the last buffer level on met3 and
   met4 is a heuristic of seven rounds. On one layout of this work
   (run signoff-5) it left three nets with short met1 or met2 pieces at
-  their pins, which the rule report failed, and on the released layout it
-  left none,
+  their pins, which the rule report failed, on the first layout with the
+  grid additions it left six (run ir-2), and on the released layout it left
+  none,
+- the flow's constraints leave out the path from `test_mode` to
+  `scan_out[7]`, which no layout meets there and which steered the repair
+  (G16). Sign-off holds `test_mode` in every mode, where the path does not
+  exist,
 - spare groups are kept within 100 um of an ungated `clk` leaf, which can
   leave registers beyond the 140 um of the cover (40 AXI4-Lite registers up
   to 221 um away in run route-6, none on the released layout, G7 and G13),
@@ -132,15 +138,16 @@ every mode, the equivalence proof of the placed netlist against the RTL,
 sign-off's early check of the constraints and taps, the floorplan check
 (spare groups included), the four-state reset check and the self-test
 select check on the RTL and the placed netlist at both periods, the scan
-shift simulation and the placed rule report, in about seven minutes.
+shift simulation and the placed rule report, in about eight minutes.
 `make signoff` builds every stage to the GDS and runs the whole sign-off at
 100 MHz, the 80 MHz checks of the same layout, and the project's own checks
 (the rule report, the clock report with the spare groups, the scan shift,
 the four-state check and the select check on the routed netlist, the slack
 of the select paths at both periods, and the floorplan check), in about
-31 minutes on 15 cores (run release-1.3). `make views` writes
-the hand-off views below and checks the abstract and the boundary against
-version 1.2. `make mutant-proof` proves the tracker mutant above
+38 minutes on 15 cores (run release-1.3.1). `make views` writes
+the hand-off views below, checks the abstract and the boundary against
+version 1.2, and checks that each timing view is slower at each slower
+corner. `make mutant-proof` proves the tracker mutant above
 unobservable, and `make ir-estimate` estimates the drop of the placed
 layout, both outside CI.
 
