@@ -568,8 +568,8 @@ additions on met4 hold the block's share (run ir-2):
 - met4 ties stand in free strap places between the reserved tracks, in the
   channels of the two macro rows, and join the met5 straps of their net and
   nothing below. vccd1 takes two places of each 25.76 um period and vssd1 one,
-  because the vccd1 bars are the inner ones of their pairs, which no met4 can
-  reach from outside the macro.
+  because vccd1 had the larger drop. No met4 can reach the bars themselves
+  from outside the macro, past its obstructions.
 
 ``flow/macro_bars.tcl`` and ``flow/grid_ties.tcl`` add them after the grid
 generator. The ties take 22% of the met4 capacity that global routing counts,
@@ -578,7 +578,8 @@ they lowered the drop by at most 0.4 mV and took the met4 that the upper
 clock tree needs. ``make ir-estimate`` estimates
 the drop of the placed layout from the instance power of an earlier sign-off
 run, for floorplan decisions. The figures of the current layout at both
-grades, and at the requirements' macro power, are in the README.
+grades are in the README, and those at the requirements' macro power in the
+integration notes.
 
 Over the block, met5 carries the grid alone, because the requirements let met5
 carry only the power grid. The abstract gives every met5 strap of the block as

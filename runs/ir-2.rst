@@ -11,9 +11,9 @@ Where the drop lies
 
 The drop analysis ties each macro to the grid at one node, in the middle of
 the bar that carries its met5 strap. Each rail reaches a macro through one of
-its two bars. For vccd1 that bar is the inner one of its pair, so only the
-strap above it feeds it, and the 8.7 mA of the macro run 208 um along that
-strap and along the met4 of its via array to the channels beside the macro.
+its two bars, and only the strap above that bar feeds it. For vccd1, the rail
+with the larger drop, the 8.7 mA of the macro run 208 um along that strap and
+along the met4 of its via array to the channels beside the macro.
 In the release this gave 11 mV at bank B5, on top of 19.5 mV in the north
 margin above it. The margin itself is fed along met5 straps of 1.6 um from
 the west edge and the keep-out, and through the met4 of the channels between
