@@ -263,8 +263,9 @@ and is an estimate, because the macros have a typical view only.
      - 0.82% (14.8 mV), estimate
 
 The figures are those of version 1.3.1 (run signoff-7). The estimates come
-from the project's drop script on the routed layout, with each macro at the
-requirements' figure in all. The block's own drop is within its 1.5% at every
+from the project's drop script, ``scripts/ir_estimate.tcl`` with
+``IR_MACRO_RULE=total``, on the routed layout and the workload power of that
+run, with each macro at the requirements' figure in all. The block's own drop is within its 1.5% at every
 grade, so your grid has the full 0.5%.
 
 Keep-out and reserved tracks

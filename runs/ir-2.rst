@@ -14,8 +14,8 @@ the bar that carries its met5 strap. Each rail reaches a macro through one of
 its two bars, and only the strap above that bar feeds it. For vccd1, the rail
 with the larger drop, the 8.7 mA of the macro run 208 um along that strap and
 along the met4 of its via array to the channels beside the macro.
-In the release this gave 11 mV at bank B5, on top of 19.5 mV in the north
-margin above it. The margin itself is fed along met5 straps of 1.6 um from
+In the drop analysis of the release layout this gave 11 mV at bank B5, on top
+of 19.5 mV at the cells of the north margin above it. The margin itself is fed along met5 straps of 1.6 um from
 the west edge and the keep-out, and through the met4 of the channels between
 the banks.
 
@@ -23,8 +23,8 @@ The SRAM's abstract leaves little room on met4. Besides the bars, it
 obstructs thin strips 0.62 and 3.70 um from each short edge and everything
 from 7.10 um inwards, so no met4 wire reaches either bar from outside. A
 strapped bar can be widened to 2.14 um, at the 0.40 um wide-metal spacing that
-the router takes from the macro's obstructions. A first form that kept 0.30 um
-left 30 spacing faults in detailed routing.
+the router takes from the macro's obstructions. A first form of the script
+that kept 0.30 um (not kept) left 30 spacing faults in detailed routing.
 
 The additions
 -------------
@@ -38,14 +38,16 @@ The additions
   straps of their net and to nothing below. vccd1 takes two places in each
   25.76 um period and vssd1 one: 278 ties.
 
-Placed everywhere, the ties left 56 breaches of rule 1, most of them in the
-channel between the rows, where the upper clock tree runs. In trials on the release
+Placed everywhere, by a form of the script that is not kept, the ties left 56
+breaches of rule 1, most of them in the channel between the rows, where the
+upper clock tree runs. In trials on the release
 database, with the additions applied by a script that is not kept, the ties
 outside the macro rows lowered the worst drop by at most 0.4 mV. They stand
 in the rows alone.
 Global routing then counts 199,775 met4 resources against 256,226.
 
-The first routed layout with the additions missed setup by 0.720 ns at the
+The first routed layout with the additions, built from commit 9d6191b with
+the flow constraints of the commit before 06640bd, missed setup by 0.720 ns at the
 hyperbola steppers of the read units, and the clock-layer repair stopped at 6
 upper clock nets with met1 or met2 wire:
 
@@ -61,8 +63,8 @@ back by the worst path, and the worst path of the flow's constraints was
 ``test_mode`` to ``scan_out[7]`` at -4.6 ns, a port-to-port path whose budgets
 take 12 ns of the 10 ns between a ``clk`` edge and the next ``axil_clk`` edge.
 In the release the round happened to be taken back. The flow's constraints now
-leave that one path out (design review G16), and the same layout met setup,
-with no clock net left on met1 or met2.
+leave that one path out (design review G16), and the same grid, placed and
+routed anew, met setup with no clock net left on met1 or met2.
 
 Results
 -------
