@@ -239,6 +239,7 @@ module capture_buffer (
   sram_512x32 u_ram0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .en0       (port0_en[0] && !bist_busy),
     .we0       (port0_we[0]),
     .addr0     (port0_addr[0]),
@@ -261,6 +262,7 @@ module capture_buffer (
   sram_512x32 u_ram1 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .en0       (port0_en[1] && !bist_busy),
     .we0       (port0_we[1]),
     .addr0     (port0_addr[1]),

@@ -3,6 +3,7 @@
 module sram_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        en0,
   input  logic        we0,
@@ -33,6 +34,8 @@ module sram_512x32 (
   logic        csb1;
   logic [8:0]  macro_addr1;
   logic [31:0] dout1;
+  logic        clk0;
+  logic        clk1;
 
   // Select port 0 source
   assign csb0        = bist_sel ? !bist_en : !en0;
@@ -44,15 +47,32 @@ module sram_512x32 (
   assign csb1        = bist_sel ? !(bist_en && !bist_we) : !en1;
   assign macro_addr1 = bist_sel ? bist_addr : addr1;
 
+  // Clock each port only in the cycles in which it is selected
+  // The selects leave registers, so each enable settles a full cycle before the edge
+  // at which the macro samples its select. The self-test clocks every port.
+  clock_gate u_gate0 (
+    .clk        (clk),
+    .enable     (bist_sel || en0),
+    .test_enable(scan_en),
+    .gclk       (clk0)
+  );
+
+  clock_gate u_gate1 (
+    .clk        (clk),
+    .enable     (bist_sel || en1),
+    .test_enable(scan_en),
+    .gclk       (clk1)
+  );
+
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (clk0),
     .csb0   (csb0),
     .web0   (web0),
     .wmask0 (4'hF),
     .addr0  (macro_addr0),
     .din0   (din0),
     .dout0  (dout0),
-    .clk1   (clk),
+    .clk1   (clk1),
     .csb1   (csb1),
     .addr1  (macro_addr1),
     .dout1  (dout1)

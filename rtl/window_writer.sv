@@ -190,6 +190,7 @@ module window_writer (
   sram_512x32 u_bank0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .en0       (bank_en0[0]),
     .we0       (bank_we0[0]),
     .addr0     (bank_addr0[0]),
@@ -212,6 +213,7 @@ module window_writer (
   sram_512x32 u_bank1 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .en0       (bank_en0[1]),
     .we0       (bank_we0[1]),
     .addr0     (bank_addr0[1]),
@@ -234,6 +236,7 @@ module window_writer (
   sram_512x32 u_bank2 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .en0       (bank_en0[2]),
     .we0       (bank_we0[2]),
     .addr0     (bank_addr0[2]),
@@ -256,6 +259,7 @@ module window_writer (
   sram_512x32 u_bank3 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .en0       (bank_en0[3]),
     .we0       (bank_we0[3]),
     .addr0     (bank_addr0[3]),
@@ -278,6 +282,7 @@ module window_writer (
   sram_512x32 u_bank4 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .en0       (bank_en0[4]),
     .we0       (bank_we0[4]),
     .addr0     (bank_addr0[4]),
@@ -300,6 +305,7 @@ module window_writer (
   sram_512x32 u_bank5 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .en0       (bank_en0[5]),
     .we0       (bank_we0[5]),
     .addr0     (bank_addr0[5]),
@@ -322,6 +328,7 @@ module window_writer (
   sram_512x32 u_bank6 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .en0       (bank_en0[6]),
     .we0       (bank_we0[6]),
     .addr0     (bank_addr0[6]),
@@ -344,6 +351,7 @@ module window_writer (
   sram_512x32 u_bank7 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .en0       (bank_en0[7]),
     .we0       (bank_we0[7]),
     .addr0     (bank_addr0[7]),
