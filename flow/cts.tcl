@@ -4,10 +4,12 @@ source [file join [file dirname [info script]] padding.tcl]
 
 set block [ord::get_db_block]
 
-# Take the SRAM clock pins off the clock nets, so that the tree builder does not
-# give the macros a tree of their own. The post-tree step hangs them on the
-# register tree next to their faces.
-set ::sram_clock_pins {}
+# Take the clock gates of the SRAM ports off the clock nets, so that the tree
+# builder does not give the macros a tree of their own. Each port has its own gate,
+# whose output drives the macro pin alone, and the post-tree step hangs the gate on
+# the register tree next to the macro's face. A port clocked straight from a tree
+# net would be clocked in every cycle, so it stops the flow.
+set ::sram_clock_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -17,11 +19,22 @@ foreach inst [$block getInsts] {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 971 "Macro [$inst getName] has no connected $pin_name."
     }
-    lappend ::sram_clock_pins [list [$inst getName] $pin_name [[$iterm getNet] getName]]
-    $iterm disconnect
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match *dlclkp* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    set loads [llength [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
+    if {$gate eq "" || $loads != 1} {
+      utl::error FLW 972 "Macro pin [$inst getName]/$pin_name is not driven alone by a clock gate."
+    }
+    set clock_pin [$gate findITerm CLK]
+    lappend ::sram_clock_gates [list [$gate getName] [$inst getName] $pin_name [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
   }
 }
-puts "Took [llength $::sram_clock_pins] SRAM clock pins off their clock nets"
+puts "Took [llength $::sram_clock_gates] SRAM port clock gates off their clock nets"
 
 # Buffer the switching outputs that logic drives straight, such as scan_out
 # behind its test_mode gate. Port buffering in placement leaves out the nets that
@@ -94,7 +107,7 @@ foreach gate [$block getInsts] {
   }
   set gated [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $sinks] == 0} {
+  if {[llength $sinks] == 0 || [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
     continue
   }
   set groups [split_sinks $sinks]

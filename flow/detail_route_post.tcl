@@ -8,9 +8,14 @@
 # those nets are stacked and routed again too, because such a wire takes the
 # track that the pin's stack needs. From the fifth round on, the cell at each
 # pin that still has such a piece moves to a free place in another R0 row.
+set repair_report [open $::env(REPORTS_DIR)/clock_layer_repair.rpt w]
+puts $repair_report "round net"
 for {set round 1} {$round <= 7} {incr round} {
   set low [low_clock_nets]
   puts "Round $round: [llength $low] upper clock nets with met1 or met2 wire"
+  foreach net $low {
+    puts $repair_report "$round [$net getName]"
+  }
   if {[llength $low] == 0} {
     break
   }
@@ -41,3 +46,7 @@ for {set round 1} {$round <= 7} {incr round} {
 }
 set low [low_clock_nets]
 puts "Left [llength $low] upper clock nets with met1 or met2 wire"
+foreach net $low {
+  puts $repair_report "left [$net getName]"
+}
+close $repair_report

@@ -122,17 +122,20 @@ foreach item $tree {
 set aim [mean_arrival $ungated]
 puts [format "clk: %d registers on the tree itself, mean arrival %.3f ns" [llength $ungated] $aim]
 
-# Hang each SRAM clock pin through a clock buffer on the tree net that meets the
-# aim less the buffer's delay. A macro pin straight on an upper net would take
-# that net off met3 and met4 in routing. A net serves the pins of one macro
-# alone, because each buffer can bring up to a millimetre of wire, and one leaf
-# that took four buffers from two columns rose to 0.56 ns of slew.
-set macro_buffer sky130_fd_sc_hd__buf_8
-set macro_buffer_delay 0.45
+# Hang each SRAM port's clock gate, placed at its macro pin, on the tree net that
+# meets the aim less the gate's delay, so that each macro branch keeps one stage
+# and the pin arrives with the registers. A gate in front of a tree buffer would
+# add its delay to the half-cycle read paths and to the insertion delay. A macro
+# pin straight on an upper net would take that net off met3 and met4 in routing.
+# A net serves the gates of one macro alone, because each gate can bring up to a
+# millimetre of wire, and one leaf that took four buffers from two columns rose
+# to 0.56 ns of slew.
+set gate_delay 0.45
 set hung {}
 set net_macros [dict create]
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name port_name
+foreach entry $::sram_clock_gates {
+  lassign $entry gate_name inst_name pin_name port_name
+  set gate [$block findInst $gate_name]
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -144,16 +147,16 @@ foreach entry $::sram_clock_pins {
       lappend free_nets $item
     }
   }
-  lassign [nearest_arrival $free_nets [expr {$aim - $macro_buffer_delay}] $pin_x $pin_y] \
-    net cost distance
+  lassign [nearest_arrival $free_nets [expr {$aim - $gate_delay}] $pin_x $pin_y] net cost distance
   dict set net_macros [$net getId] $inst_name
-  $iterm connect $net
-  insert_buffer -load_pins [sta::db_to_sta_pin $iterm] -buffer_cell $macro_buffer \
-    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name sram_clock_buffer -net_name sram_clock
+  $gate setDoNotTouch 0
+  [$gate findITerm CLK] connect $net
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  $gate setDoNotTouch 1
   lappend hung [list $iterm [$net getName] $distance]
 }
-puts "Hung [llength $hung] SRAM clock pins on the register tree"
+puts "Hung [llength $hung] SRAM port clock gates on the register tree"
 
 # Delay the axil_clk tree at its root until one more cell would take it past the
 # mean of the clk tree. The two clocks are timed together, and a shallow axil_clk
