@@ -58,7 +58,7 @@ layout-defined:
 
 .PHONY: help
 help:
-	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check mutant-proof bench ci route gds views signoff ir-estimate"
+	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check power-breakdown mutant-proof bench ci route gds views signoff ir-estimate"
 
 # SRAM view
 # Remove the 0.04 ns slew limit on the address and mask pins, which no cell meets and
@@ -212,6 +212,16 @@ ir-estimate: $(PLACED_DEF) | layout-defined
 	IR_DEF=$(PLACED_DEF) IR_LEFS="$(FLOW_LEFS)" IR_POWER=$(IR_POWER) IR_MACRO_MW=10.0 IR_KIT_LEF=$(KIT_TECH_LEF) \
 	    IR_REPORT=$(CHECKS_DIR)/ir_estimate/placed.rpt openroad -threads 4 -exit scripts/ir_estimate.tcl \
 	    | grep "^ir_estimate: "
+
+# Power breakdown
+# Sum the workload power of the last whole sign-off run by unit and class from its
+# instance table and the routed netlist that the run exported, and fail unless the
+# sum meets the run's figure.
+POWER_BREAKDOWN_DIR := $(CURDIR)/build/power_breakdown
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_DIR)/saft $(SIGNOFF_DIR)/saft/layout/final.v --out $(POWER_BREAKDOWN_DIR)
 
 # Mutant proof
 # Prove the tracker mutant that no testbench run catches equivalent to the RTL, and show

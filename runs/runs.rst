@@ -353,3 +353,14 @@ given apart from the spare cells and their tie cells.
      - 473,500
      - 41,538 placed, 480 spare, 48 tie
      - :doc:`release-1.3.1`
+   * - power-1
+     - 2d2330f (layout of signoff-7, rebuilt byte for byte)
+     - power and drop of the routed 1.3.1 layout, summed by unit and class
+     - +0.261 (func, bist) at 10 ns, from signoff-7
+     - 0
+     - +0.120 (ff), from signoff-7
+     - none
+     - 0 (router)
+     - 473,500
+     - 41,538 placed, 480 spare, 48 tie
+     - :doc:`power-1`
