@@ -58,7 +58,7 @@ layout-defined:
 
 .PHONY: help
 help:
-	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check power-breakdown mutant-proof bench ci route gds views signoff ir-estimate"
+	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check gate-check power-breakdown mutant-proof bench ci route gds views signoff ir-estimate"
 
 # SRAM view
 # Remove the 0.04 ns slew limit on the address and mask pins, which no cell meets and
@@ -190,6 +190,24 @@ select-check: $(PLACED_NETLIST) | layout-defined
 	    || failed="$$failed placed"; \
 	if [ -n "$$failed" ]; then echo "select-check: failed:$$failed"; exit 1; fi
 
+# Macro clock gate check on the RTL, and for CI also on the placed netlist, at both
+# grades. Both runs go ahead, and the target fails at the end if either failed.
+GATE_CHECK_RUNS ?=
+GATE_CHECK = $(PYTHON) scripts/gate_check.py --exact $(addprefix --period-ns ,$(GRADE_PERIODS)) \
+    $(if $(GATE_CHECK_RUNS),--runs $(GATE_CHECK_RUNS))
+
+.PHONY: gate-check-rtl
+gate-check-rtl:
+	$(GATE_CHECK) --build $(CHECKS_DIR)/gate_rtl --report $(CHECKS_DIR)/gate_rtl/workload.txt
+
+.PHONY: gate-check
+gate-check: $(PLACED_NETLIST) | layout-defined
+	@failed=""; \
+	$(GATE_CHECK) --build $(CHECKS_DIR)/gate_rtl --report $(CHECKS_DIR)/gate_rtl/workload.txt || failed="$$failed rtl"; \
+	$(GATE_CHECK) --netlist $(PLACED_NETLIST) --build $(CHECKS_DIR)/gate_placed \
+	    --report $(CHECKS_DIR)/gate_placed/workload.txt || failed="$$failed placed"; \
+	if [ -n "$$failed" ]; then echo "gate-check: failed:$$failed"; exit 1; fi
+
 .PHONY: scan-shift
 scan-shift: $(PLACED_NETLIST) | layout-defined
 	$(PYTHON) scripts/scan_shift.py --netlist $(PLACED_NETLIST) --report $(FLOW_BUILD)/reports/scan_chains.rpt \
@@ -244,6 +262,7 @@ ci:
 	$(MAKE) scan-shift
 	$(MAKE) rules-placed
 	$(MAKE) select-check
+	$(MAKE) gate-check
 
 # Routing
 # Check the routed layout at the slow corner under every sign-off mode. Each run fails
@@ -412,6 +431,8 @@ signoff: $(SYNTH_NETLIST) $(PLACED_DEF) $(ROUTED_GDS) $(ROUTED_DEF)
 	    || failed="$$failed xcheck"; \
 	$(PYTHON) scripts/select_check.py --self-test $(addprefix --period-ns ,$(GRADE_PERIODS)) --netlist $(ROUTED_NETLIST) --build $(SIGNOFF_CHECKS_DIR)/select_check \
 	    || failed="$$failed select_check"; \
+	$(GATE_CHECK) --netlist $(ROUTED_NETLIST) --build $(SIGNOFF_CHECKS_DIR)/gate_check \
+	    --report $(SIGNOFF_CHECKS_DIR)/gate_check/workload.txt || failed="$$failed gate_check"; \
 	for period in $(GRADE_PERIODS); do \
 	    SAFT_CORE_PERIOD_NS=$$period SELECT_DEF=$(ROUTED_DEF) SELECT_SPEF_SLOW=$(FINAL_DIR)/saft_slow.spef \
 	        SELECT_SPEF_FAST=$(FINAL_DIR)/saft_fast.spef SELECT_SRAM_LEF=$(FLOW_SRAM_LEF) SELECT_SRAM_LIB=$(SRAM_LIB) \

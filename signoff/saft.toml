@@ -87,10 +87,23 @@ names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ara
 reason = "registers are word aligned and a sample is 12 bits wide, as the interface specifies"
 
 # Hold the block to its share of the static drop. The chip's grid up to the block's
-# pins adds its own drop, so it takes the other 0.5% of the 2% limit.
+# pins adds its own drop, so it takes the other 0.5% of the 2% limit. Version 1.4
+# keeps 0.1% of that share in hand, because 1.3.1 met it by under 1 mV.
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.5
+max = 1.40
+
+# Version 1.4 takes at least 10% off the 223.6 mW that 1.3.1 draws on the workload
+# at 100 MHz, so that the chip's grid up to the block's pins carries less current.
+[[goal]]
+figure = "power_mw"
+max = 200.0
+
+# The power work may add clock gates and enables, but no more than 2% of the
+# 473,500 um2 of standard cells that 1.3.1 places.
+[[goal]]
+figure = "cell_area_um2"
+max = 482970.0
 
 # The 100 MHz grade
 [[goal]]
@@ -125,3 +138,16 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/held_axil_reset_clears.patch"
 fails = "bench"
+
+# Faults in the macro port clock gates, each of which the gate check must catch
+[[fault]]
+name = "macro_gate_bist_dropped"
+patch = "tests/cases/faults/macro_gate_bist_dropped.patch"
+command = "make gate-check-rtl GATE_CHECK_RUNS=workload,bist_traffic GRADE_PERIODS=10.0"
+says = "accesses without a clock edge"
+
+[[fault]]
+name = "macro_gate_bypassed"
+patch = "tests/cases/faults/macro_gate_bypassed.patch"
+command = "make gate-check-rtl GATE_CHECK_RUNS=workload,bist_traffic GRADE_PERIODS=10.0"
+says = "clock edges without an access"
