@@ -249,12 +249,103 @@ foreach name $spare_flops {
 puts [format "clock_report: %d spare groups, farthest %.1f um from an ungated leaf net of clk, limit %.0f um" \
   [llength $spare_flops] $spare_worst $spare_limit]
 
+# Compare each macro clock pin with the ungated registers
+# Each pin must hang alone behind a clock gate of its own, which stands in the place
+# of a tree buffer, and arrive within 0.5 ns of the mean of the registers on the
+# ungated leaf nets, the spread that sign-off allows port registers beside macros.
+# Lower CLOCK_MACRO_SPREAD_NS to see the check fail.
+set macro_spread [setting CLOCK_MACRO_SPREAD_NS 0.5]
+set leaf_names [dict create]
+foreach net $leaf_nets {
+  dict set leaf_names [$net getName] 1
+}
+set ungated_total 0.0
+set ungated_count 0
+foreach pin [all_registers -rise_clock clk -clock_pins] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || ![dict exists $leaf_names [get_full_name $net]]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    set ungated_total [expr {$ungated_total + $arrival}]
+    incr ungated_count
+  }
+}
+set macro_lines [list "macro pin  gate  arrival_ns  ungated_mean_ns  difference_ns  limit_ns"]
+if {$ungated_count == 0} {
+  puts "clock_report: FAIL no ungated register of clk to compare the macro pins with"
+  incr failed
+} else {
+  set ungated_mean [expr {$ungated_total / $ungated_count}]
+  set macro_worst 0.0
+  set macro_pins 0
+  set gated_pins 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin_name {clk0 clk1} {
+      incr macro_pins
+      set iterm [$inst findITerm $pin_name]
+      set net [$iterm getNet]
+      set gate ""
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [string match *dlclkp* [[[$other getInst] getMaster] getName]]} {
+            set gate [[$other getInst] getName]
+          }
+          if {[$other isInputSignal]} {
+            incr loads
+          }
+        }
+      }
+      set name "[$inst getName]/$pin_name"
+      if {$gate eq "" || $loads != 1} {
+        puts "clock_report: FAIL $name is not driven alone by a clock gate"
+        lappend macro_lines "$name  none  -  -  -  -"
+        incr failed
+        continue
+      }
+      incr gated_pins
+      set arrival ""
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin lib_pin_name] eq $pin_name} {
+          set arrival [get_property $pin arrival_max_rise]
+        }
+      }
+      if {![string is double -strict $arrival]} {
+        puts "clock_report: FAIL $name has no clock arrival"
+        incr failed
+        continue
+      }
+      set difference [expr {$arrival - $ungated_mean}]
+      set macro_worst [expr {max($macro_worst, abs($difference))}]
+      lappend macro_lines [format "%s  %s  %.3f  %.3f  %+.3f  %.2f" $name $gate $arrival $ungated_mean \
+        $difference $macro_spread]
+      if {abs($difference) > $macro_spread} {
+        puts [format "clock_report: FAIL %s arrives %+.3f ns from the ungated mean, beyond %.2f ns" $name \
+          $difference $macro_spread]
+        incr failed
+      } else {
+        incr passed
+      }
+    }
+  }
+  puts [format "clock_report: %d of %d macro clock pins behind a gate of their own, at most %.3f ns from the\
+    ungated mean of %.3f ns over %d registers, limit %.2f ns" $gated_pins $macro_pins $macro_worst $ungated_mean \
+    $ungated_count $macro_spread]
+}
+
 # Write the tables
 file mkdir [file dirname $report_file]
 set handle [open $report_file w]
 puts $handle [join $lines "\n"]
 puts $handle ""
 puts $handle [join $spare_lines "\n"]
+puts $handle ""
+puts $handle [join $macro_lines "\n"]
 close $handle
 puts "clock_report: table in $report_file"
 finish $passed $failed

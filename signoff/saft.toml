@@ -139,6 +139,12 @@ fails = "bench"
 patch = "tests/cases/faults/held_axil_reset_clears.patch"
 fails = "bench"
 
+# Keep 30 ps of the 150 ps clock-pin slew for a spare flop that a metal-only change
+# hangs on a gate copy's group of 8 registers, which adds about 11 ps a register
+[[goal]]
+figure = "clock_slew_ps"
+max = 120.0
+
 # Faults in the macro port clock gates, each of which the gate check must catch
 [[fault]]
 name = "macro_gate_bist_dropped"
