@@ -37,3 +37,11 @@ export MUTANT_EQUIVALENCE = tools/mutant_eqcheck.sh
 # scripts name no tool. {files} is a file list and {top} the top module.
 export SIM_RUN = poppy sim --threads 4 --seed 1 -f {files} --top {top}
 export SIM_GATE_OPTIONS = -nospecify
+
+# Activity for the power estimate
+# scripts/workload_activity.py adds these to SIM_RUN. {activity} is the SAIF file,
+# {scope} the instance to record and {from_ps} the start of the window. The SRAM model
+# runs in two states from 0, as the sign-off's workload run does, so that its unknown
+# read data after each clock edge counts as toggles and not as time unknown.
+export SIM_ACTIVITY = --activity {activity} --activity-scope {scope} --activity-from {from_ps} \
+    --two-state=0 --two-state-module sky130_sram_2kbyte_1rw1r_32x512_8
