@@ -58,7 +58,7 @@ layout-defined:
 
 .PHONY: help
 help:
-	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check gate-check power-breakdown mutant-proof bench ci route gds views signoff ir-estimate"
+	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check gate-check power-estimate power-breakdown mutant-proof bench ci route gds views signoff ir-estimate"
 
 # SRAM view
 # Remove the 0.04 ns slew limit on the address and mask pins, which no cell meets and
@@ -229,6 +229,30 @@ KIT_TECH_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc
 ir-estimate: $(PLACED_DEF) | layout-defined
 	IR_DEF=$(PLACED_DEF) IR_LEFS="$(FLOW_LEFS)" IR_POWER=$(IR_POWER) IR_MACRO_MW=10.0 IR_KIT_LEF=$(KIT_TECH_LEF) \
 	    IR_REPORT=$(CHECKS_DIR)/ir_estimate/placed.rpt openroad -threads 4 -exit scripts/ir_estimate.tcl \
+	    | grep "^ir_estimate: "
+
+# Power estimate before routing
+# Run the workload on the netlist of the clock-tree database, or of the global route
+# with STAGE=grt, and estimate the power at the typical corner with the macro power
+# that the locked limits add. Then estimate the drop from that power. Cells that later
+# stages add draw nothing here. Only sign-off judges either figure.
+SIGNOFF_MACRO_MW := $(shell sed -n 's/^macro_mw\.[A-Za-z0-9_]* *= *//p' signoff/saft.limits.toml)
+TYPICAL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+    $(FLOW_BUILD)/macro/$(SRAM_NAME)_TT_1p8V_25C.lib
+
+.PHONY: power-estimate
+power-estimate: $(ESTIMATE_DEF) | layout-defined
+	@test -n "$(SIGNOFF_MACRO_MW)" || { echo "power-estimate: no macro_mw in signoff/saft.limits.toml"; exit 1; }
+	$(PYTHON) scripts/workload_activity.py --netlist $(ESTIMATE_NETLIST) --saif $(ESTIMATE_DIR)/workload.saif \
+	    --period-ns $(SAFT_CORE_PERIOD_NS) --build $(ESTIMATE_DIR)/simulation
+	$(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/power_estimate.tcl RUN_LOG_NAME_STEM=7_power_$(STAGE) \
+	    POWER_DB=$(ESTIMATE_DB).odb POWER_PARASITICS=$(if $(filter grt,$(STAGE)),global_routing,placement) \
+	    POWER_SDC=$(CURDIR)/constraints/func.sdc POWER_LIBS="$(TYPICAL_LIBS)" \
+	    POWER_SAIF=$(ESTIMATE_DIR)/workload.saif POWER_SCOPE=saft_tb/dut POWER_MACRO_MW=$(SIGNOFF_MACRO_MW) \
+	    POWER_REPORT=$(ESTIMATE_DIR)/power.rpt POWER_INSTANCES=$(ESTIMATE_DIR)/instances.tsv run \
+	    | grep "^power_estimate: \|ERROR"
+	IR_DEF=$(ESTIMATE_DEF) IR_LEFS="$(FLOW_LEFS)" IR_POWER=$(ESTIMATE_DIR)/instances.tsv IR_MACRO_MW=$(SIGNOFF_MACRO_MW) \
+	    IR_KIT_LEF=$(KIT_TECH_LEF) IR_REPORT=$(ESTIMATE_DIR)/ir.rpt openroad -threads 4 -exit scripts/ir_estimate.tcl \
 	    | grep "^ir_estimate: "
 
 # Power breakdown

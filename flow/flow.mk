@@ -40,7 +40,7 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(addprefix $(FLOW_SCRIPTS)/, paddin
 VIEW_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, placed_views.tcl placed_timing.tcl layout_image.tcl)
 CTS_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, cts.tcl post_cts.tcl clock_align.tcl clock_nets.tcl padding.tcl) \
   $(FLOW_TOOL_FILES)
-GRT_INPUTS = $(FLOW_STAMPS)/cts.sha $(addprefix $(FLOW_SCRIPTS)/, global_route.tcl antenna.tcl)
+GRT_INPUTS = $(FLOW_STAMPS)/cts.sha $(addprefix $(FLOW_SCRIPTS)/, global_route.tcl global_route_post.tcl antenna.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt.sha $(addprefix $(FLOW_SCRIPTS)/, detail_route.tcl detail_route_post.tcl \
   clock_nets.tcl clock_stacks.tcl) $(FLOW_TOOL_FILES)
 FINAL_INPUTS = $(FLOW_STAMPS)/route.sha $(addprefix $(FLOW_SCRIPTS)/, final.tcl extract.tcl final_timing.tcl \
@@ -128,6 +128,22 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha | $(FLOW_RESULTS)/3_place.odb
 # Global route, repair on its parasitics and antenna repair
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha | $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
+
+# Clock-tree or global-route views
+# Write the DEF and netlist of the database that STAGE names (cts or grt) for the
+# estimates before routing. The simulator and the drop analysis take these, because
+# they cannot read the router's database.
+STAGE ?= cts
+ESTIMATE_DB = $(if $(filter grt,$(STAGE)),5_1_grt,4_cts)
+ESTIMATE_DIR = $(FLOW_BUILD)/estimate/$(STAGE)
+ESTIMATE_DEF = $(ESTIMATE_DIR)/saft.def
+ESTIMATE_NETLIST = $(ESTIMATE_DIR)/saft.v
+$(ESTIMATE_DEF): $(FLOW_RESULTS)/$(ESTIMATE_DB).odb
+	@test "$(STAGE)" = cts -o "$(STAGE)" = grt || { echo "STAGE is cts or grt, not $(STAGE)"; exit 1; }
+	@mkdir -p $(ESTIMATE_DIR)
+	$(ORFS) $(ESTIMATE_DB).odb.def $(ESTIMATE_DB).odb.v
+	mv $(FLOW_RESULTS)/$(ESTIMATE_DB).odb.v $(ESTIMATE_NETLIST)
+	mv $(FLOW_RESULTS)/$(ESTIMATE_DB).odb.def $@
 
 # Decap, detailed route and filler cells
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/5_1_grt.odb
