@@ -1,22 +1,63 @@
 # Straight via stacks at upper clock pins
 
-# The router may enter a pin off the met2 tracks, or step to another met3 track
-# where the one over the pin is taken, and either way leaves a piece of met1 or
-# met2 on the net. Before routing, give every pin of a clock net above the last
-# buffer level a via stack from the pin straight up to met3, at a point on a met2
-# track and on a moved met3 track inside the pin. The router keeps such wires
-# where it can and joins them on met3 and met4.
+# Before routing, give every pin of a clock net above the last buffer level a via
+# stack from the pin straight up to met3, at a point on a met2 track and on a
+# moved met3 track inside the pin. The stacks are fixed wire, which the router
+# joins on met3 and met4 as it stands. A stack left as routed wire was taken up
+# where the router counted a violation at it or wanted its place for another
+# net, and the router then entered the pin at a point of its own with a met2 jog
+# to another met3 track.
 
 set tech [[ord::get_db] getTech]
 set ::stub_layers [list [$tech findLayer li1] [$tech findLayer met1]]
 set ::stub_vias [list [$tech findVia L1M1_PR] [$tech findVia M1M2_PR] [$tech findVia M2M3_PR]]
 
-# Access points of a pin, nearest its centre first: a contact on li1 or a via on
-# met1 that fits inside the pin's shape, at x = 0.23 + 0.46 i and y = 0.51 + 0.68 j um
+# Tell whether a box lies wholly inside the union of some boxes
+proc covered {boxes x0 y0 x1 y1} {
+  set xs [list $x0 $x1]
+  set ys [list $y0 $y1]
+  set clipped {}
+  foreach box $boxes {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    set left [expr {max($box_x0, $x0)}]
+    set bottom [expr {max($box_y0, $y0)}]
+    set right [expr {min($box_x1, $x1)}]
+    set top [expr {min($box_y1, $y1)}]
+    if {$left < $right && $bottom < $top} {
+      lappend clipped [list $left $bottom $right $top]
+      lappend xs $left $right
+      lappend ys $bottom $top
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set x [expr {([lindex $xs $i-1] + [lindex $xs $i]) / 2.0}]
+    for {set j 1} {$j < [llength $ys]} {incr j} {
+      set y [expr {([lindex $ys $j-1] + [lindex $ys $j]) / 2.0}]
+      set inside 0
+      foreach box $clipped {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Access points of a pin at x = 0.23 + 0.46 i and y = 0.51 + 0.68 j um, nearest its
+# centre first. A pin with met1 takes a via whose cut lies inside that met1. A
+# contact there would overlap the cell's own contact off its centre, a cut short
+# (CLK of sdlclkp_4), or close a loop through the pin's li1 and met1 (A of
+# clkinv_16). A pin of li1 alone takes a contact inside its li1.
 proc stack_points {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set half_contact [expr {round(0.085 * $dbu)}]
-  set half_cut [expr {round(0.075 * $dbu)}]
   set x_step [expr {round(0.46 * $dbu)}]
   set x_offset [expr {round(0.23 * $dbu)}]
   set y_step [expr {round(0.68 * $dbu)}]
@@ -29,70 +70,81 @@ proc stack_points {iterm} {
   set box [$iterm getBBox]
   set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set points {}
+
+  set shapes {li1 {} met1 {}}
   foreach mpin [[$iterm getMTerm] getMPins] {
     foreach geometry [$mpin getGeometry] {
       set layer [[$geometry getTechLayer] getName]
-      if {$layer ni {li1 met1}} {
-        continue
+      if {$layer in {li1 met1}} {
+        set rect [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+        $transform apply $rect
+        dict lappend shapes $layer [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
       }
-      set rect [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
-      $transform apply $rect
-      set margin [expr {$layer eq "li1" ? $half_contact : $half_cut}]
-      set first_y [expr {int(ceil(double([$rect yMin] + $margin - $y_offset) / $y_step))}]
-      set first_x [expr {int(ceil(double([$rect xMin] + $margin - $x_offset) / $x_step))}]
-      for {set j $first_y} {$y_offset + $y_step * $j + $margin <= [$rect yMax]} {incr j} {
-        set y [expr {$y_offset + $y_step * $j}]
-        for {set i $first_x} {$x_offset + $x_step * $i + $margin <= [$rect xMax]} {incr i} {
-          set x [expr {$x_offset + $x_step * $i}]
-          lappend points [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $layer $x $y]
+    }
+  }
+  set layer [expr {[llength [dict get $shapes met1]] > 0 ? "met1" : "li1"}]
+  set boxes [dict get $shapes $layer]
+  set half [expr {round(($layer eq "met1" ? 0.075 : 0.085) * $dbu)}]
+
+  set points {}
+  foreach rect $boxes {
+    lassign $rect x0 y0 x1 y1
+    set first_x [expr {int(floor(double($x0 - $half - $x_offset) / $x_step)) + 1}]
+    set first_y [expr {int(floor(double($y0 - $half - $y_offset) / $y_step)) + 1}]
+    for {set j $first_y} {$y_offset + $y_step * $j - $half < $y1} {incr j} {
+      set y [expr {$y_offset + $y_step * $j}]
+      for {set i $first_x} {$x_offset + $x_step * $i - $half < $x1} {incr i} {
+        set x [expr {$x_offset + $x_step * $i}]
+        if {[covered $boxes [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]} {
+          dict set points "$x $y" [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $layer $x $y]
         }
       }
     }
   }
-  return [lsort -integer -index 0 $points]
+  return [lsort -integer -index 0 [dict values $points]]
 }
 
-# Replace a net's wire by a stack at each pin, taking the access point of rank
-# choice where a pin has several. With fixed_outputs the stack at the driver is
-# fixed, so that the router must join it as it stands.
-proc stack_net {net choice {fixed_outputs 0}} {
+# Replace a net's wire by a fixed stack at each pin, taking the access point of
+# rank choice where a pin has several. Return the pins stacked and those left.
+proc stack_net {net choice} {
   lassign $::stub_layers li1 met1
   lassign $::stub_vias contact via1 via2
   set stacks {}
+  set missing 0
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
     set points [stack_points $iterm]
-    if {[llength $points] > 0} {
-      set type [expr {$fixed_outputs && [$iterm isOutputSignal] ? "FIXED" : "ROUTED"}]
-      lappend stacks [concat [lindex $points [expr {$choice % [llength $points]}]] $type]
+    if {[llength $points] == 0} {
+      incr missing
+      continue
     }
-  }
-  if {[llength $stacks] == 0} {
-    return 0
+    lappend stacks [lindex $points [expr {$choice % [llength $points]}]]
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  if {[llength $stacks] == 0} {
+    return [list 0 $missing]
+  }
   set encoder [odb::dbWireEncoder]
   $encoder begin [odb::dbWire_create $net]
   foreach stack $stacks {
-    lassign $stack distance layer x y type
+    lassign $stack distance layer x y
     if {$layer eq "li1"} {
-      $encoder newPath $li1 $type
+      $encoder newPath $li1 FIXED
       $encoder addPoint $x $y
       $encoder addTechVia $contact
     } else {
-      $encoder newPath $met1 $type
+      $encoder newPath $met1 FIXED
       $encoder addPoint $x $y
     }
     $encoder addTechVia $via1
     $encoder addTechVia $via2
   }
   $encoder end
-  return [llength $stacks]
+  return [list [llength $stacks] $missing]
 }
 
 # Boxes of a net's wire on the given layers, vias left out
@@ -130,135 +182,13 @@ proc low_clock_nets {} {
   return $found
 }
 
-# Upper clock nets other than the given ones whose met3 wire passes over one of
-# their pins, where it takes the track that a stack there needs
-proc crossing_clock_nets {nets} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set margin [expr {round(0.5 * $dbu)}]
-  set boxes {}
-  set own {}
-  foreach net $nets {
-    dict set own [$net getId] 1
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-  }
-  set found {}
-  foreach net [upper_clock_nets {clk axil_clk}] {
-    if {[dict exists $own [$net getId]] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set crossing 0
-    foreach wire [wire_boxes $net met3] {
-      lassign $wire wire_x0 wire_y0 wire_x1 wire_y1
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$wire_x0 < $x1 && $wire_x1 > $x0 && $wire_y0 < $y1 && $wire_y1 > $y0} {
-          set crossing 1
-        }
-      }
-    }
-    if {$crossing} {
-      lappend found $net
-    }
-  }
-  return $found
-}
-
-# Cells whose pin on a net lies nearest that net's met1 or met2 wire
-proc cells_at_low_wire {net} {
-  set cells {}
-  foreach wire [wire_boxes $net {met1 met2}] {
-    lassign $wire wire_x0 wire_y0 wire_x1 wire_y1
-    set best ""
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      set distance [expr {max([$box xMin] - $wire_x1, $wire_x0 - [$box xMax], 0) + \
-        max([$box yMin] - $wire_y1, $wire_y0 - [$box yMax], 0)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance [$iterm getInst]]
-      }
-    }
-    if {$best ne ""} {
-      dict set cells [[lindex $best 1] getName] [lindex $best 1]
-    }
-  }
-  return [dict values $cells]
-}
-
-# Move a fixed cell to the nearest place in another R0 row that holds nothing but
-# decap cells, two sites clear of its neighbours, take the decap cells out there,
-# and take the wires off every net on the cell so that they are routed again
-proc move_to_free_row {inst} {
-  set block [ord::get_db_block]
-  set site [[lindex [$block getRows] 0] getSite]
-  set site_width [$site getWidth]
-  set row_height [$site getHeight]
-  set core_y [[$block getCoreArea] yMin]
-  set width [[$inst getMaster] getWidth]
-  lassign [$inst getLocation] x y
-  set row [expr {($y - $core_y) / $row_height}]
-  foreach step {2 -2 4 -4 6 -6 8 -8 10 -10 12 -12 14 -14 16 -16} {
-    set row_y [expr {$core_y + ($row + $step) * $row_height}]
-    foreach shift {0 4 -4 8 -8 12 -12 16 -16 24 -24 32 -32 40 -40} {
-      set left [expr {$x + $shift * $site_width}]
-      set right [expr {$left + $width}]
-      set x0 [expr {$left - 2 * $site_width}]
-      set x1 [expr {$right + 2 * $site_width}]
-      set inside 0
-      foreach row_object [$block getRows] {
-        set box [$row_object getBBox]
-        if {[$box yMin] == $row_y && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
-          set inside 1
-        }
-      }
-      if {!$inside} {
-        continue
-      }
-      set decaps {}
-      set clear 1
-      foreach other [$block getInsts] {
-        set box [$other getBBox]
-        if {$other eq $inst || [$box xMin] >= $x1 || [$box xMax] <= $x0 || \
-          [$box yMin] >= $row_y + $row_height || [$box yMax] <= $row_y} {
-          continue
-        }
-        if {[string match *decap* [[$other getMaster] getName]] && [$other getPlacementStatus] ne "FIXED"} {
-          lappend decaps $other
-        } else {
-          set clear 0
-          break
-        }
-      }
-      if {!$clear} {
-        continue
-      }
-      foreach decap $decaps {
-        odb::dbInst_destroy $decap
-      }
-      set status [$inst getPlacementStatus]
-      $inst setPlacementStatus PLACED
-      $inst setOrient R0
-      $inst setLocation $left $row_y
-      $inst setPlacementStatus $status
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      return 1
-    }
-  }
-  return 0
-}
-
 # Stack every pin of the upper clock nets
 set stacked 0
+set missing 0
 set nets [upper_clock_nets {clk axil_clk}]
 foreach net $nets {
-  incr stacked [stack_net $net 0]
+  lassign [stack_net $net 0] done left
+  incr stacked $done
+  incr missing $left
 }
-puts "Stacked vias at $stacked pins of [llength $nets] upper clock nets"
+puts "Stacked vias at $stacked pins of [llength $nets] upper clock nets, $missing pins without an access point"

@@ -20,5 +20,5 @@ global_connect
 source [file join [file dirname [info script]] clock_nets.tcl]
 source $::env(DETAIL_ROUTE_TOOL_TCL)
 
-# Give the upper clock pins straight via stacks to met3
+# Give the upper clock pins fixed via stacks to met3
 source [file join [file dirname [info script]] clock_stacks.tcl]
