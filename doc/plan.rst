@@ -625,16 +625,25 @@ cell would take its mean latency past that of ``clk``, because the clocks are
 timed together and a shallow ``axil_clk`` tree would need about 1.7 ns of hold
 buffering on the crossing at the slow corner.
 
-Macro clock pins. They are taken off before the tree is built and hung
-afterwards, each through a buf_8, on the tree net whose arrival comes nearest
-the registers' mean less the buffer's delay, counting 0.3 ns a millimetre of
-the way to it. A tree net takes the pins of one macro at most, because a leaf
-that took the buffers of both capture macros rose to 0.56 ns of slew.
+Macro clock pins. Each port of each macro has its own clock gate, an
+sdlclkp_4 inside ``sram_512x32`` whose output drives the macro pin alone (see
+Power). The gates, not the pins, are taken off the clock net before the tree is
+built, and afterwards each gate is placed at its macro pin and hung on the tree
+net whose arrival comes nearest the registers' mean less the gate's delay
+(0.45 ns), counting 0.3 ns a millimetre of the way to it. Each macro branch
+therefore keeps one stage, as the buf_8 of version 1.3.1 gave it, and the pin
+arrives with the registers. A gate in front of such a buffer would have added
+0.35 to 0.5 ns to the insertion delay and to the half-cycle read paths. A tree
+net takes the gates of one macro at most, because a leaf that took the
+buffers of both capture macros rose to 0.56 ns of slew. The tree step stops
+where a macro pin is not driven alone by a gate, and the clock report fails
+a routed layout where a pin is not, or where a pin arrives more than 0.5 ns
+from the mean of the ungated registers.
 
 The expected insertion delay at the slow corner, with the 5% late derate, is
 the sum of the stages of the latest path. The tree builder keeps every path
 below the root at an even number of inverters, so that every sink sees the
-clock unturned, and the macro buffers are hung only on nets that carry it
+clock unturned, and the macro gates are hung only on nets that carry it
 unturned. In run route-5 the latest sink of ``clk`` is an ungated capture
 register in the middle channel between C0 and C1, 1.0 mm west of the root:
 
@@ -669,18 +678,17 @@ sign-off (run signoff-3), which allows 150 ps.
 
 Tree nets above the last buffer level are routed on met3 and met4 only.
 After timing repair every cell with a pin on such a net (the tree's
-inverters, the gates, the macro buffers and the delay cells of ``axil_clk``,
+inverters, the gates, the macro port gates and the delay cells of ``axil_clk``,
 1,281 cells in run route-5) is moved into the nearest R0 row with two free
 sites on each side and fixed there, where its input pin meets a moved met3
 track (see Floorplan). Before detailed routing each pin of those nets gets a
-via stack from the pin straight up to met3, at a point inside the pin on a
-met2 track and a moved met3 track, and the router joins the stacks on met3
-and met4. Where the router moves a stack to make way, the net is stacked and
-routed again, up to seven rounds. From the third round the driver's stack is
-fixed and any other upper clock net that runs over a pin of the net on met3
-is routed again with it, and from the fifth round a cell whose pin still has
-a step moves to the nearest place in another R0 row that holds only decap
-cells.
+fixed via stack from the pin straight up to met3, at a point on a met2 track
+and a moved met3 track, with a via on the pin's met1 where it has met1 and a
+contact inside its li1 otherwise. The router joins the stacks on met3 and
+met4. A net that still has met1 or met2 wire is taken up, stacked on the next
+access point and routed again, for up to four rounds, and
+``reports/clock_layer_repair.rpt`` names each net that a round took up
+(run rule-2).
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~

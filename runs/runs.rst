@@ -364,3 +364,14 @@ given apart from the spare cells and their tie cells.
      - 473,500
      - 41,538 placed, 480 spare, 48 tie
      - :doc:`power-1`
+   * - rule-2
+     - 98012f6
+     - detailed route, clock-layer repair
+     - +0.267 (func, bist) at 10 ns
+     - 0
+     - +0.110 (ff)
+     - none
+     - 0 (router)
+     - not recorded
+     - not recorded
+     - :doc:`rule-2`
