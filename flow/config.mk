@@ -71,7 +71,7 @@ export HOLD_SLACK_MARGIN = 0.15
 # Global route
 # Antennas are repaired in the post-route hook, with a margin on the ratios.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antenna.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed route

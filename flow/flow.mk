@@ -40,7 +40,7 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(addprefix $(FLOW_SCRIPTS)/, paddin
 VIEW_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, placed_views.tcl placed_timing.tcl layout_image.tcl)
 CTS_INPUTS = $(FLOW_STAMPS)/place.sha $(addprefix $(FLOW_SCRIPTS)/, cts.tcl post_cts.tcl clock_align.tcl clock_nets.tcl padding.tcl) \
   $(FLOW_TOOL_FILES)
-GRT_INPUTS = $(FLOW_STAMPS)/cts.sha $(addprefix $(FLOW_SCRIPTS)/, global_route.tcl global_route_post.tcl antenna.tcl)
+GRT_INPUTS = $(FLOW_STAMPS)/cts.sha $(addprefix $(FLOW_SCRIPTS)/, global_route.tcl global_route_post.tcl downsize.tcl antenna.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt.sha $(addprefix $(FLOW_SCRIPTS)/, detail_route.tcl detail_route_post.tcl \
   clock_nets.tcl clock_stacks.tcl) $(FLOW_TOOL_FILES)
 FINAL_INPUTS = $(FLOW_STAMPS)/route.sha $(addprefix $(FLOW_SCRIPTS)/, final.tcl extract.tcl final_timing.tcl \
