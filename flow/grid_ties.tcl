@@ -14,9 +14,9 @@ set reserved_step [expr {4 * ([lindex $tracks 1] - [lindex $tracks 0])}]
 set width $grid_width
 
 # Place ties in free strap places of each period, counted in reserved-track steps
-# east of each grid strap. vccd1 takes two, because its macro bars are the inner
-# ones, which only met5 reaches.
-set shifts [dict create vccd1 {2 3} vssd1 {6}]
+# east of each grid strap, one for each net. With the macro port clock gates a
+# second vccd1 tie lowered the drop by about 1 mV and took 6% of the met4 capacity.
+set shifts [dict create vccd1 {2} vssd1 {6}]
 
 # Find where a tie may not go: the macros and the keep-out, with the rows' halo
 set macros {}
