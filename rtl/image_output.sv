@@ -3,6 +3,7 @@
 module image_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // engine
   input  logic        pixel_issue,
@@ -127,10 +128,22 @@ module image_output (
   end
 
   // Keep the encoder position of the two newest columns
-  always_ff @(posedge clk) begin
-    if (push && column_fill == 8'd0) begin
-      tag_tuser[column_tag] <= column_tuser;
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_tag
+    logic        tag_clk;
+    logic [15:0] tuser;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (push && column_fill == 8'd0 && column_tag == 1'(slot)),
+      .test_enable(scan_en),
+      .gclk       (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tuser <= column_tuser;
     end
+
+    assign tag_tuser[slot] = tuser;
   end
 
   // Bypass an empty FIFO into the output buffer
@@ -167,12 +180,29 @@ module image_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_write) begin
-      fifo_data[write_pointer] <= push_data;
-      fifo_last[write_pointer] <= push_last;
-      fifo_tag[write_pointer] <= column_tag;
+  // Write each entry behind its own gate
+  for (genvar entry = 0; entry < 16; entry++) begin : gen_fifo
+    logic        entry_clk;
+    logic [23:0] data;
+    logic        last;
+    logic        tag;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (fifo_write && write_pointer == 4'(entry)),
+      .test_enable(scan_en),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= push_data;
+      last <= push_last;
+      tag <= column_tag;
     end
+
+    assign fifo_data[entry] = data;
+    assign fifo_last[entry] = last;
+    assign fifo_tag[entry] = tag;
   end
 
   // Load the output buffer

@@ -369,6 +369,7 @@ module saft #(
   image_output u_output (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .pixel_issue       (pixel_issue),
     .pixel_valid       (pixel_valid),
     .pixel_data        (pixel_data),
