@@ -3,6 +3,7 @@
 module axis_ingest (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // sample stream
   input  logic [15:0] s_axis_tdata,
@@ -58,6 +59,11 @@ module axis_ingest (
   logic                 pop;
   logic                 pop_skid;
   logic                 push;
+  logic                 head_from_pin;
+  logic                 head_load;
+  logic                 tail_load;
+  logic                 head_clk;
+  logic                 tail_clk;
 
   logic [3:0]           unused_tdata;
 
@@ -168,15 +174,30 @@ module axis_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push && (skid_count == 2'd0 || (skid_count == 2'd1 && pop_skid))) begin
-      skid_head <= pin_beat;
-    end else if (pop_skid) begin
-      skid_head <= skid_tail;
-    end
-    if (push && skid_count == 2'd1 && !pop_skid) begin
-      skid_tail <= pin_beat;
-    end
+  assign head_from_pin = push && (skid_count == 2'd0 || (skid_count == 2'd1 && pop_skid));
+  assign head_load = head_from_pin || pop_skid;
+  assign tail_load = push && skid_count == 2'd1 && !pop_skid;
+
+  clock_gate u_gate_head (
+    .clk        (clk),
+    .enable     (head_load),
+    .test_enable(scan_en),
+    .gclk       (head_clk)
+  );
+
+  clock_gate u_gate_tail (
+    .clk        (clk),
+    .enable     (tail_load),
+    .test_enable(scan_en),
+    .gclk       (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    skid_head <= head_from_pin ? pin_beat : skid_tail;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    skid_tail <= pin_beat;
   end
 
   // Drive the ready from a register

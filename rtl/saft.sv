@@ -181,6 +181,7 @@ module saft #(
   axis_ingest u_ingest (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tuser    (s_axis_tuser),
     .s_axis_tvalid   (s_axis_tvalid),
