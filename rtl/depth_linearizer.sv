@@ -70,6 +70,9 @@ module depth_linearizer (
   logic [29:0]                  step_addend;
   logic [7:0]                   depth;
   logic                         issue_head;
+  logic                         step_sums;
+  logic                         stride_load;
+  logic                         stride_clk;
 
   logic                         pipe_clk;
   logic                         pipe_enable;
@@ -199,17 +202,31 @@ module depth_linearizer (
 
   assign issue_head = state == RUN && advance;
 
+  // Stop stepping at depth 255, so that the root pipeline takes the same
+  // radicand again while it drains and holds still.
+  assign step_sums = setup_iterate || (issue_head && depth != 8'd255);
+  assign stride_load = state == SETUP && setup_count[4];
+
   always_ff @(posedge clk) begin
     if (start) begin
       square_sum <= 37'd0;
       square_step <= 30'd0;
-    end else if (setup_iterate || issue_head) begin
+    end else if (step_sums) begin
       square_sum <= sum_base + sum_addend;
       square_step <= step_base + step_addend;
     end
-    if (state == SETUP && setup_count[4]) begin
-      square_stride <= {square_step[19:0], 1'b0};
-    end
+  end
+
+  // Keep the stride from the end of the setup
+  clock_gate u_gate_stride (
+    .clk        (clk),
+    .enable     (stride_load),
+    .test_enable(scan_en),
+    .gclk       (stride_clk)
+  );
+
+  always_ff @(posedge stride_clk) begin
+    square_stride <= {square_step[19:0], 1'b0};
   end
 
   // Hold or advance the address pipeline
@@ -284,10 +301,18 @@ module depth_linearizer (
     end
   end
 
+  // Carry the half and fraction with each read
+  // These load only with a read, as the read data does, so the blend stage,
+  // the multiplier and the value adder hold still between depth points and at
+  // points beyond the scan.
   always_ff @(posedge clk) begin
     flight_zero <= {flight_zero[FLIGHT_STAGES-2:0], request_zero};
-    flight_odd <= {flight_odd[FLIGHT_STAGES-2:0], request_odd};
-    flight_fraction <= {flight_fraction[FLIGHT_STAGES-2:0], request_fraction};
+    flight_odd[FLIGHT_STAGES-1:1] <= flight_odd[FLIGHT_STAGES-2:0];
+    flight_fraction[FLIGHT_STAGES-1:1] <= flight_fraction[FLIGHT_STAGES-2:0];
+    if (read_en) begin
+      flight_odd[0] <= request_odd;
+      flight_fraction[0] <= request_fraction;
+    end
   end
 
   // Pick x[i] and x[i+1] from the two words
@@ -398,10 +423,26 @@ module depth_linearizer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_write) begin
-      storage[write_pointer] <= {depth_value, low_value};
+  // Write each slot behind its own gate
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : gen_storage
+    logic        entry_clk;
+    logic [31:0] word;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (fifo_write && write_pointer == POINTER_BITS'(entry)),
+      .test_enable(scan_en),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= {depth_value, low_value};
     end
+
+    assign storage[entry] = word;
+  end
+
+  always_ff @(posedge clk) begin
     if (load_output) begin
       lin_word <= storage[read_pointer];
     end
