@@ -84,6 +84,8 @@ module lateral_tracker (
   logic [23:0]                   right;
   logic [23:0]                   previous;
   logic [9:0]                    peak_position;
+  logic                          peak_clk;
+  logic                          right_clk;
 
   post_state_t                   state;
   logic                          found_q;
@@ -101,6 +103,10 @@ module lateral_tracker (
   logic                          interpolate;
   logic [15:0]                   integer_t0;
   logic [15:0]                   interpolated_t0;
+  logic                          result_load;
+  logic                          sum_load;
+  logic                          result_clk;
+  logic                          sum_clk;
 
   assign beat_take = beat_valid && beat_ready;
 
@@ -251,18 +257,41 @@ module lateral_tracker (
     end
   end
 
+  // Keep the peak and its neighbours
+  // best keeps the free-running clock and an enable. Its own value decides
+  // new_peak, so a gate in front of it forms a loop through the gate's latch
+  // that the formal model of the tracker rejects.
   always_ff @(posedge clk) begin
     if (chain_valid) begin
       previous <= correlation;
     end
     if (new_peak) begin
       best <= correlation;
-      left <= previous;
-      peak_position <= chain_position;
     end
-    if (take_right) begin
-      right <= correlation;
-    end
+  end
+
+  // Both enables pass through the 24-bit compare of the correlation with best.
+  clock_gate u_gate_peak (
+    .clk        (clk),
+    .enable     (new_peak),
+    .test_enable(scan_en),
+    .gclk       (peak_clk)
+  );
+
+  clock_gate u_gate_right (
+    .clk        (clk),
+    .enable     (take_right),
+    .test_enable(scan_en),
+    .gclk       (right_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    left <= previous;
+    peak_position <= chain_position;
+  end
+
+  always_ff @(posedge right_clk) begin
+    right <= correlation;
   end
 
   // Interpolate the peak
@@ -302,18 +331,38 @@ module lateral_tracker (
     end
   end
 
+  // Take the result of a scan
+  assign result_load = state == IDLE && result_pending;
+  assign sum_load = state == SUM;
+
+  clock_gate u_gate_result (
+    .clk        (clk),
+    .enable     (result_load),
+    .test_enable(scan_en),
+    .gclk       (result_clk)
+  );
+
+  clock_gate u_gate_sum (
+    .clk        (clk),
+    .enable     (sum_load),
+    .test_enable(scan_en),
+    .gclk       (sum_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    found_q <= found;
+    interior_q <= left_ok && right_ok;
+    peak_q <= peak_position;
+    margin_left <= best - left;
+    margin_right <= best - right;
+  end
+
+  always_ff @(posedge sum_clk) begin
+    divisor_sum <= {1'b0, margin_left} + {1'b0, margin_right};
+    offset_difference <= {1'b0, margin_left} - {1'b0, margin_right};
+  end
+
   always_ff @(posedge clk) begin
-    if (state == IDLE && result_pending) begin
-      found_q <= found;
-      interior_q <= left_ok && right_ok;
-      peak_q <= peak_position;
-      margin_left <= best - left;
-      margin_right <= best - right;
-    end
-    if (state == SUM) begin
-      divisor_sum <= {1'b0, margin_left} + {1'b0, margin_right};
-      offset_difference <= {1'b0, margin_left} - {1'b0, margin_right};
-    end
     if (state == MAGNITUDE) begin
       offset_negative <= offset_difference[24];
     end
@@ -322,6 +371,7 @@ module lateral_tracker (
   tracker_divider u_divider (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .flush      (bist_flush),
     .start      (divider_start),
     .numerator  (offset_magnitude),

@@ -3,6 +3,7 @@
 module tracker_divider (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic        start,
   input  logic [23:0] numerator,
@@ -18,6 +19,7 @@ module tracker_divider (
   logic [25:0] shifted;
   logic [25:0] difference;
   logic        fits;
+  logic        divisor_clk;
 
   // Compare the remainder, doubled after the first step
   // The numerator never exceeds the denominator, so six steps give the whole
@@ -51,11 +53,22 @@ module tracker_divider (
     end
   end
 
+  // Keep the divisor
+  clock_gate u_gate_divisor (
+    .clk        (clk),
+    .enable     (start),
+    .test_enable(scan_en),
+    .gclk       (divisor_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    divisor <= denominator;
+  end
+
   // Update remainder and quotient
   always_ff @(posedge clk) begin
     if (start) begin
       remainder <= {1'b0, numerator};
-      divisor <= denominator;
     end else if (running) begin
       remainder <= fits ? difference[24:0] : shifted[24:0];
       quotient <= {quotient[4:0], fits};
