@@ -82,6 +82,7 @@ module csr
   logic [15:0]                  column_count_q;
   logic [31:0]                  read_value;
   logic [31:0]                  rdata_q;
+  logic                         rdata_clk;
   logic [CONFIG_WORDS-1:0][31:0] config_word;
 
   // Take each request in the first core cycle after its toggle
@@ -213,10 +214,17 @@ module csr
 
   // Hold the read data for the slave
   // It is reset so that a read caught by a core reset returns 0.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_rdata (
+    .clk         (clk),
+    .enable      (read_access),
+    .test_enable (scan_en),
+    .gclk        (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q <= 32'd0;
-    end else if (read_access) begin
+    end else begin
       rdata_q <= read_value;
     end
   end
