@@ -124,16 +124,22 @@ module das_read_unit #(
   end
 
   // Carry the weight and half-word with the pixel
+  // The first stage loads only with a read, so the multiplier inputs hold
+  // still through stall cycles and muted lanes. live_face marks a pixel that
+  // read its sample, and any other pixel gets a zero product.
   logic [3:0] weight_pins;
   logic [3:0] weight_read;
   logic [3:0] weight_face;
   logic       half_pins;
   logic       half_read;
   logic       half_face;
+  logic       live_face;
 
   always_ff @(posedge clk) begin
-    weight_pins <= read_now ? weight_now : 4'd0;
-    half_pins <= half_now;
+    if (read_now) begin
+      weight_pins <= weight_now;
+      half_pins <= half_now;
+    end
     weight_read <= weight_pins;
     half_read <= half_pins;
     weight_face <= weight_read;
@@ -151,8 +157,10 @@ module das_read_unit #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= 1'b0;
+      live_face <= 1'b0;
     end else begin
       capture <= reading;
+      live_face <= capture;
     end
   end
 
@@ -183,10 +191,10 @@ module das_read_unit #(
   );
 
   always_ff @(posedge product_clk) begin
-    if (weight_face == 4'd0) begin
-      product <= 20'sd0;
-    end else begin
+    if (live_face) begin
       product <= weighted;
+    end else begin
+      product <= 20'sd0;
     end
   end
 
