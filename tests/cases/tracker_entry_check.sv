@@ -4,6 +4,7 @@ module tracker_entry_check (
   input logic clk,
   input logic rst_n,
   input logic reset_pin,
+  input logic scan_en,
   input logic bist_flush,
   input logic beat_valid,
   input logic beat_ready,
@@ -24,6 +25,11 @@ module tracker_entry_check (
     if (!reset_seen) begin
       assume (!reset_pin);
     end
+  end
+
+  // Stay in functional mode, where every clock gate follows its enable
+  always_comb begin
+    assume (!scan_en);
   end
 
   // Mark a reset or a flush until the next stored beat
@@ -60,6 +66,7 @@ bind saft tracker_entry_check u_entry_check (
   .clk        (clk),
   .rst_n      (core_rst_n),
   .reset_pin  (rst_n),
+  .scan_en    (scan_en),
   .bist_flush (bist_flush),
   .beat_valid (beat_valid),
   .beat_ready (beat_ready),
