@@ -58,7 +58,7 @@ layout-defined:
 
 .PHONY: help
 help:
-	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check gate-check power-estimate power-breakdown mutant-proof bench ci route gds views signoff ir-estimate"
+	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check gate-check power-estimate power-breakdown mutant-proof bench ci route gds views signoff ir-estimate ir-requirements"
 
 # SRAM view
 # Remove the 0.04 ns slew limit on the address and mask pins, which no cell meets and
@@ -230,6 +230,20 @@ ir-estimate: $(PLACED_DEF) | layout-defined
 	IR_DEF=$(PLACED_DEF) IR_LEFS="$(FLOW_LEFS)" IR_POWER=$(IR_POWER) IR_MACRO_MW=10.0 IR_KIT_LEF=$(KIT_TECH_LEF) \
 	    IR_REPORT=$(CHECKS_DIR)/ir_estimate/placed.rpt openroad -threads 4 -exit scripts/ir_estimate.tcl \
 	    | grep "^ir_estimate: "
+
+# Drop at the requirements' macro power
+# Estimate the drop of the routed layout from the instance power of the last whole
+# sign-off runs at both grades, with each macro at the requirements' figure in all
+# (10 mW at 100 MHz, 8 mW at 80 MHz) in place of its Liberty power and the locked
+# limits' 10 mW. The integration notes give these figures beside the sign-off's.
+.PHONY: ir-requirements
+ir-requirements: | route-defined
+	IR_DEF=$(ROUTED_DEF) IR_LEFS="$(FLOW_LEFS)" IR_POWER=$(SIGNOFF_DIR)/saft/power/instances.tsv IR_MACRO_MW=10.0 \
+	    IR_MACRO_RULE=total IR_KIT_LEF=$(KIT_TECH_LEF) IR_REPORT=$(CHECKS_DIR)/ir_requirements/100mhz.rpt \
+	    openroad -threads 4 -exit scripts/ir_estimate.tcl | grep "^ir_estimate: " | sed 's/^/100 MHz: /'
+	IR_DEF=$(ROUTED_DEF) IR_LEFS="$(FLOW_LEFS)" IR_POWER=$(SIGNOFF_DIR)/saft_80mhz/power/instances.tsv IR_MACRO_MW=8.0 \
+	    IR_MACRO_RULE=total IR_KIT_LEF=$(KIT_TECH_LEF) IR_REPORT=$(CHECKS_DIR)/ir_requirements/80mhz.rpt \
+	    openroad -threads 4 -exit scripts/ir_estimate.tcl | grep "^ir_estimate: " | sed 's/^/80 MHz: /'
 
 # Power estimate before routing
 # Run the workload on the netlist of the clock-tree database, or of the global route
