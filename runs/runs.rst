@@ -375,3 +375,25 @@ given apart from the spare cells and their tie cells.
      - not recorded
      - not recorded
      - :doc:`rule-2`
+   * - power-2
+     - 7bee085 to 35cb850
+     - routed layouts, sign-off power and drop
+     - +0.260 to +0.016 (flow, func) at 10 ns
+     - 0
+     - +0.110 (ff, flow)
+     - none
+     - 0 (router)
+     - 460,532 (35cb850)
+     - 41,672 placed (35cb850)
+     - :doc:`power-2`
+   * - release-1.4
+     - 35cb850
+     - clean-checkout make signoff (SIGNOFF PASS), release bars (SIGNOFF PASS) and views
+     - +0.256 (func, bist), +0.941 (shift) at 10 ns; +1.493 at 12.5 ns
+     - 0
+     - +0.550 (ss), +0.127 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 460,532
+     - 41,672 placed, 490 spare, 49 tie
+     - :doc:`release-1.4`

@@ -1,16 +1,16 @@
 name,figure,value
 saft,bench_column_cycles,384
 saft,bench_mbist_cycles,5129
-saft,cell_area_um2,473500
+saft,cell_area_um2,460532
 saft,core_area_um2,7.16498e+06
 saft,die_area_um2,7.22141e+06
-saft,excepted_endpoints,1796
+saft,excepted_endpoints,1828
 saft,exceptions,11
-saft,hold_slack_ns,0.120438
+saft,hold_slack_ns,0.126617
 saft,max_delays_ns,22.5
 saft,period_ns,10
-saft,power_mw,223.581
-saft,setup_slack_ns,0.261258
-saft,synth_cells,27931
-saft,timed_endpoints,53757
-saft,wire_length_um,2.27415e+06
+saft,power_mw,188.83
+saft,setup_slack_ns,0.256427
+saft,synth_cells,28191
+saft,timed_endpoints,52273
+saft,wire_length_um,2.31933e+06
