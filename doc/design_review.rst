@@ -20,7 +20,10 @@ requirements and the plan for what breaks when the core period moves from
 12.5 to 10 ns, which gave the cases G1 to G5, and the work on it found G6
 to G9. A further review of the grade from the requirements and the plan alone
 gave G10 to G15. The work that brought the drop within the block's share
-found G16, and the timing views gave G17. Each row gives the
+found G16, and the timing views gave G17. The plan of version 1.4, which
+gates the clock of each macro port and more registers, was reviewed from the
+requirements and the 1.3.1 repository, which gave P1 and P2, and the work on
+it found P3 to P5. Each row gives the
 failing case, its severity, the fix that is now in the plan and the test or
 run that covers it. Test names are runs of the testbench (``tb/saft_tb.sv``,
 listed in ``design.json``), the project's own checks or steps of the flow.
@@ -319,3 +322,28 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - medium
      - Each corner's view is written in a session of its own, and ``make views`` checks that every clock-to-output and combinational arc is slower at each slower corner, at both grades.
      - ``scripts/check_views.py`` in ``make views``, with its self-test, which gives the slow view as the fast one and must fail
+   * - P1
+     - The tree preparation took the macro clock pins off their nets and hung each on an ungated tree net through a buf_8. Gates added inside ``sram_512x32`` would then drive nothing, every port would still be clocked in every cycle, and the final netlist would differ from the synthesized one at the 20 pins. A gate put in front of the buffer instead adds 0.35 to 0.5 ns to each macro branch at ss, taking the pins to 3.3 to 3.4 ns against the 3.5 ns limit and the same from the half-cycle read paths into the checker flags and the capture read registers.
+     - high
+     - The tree step takes each port's gate, not the pin, off the clock net and stops where a pin is not driven alone by a gate. After the tree it places the gate at its pin, on the tree net that meets the ungated mean arrival less the gate's delay, so each macro branch keeps one stage. The gate's enable is the select that the macro samples at the same edge, from registers.
+     - sign-off's equivalence and power checks; the clock report, which fails a pin not driven alone by a gate or more than 0.5 ns from the ungated mean; setup at ss on the half-cycle endpoints; ``make gate-check`` on the RTL, the placed and the routed netlist, with ``--exact``, and its planted faults (run release-1.4)
+   * - P2
+     - Fewer gate copies with larger groups: each further register and about 10 um of wire add about 11 ps of clock-pin slew, so a group of 11 uses up the 30 ps kept for a spare flop in a metal-only change.
+     - low
+     - Groups stay at 8 registers within 40 um, and the new register gates are split the same way. The sign-off configuration bounds the clock-pin slew at 120 ps, which keeps the 30 ps.
+     - sign-off's clock_slew_ps against that goal (run release-1.4)
+   * - P3
+     - A port whose gate is enabled without an access is clocked for nothing, and a check that only asks whether each access had its clock edge passes a layout whose macro pins hang on the ungated tree, the failure of P1.
+     - medium
+     - The gate check's ``--exact`` also fails a port that the workload clocks in a cycle without an access, which holds because the enable is exactly the select outside the self-test.
+     - ``make gate-check``, and the planted fault that puts both macro pins on the ungated clock (fails with clock edges without an access)
+   * - P4
+     - The clock-layer repair moved cells on upper clock nets from its fifth round, which took the stacks off every net on the cell, and did not converge on the new layouts (7 nets left after twelve rounds on one of them), so the rule report failed.
+     - medium
+     - The stacks start with a via on the pin's met1 where the pin has one, are fixed wire, and the repair only routes again the nets left, for up to four rounds, without moving cells.
+     - the rule report on every routed layout; run rule-2 on twelve layouts
+   * - P5
+     - The layout tool's power recovery resized no cell on this design under any of the options tried, and took its changes back, so a flow that relied on it would show no downsizing.
+     - low
+     - The flow's own downsizing step swaps cells one drive size down where setup, hold and slew margins hold, and takes back a swap that breaks one after the nets are routed again.
+     - the step's report ``reports/downsize.rpt`` and the flow's route checks; sign-off's power figure (run release-1.4)

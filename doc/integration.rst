@@ -223,7 +223,7 @@ one of your straps fits wherever the gap is at least 4.80 um. No signal may use
 met5 over the block, and no via4 may go into it.
 
 The met5 straps and their pins are those of version 1.2, since the layouts of
-versions 1.3 and 1.3.1 keep them where your met5 runs beside them.
+versions 1.3, 1.3.1 and 1.4 keep them where your met5 runs beside them.
 
 The static drop limit of 2% of the supply on each rail (36 mV) is shared
 between your grid and the block's, because their drops add. The block takes
@@ -242,31 +242,33 @@ and is an estimate, because the macros have a typical view only.
      - current per rail
      - block's own drop
    * - 100 MHz
-     - Liberty's 5.6 mW and 10 mW more (sign-off)
-     - 223.6 mW
-     - 124 mA
-     - 1.46% (26.2 mV)
+     - Liberty's power of the clocked port edges and 10 mW more (sign-off)
+     - 188.8 mW
+     - 105 mA
+     - 1.28% (23.1 mV)
    * - 100 MHz
      - 10 mW in all (the requirements)
-     - 167.7 mW
-     - 93 mA
-     - 1.03% (18.5 mV), estimate
+     - 159.2 mW
+     - 88 mA
+     - 1.01% (18.2 mV), estimate
    * - 80 MHz
-     - Liberty's 4.5 mW and 10 mW more (sign-off)
-     - 198.9 mW
-     - 111 mA
-     - 1.33% (23.9 mV)
+     - Liberty's power of the clocked port edges and 10 mW more (sign-off)
+     - 171.1 mW
+     - 95 mA
+     - 1.20% (21.7 mV)
    * - 80 MHz
      - 8 mW in all (the requirements)
-     - 134.2 mW
-     - 75 mA
-     - 0.82% (14.8 mV), estimate
+     - 127.4 mW
+     - 71 mA
+     - 0.81% (14.6 mV), estimate
 
-The figures are those of version 1.3.1 (run signoff-7). The estimates come
-from the project's drop script, ``scripts/ir_estimate.tcl`` with
-``IR_MACRO_RULE=total``, on the routed layout and the workload power of that
-run, with each macro at the requirements' figure in all. The block's own drop is within its 1.5% at every
-grade, so your grid has the full 0.5%.
+The figures are those of version 1.4 (run release-1.4). Version 1.3.1 drew
+223.6 mW (124 mA) at 100 MHz and 198.9 mW (111 mA) at 80 MHz. The estimates
+come from ``make ir-requirements``, which runs the project's drop script,
+``scripts/ir_estimate.tcl`` with ``IR_MACRO_RULE=total``, on the routed
+layout and the workload power of the sign-off runs at both grades, with each
+macro at the requirements' figure in all. The block's own drop is within its
+1.5% at every grade, so your grid has the full 0.5%.
 
 Keep-out and reserved tracks
 ----------------------------
@@ -362,12 +364,9 @@ controls must be low in normal operation.
    * - chain
      - clock
      - flops
-   * - 0 and 3
+   * - 0 to 6
      - ``clk``
-     - 973 each
-   * - 1, 2, 4, 5 and 6
-     - ``clk``
-     - 974 each
+     - 976 each
    * - 7
      - ``axil_clk``
      - 102
@@ -450,6 +449,27 @@ which brings its own drop within its 1.5%.
 - Every internal path is routed anew, so use the timing views of 1.3.1.
 - The block's drop is within its share at both grades (see Power), so your
   grid has the full 0.5% of the supply.
+
+What version 1.4 changes for the chip
+-------------------------------------
+
+Version 1.4 is a new layout of the function of version 1.3.1 that draws less
+power. Each SRAM port is clocked only in the cycles in which it is accessed,
+registers that seldom load stand behind clock gates, and cells with slack to
+spare are downsized.
+
+- Nothing at the pins changes. The outline, the keep-out, the pin shapes,
+  their order and layers, and the met5 straps with their supply pins are
+  those of version 1.2, which ``make views`` checks. The function, the
+  registers and the ID (0x5AF70102) are those of 1.3.1.
+- The block draws less current on each rail at both grades (see Power), so
+  your grid carries less, and the block's own drop is lower.
+- The block's grid keeps one met4 tie a period for each supply net in the
+  channels of the macro rows, where 1.3.1 had two for ``vccd1``. None of it
+  reaches the block's edge.
+- Every internal path is routed anew, so use the timing views of 1.4.
+- The scan chains on ``clk`` hold 6,832 flops against 6,816, one more in
+  each of the 16 read units of the engine, in a new order (see Scan).
 
 Hand-off views
 --------------

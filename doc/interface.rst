@@ -384,10 +384,12 @@ self-test runs. The capture buffers are C0 and C1, and the window banks are
 B0 to B7.
 
 ID holds 0x5AF7 in its upper half and the version in its lower half, major in
-bits 15:8 and minor in bits 7:0. Version 1.2 reads 0x5AF70102. Versions 1.3
-and 1.3.1 keep that value at both grades, because their function and registers
-are those of 1.2 and software sees no change, as version 1.1 kept 0x5AF70100,
-the value of 1.0.
+bits 15:8 and minor in bits 7:0. Version 1.2 reads 0x5AF70102. Versions 1.3,
+1.3.1 and 1.4 keep that value at both grades, because their function and
+registers are those of 1.2 and software sees no change, as version 1.1 kept
+0x5AF70100, the value of 1.0. Version 1.4 gates the clocks of the SRAM ports
+and of registers that seldom load, which changes no value, cycle or port
+behaviour described here.
 
 HELD tells software that the block held the sample stream back while it was
 enabled, so that the front end may have lost samples. It is set by every

@@ -567,19 +567,42 @@ additions on met4 hold the block's share (run ir-2):
   router takes,
 - met4 ties stand in free strap places between the reserved tracks, in the
   channels of the two macro rows, and join the met5 straps of their net and
-  nothing below. vccd1 takes two places of each 25.76 um period and vssd1 one,
-  because vccd1 had the larger drop. No met4 can reach the bars themselves
-  from outside the macro, past its obstructions.
+  nothing below. Each net takes one place of each 25.76 um period. Version
+  1.3.1 gave vccd1 a second, which version 1.4 no longer needs (run power-2).
+  No met4 can reach the bars themselves from outside the macro, past its
+  obstructions.
 
 ``flow/macro_bars.tcl`` and ``flow/grid_ties.tcl`` add them after the grid
-generator. The ties take 22% of the met4 capacity that global routing counts,
-so they stay out of the margins and of the channel between the rows, where
-they lowered the drop by at most 0.4 mV and took the met4 that the upper
-clock tree needs. ``make ir-estimate`` estimates
+generator. The 184 ties take 16% of the met4 capacity that global routing
+counts (22% with the 278 ties of 1.3.1), so they stay out of the margins and
+of the channel between the rows, where they lowered the drop by at most
+0.4 mV and took the met4 that the upper clock tree needs. ``make ir-estimate`` estimates
 the drop of the placed layout from the instance power of an earlier sign-off
 run, for floorplan decisions. The figures of the current layout at both
 grades are in the README, and those at the requirements' macro power in the
 integration notes.
+
+Version 1.4 draws less. The macro's view charges 13.8 pJ on each edge of each
+port's clock whatever its select holds, so a port clocked in every cycle
+draws 2.76 mW at 100 MHz. Each port of each macro therefore has its own
+clock gate in ``sram_512x32``, enabled by the port's select, which leaves
+registers and settles a full cycle before the edge at which the macro
+samples it, or by the self-test select, which opens every gate, with
+``scan_en`` as its test enable. In the workload the bank ports carry an
+access in 52.8 to 56.9% of the cycles and the capture ports in 33.4 to
+54.3%, and the macros' own power falls from 55.9 to 29.6 mW. A gated port
+keeps its last read data where the model drives unknown data after every
+edge, and no register takes read data in a cycle without a read: the face
+registers load on capture, the capture read registers on their read stage
+and the checker flags only in a self-test. Registers that load in few
+cycles (the output FIFO, the linearizer's word slots, the ingest skid
+buffer, the tracker's peak and result registers and the register file's
+read data, 904 in all) stand behind 31 more gates, the engine's multiplier
+inputs hold still without a read, and a flow step downsizes cells with slack
+to spare on the global routes. ``make gate-check`` holds every access to its
+clock edge, and ``make power-estimate`` estimates power and drop before
+routing. The workload draws 188.8 mW at 100 MHz against 223.6 mW in 1.3.1
+(run power-2).
 
 Over the block, met5 carries the grid alone, because the requirements let met5
 carry only the power grid. The abstract gives every met5 strap of the block as
@@ -595,8 +618,8 @@ not show.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` reaches 6,754 sinks (6,734 registers and 20 macro clock pins) and
-``axil_clk`` 102 registers. The registers of ``clk`` lie in a band about the
+``clk`` reaches 6,852 sinks in version 1.4 (6,832 registers and 20 macro
+clock pins) and ``axil_clk`` 102 registers. The registers of ``clk`` lie in a band about the
 middle channel, from the west edge to x = 3,000 um, and those of ``axil_clk``
 near the middle of the south edge. The tree is built in four parts.
 
@@ -611,8 +634,10 @@ Clock gates. Every gate is an sdlclkp_4. Before the tree is built the
 registers of each gate are split into groups of at most 8 within 40 um, and
 each further group gets a copy of the gate beside it, with the same enable
 and test enable. A gate then drives its group alone within the slew limit,
-and no register waits behind a tree under its gate. The 152 gates of the
-netlist become 873 in run route-5.
+and no register waits behind a tree under its gate. The 203 gates of the
+version 1.4 netlist, 20 of them at the macro ports, become 1,144 (941
+copies), where the 152 of version 1.1 became 873 in run route-5. The macro
+port gates drive one pin each and are not split.
 
 Tree. Below the root the tree builder builds an inverter tree of clkinv_16
 alone on clusters of up to 32 sinks within 100 um, the gates counted as
@@ -669,7 +694,10 @@ levels, because the builder delays the ungated branches to meet the gated
 ones within its 0.3 ns aim on skew. Run route-5 gives 2.657 to 3.075 ns on ``clk`` with a mean of
 2.900 ns by the clock report, macros included, and 2.537 to 2.554 ns on
 ``axil_clk``, against the limit of 3.5 ns. Route-4 gave 2.546 to 2.967 ns
-with a mean of 2.811 ns. The tree builder took the same settings and sinks for both, and its
+with a mean of 2.811 ns. The layout of version 1.4 gives 2.768 to 3.182 ns
+on ``clk`` with a mean of 2.983 ns, its 20 macro pins within 0.118 ns of
+the mean of the ungated registers, and 2.888 to 2.895 ns on ``axil_clk``
+(run release-1.4). The tree builder took the same settings and sinks for both, and its
 tree moved with the registers' positions by 0.1 ns (see run route-5). The
 0.42 ns between the latest sink and the limit is about the latency swing that
 placement changes caused in run route-1. The worst clock-pin slew is 0.21 ns

@@ -13,7 +13,7 @@ with AXI4-Lite at half the core clock.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed design of version 1.3.1 (run signoff-7), drawn by
+The picture is the routed design of version 1.4 (run release-1.4), drawn by
 `flow/layout_image.tcl` and scaled to 900 pixels with ImageMagick: the ten
 macros, the keep-out at the northeast corner, the logic in the middle channel
 and the channels between the banks, the pins on the west, east and south
@@ -21,34 +21,35 @@ edges, and the signal wires on met1 to met4.
 
 ## Status
 
-Version 1.3.1, released from commit 9d6191b
-([runs/release-1.3.1.rst](runs/release-1.3.1.rst)), is signed off: `make
+Version 1.4, released from commit 35cb850
+([runs/release-1.4.rst](runs/release-1.4.rst)), is signed off: `make
 signoff` gives SIGNOFF PASS at 100 MHz, the 80 MHz checks of the same layout
-pass, and so does every check of the project's own. It is the layout of
-version 1.3 with three additions to the power grid on met4, which bring the
-block's static drop within its 1.5% share at 100 MHz (run ir-2), and with one
-path left out of the flow's constraints, which had steered the timing repair
-(design review G16). The function, the registers, the ID (0x5AF70102), the
-pin order, the outline and the met5 straps with their supply pins are those
-of versions 1.2 and 1.3, so the chip takes 1.3.1 in place of either with no
-change at its boundary. Version 1.3 (583afc4) was released without sign-off,
-with a drop of 1.71% over the block's share.
+pass, and so does every check of the project's own. It is a new layout of the
+function of version 1.3.1 that draws 188.8 mW on the workload at 100 MHz
+against 223.6 mW (run power-2):
 
-Version 1.3 was a fresh layout of the function of version 1.2 that closes at
-100 MHz and still closes at 80 MHz. Two RTL changes serve the timing and
-neither adds a cycle: the image-stream ready selects between two credit
-counts formed ahead of it (run place-4), and each self-test checker registers
-byte mismatch flags at its macro face and compares a cycle later, so the
-self-test still takes 5,129 cycles. The spare groups stand near ungated
-clock leaves ([doc/plan.rst](doc/plan.rst)).
+- each port of each SRAM has its own clock gate, enabled by the port's
+  select, so a port is clocked only in the cycles in which it is accessed,
+  and the clock-tree step hangs each gate at its macro pin in place of the
+  macro buffer of 1.3.1,
+- 904 registers that seldom load stand behind 31 more clock gates, and the
+  engine's multiplier inputs hold still without a read,
+- a flow step downsizes cells with slack to spare on the global routes,
+- with less current the grid keeps one met4 tie a period for each supply
+  net, where 1.3.1 had two for `vccd1`, and the ties take 16% of the met4
+  capacity instead of 22%,
+- fixed via stacks at the upper clock pins keep the clock nets on met3 and
+  met4 from the first detailed route (run rule-2).
 
-The drop analysis adds the locked limits' 10 mW to each macro's Liberty power
-of 5.6 mW, so it takes 15.6 mW a macro, where the requirements assume 8 mW a
-macro at 80 MHz, 10 mW at 100 MHz. The block meets its share at the higher
-figure, by 1.0 mV on vccd1 and 0.8 mV on vssd1.
+The function, the registers, the ID (0x5AF70102), the pin order, the
+outline and the met5 straps with their supply pins are those of versions 1.2
+to 1.3.1, so the chip takes 1.4 in place of 1.3.1 with no change at its
+boundary ([doc/integration.rst](doc/integration.rst)). The power and the
+drop rest on the typical view of the SRAM and on the locked limits' 10 mW a
+macro added to its Liberty power, so both are estimates.
 
 Releases are named by their commit, since a copy of the repository may carry
-no tags (where it does, they are v1.0 to v1.3.1):
+no tags (where it does, they are v1.0 to v1.4):
 
 | version | commit | what it is |
 |---|---|---|
@@ -57,45 +58,57 @@ no tags (where it does, they are v1.0 to v1.3.1):
 | 1.2 | f42010e | 1.1 with HELD and the version in ID, by a metal-only change (run eco-1) |
 | 1.3 | 583afc4 | a fresh layout of 1.2 for the 100 and 80 MHz grades (run route-7), not signed off |
 | 1.3.1 | 9d6191b | 1.3 with the met4 grid additions that hold the drop, signed off (run signoff-7) |
+| 1.4 | 35cb850 | a fresh layout of 1.3.1 with macro port and register clock gates, 188.8 mW at 100 MHz, signed off (run release-1.4) |
 
 To build an earlier version as it was released, check out its commit in a
-clean clone (`git checkout f42010e` for 1.2) and run `make signoff` and
-`make views`. Version 1.2 rebuilds the 1.1 layout from its own tree and
-patches it there.
+clean clone (`git checkout 9d6191b` for 1.3.1, `git checkout f42010e` for
+1.2) and run `make signoff` and `make views`. Version 1.2 rebuilds the 1.1
+layout from its own tree and patches it there.
 
-| target | limit | 1.3.1 at 100 MHz | 1.3.1 at 80 MHz | 1.2 at 80 MHz | run |
+| target | limit | 1.4 at 100 MHz | 1.4 at 80 MHz | 1.3.1 at 100 MHz | run |
 |---|---|---|---|---|---|
-| core period | 10 ns (goal), 12.5 ns | 10 ns, `axil_clk` 20 ns | 12.5 ns, `axil_clk` 25 ns | 12.5 ns | signoff-7 |
-| setup at ss_100C_1v60 with OCV | no negative slack | +0.261 ns (func, bist), +1.808 ns (shift) | +2.555 ns (func, bist), +1.808 ns (shift) | +0.983 ns, +1.496 ns | signoff-7 |
-| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.520 ns (ss), +0.239 ns (tt), +0.120 ns (ff) | the same | +0.563, +0.255, +0.128 ns | signoff-7 |
-| port budgets | 5.0 ns sample, 5.6 ns image, 12.5 ns AXI4-Lite, 6.25 ns self-test status, 20 ns scan in shift | sign-off's sdc and slack checks, all items | all items | all items | signoff-7 |
-| setup uncertainty | 3% of the period, at least 0.375 ns (`clk`) and 0.75 ns (`axil_clk`) | 0.375 and 0.75 ns, 0.2 ns more from the falling to the rising edge of `clk` | 0.375 and 0.75 ns, 0.25 ns more | 0.375 and 0.75 ns | signoff-7 |
-| starting utilization | 46% | 46.1% over the core less the keep-out for the synthesized netlist on the frozen outline (47.9% placed) | the same layout | 46.0% | signoff-7 |
-| die | 7,222,000 um2 at most, frozen at RTL freeze | 7,221,413 um2 (3,399.40 x 2,124.32 um), pin order and pin shapes those of 1.2 | the same | the same | signoff-7, views |
-| placed cells | about 38,000 | 41,538 placed cells, 480 of them spare cells in 48 groups and 48 spare tie cells; 27,931 synthesized cells | the same | 39,584; 26,940 | signoff-7 |
-| clock insertion delay at the slow corner | 3.5 ns at most | 3.16 ns on `clk` (mean 2.96 ns), 2.66 ns on `axil_clk`; skew 0.29 ns, port skew 0.16 ns, clock slew 111 ps | the same tree | 3.08 ns, 2.55 ns | clock report, signoff-7 |
-| static IR drop per rail | 2% at most, of which 1.5% for the block | 1.46% (26.2 mV, vssd1) and 1.45% (26.0 mV, vccd1) at 223.6 mW with 15.6 mW a macro | 1.33% (23.9 mV) at 198.9 mW | 1.37% at 176.0 mW | signoff-7, ir-2 |
-| column throughput | 400 cycles at most | 384 cycles, on the RTL and on the routed netlist | 384 cycles, the same | 384 | signoff-7, `test=workload` |
-| self-test of all macros, pass/fail per macro over AXI4-Lite | 5,500 cycles at most | 5,129 cycles, on the RTL and on the routed netlist | 5,129 cycles, the same | 5,129 | signoff-7, `test=faults`, `test=bist_traffic`, `test=resets` |
-| clock nets above the last buffer level on met3 and met4 only | 0 breaches | 0 breaches on 182 nets | the same layout | 0 | signoff-7 rule report |
-| one free site beside cells with six or more signal pins | 0 breaches | 0 breaches | the same layout | 0 | signoff-7 rule report |
-| every fourth met4 track outside the macros empty | 0 breaches, on the layout and on the abstract | 0 breaches on both | the same layout | 0 on both | signoff-7, views |
+| core period | 10 ns (goal), 12.5 ns | 10 ns, `axil_clk` 20 ns | 12.5 ns, `axil_clk` 25 ns | 10 ns | release-1.4 |
+| setup at ss_100C_1v60 with OCV | no negative slack | +0.256 ns (func, bist), +0.941 ns (shift) | +1.493 ns (func, bist), +0.941 ns (shift) | +0.261 ns, +1.808 ns | release-1.4 |
+| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.550 ns (ss), +0.261 ns (tt), +0.127 ns (ff) | the same | +0.520, +0.239, +0.120 ns | release-1.4 |
+| port budgets | 5.0 ns sample, 5.6 ns image, 12.5 ns AXI4-Lite, 6.25 ns self-test status, 20 ns scan in shift | sign-off's sdc and slack checks, all items | all items | all items | release-1.4 |
+| setup uncertainty | 3% of the period, at least 0.375 ns (`clk`) and 0.75 ns (`axil_clk`) | 0.375 and 0.75 ns, 0.2 ns more from the falling to the rising edge of `clk` | 0.375 and 0.75 ns, 0.25 ns more | the same | release-1.4 |
+| workload power | 200 mW at most at 100 MHz (goal of 1.4) | 188.8 mW | 171.1 mW | 223.6 mW | release-1.4 |
+| static IR drop per rail | 2% at most, of which 1.5% for the block, 1.40% (goal of 1.4) | 1.28% (23.1 mV, vccd1), 1.25% (22.5 mV, vssd1) | 1.20% (21.7 mV, vccd1) | 1.46% (26.2 mV, vssd1) | release-1.4 |
+| standard-cell area | at most 2% above 1.3.1 (goal of 1.4) | 460,532 um2 | the same layout | 473,500 um2 | release-1.4 |
+| starting utilization | 46% | 46.0% over the core less the keep-out for the synthesized netlist on the frozen outline (47.8% placed) | the same layout | 46.1% (47.9%) | release-1.4 |
+| die | 7,222,000 um2 at most, frozen at RTL freeze | 7,221,413 um2 (3,399.40 x 2,124.32 um), pin order and pin shapes those of 1.2 | the same | the same | release-1.4, views |
+| placed cells | about 38,000 | 41,672 placed cells, 490 of them spare cells in 49 groups and 49 spare tie cells; 28,191 synthesized cells | the same | 41,538; 27,931 | release-1.4 |
+| clock insertion delay at the slow corner | 3.5 ns at most | 3.18 ns on `clk` (mean 2.98 ns), 2.90 ns on `axil_clk`; skew 0.35 ns, port skew 0.16 ns, clock slew 118 ps (goal 120 ps) | the same tree | 3.16 ns, 2.66 ns; 0.29, 0.16 ns, 111 ps | clock report, release-1.4 |
+| column throughput | 400 cycles at most | 384 cycles, on the RTL and on the routed netlist | 384 cycles, the same | 384 | release-1.4, `test=workload` |
+| self-test of all macros, pass/fail per macro over AXI4-Lite | 5,500 cycles at most | 5,129 cycles, on the RTL and on the routed netlist | 5,129 cycles, the same | 5,129 | release-1.4, `test=faults`, `test=bist_traffic`, `test=resets` |
+| clock nets above the last buffer level on met3 and met4 only | 0 breaches | 0 breaches on 149 nets | the same layout | 0 | release-1.4 rule report |
+| one free site beside cells with six or more signal pins | 0 breaches | 0 breaches | the same layout | 0 | release-1.4 rule report |
+| every fourth met4 track outside the macros empty | 0 breaches, on the layout and on the abstract | 0 breaches on both | the same layout | 0 on both | release-1.4, views |
 
 DRC and LVS are clean, the router reports no violations and no antenna
-remains. The macro has only a typical timing and power view, so every figure
-that rests on it (SRAM paths, power, the IR drop, the slack of the self-test
-select paths) is an estimate. Three things are still not checked: the metal
-density, because the block carries no metal fill
+remains. Every macro port access falls in a cycle with that port's clock
+edge, and no port is clocked in a workload cycle without an access, on the
+RTL and on the placed and routed netlists at both periods (`make
+gate-check`). The macro has only a typical timing and power view, so every
+figure that rests on it (SRAM paths, power, the IR drop, the slack of the
+self-test select paths) is an estimate. Three things are still not checked:
+the metal density, because the block carries no metal fill
 ([doc/integration.rst](doc/integration.rst) names what the chip's fill must
 leave free), the inside of the SRAM macros, which DRC and LVS take as black
 boxes, and glitch power.
 
-Known weaknesses of version 1.3.1:
+Known weaknesses of version 1.4:
 
-- the block's drop is within its share by 1.0 mV on vccd1 and 0.8 mV on
-  vssd1 (run ir-2), and a later layout can lose that margin, which
-  `make ir-estimate` shows at placement. The met4 ties in the channels of
-  the macro rows take 22% of the met4 capacity that global routing counts,
+- the clock-pin slew is 118 ps against the 120 ps that keeps 30 ps of the
+  150 ps limit for a spare flop on a gate copy's group, so a metal-only
+  change has 1.6 ps more than that margin to spend (design review P2),
+- setup at ss is +0.256 ns by sign-off on a correlator adder path of the
+  tracker, while the flow's own routed figure is +0.066 ns, so a later
+  layout may need the flow's repair to find more,
+- the mutant draw of sign-off catches exactly 26 of 30, its bar, as in
+  1.3.1. The divider's remainder and quotient stay ungated, because gating
+  them moved a drawn mutant onto a remainder bit that no run of the locked
+  bench reaches,
 - a beat that is already offered when software sets CTRL.ENABLE sets HELD,
   because `s_axis_tready` follows ENABLE a cycle later. The interface says
   so ([doc/design_review.rst](doc/design_review.rst), E6), and no run of the
@@ -103,21 +116,20 @@ Known weaknesses of version 1.3.1:
   does not show this case apart,
 - `s_axil_bvalid` and `s_axil_rvalid` may stay high for up to two
   `axil_clk` edges after `axil_rst_n` falls (G15), kept from 1.2,
-- the repair that keeps clock nets above the last buffer level on met3 and
-  met4 is a heuristic of seven rounds. On one layout of this work
-  (run signoff-5) it left three nets with short met1 or met2 pieces at
-  their pins, which the rule report failed, on the first layout with the
-  grid additions it left six (run ir-2), and on the released layout it left
-  none,
 - the flow's constraints leave out the path from `test_mode` to
   `scan_out[7]`, which no layout meets there and which steered the repair
   (G16). Sign-off holds `test_mode` in every mode, where the path does not
   exist,
 - spare groups are kept within 100 um of an ungated `clk` leaf, which can
-  leave registers beyond the 140 um of the cover (40 AXI4-Lite registers up
-  to 221 um away in run route-6, none on the released layout, G7 and G13),
+  leave registers beyond the 140 um of the cover (one register 145 um away
+  on the released layout, G7 and G13),
+- the gate check simulates without delays, so it checks each gate's logic
+  and connection, and timing covers when its enable settles,
+- the layout tool's own power recovery resized no cell on this design (P5),
+  so the downsizing is the flow's own step, which sizes by slack and not by
+  the workload's activity,
 - the mutant at `lateral_tracker.sv:223` is proved unobservable at the
-  block's ports (run mutant-proof-1), but the sign-off's mutant check may
+  block's ports (`make mutant-proof`), but the sign-off's mutant check may
   still count it as a survivor in a later draw.
 
 ## Using the repository
@@ -132,24 +144,29 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the testbench, coverage, mutants and the seven planted faults of
-the HELD flag under sign-off, the flow through placement with its checks in
-every mode, the equivalence proof of the placed netlist against the RTL,
-sign-off's early check of the constraints and taps, the floorplan check
-(spare groups included), the four-state reset check and the self-test
-select check on the RTL and the placed netlist at both periods, the scan
-shift simulation and the placed rule report, in about eight minutes.
+It runs the testbench, coverage, mutants and the nine planted faults (seven
+of the HELD flag, two of the macro port clock gates) under sign-off, the flow
+through placement with its checks in every mode, the equivalence proof of
+the placed netlist against the RTL, sign-off's early check of the
+constraints and taps, the floorplan check (spare groups included), the
+four-state reset check, the self-test select check and the macro clock gate
+check on the RTL and the placed netlist at both periods, the scan shift
+simulation and the placed rule report, in about nine minutes.
 `make signoff` builds every stage to the GDS and runs the whole sign-off at
 100 MHz, the 80 MHz checks of the same layout, and the project's own checks
-(the rule report, the clock report with the spare groups, the scan shift,
-the four-state check and the select check on the routed netlist, the slack
-of the select paths at both periods, and the floorplan check), in about
-38 minutes on 15 cores (run release-1.3.1). `make views` writes
-the hand-off views below, checks the abstract and the boundary against
-version 1.2, and checks that each timing view is slower at each slower
-corner. `make mutant-proof` proves the tracker mutant above
-unobservable, and `make ir-estimate` estimates the drop of the placed
-layout, both outside CI.
+(the rule report, the clock report with the spare groups and the macro
+clock pins, the scan shift, the four-state check, the select check and the
+gate check on the routed netlist, the slack of the select paths at both
+periods, and the floorplan check), in about 40 minutes on 15 cores (run
+release-1.4). `make views` writes the hand-off views below, checks the
+abstract and the boundary against version 1.2, and checks that each timing
+view is slower at each slower corner. Outside CI, `make mutant-proof` proves
+the tracker mutant above unobservable, `make power-estimate` estimates the
+workload power and the drop from the clock-tree database, `make
+ir-estimate` estimates the drop of the placed layout, `make
+ir-requirements` the drop of the routed layout at the requirements' macro
+power, and `make power-breakdown` sums the last sign-off's power by unit and
+class.
 
 | view | file in `build/views` |
 |---|---|
