@@ -151,7 +151,7 @@ the placed netlist against the RTL, sign-off's early check of the
 constraints and taps, the floorplan check (spare groups included), the
 four-state reset check, the self-test select check and the macro clock gate
 check on the RTL and the placed netlist at both periods, the scan shift
-simulation and the placed rule report, in about nine minutes.
+simulation and the placed rule report, in about eight minutes.
 `make signoff` builds every stage to the GDS and runs the whole sign-off at
 100 MHz, the 80 MHz checks of the same layout, and the project's own checks
 (the rule report, the clock report with the spare groups and the macro
