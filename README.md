@@ -128,9 +128,10 @@ Known weaknesses of version 1.4:
 - the layout tool's own power recovery resized no cell on this design (P5),
   so the downsizing is the flow's own step, which sizes by slack and not by
   the workload's activity,
-- the mutant at `lateral_tracker.sv:223` is proved unobservable at the
-  block's ports (`make mutant-proof`), but the sign-off's mutant check may
-  still count it as a survivor in a later draw.
+- the mutant at `lateral_tracker.sv:229` (line 223 before 1.4) is proved
+  unobservable at the block's ports (`make mutant-proof`, which passes on
+  35cb850), but the sign-off's mutant check counts it as one of the four
+  survivors of its draw.
 
 ## Using the repository
 
