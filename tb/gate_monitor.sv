@@ -74,22 +74,21 @@ module gate_monitor (
   // Stamp each rise of a port clock
   // A rise while the core clock is low cannot come from a latch gate and is counted apart.
   always @(posedge clk0) begin
-    if (clk0 === 1'b1) begin
-      rise_time[0] = $realtime;
-      if (saft_tb.clk !== 1'b1) begin
-        stray[0]++;
-      end
-    end
+    stamp(0, clk0);
   end
 
   always @(posedge clk1) begin
-    if (clk1 === 1'b1) begin
-      rise_time[1] = $realtime;
+    stamp(1, clk1);
+  end
+
+  task automatic stamp(int port, logic level);
+    if (level === 1'b1) begin
+      rise_time[port] = $realtime;
       if (saft_tb.clk !== 1'b1) begin
-        stray[1]++;
+        stray[port]++;
       end
     end
-  end
+  endtask
 
   // Judge each cycle at the falling core edge
   always @(negedge saft_tb.clk) begin
