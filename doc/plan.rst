@@ -694,11 +694,11 @@ levels, because the builder delays the ungated branches to meet the gated
 ones within its 0.3 ns aim on skew. Run route-5 gives 2.657 to 3.075 ns on ``clk`` with a mean of
 2.900 ns by the clock report, macros included, and 2.537 to 2.554 ns on
 ``axil_clk``, against the limit of 3.5 ns. Route-4 gave 2.546 to 2.967 ns
-with a mean of 2.811 ns. The layout of version 1.4 gives 2.768 to 3.182 ns
-on ``clk`` with a mean of 2.983 ns, its 20 macro pins within 0.118 ns of
-the mean of the ungated registers, and 2.888 to 2.895 ns on ``axil_clk``
-(run release-1.4). The tree builder took the same settings and sinks for both, and its
+with a mean of 2.811 ns. The tree builder took the same settings and sinks for both, and its
 tree moved with the registers' positions by 0.1 ns (see run route-5). The
+layout of version 1.4 gives 2.768 to 3.182 ns on ``clk`` with a mean of
+2.983 ns, its 20 macro pins within 0.118 ns of the mean of the ungated
+registers, and 2.888 to 2.895 ns on ``axil_clk`` (run release-1.4). The
 0.42 ns between the latest sink and the limit is about the latency swing that
 placement changes caused in run route-1. The worst clock-pin slew is 0.21 ns
 at the slow corner by the flow's timer, and 118 ps at the typical corner by

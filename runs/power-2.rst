@@ -66,10 +66,12 @@ nets with met1 or met2 wire; run rule-2 has that cause and its fix.
 Downsizing
 ----------
 
-The layout tool's own power recovery changed nothing. After the post-tree
-repair with a setup margin of 0.6 ns it made no change at all, and with a
-margin of 0.0 ns it resized 4,543 cells (2,823 up, 1,720 down) for 0.57 mW
-and left setup at -0.024 ns after routing. On the global routes, with a
+The layout tool's own power recovery saved nothing worth keeping. After the
+post-tree repair with a setup margin of 0.6 ns its table showed no resized
+cell, yet the routed layout came out at -0.010 ns of setup and 197.07 mW, so
+it changed something that it did not report. With a margin of 0.0 ns it
+resized 4,543 cells (2,823 up, 1,720 down) for 0.57 mW and left setup at
+-0.024 ns after routing. On the global routes, with a
 margin of 0.15 ns, it took its changes back (``RSZ-9930 The repair is taken
 back (WNS 0.153, TNS 0.0, area +0.0%)``), and so it did with the other
 options tried. ``flow/downsize.tcl`` therefore steps cells one drive size

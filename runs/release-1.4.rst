@@ -112,8 +112,8 @@ The project's own checks in ``make signoff`` gave, among their lines:
      - the same layout
 
 The breakdown of the 188.8 mW by unit and class is in run power-2. Not run
-here: ``make mutant-proof``, which passed on commit 35cb850 outside the
-release steps (``mutant_proof: PASS after 227 s``), ``make power-estimate``
+here: ``make mutant-proof``, which passed outside the release steps on a working
+tree whose RTL and proof files are those of commit 35cb850 (``mutant_proof: PASS after 227 s``), ``make power-estimate``
 and ``make ir-estimate``, which sit outside the release steps. ``make
 ir-requirements`` ran afterwards on the release's build and gave the
 estimates at the requirements' macro power that the integration notes

@@ -378,9 +378,9 @@ given apart from the spare cells and their tie cells.
    * - power-2
      - 7bee085 to 35cb850
      - routed layouts, sign-off power and drop
-     - +0.260 to +0.016 (flow, func) at 10 ns
+     - +0.016 to +0.260 (flow, func) at 10 ns
      - 0
-     - +0.110 (ff, flow)
+     - +0.113 to +0.137 (ff, flow)
      - none
      - 0 (router)
      - 460,532 (35cb850)

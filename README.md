@@ -65,7 +65,7 @@ clean clone (`git checkout 9d6191b` for 1.3.1, `git checkout f42010e` for
 1.2) and run `make signoff` and `make views`. Version 1.2 rebuilds the 1.1
 layout from its own tree and patches it there.
 
-| target | limit | 1.4 at 100 MHz | 1.4 at 80 MHz | 1.3.1 at 100 MHz | run |
+| target | limit | 1.4 at 100 MHz | 1.4 at 80 MHz | 1.3.1 at 100 MHz (run signoff-7, 9d6191b) | run of 1.4 (commit 35cb850) |
 |---|---|---|---|---|---|
 | core period | 10 ns (goal), 12.5 ns | 10 ns, `axil_clk` 20 ns | 12.5 ns, `axil_clk` 25 ns | 10 ns | release-1.4 |
 | setup at ss_100C_1v60 with OCV | no negative slack | +0.256 ns (func, bist), +0.941 ns (shift) | +1.493 ns (func, bist), +0.941 ns (shift) | +0.261 ns, +1.808 ns | release-1.4 |
@@ -129,8 +129,8 @@ Known weaknesses of version 1.4:
   so the downsizing is the flow's own step, which sizes by slack and not by
   the workload's activity,
 - the mutant at `lateral_tracker.sv:229` (line 223 before 1.4) is proved
-  unobservable at the block's ports (`make mutant-proof`, which passes on
-  35cb850), but the sign-off's mutant check counts it as one of the four
+  unobservable at the block's ports (`make mutant-proof`, which passed on the
+  files of 35cb850), but the sign-off's mutant check counts it as one of the four
   survivors of its draw.
 
 ## Using the repository
