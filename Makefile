@@ -18,7 +18,16 @@ SLOW_GRADE_PERIOD := 12.5
 GRADE_PERIODS := $(SAFT_CORE_PERIOD_NS) $(SLOW_GRADE_PERIOD)
 
 # Inputs
+# rtl/ holds version 1.4, whose layout the stages rebuild exactly. Version 1.5 is that
+# RTL with eco/rtl-1.5.patch applied to a copy, which the bench, synthesis for the
+# netlist checks and sign-off read, and the spare cell patch on the 1.4 layout
+# implements.
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
+ECO_RTL_DIR := build/eco/rtl
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
+ECO_RTL_PATCH := eco/rtl-1.5.patch
+ECO_RTL_SUMS := eco/rtl-1.5.sha256
+ECO_RTL_STAMP := build/eco/rtl.sha256
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/saft.toml
 SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -27,6 +36,8 @@ SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_
 # Give build paths in full, because the layout stages name the netlist that way.
 SYNTH_DIR := $(CURDIR)/build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/saft.v
+ECO_SYNTH_DIR := $(CURDIR)/build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/saft.v
 SYNTH_SDC := constraints/flow.sdc
 SRAM_LIB := $(SYNTH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 CHECK_DIR := $(CURDIR)/build/flow/checks
@@ -68,8 +79,29 @@ $(SRAM_LIB): $(SRAM_KIT_LIB)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 	@echo "sram: $$(grep -c 'max_transition *: *0\.04' $<) pin limits removed"
 
+# Version 1.5 RTL
+# Apply the patch at fuzz 0 and check the copy against the sums of version 1.5 file
+# for file, so that an edit of rtl/ outside the patch cannot pass into it unseen.
+$(ECO_RTL_STAMP): STAMP_FILES = $(RTL_FILES) $(ECO_RTL_PATCH) $(ECO_RTL_SUMS)
+$(ECO_RTL_STAMP): $(RTL_FILES) $(ECO_RTL_PATCH) $(ECO_RTL_SUMS) FORCE
+	@$(update_stamp)
+
+$(ECO_RTL_FILES) &: $(ECO_RTL_STAMP)
+	@rm -rf $(ECO_RTL_DIR)
+	@mkdir -p $(ECO_RTL_DIR)
+	cp $(RTL_FILES) $(ECO_RTL_DIR)/
+	patch -p2 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_RTL_DIR) < $(ECO_RTL_PATCH) || { rm -rf $(ECO_RTL_DIR); exit 1; }
+	cd $(ECO_RTL_DIR) && sha256sum --quiet -c $(CURDIR)/$(ECO_RTL_SUMS) || { rm -rf $(CURDIR)/$(ECO_RTL_DIR); exit 1; }
+	@echo "eco: version 1.5 RTL in $(ECO_RTL_DIR)"
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL_FILES)
+
 # Synthesis
+# The netlist of rtl/ starts the layout of version 1.4. The netlist of the version 1.5
+# copy is the one that equivalence and sign-off compare the patched layout with.
 SYNTHESIS_INPUTS = $(RTL_FILES) $(SDC_FILES) $(SRAM_LIB) tools/synth.tcl tools/tools.mk
+ECO_SYNTHESIS_INPUTS = $(ECO_RTL_FILES) $(SDC_FILES) $(SRAM_LIB) tools/synth.tcl tools/tools.mk
 
 $(SYNTH_DIR)/inputs.sha256: STAMP_FILES = $(SYNTHESIS_INPUTS)
 $(SYNTH_DIR)/inputs.sha256: STAMP_NOTE = $(SYNTHESIS_VERSION) $(SAFT_CORE_PERIOD_NS)
@@ -82,8 +114,20 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@$(call synthesis_summary,$(SYNTH_DIR))
 
+$(ECO_SYNTH_DIR)/inputs.sha256: STAMP_FILES = $(ECO_SYNTHESIS_INPUTS)
+$(ECO_SYNTH_DIR)/inputs.sha256: STAMP_NOTE = $(SYNTHESIS_VERSION) $(SAFT_CORE_PERIOD_NS)
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SYNTHESIS_INPUTS) FORCE
+	@$(update_stamp)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	@echo "synth: version 1.5 under $(SYNTH_SDC) at $(SAFT_CORE_PERIOD_NS) ns"
+	@rm -rf $(ECO_SYNTH_DIR)/stages
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@$(call synthesis_summary,$(ECO_SYNTH_DIR))
+
 .PHONY: synth
-synth: $(SYNTH_NETLIST)
+synth: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
 
 # Placement
 # Check the placed layout under every mode's SDC. Each run fails on an illegal or
