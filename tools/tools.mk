@@ -25,7 +25,7 @@ check_placement = CHECK_DEF=$(1) CHECK_SDC=$(2) SRAM_LIB=$(SRAM_LIB) \
 
 # Equivalence
 EQUIVALENCE_FILES = tools/eqcheck.sh tools/eqcheck.yaml
-EQUIVALENCE = tools/eqcheck.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(SRAM_LIB) $(EQUIV_DIR) $(RTL_FILES)
+EQUIVALENCE = tools/eqcheck.sh $(EQUIV_NETLIST) $(EQUIV_STAGES) $(SRAM_LIB) $(EQUIV_DIR) $(EQUIV_RTL_FILES)
 
 # Mutant equivalence
 # scripts/mutant_proof.py runs this command with its work folder, the top module, the
