@@ -15,10 +15,19 @@ related_clocks = [["clk", "axil_clk"]]
 design_file = "design.json"
 core_period = "10.0"
 
+# Version 1.5 is the routed layout of version 1.4 with a spare cell patch, and the
+# netlist it is proved against is that of the patched RTL copy
 [files]
-synth = "build/synth/saft.v"
-def = "build/flow/final/saft.def"
-gds = "build/flow/final/saft.gds"
+synth = "build/eco/synth/saft.v"
+def = "build/eco/layout/final/saft.def"
+gds = "build/eco/layout/final/saft.gds"
+
+# Version 1.5 changes the metal and vias of version 1.4 alone
+[frozen]
+start = "build/flow/final/saft.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_g35_flop"]
+reason = "the spare flop that keeps CTRL.ENABLE of the previous edge is a new sink of an ungated clk leaf, so the tree gains one sink and no cell"
 
 # functional mode, the main one
 [[mode]]
@@ -57,6 +66,13 @@ stage = "layout"
 reason = "the scan chains are stitched during layout, and the RTL only gates scan_out by test_mode"
 
 # resets
+[[crossing]]
+scheme = "other"
+from = ["axil_rst_n"]
+to = ["u_axil.bvalid_q*", "u_axil.rvalid_q*"]
+modes = ["func", "bist"]
+reason = "the pin clears the two response valids through an AND with the synchronized reset, so it only asserts their clear, and the release comes from the synchronizer's output two axil_clk edges after the pin rises"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -109,6 +125,23 @@ max = 482970.0
 [[goal]]
 figure = "period_ns"
 max = 10.0
+
+# A change of the metal and vias alone adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # Faults in the HELD flag and its clear, each of which a bench run must catch
 [[fault]]
