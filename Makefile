@@ -492,11 +492,14 @@ views: $(VIEWS_DIR)/pass
 	@ls $(VIEWS_DIR) | grep -v 'pass\|inputs' | sed 's/^/views: /'
 
 # Sign-off
-# Build every stage to the GDS, run the whole sign-off at the 100 MHz grade and the
-# timing, constraint, bench and gate-level checks at the 80 MHz grade on the same
-# layout, and then the project's own checks on the layout and its netlist. Every check
-# runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS passes
-# options to the sign-off command, such as --record to renew runs/signoff.csv.
+# Rebuild the layout of version 1.4 from rtl/ and its scripts, check that its placed
+# and routed DEF are those of run release-1.4, apply the spare cell patch of version
+# 1.5 and route its nets to the GDS. Then run the whole sign-off at the 100 MHz grade
+# and the timing, constraint, bench and gate-level checks at the 80 MHz grade on the
+# patched layout, and the project's own checks on the layout and its netlist, the
+# slack of the patched paths at both grades among them. Every check runs, and the
+# target fails at the end if any of them failed. SIGNOFF_FLAGS passes options to the
+# sign-off command, such as --record to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS_DIR := $(SIGNOFF_DIR)/checks
 SLOW_GRADE = -D design_file=design_80mhz.json -D core_period=12.5
@@ -527,6 +530,10 @@ signoff: $(ECO_SYNTH_NETLIST) $(ECO_PLACED_DEF) $(ECO_GDS) $(ECO_DEF)
 	        SELECT_SPEF_FAST=$(ECO_FINAL_DIR)/saft_fast.spef SELECT_SRAM_LEF=$(FLOW_SRAM_LEF) SELECT_SRAM_LIB=$(SRAM_LIB) \
 	        SELECT_REPORT_DIR=$(SIGNOFF_CHECKS_DIR)/select_paths_$$period \
 	        openroad -threads 4 -exit scripts/select_paths.tcl || failed="$$failed select_paths_$$period"; \
+	done; \
+	for grade in saft saft_80mhz; do \
+	    $(PYTHON) scripts/eco_paths.py --timing $(SIGNOFF_DIR)/$$grade/timing --table $(ECO_TABLE) \
+	        --report $(SIGNOFF_CHECKS_DIR)/eco_paths_$$grade.rpt || failed="$$failed eco_paths_$$grade"; \
 	done; \
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) || failed="$$failed check_floorplan"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
