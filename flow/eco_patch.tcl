@@ -41,8 +41,13 @@ proc apply_patch_table {path} {
   # Resolve every cell, pin and net on the unchanged design
   set resolved {}
   set spares {}
+  set listed {}
   foreach row $rows {
     lassign $row cell role pin net_ref
+    if {[dict exists $listed $cell/$pin]} {
+      utl::error FLW 960 "Patch: $cell/$pin is listed twice."
+    }
+    dict set listed $cell/$pin 1
     set inst [patch_inst $block $cell]
     set is_spare [regexp {^spare_g\d+_(\w+)$} $cell -> cell_role]
     if {$role in $::spare_roles} {
