@@ -23,7 +23,10 @@ gave G10 to G15. The work that brought the drop within the block's share
 found G16, and the timing views gave G17. The plan of version 1.4, which
 gates the clock of each macro port and more registers, was reviewed from the
 requirements and the 1.3.1 repository, which gave P1 and P2, and the work on
-it found P3 to P5. Each row gives the
+it found P3 to P5. The plan of version 1.5, which clears the response valids
+as ``axil_rst_n`` falls and sets HELD from the enable of two edges on spare
+cells of the 1.4 layout, was reviewed from the requirements and the 1.4
+repository, which gave M1 to M4, and it closes E6 and G15. Each row gives the
 failing case, its severity, the fix that is now in the plan and the test or
 run that covers it. Test names are runs of the testbench (``tb/saft_tb.sv``,
 listed in ``design.json``), the project's own checks or steps of the flow.
@@ -220,8 +223,8 @@ listed in ``design.json``), the project's own checks or steps of the flow.
    * - E6
      - ``s_axis_tready`` rises one cycle after CTRL.ENABLE, so when software enables the block while the front end already offers a beat, that first edge sets HELD, and a later check of HELD cannot tell it from a real hold.
      - medium
-     - None in the logic, because the specification defines the event at the edge and a delayed copy of CTRL.ENABLE would take a second spare flop. The interface states the behaviour and tells you to clear HELD once the stream runs.
-     - the interface's statement only: the bench's port monitor predicts HELD at every edge, and ``test=stalls`` sets CTRL.ENABLE again with beats waiting, but no read of ERROR falls between that edge and the next hold, so no run tells this case apart (a miss of the bench, listed in the README)
+     - Fixed in version 1.5. A spare flop keeps CTRL.ENABLE of the previous edge, and HELD is set only where CTRL.ENABLE is 1 at the edge and was 1 at the edge before (see M2). Until 1.5 the interface stated the behaviour, and no bench run told the case apart.
+     - the ENABLE-edge tests of the 1.5 bench (see M2), with ERROR read around each edge, on the RTL and on the routed netlist (run release-1.5), and the planted fault that takes HELD from ENABLE alone
    * - E7
      - The interface said that a self-test leaves the error flags as they were, while HELD is set by every beat that the test holds back with CTRL.ENABLE at 1.
      - medium
@@ -310,8 +313,8 @@ listed in ``design.json``), the project's own checks or steps of the flow.
    * - G15
      - ``s_axil_bvalid`` and ``s_axil_rvalid`` may stay high for up to two ``axil_clk`` edges after ``axil_rst_n`` falls, because the slave's reset passes two stages in both directions. AXI4-Lite asks for them low during reset, and a protocol checker at the chip would flag it.
      - low
-     - None. The function of version 1.2 is kept, and a master in reset ignores them. The interface states the behaviour.
-     - ``test=resets`` (an AXI4-Lite reset in mid-traffic) and the interface's statement; listed in the README
+     - Fixed in version 1.5. The clear pins of the two valid registers take the AND of the synchronized reset and the pin, so the valids fall with the pin and are released with the synchronizer. Nothing else in the slave clears early.
+     - the 1.5 bench's AXI4-Lite reset tests with a write and a read response offered (both valids low at every edge of the reset and in the first cycle after it), on the RTL and on the routed netlist (run release-1.5), and the planted fault that clears them from the synchronized net alone
    * - G16
      - The flow's constraints leave ``test_mode`` free, and the path from it through the scan-out gate to ``scan_out[7]`` takes 12 ns of port budgets in the 10 ns between a ``clk`` edge and the next ``axil_clk`` edge. It missed by about 4 ns in every layout, and the repair at global routing, which keeps or takes back its changes by the worst path, kept a round that turned the full adders of a read unit's stepper into ``fa_1``. That layout missed setup by 0.72 ns after routing.
      - medium
@@ -347,3 +350,23 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - low
      - The flow's own downsizing step swaps cells one drive size down where setup, hold and slew margins hold, and takes back a swap that breaks one after the nets are routed again.
      - the step's report ``reports/downsize.rpt`` and the flow's route checks; sign-off's power figure (run release-1.4)
+   * - M1
+     - A write response is offered and ``axil_rst_n`` falls 3 ns after an ``axil_clk`` edge for 12 ns. The early clear drops ``bvalid_q``, but the synchronizer samples 1 at the next edge, so the slave never resets. RESPOND with both valids low takes neither exit, and every later access waits for good, where 1.4 ignored such a pulse.
+     - high
+     - RESPOND also returns to IDLE at an edge at which neither valid is high (a nor2 and a mux2 of group g14). The integration notes give the low time that resets the whole slave (two ``axil_clk`` periods) and what a shorter pulse does.
+     - the 1.5 bench's short-pulse test (a pulse with a response offered, then a write and a read that complete), on the RTL and on the routed netlist in sign-off's gate-level runs (run release-1.5)
+   * - M2
+     - CTRL = 0 takes effect at edge D while the quota or full capture buffers drop ``s_axis_tready`` at D with a beat waiting. A delayed copy of ENABLE alone still holds 1 after D, so HELD would be set at D+1 with ENABLE at 0, which the interface forbids.
+     - medium
+     - The HELD term takes ENABLE AND its delayed copy (one a21o of group g35).
+     - the 1.5 bench's tests that set and clear ENABLE with a beat waiting, at a quota hold, with the buffers full and during a self-test, with ERROR read around each edge (run release-1.5)
+   * - M3
+     - Sign-off's crossing entry for ``axil_rst_n`` in ``func`` and ``bist`` is a two-stage synchronizer. The pin now also reaches the clear pins of ``bvalid_q`` and ``rvalid_q`` through the AND, which neither that scheme nor the reset scheme accepts.
+     - medium
+     - A crossing entry of its own for those two clear pins, ahead of the synchronizer's, with the reason that the pin only asserts them and the release comes from the synchronizer's output.
+     - sign-off's crossing check in ``func`` and ``bist`` (run release-1.5); without the entry it fails with two unlisted crossings to ``u_axil.rvalid_q`` (run eco-2)
+   * - M4
+     - Three of the seven HELD faults deleted the line of the HELD term that 1.5 rewrites, and ``rtl/`` stays that of 1.4, so planted in ``rtl/`` they would stop the patch from applying, and left there the bench on the patched copy would never see them. No fault put back either old behaviour.
+     - medium
+     - Every fault patch acts on the patched copy in ``build/eco/rtl`` that the bench runs, and two new faults put back HELD from ENABLE alone and the valids cleared only by the synchronized net.
+     - sign-off's faults check, every entry caught (run release-1.5)

@@ -94,13 +94,23 @@ AXI4-Lite slave holds ``s_axil_awready``, ``s_axil_wready`` and
 slave had already accepted still gets its response. Its write is lost, and a
 read whose data the core had not yet returned gets 0.
 
-``axil_rst_n`` is the AXI4-Lite reset. It passes two ``axil_clk`` stages in
-both directions, so the slave is in reset from the second ``axil_clk`` edge
-after the pin falls until the second edge after it rises. In that time every
-ready and valid output of the slave is low, and a transaction in flight is
-dropped without a response. An access that had already reached the core is
-carried out once and never repeated. Configuration and processing go on
-untouched.
+``axil_rst_n`` is the AXI4-Lite reset. ``s_axil_bvalid`` and
+``s_axil_rvalid`` fall as the pin falls and stay low while it is low, as the
+AMBA AXI protocol specification asks of a slave in reset (the reset section of
+its signal descriptions). The rest of the slave takes the reset through two
+``axil_clk`` stages in both directions, so it is in reset from the second
+``axil_clk`` edge after the pin falls until the second edge after it rises. In
+that time every ready and valid output of the slave is low, and a transaction
+in flight is dropped without a response. An access that had already reached
+the core is carried out once and never repeated. Configuration and processing
+go on untouched.
+
+Hold ``axil_rst_n`` low for at least two ``axil_clk`` periods to reset the
+whole slave. A shorter pulse may pass between two sampling edges of the
+synchronizer. It still clears the two response valids, so a response that
+was offered is dropped, and the slave then returns to idle at the next
+``axil_clk`` edge without a reset and takes the next access as usual. Such a
+pulse repeats no request.
 
 Assert ``rst_n`` while the AXI4-Lite master is idle, or together with
 ``axil_rst_n``. A core reset that falls within the setup window of an
@@ -364,9 +374,12 @@ controls must be low in normal operation.
    * - chain
      - clock
      - flops
-   * - 0 to 6
+   * - 0, 2 to 6
      - ``clk``
      - 976 each
+   * - 1
+     - ``clk``
+     - 977
    * - 7
      - ``axil_clk``
      - 102
@@ -409,7 +422,10 @@ must be run on the changed layout before it is handed back:
   figures and the timing change with the wiring.
 
 The spare flops are outside the scan chains, with their scan inputs tied
-low, so the chain lengths above do not count them.
+low, so the chain lengths above do not count them. The one exception is
+``spare_g35_flop``, which version 1.5 uses and takes into chain 1. Version
+1.5 uses 6 spare cells in the groups g09, g14 and g35 (see
+:doc:`../runs/eco-2`), and the other 484 are still free.
 
 What version 1.3 changes for the chip
 -------------------------------------
@@ -470,6 +486,31 @@ spare are downsized.
 - Every internal path is routed anew, so use the timing views of 1.4.
 - The scan chains on ``clk`` hold 6,832 flops against 6,816, one more in
   each of the 16 read units of the engine, in a new order (see Scan).
+
+What version 1.5 changes for the chip
+-------------------------------------
+
+Version 1.5 is the layout of version 1.4 with a change of the metal and via
+masks alone. Six spare cells are connected, and no cell is added, removed,
+moved or resized, so the base layers are those of 1.4.
+
+- Nothing at the pins changes. The outline, the keep-out, the pin shapes,
+  their order and layers, and the met5 straps with their supply pins are
+  those of version 1.2, which ``make views`` checks.
+- ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the fall of
+  ``axil_rst_n`` and while it is low (see Resets). A pulse on the pin
+  shorter than two ``axil_clk`` periods can drop an offered response and
+  leaves the slave idle.
+- A beat that waits at the ``clk`` edge at which CTRL.ENABLE takes effect no
+  longer sets HELD. HELD is set only where CTRL.ENABLE was 1 at that edge and
+  the edge before (see :doc:`interface`).
+- ID reads 0x5AF70103.
+- Scan chain 1 holds 977 flops against 976, the new flop that keeps
+  CTRL.ENABLE of the previous edge (see Scan). Renew the chain length in
+  your patterns.
+- The paths through the changed nets are new, so use the timing views of
+  1.5. Every other path keeps the wiring of 1.4, apart from the 21 nets that
+  the change routes again.
 
 Hand-off views
 --------------

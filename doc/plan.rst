@@ -353,7 +353,10 @@ and replay the last access. The AXI4-Lite reset is passed through two
 ``axil_clk`` stages with no asynchronous path, and the synchronizer's output
 clears the slave's registers. It therefore changes only just after an
 ``axil_clk`` edge, and every change that the core sees on the crossing is a
-timed path. The core reset is asserted
+timed path. From version 1.5 the two response valids are the exception: their
+clear pins take the AND of the synchronizer's output and the pin, so they
+fall with the pin and are released with the synchronizer. No register that a
+``clk`` register samples clears early, so the crossing stays timed. The core reset is asserted
 asynchronously and released through a two-stage ``reset_sync``. In scan test
 mode both synchronizers are bypassed.
 
@@ -866,7 +869,83 @@ Version 1.2 made HELD and the version in ID from 15 spares in 11 groups of
 the 1.1 layout, by a change of the metal and via masks alone (commit
 f42010e). Version 1.3 is a fresh layout of the same function, in which
 synthesis builds that logic like the rest, so every spare group of 1.3 is
-free.
+free. Version 1.5 is the second use: 6 spares in the groups g09, g14 and g35
+of the 1.4 layout (see the next section), which leaves 484 free.
+
+Version 1.5
+-----------
+
+Version 1.5 changes two behaviours of version 1.4 by a change of the metal
+and via masks alone, so that the chip can take it with new metal masks only.
+``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the fall of
+``axil_rst_n`` (design review G15), and a beat that waits at the edge at
+which CTRL.ENABLE takes effect no longer sets HELD (review E6). ID becomes
+0x5AF70103. The base layers, pins, pin order, outline, met5 straps and clock
+tree are those of version 1.4.
+
+The layout of version 1.4 is rebuilt, not stored. ``rtl/`` and every flow
+script stay those of commit 35cb850, so ``make`` repeats every stage to the
+routed database of 1.4, and the patch stages refuse a placed or routed DEF
+whose sum is not that of run release-1.4. The RTL of version 1.5 is
+``eco/rtl-1.5.patch`` applied to a copy in ``build/eco/rtl`` at fuzz 0, and
+the copy must match the sums in ``eco/rtl-1.5.sha256`` file for file. The
+bench, the design files and sign-off read that copy, and its synthesized
+netlist is the one that equivalence compares the changed layout with. The
+bench in ``tb/`` is that of version 1.5, and the bench of 1.4 stands at its
+own commit.
+
+The change itself is the table ``eco/spares-1.5.txt``. Each row names a pin
+of a spare or of an existing cell, the net it takes (the net on another named
+pin of the 1.4 layout, or a new ``eco_*`` net) and the reason.
+``flow/eco_patch.tcl`` finds every cell and net by name, refuses a spare that
+is not free, a spare of another kind and a pin named twice, and rewrites the
+scan chain report. The table is applied twice:
+
+- to the placed layout of 1.4, whose netlist CI proves equal to the 1.5 RTL
+  and runs through the scan, four-state and gate checks, since CI does not
+  route,
+- to the routed database of 1.4 (``flow/eco_route.tcl``), which keeps the
+  reserved met4 obstructions. Only the nets whose pins change lose their
+  wire, and the router routes them again with the layers and adjustments of
+  the first route, curing antennas with metal alone. The stage fails if any
+  cell is added, removed, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - spare cells (group)
+     - logic
+   * - valids cleared as the pin falls
+     - a21o (g14)
+     - the clear pins of ``bvalid_q`` and ``rvalid_q`` take the AND of the synchronized reset and ``axil_rst_n``
+   * - RESPOND ends with neither valid high
+     - nor2, mux2 (g14)
+     - the term that holds the slave in RESPOND is forced low when neither valid is high, so the state returns to IDLE (review M1)
+   * - HELD from the enable of two edges
+     - sdfrtp_1, a21o (g35)
+     - a flop on the ungated leaf ``clknet_leaf_92_clk_root``, cleared by the core reset, keeps CTRL.ENABLE of the previous edge, and the HELD term takes the AND of both (review M2). The flop joins scan chain 1 between two links on the same leaf
+   * - ID bit 0
+     - a21o (g09)
+     - the decode of the ID read is ORed into read data bit 0
+
+Each group is the nearest one with free cells of the kind to the logic that
+they join, and no new net is longer than about 160 um, so no spare buffer is
+needed. The leaf for the flop is the one whose sink lies nearest the group,
+13 um away. Its new pin adds about 18 um of wire, and the flop's clock pin
+sees 60 ps of slew at the typical corner, so the worst clock-pin slew of the
+block stays that of 1.4 (118.4 ps, against the goal of 120 ps).
+
+Sign-off judges the changed layout with a ``[frozen]`` table that starts from
+the rebuilt routed DEF of 1.4 and keeps the base layers, pins, pin order,
+outline and clock tree, with the spare flop excepted from the clock tree as
+its one new sink, and with goals of 0 cells added, removed, moved and
+resized. Its crossing check knew ``axil_rst_n`` only as a two-stage
+synchronizer, so the two clear pins have an entry of their own ahead of that
+one (review M3). The new path from the pin to them falls under the reset
+bound of one core period. ``scripts/eco_paths.py`` lists the setup and hold
+slack of every new path at every corner and mode at both grades, with the
+new flop's clock arrival and slew, in ``make signoff``.
 
 Sizing
 ------
