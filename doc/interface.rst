@@ -303,7 +303,7 @@ domain and take their reset values on a core reset.
    * - 0x000
      - ID
      - RO
-     - 0x5AF70102
+     - 0x5AF70103
      - block identifier and version
    * - 0x004
      - CTRL
@@ -383,31 +383,40 @@ MBIST_STATUS are ordered C0, C1, B0 to B7 from bit 0, and they update while a
 self-test runs. The capture buffers are C0 and C1, and the window banks are
 B0 to B7.
 
-ID holds 0x5AF7 in its upper half and the version in its lower half, major in
-bits 15:8 and minor in bits 7:0. Version 1.2 reads 0x5AF70102. Versions 1.3,
-1.3.1 and 1.4 keep that value at both grades, because their function and
-registers are those of 1.2 and software sees no change, as version 1.1 kept
-0x5AF70100, the value of 1.0. Version 1.4 gates the clocks of the SRAM ports
-and of registers that seldom load, which changes no value, cycle or port
-behaviour described here.
+ID holds 0x5AF7 in its upper half and the interface revision in its lower
+half, 1 in bits 15:8 and the revision in bits 7:0. The revision changes only
+with a version that software can tell from the one before. Versions 1.0 and
+1.1 read 0x5AF70100, and versions 1.2 to 1.4 read 0x5AF70102 at both grades,
+because 1.3, 1.3.1 and 1.4 keep the function and registers of 1.2. Version
+1.4 gates the clocks of the SRAM ports and of registers that seldom load,
+which changes no value, cycle or port behaviour described here. Version 1.5
+reads 0x5AF70103 at both grades. It drives ``s_axil_bvalid`` and
+``s_axil_rvalid`` low as soon as ``axil_rst_n`` falls, and HELD no longer
+records the edge that enables the stream, as the sections below describe.
 
 HELD tells software that the block held the sample stream back while it was
 enabled, so that the front end may have lost samples. It is set by every
-rising ``clk`` edge at which CTRL.ENABLE is 1, ``s_axis_tvalid`` is high and
-``s_axis_tready`` is low. That includes the cycles of a self-test and those in
-which the window quota holds the input back. It is not set while CTRL.ENABLE
-is 0, because the stream is then stopped on purpose, nor by a beat that is
-taken. A read returns the registers as they are just before the first ``clk``
+rising ``clk`` edge at which CTRL.ENABLE is 1 and was already 1 at the edge
+before, ``s_axis_tvalid`` is high and ``s_axis_tready`` is low, each taken as
+it stands just before the edge. That includes the cycles of a self-test and
+those in which the window quota or full capture buffers hold the input back.
+It is not set while CTRL.ENABLE is 0, because the stream is then stopped on
+purpose, nor by a beat that is taken. A read returns the registers as they are just before the first ``clk``
 edge after the ``axil_clk`` edge of its AR handshake, so HELD reads 1 in every
 read whose AR handshake completes at the edge of the event or later, until a
 write clears it. A write of 1 to bit 3 clears it at the first ``clk`` edge
 after the ``axil_clk`` edge of the write's handshakes, unless that edge is
 itself such an event, and a write of 0 to bit 3 leaves it as it is.
 
-``s_axis_tready`` rises one ``clk`` cycle after CTRL.ENABLE, so a beat that is
-already offered when you set CTRL.ENABLE sets HELD at the first edge after
-the write takes effect. Clear HELD once the stream runs if you enable the
-block with the front end already sending, and read it again later.
+``s_axis_tready`` rises one ``clk`` cycle after CTRL.ENABLE. The first edge
+after a write that sets CTRL.ENABLE takes effect therefore never sets HELD,
+although a beat waiting there still sees ``s_axis_tready`` low, and you can
+enable the block with the front end already sending. From the edge after
+that on, a beat held back sets HELD as usual, for example when the self-test,
+the window quota or full capture buffers keep the input closed. A write that
+clears CTRL.ENABLE takes effect at an edge that can still set HELD, since
+CTRL.ENABLE is 1 just before it, and no later edge sets HELD until the block
+is enabled again.
 
 When configuration takes effect
 -------------------------------
@@ -480,10 +489,23 @@ AXI4-Lite reset alone
    ``axil_rst_n`` is synchronized to ``axil_clk``, and the slave is in reset
    from the second ``axil_clk`` edge after it falls until the second edge
    after it rises. In that time every ready and valid output of the slave is
-   low. A transaction in flight is dropped without a response. If its request
-   had already reached the core, the register access is still carried out
-   once and never repeated. Configuration, processing and the error flags go
-   on untouched, and HELD goes on recording beats that are held back.
+   low. ``s_axil_bvalid`` and ``s_axil_rvalid`` go low earlier, from the
+   moment ``axil_rst_n`` falls, and are low at every ``axil_clk`` edge while
+   it is low. Every other output and register of the slave keeps the reset
+   timing above. In particular the request that the core samples keeps its
+   state until the slave is in reset, so a transaction in flight is dropped
+   without a response, and if its request had already reached the core, the
+   register access is still carried out once and never repeated.
+   Configuration, processing and the error flags go on untouched, and HELD
+   goes on recording beats that are held back.
+
+Short pulse on ``axil_rst_n``
+   A low pulse on ``axil_rst_n`` that no ``axil_clk`` edge samples can clear
+   ``s_axil_bvalid`` and ``s_axil_rvalid`` without resetting the rest of the
+   slave. A response offered at that moment is then dropped, and the slave
+   returns to idle at the next ``axil_clk`` edge, since neither valid is high
+   there. The next access is served normally. :doc:`integration` gives the low
+   time of ``axil_rst_n`` that resets the whole slave.
 
 First cycle after a reset
    After ``rst_n`` rises, the core leaves reset on the second ``clk`` edge.
