@@ -12,7 +12,7 @@ LANES = 16
 MAX_SAMPLES = 1024
 GATE_MAX = 128
 
-ID_VALUE = 0x5AF70102
+ID_VALUE = 0x5AF70103
 ERROR_BITS = {"OVERLONG": 0x1, "PEAK": 0x2, "GATE": 0x4, "HELD": 0x8}
 
 CELL_FAULTS = ("stuck0", "stuck1", "trans_up", "trans_down")
@@ -225,14 +225,17 @@ def version(value=ID_VALUE):
     return value >> 8 & 0xFF, value & 0xFF
 
 
-def held_flag(edges, held=False):
-    # Each edge gives CTRL.ENABLE, TVALID and TREADY as sampled there, and whether a write of 1 to HELD takes effect
+def held_flag(edges, held=False, enabled_before=True):
+    # Each edge gives CTRL.ENABLE, TVALID and TREADY as sampled there, and whether a write of 1 to HELD takes effect.
+    # The edge that enables the stream sets nothing, because TREADY rises only one edge after ENABLE.
     flags = []
     for enable, valid, ready, clear in edges:
-        held_beat = bool(enable and valid and not ready)
+        held_beat = bool(enable and enabled_before and valid and not ready)
         held = held_beat or (held and not clear)
+        enabled_before = bool(enable)
         flags.append(held)
     return flags
+
 
 
 def register_writes(cfg):

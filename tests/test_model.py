@@ -360,9 +360,10 @@ def test_overlong_scan_is_cut_at_1024():
 
 # Registers
 
-def test_id_holds_version_1_2():
-    assert ID_VALUE >> 16 == 0x5AF7
-    assert version() == (1, 2)
+def test_id_holds_revision_3_for_version_1_5():
+    assert ID_VALUE == 0x5AF70103
+    assert version() == (1, 3)
+    assert version(0x5AF70102) == (1, 2)
     assert version(0x5AF70100) == (1, 0)
 
 
@@ -377,6 +378,31 @@ def test_held_needs_enable_valid_and_no_ready():
             for ready in (0, 1):
                 want = bool(enable and valid and not ready)
                 assert held_flag([(enable, valid, ready, 0)]) == [want]
+
+
+def test_held_not_set_at_the_enabling_edge():
+    # ENABLE reads 1 from the edge after the write, while TREADY is still low there
+    edges = [(0, 1, 0, 0), (1, 1, 0, 0), (1, 1, 1, 0)]
+    assert held_flag(edges, enabled_before=False) == [False, False, False]
+    assert held_flag([(1, 1, 0, 0)], enabled_before=False) == [False]
+
+
+def test_held_set_from_the_edge_after_enabling():
+    edges = [(1, 1, 0, 0), (1, 1, 0, 0)]
+    assert held_flag(edges, enabled_before=False) == [False, True]
+
+
+def test_held_set_at_the_disabling_edge_only():
+    # A write of 0 to ENABLE takes effect at the second edge, where ENABLE still reads 1
+    edges = [(1, 0, 1, 0), (1, 1, 0, 0), (0, 1, 0, 0)]
+    assert held_flag(edges) == [False, True, True]
+    edges = [(1, 0, 1, 0), (1, 0, 0, 0), (0, 1, 0, 0), (0, 1, 0, 0)]
+    assert held_flag(edges) == [False, False, False, False]
+
+
+def test_held_enable_pulse_of_one_edge():
+    edges = [(1, 1, 0, 0), (0, 1, 0, 0), (1, 1, 0, 0), (1, 1, 0, 0)]
+    assert held_flag(edges, enabled_before=False) == [False, False, False, True]
 
 
 def test_held_is_sticky():
