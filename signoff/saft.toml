@@ -110,7 +110,8 @@ max = 482970.0
 figure = "period_ns"
 max = 10.0
 
-# Faults in the HELD flag and its clear, each of which a bench run must catch
+# Faults in the HELD flag and its clear, each of which a bench run must catch. They
+# patch the version 1.5 copy in build/eco/rtl, which the bench simulates.
 [[fault]]
 patch = "tests/cases/faults/held_enable_dropped.patch"
 fails = "bench"
@@ -139,13 +140,33 @@ fails = "bench"
 patch = "tests/cases/faults/held_axil_reset_clears.patch"
 fails = "bench"
 
+# The HELD term of version 1.4, and the delayed enable alone that the AND of both replaces
+[[fault]]
+patch = "tests/cases/faults/held_from_enable_alone.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/held_from_delayed_enable.patch"
+fails = "bench"
+
+# The response valids of version 1.4, cleared only by the synchronized reset, and a
+# RESPOND state that a short reset pulse can leave without a response
+[[fault]]
+patch = "tests/cases/faults/valids_cleared_by_sync_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/respond_waits_for_ready.patch"
+fails = "bench"
+
 # Keep 30 ps of the 150 ps clock-pin slew for a spare flop that a metal-only change
 # hangs on a gate copy's group of 8 registers, which adds about 11 ps a register
 [[goal]]
 figure = "clock_slew_ps"
 max = 120.0
 
-# Faults in the macro port clock gates, each of which the gate check must catch
+# Faults in the macro port clock gates, each of which the gate check must catch. They
+# patch the version 1.5 copy too, which the gate check simulates.
 [[fault]]
 name = "macro_gate_bist_dropped"
 patch = "tests/cases/faults/macro_gate_bist_dropped.patch"
