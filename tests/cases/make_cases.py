@@ -226,10 +226,23 @@ def limits():
                   gate_start=0, gate_length=40, line_length=4)
     start = [model.Scan(700, loud)] + [model.Scan(701 + i, beats) for i, beats in enumerate(copied)]
 
+    # Alternate full-scale samples under an alternating template, so that the peak's margins and the divider's
+    # remainder reach bit 23
+    alternating = [-128 if i % 2 == 0 else 127 for i in range(model.TAPS)]
+    full = replace(first, template=alternating, gate_start=90, gate_length=25, line_length=1)
+    loud = []
+    for lead in (-2048, 1024):
+        x = [round(rng.gauss(0.0, 6.0)) for _ in range(200)]
+        x[99] = lead
+        x[100:116] = [-2048 if i % 2 == 0 else 2047 for i in range(model.TAPS)]
+        loud.append(model.Scan(800 + len(loud), [raw_beat(value, rng) for value in x]))
+
     segments = [
         Segment("gate edges, short and overlong scans", first, config_writes(first), edges, mode=MODE_SCAN_CHECK),
         Segment("all-zero template", zero, config_writes(zero, enable=False), flat, mode=MODE_SCAN_CHECK),
         Segment("template copied from the scan, gate at sample 0", own, config_writes(own, enable=False), start,
+                mode=MODE_SCAN_CHECK),
+        Segment("full-scale correlation margins", full, config_writes(full, enable=False), loud,
                 mode=MODE_SCAN_CHECK),
         Segment("1,024-sample scans and depths beyond the scan", deep, config_writes(deep, enable=False), wide),
     ]
@@ -246,11 +259,28 @@ def limits():
     result = model.process(own, start, result.last_t0)
     assert result.flags[1:] == [{"PEAK"}, set(), set()] and result.t0[1] == 0, (result.t0, result.flags)
     assert abs(result.t0[2] - 64 * 3) <= 32 and abs(result.t0[3] - 64 * 7) <= 32, result.t0
+    result = model.process(full, loud, result.last_t0)
+    assert result.flags == [set(), set()], result.flags
+    assert max(divider_remainder(full.template, scan.beats) for scan in loud) >= 1 << 23
     result = model.process(deep, wide, result.last_t0)
     assert max(result.t0) >= 64 * 929 and len(result.columns) == 2
     zeros = sum(value == 0 for y in result.linearized for value in y)
     assert zeros > 1000, zeros
     return segments
+
+
+def divider_remainder(template, samples):
+    # Largest remainder of the tracker's serial division, which doubles the remainder after its first step
+    c = model.correlate(template, samples)
+    p = max(range(90, 115), key=lambda n: (c[n], -n))
+    remainder = abs(c[p + 1] - c[p - 1])
+    divisor = 2 * c[p] - c[p - 1] - c[p + 1]
+    largest = remainder
+    for step in range(6):
+        shifted = remainder if step == 0 else 2 * remainder
+        remainder = shifted - divisor if shifted >= divisor else shifted
+        largest = max(largest, remainder)
+    return largest
 
 
 def bist_traffic():
