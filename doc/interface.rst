@@ -401,10 +401,10 @@ before, ``s_axis_tvalid`` is high and ``s_axis_tready`` is low, each taken as
 it stands just before the edge. That includes the cycles of a self-test and
 those in which the window quota or full capture buffers hold the input back.
 It is not set while CTRL.ENABLE is 0, because the stream is then stopped on
-purpose, nor by a beat that is taken. A read returns the registers as they are just before the first ``clk``
-edge after the ``axil_clk`` edge of its AR handshake, so HELD reads 1 in every
-read whose AR handshake completes at the edge of the event or later, until a
-write clears it. A write of 1 to bit 3 clears it at the first ``clk`` edge
+purpose, nor by a beat that is taken. A read returns the registers as they
+are just before the first ``clk`` edge after the ``axil_clk`` edge of its AR
+handshake, so HELD reads 1 in every read whose AR handshake completes at the
+edge of the event or later, until a write clears it. A write of 1 to bit 3 clears it at the first ``clk`` edge
 after the ``axil_clk`` edge of the write's handshakes, unless that edge is
 itself such an event, and a write of 0 to bit 3 leaves it as it is.
 
@@ -492,8 +492,9 @@ AXI4-Lite reset alone
    low. ``s_axil_bvalid`` and ``s_axil_rvalid`` go low earlier, from the
    moment ``axil_rst_n`` falls, and are low at every ``axil_clk`` edge while
    it is low. Every other output and register of the slave keeps the reset
-   timing above. In particular the request that the core samples keeps its
-   state until the slave is in reset, so a transaction in flight is dropped
+   timing above. The request that the slave passes to the core (its toggle,
+   direction, address and data) is not cleared early, so no core register
+   sees it change between ``clk`` edges. A transaction in flight is dropped
    without a response, and if its request had already reached the core, the
    register access is still carried out once and never repeated.
    Configuration, processing and the error flags go on untouched, and HELD
