@@ -26,7 +26,8 @@ requirements and the 1.3.1 repository, which gave P1 and P2, and the work on
 it found P3 to P5. The plan of version 1.5, which clears the response valids
 as ``axil_rst_n`` falls and sets HELD from the enable of two edges on spare
 cells of the 1.4 layout, was reviewed from the requirements and the 1.4
-repository, which gave M1 to M4, and it closes E6 and G15. Each row gives the
+repository, which gave M1 to M4, the work on it found M5, and it closes E6
+and G15. Each row gives the
 failing case, its severity, the fix that is now in the plan and the test or
 run that covers it. Test names are runs of the testbench (``tb/saft_tb.sv``,
 listed in ``design.json``), the project's own checks or steps of the flow.
@@ -370,3 +371,8 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - medium
      - Every fault patch acts on the patched copy in ``build/eco/rtl`` that the bench runs, and two new faults put back HELD from ENABLE alone and the valids cleared only by the synchronized net.
      - sign-off's faults check, every entry caught (run release-1.5)
+   * - M5
+     - The review found the release of the two clear pins by the pin's rise harmless because D equals Q at 0. That fails in WAIT_ACK at the edge at which the core's acknowledgement arrives, where D of ``bvalid_q`` or ``rvalid_q`` is 1. A pulse too short for the synchronizer whose rise falls within the recovery window of that edge can leave the valid register undecided for a cycle, and ``s_axil_bvalid`` or ``s_axil_rvalid`` can glitch.
+     - low
+     - None in the logic. Either outcome ends with the slave idle, with the response given or dropped. The integration notes ask for a low time of two ``axil_clk`` periods and say that a shorter pulse may drop an offered response or, where its rise meets an edge, glitch the valid of that response.
+     - the integration notes' statement only. No run times a pulse's rise against an edge, and sign-off's recovery check bounds only the path from the pin under the reset bound

@@ -110,7 +110,10 @@ whole slave. A shorter pulse may pass between two sampling edges of the
 synchronizer. It still clears the two response valids, so a response that
 was offered is dropped, and the slave then returns to idle at the next
 ``axil_clk`` edge without a reset and takes the next access as usual. Such a
-pulse repeats no request.
+pulse repeats no request. If the rise of such a pulse meets the ``axil_clk``
+edge at which the core answers an access, the valid of that response may
+settle late and glitch for that cycle, and the response is then either given
+or dropped.
 
 Assert ``rst_n`` while the AXI4-Lite master is idle, or together with
 ``axil_rst_n``. A core reset that falls within the setup window of an
