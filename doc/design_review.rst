@@ -225,7 +225,7 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - ``s_axis_tready`` rises one cycle after CTRL.ENABLE, so when software enables the block while the front end already offers a beat, that first edge sets HELD, and a later check of HELD cannot tell it from a real hold.
      - medium
      - Fixed in version 1.5. A spare flop keeps CTRL.ENABLE of the previous edge, and HELD is set only where CTRL.ENABLE is 1 at the edge and was 1 at the edge before (see M2). Until 1.5 the interface stated the behaviour, and no bench run told the case apart.
-     - the ENABLE-edge tests of the 1.5 bench (see M2), with ERROR read around each edge, on the RTL and on the routed netlist (run release-1.5), and the planted fault that takes HELD from ENABLE alone
+     - ``test=stalls`` and ``test=lines``, which set CTRL.ENABLE with a beat waiting at the enabling edge and read ERROR right after the write and a few cycles later, on the RTL and the routed netlist (run release-1.5), and the planted fault ``held_from_enable_alone``
    * - E7
      - The interface said that a self-test leaves the error flags as they were, while HELD is set by every beat that the test holds back with CTRL.ENABLE at 1.
      - medium
@@ -315,7 +315,7 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - ``s_axil_bvalid`` and ``s_axil_rvalid`` may stay high for up to two ``axil_clk`` edges after ``axil_rst_n`` falls, because the slave's reset passes two stages in both directions. AXI4-Lite asks for them low during reset, and a protocol checker at the chip would flag it.
      - low
      - Fixed in version 1.5. The clear pins of the two valid registers take the AND of the synchronized reset and the pin, so the valids fall with the pin and are released with the synchronizer. Nothing else in the slave clears early.
-     - the 1.5 bench's AXI4-Lite reset tests with a write and a read response offered (both valids low at every edge of the reset and in the first cycle after it), on the RTL and on the routed netlist (run release-1.5), and the planted fault that clears them from the synchronized net alone
+     - ``test=resets``, which holds a write and then a read response and meets each with an AXI4-Lite reset, and the rule of every run that both valids are low a twentieth of a period after the pin falls and at every edge while it is low, on the RTL and the routed netlist (run release-1.5), and the planted fault ``valids_cleared_by_sync_only``
    * - G16
      - The flow's constraints leave ``test_mode`` free, and the path from it through the scan-out gate to ``scan_out[7]`` takes 12 ns of port budgets in the 10 ns between a ``clk`` edge and the next ``axil_clk`` edge. It missed by about 4 ns in every layout, and the repair at global routing, which keeps or takes back its changes by the worst path, kept a round that turned the full adders of a read unit's stepper into ``fa_1``. That layout missed setup by 0.72 ns after routing.
      - medium
@@ -355,12 +355,12 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - A write response is offered and ``axil_rst_n`` falls 3 ns after an ``axil_clk`` edge for 12 ns. The early clear drops ``bvalid_q``, but the synchronizer samples 1 at the next edge, so the slave never resets. RESPOND with both valids low takes neither exit, and every later access waits for good, where 1.4 ignored such a pulse.
      - high
      - RESPOND also returns to IDLE at an edge at which neither valid is high (a nor2 and a mux2 of group g14). The integration notes give the low time that resets the whole slave (two ``axil_clk`` periods) and what a shorter pulse does.
-     - the 1.5 bench's short-pulse test (a pulse with a response offered, then a write and a read that complete), on the RTL and on the routed netlist in sign-off's gate-level runs (run release-1.5)
+     - ``test=resets``, in which a write and then a read response meet a pulse one ``clk`` period long that falls a quarter period after an ``axil_clk`` edge, after which a write and a read must complete, on the RTL and the routed netlist in sign-off's gate-level runs (run release-1.5), and the planted fault ``respond_waits_for_ready``
    * - M2
      - CTRL = 0 takes effect at edge D while the quota or full capture buffers drop ``s_axis_tready`` at D with a beat waiting. A delayed copy of ENABLE alone still holds 1 after D, so HELD would be set at D+1 with ENABLE at 0, which the interface forbids.
      - medium
      - The HELD term takes ENABLE AND its delayed copy (one a21o of group g35).
-     - the 1.5 bench's tests that set and clear ENABLE with a beat waiting, at a quota hold, with the buffers full and during a self-test, with ERROR read around each edge (run release-1.5)
+     - ``test=lines``, which clears and sets CTRL.ENABLE at a hold by full capture buffers and at a quota hold, ``test=stalls`` and the self-tests 5 and 6 of ``test=resets``, with ERROR read around each edge (run release-1.5), and the planted fault ``held_from_delayed_enable``
    * - M3
      - Sign-off's crossing entry for ``axil_rst_n`` in ``func`` and ``bist`` is a two-stage synchronizer. The pin now also reaches the clear pins of ``bvalid_q`` and ``rvalid_q`` through the AND, which neither that scheme nor the reset scheme accepts.
      - medium

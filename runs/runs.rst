@@ -397,3 +397,14 @@ given apart from the spare cells and their tie cells.
      - 460,532
      - 41,672 placed, 490 spare, 49 tie
      - :doc:`release-1.4`
+   * - eco-2
+     - e95a789
+     - patched and routed from the rebuilt release-1.4 layout, routed timing, partial sign-off (all but the bench's checks, DRC and LVS), then DRC and LVS
+     - +0.066 (flow, func), +0.257 (sign-off, func, bist), +0.941 (shift) at 10 ns; +1.481 (flow) at 12.5 ns
+     - 0
+     - +0.550 (ss), +0.127 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 460,532
+     - 41,672 placed, 490 spare (6 used), 49 tie
+     - :doc:`eco-2`

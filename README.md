@@ -13,7 +13,7 @@ with AXI4-Lite at half the core clock.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed design of version 1.4 (run release-1.4), drawn by
+The picture is the routed design of version 1.5 (run release-1.5), drawn by
 `flow/layout_image.tcl` and scaled to 900 pixels with ImageMagick: the ten
 macros, the keep-out at the northeast corner, the logic in the middle channel
 and the channels between the banks, the pins on the west, east and south
@@ -21,35 +21,39 @@ edges, and the signal wires on met1 to met4.
 
 ## Status
 
-Version 1.4, released from commit 35cb850
-([runs/release-1.4.rst](runs/release-1.4.rst)), is signed off: `make
+Version 1.5, released from commit 74e394a
+([runs/release-1.5.rst](runs/release-1.5.rst)), is signed off: `make
 signoff` gives SIGNOFF PASS at 100 MHz, the 80 MHz checks of the same layout
-pass, and so does every check of the project's own. It is a new layout of the
-function of version 1.3.1 that draws 188.8 mW on the workload at 100 MHz
-against 223.6 mW (run power-2):
+pass, and so does every check of the project's own. It is the layout of
+version 1.4 with a change of the metal and via masks alone, made on 6 of its
+490 spare cells (run eco-2), so the chip can take it with new metal masks
+only:
 
-- each port of each SRAM has its own clock gate, enabled by the port's
-  select, so a port is clocked only in the cycles in which it is accessed,
-  and the clock-tree step hangs each gate at its macro pin in place of the
-  macro buffer of 1.3.1,
-- 904 registers that seldom load stand behind 31 more clock gates, and the
-  engine's multiplier inputs hold still without a read,
-- a flow step downsizes cells with slack to spare on the global routes,
-- with less current the grid keeps one met4 tie a period for each supply
-  net, where 1.3.1 had two for `vccd1`, and the ties take 16% of the met4
-  capacity instead of 22%,
-- fixed via stacks at the upper clock pins keep the clock nets on met3 and
-  met4 from the first detailed route (run rule-2).
+- `s_axil_bvalid` and `s_axil_rvalid` are low from the moment `axil_rst_n`
+  falls and while it is low, as the AMBA AXI protocol specification asks of
+  a slave in reset, where 1.4 kept them for up to two `axil_clk` edges
+  (design review G15). A pulse too short for the synchronizer drops an
+  offered response and leaves the slave idle (M1),
+- a beat that waits at the edge at which CTRL.ENABLE takes effect no longer
+  sets HELD: HELD is set where CTRL.ENABLE is 1 at the edge and was 1 at the
+  edge before (E6, M2),
+- ID reads 0x5AF70103,
+- scan chain 1 is one flop longer (977), for the flop that keeps CTRL.ENABLE
+  of the previous edge.
 
-The function, the registers, the ID (0x5AF70102), the pin order, the
-outline and the met5 straps with their supply pins are those of versions 1.2
-to 1.3.1, so the chip takes 1.4 in place of 1.3.1 with no change at its
-boundary ([doc/integration.rst](doc/integration.rst)). The power and the
-drop rest on the typical view of the SRAM and on the locked limits' 10 mW a
-macro added to its Liberty power, so both are estimates.
+The base layers, the pins, the pin order, the outline, the met5 straps and
+the clock tree are those of 1.4, which sign-off's frozen check holds with 0
+cells added, removed, moved or resized and 21 nets routed again. `rtl/` and
+the flow scripts are those of 1.4, so `make` rebuilds the 1.4 layout and
+checks its DEF against run release-1.4. The 1.5 RTL is `eco/rtl-1.5.patch`
+applied to a copy, and the change is the table `eco/spares-1.5.txt`
+([doc/plan.rst](doc/plan.rst), section Version 1.5). What changed for the
+chip is in [doc/integration.rst](doc/integration.rst). The power and the drop
+rest on the typical view of the SRAM and on the locked limits' 10 mW a macro
+added to its Liberty power, so both are estimates.
 
 Releases are named by their commit, since a copy of the repository may carry
-no tags (where it does, they are v1.0 to v1.4):
+no tags (where it does, they are v1.0 to v1.5):
 
 | version | commit | what it is |
 |---|---|---|
@@ -59,11 +63,14 @@ no tags (where it does, they are v1.0 to v1.4):
 | 1.3 | 583afc4 | a fresh layout of 1.2 for the 100 and 80 MHz grades (run route-7), not signed off |
 | 1.3.1 | 9d6191b | 1.3 with the met4 grid additions that hold the drop, signed off (run signoff-7) |
 | 1.4 | 35cb850 | a fresh layout of 1.3.1 with macro port and register clock gates, 188.8 mW at 100 MHz, signed off (run release-1.4) |
+| 1.5 | 74e394a | 1.4 with the response valids low in reset and HELD from the enable of two edges, by a metal-only change (run eco-2), signed off (run release-1.5) |
 
 To build an earlier version as it was released, check out its commit in a
-clean clone (`git checkout 9d6191b` for 1.3.1, `git checkout f42010e` for
-1.2) and run `make signoff` and `make views`. Version 1.2 rebuilds the 1.1
-layout from its own tree and patches it there.
+clean clone (`git checkout 35cb850` for 1.4, `git checkout 9d6191b` for
+1.3.1, `git checkout f42010e` for 1.2) and run `make signoff` and `make
+views`. Versions 1.2 and 1.5 rebuild the layout that they change (1.1 and
+1.4) from their own tree and patch it there. In this tree `make
+flow-route` alone builds the routed layout of 1.4 in `build/flow`.
 
 | target | limit | 1.4 at 100 MHz | 1.4 at 80 MHz | 1.3.1 at 100 MHz (run signoff-7, 9d6191b) | run of 1.4 (commit 35cb850) |
 |---|---|---|---|---|---|
