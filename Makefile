@@ -247,8 +247,10 @@ GATE_CHECK_RUNS ?=
 GATE_CHECK = $(PYTHON) scripts/gate_check.py --exact $(addprefix --period-ns ,$(GRADE_PERIODS)) \
     $(if $(GATE_CHECK_RUNS),--runs $(GATE_CHECK_RUNS))
 
+# The RTL check reads the copy in build/eco/rtl as it stands, without making it
+# again, so that a fault planted in the copy stays there.
 .PHONY: gate-check-rtl
-gate-check-rtl: $(ECO_RTL_FILES)
+gate-check-rtl:
 	$(GATE_CHECK) --build $(CHECKS_DIR)/gate_rtl --report $(CHECKS_DIR)/gate_rtl/workload.txt
 
 .PHONY: gate-check
