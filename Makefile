@@ -330,13 +330,14 @@ POWER_BREAKDOWN_DIR := $(CURDIR)/build/power_breakdown
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_DIR)/saft $(SIGNOFF_DIR)/saft/layout/final.v --out $(POWER_BREAKDOWN_DIR)
 
-# Mutant proof
-# Prove the tracker mutant that no testbench run catches equivalent to the RTL, and show
-# with the planted mutant that the proof finds a difference where there is one.
+# Mutant proofs
+# Prove every surviving mutant that no testbench run catches unobservable on the RTL of
+# version 1.5, and show on a planted variant of each that its proof finds a difference.
+# The runs take several minutes, so CI leaves them out.
 MUTANT_PROOF_DIR := $(CURDIR)/build/mutant_proof
 
 .PHONY: mutant-proof
-mutant-proof:
+mutant-proof: $(ECO_RTL_FILES)
 	$(PYTHON) scripts/mutant_proof.py --self-test --build $(MUTANT_PROOF_DIR)
 
 # Continuous integration

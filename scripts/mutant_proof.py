@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Mutant equivalence proof
+# Mutant proofs
 
 import argparse
 import json
@@ -21,6 +21,16 @@ CONTROL_INPUTS = ['rst_n', 'bist_flush', 'beat_valid', 'beat_ready', 'beat_store
 TRACKER_FIRST = 'original.u_tracker.beat_first'
 OUTPUTS = ['t0_update', 't0_value', 'err_peak', 'err_gate']
 BMC_DEPTH = 80
+DESIGN = os.path.join(ROOT, 'design.json')
+JOB_TIMEOUT = 1800
+
+# Formal jobs in tests/cases, with the tasks that must pass and those that must fail
+JOBS = [
+    ('linearizer_pairing', ['prove', 'cover'], []),
+    ('window_busy', ['prove', 'cover'], ['planted']),
+    ('write_data_hold', ['prove', 'cover'], ['planted']),
+    ('drained_reset', ['prove', 'cover'], ['planted']),
+]
 
 
 def say(message):
@@ -45,6 +55,16 @@ def yosys(script, log):
         raise SystemExit('mutant_proof: yosys failed, see %s' % log)
 
 
+# List the RTL of the signed-off version
+def design_files():
+    with open(DESIGN) as stream:
+        files = [os.path.join(ROOT, name) for name in json.load(stream)['files']]
+    missing = [name for name in files if not os.path.exists(name)]
+    if missing:
+        raise SystemExit('mutant_proof: %s missing, run make eco-rtl' % os.path.relpath(missing[0], ROOT))
+    return files
+
+
 # Copy and patch the RTL
 def prepare(patch, work):
     with open(patch) as stream:
@@ -61,12 +81,14 @@ def prepare(patch, work):
     mutant = os.path.join(work, 'mutant')
     for folder in (original, mutant):
         shutil.rmtree(folder, ignore_errors=True)
-        shutil.copytree(os.path.join(ROOT, 'rtl'), os.path.join(folder, 'rtl'))
+        os.makedirs(os.path.join(folder, 'rtl'))
+        for name in design_files():
+            shutil.copy(name, os.path.join(folder, 'rtl'))
     with open(patch) as stream:
         status = subprocess.run(['patch', '-p1', '-s', '--fuzz=0', '--no-backup-if-mismatch', '-d', mutant],
                                 stdin=stream).returncode
     if status != 0:
-        raise SystemExit('mutant_proof: %s does not apply to rtl/' % patch)
+        raise SystemExit('mutant_proof: %s does not apply to the RTL of design.json' % patch)
     say('mutant %s: %s' % (os.path.basename(patch), added[0][1:].strip()))
     return os.path.join(original, 'rtl'), os.path.join(mutant, 'rtl'), target.group(1)
 
@@ -99,8 +121,7 @@ def prove_entry(work):
     os.makedirs(folder)
     sram_lib = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'),
                             'sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib')
-    rtl = sorted(os.path.join(ROOT, 'rtl', name) for name in os.listdir(os.path.join(ROOT, 'rtl')))
-    rtl.sort(key=lambda path: not path.endswith('saft_pkg.sv'))
+    rtl = design_files()
 
     # Leave the macros, the capture buffer's ready, the register file's enable and start
     # and the checkers' fail bits free, so that the fact holds for any behaviour of them
@@ -371,13 +392,35 @@ def judge(patch, work, entry):
     return 'UNDECIDED', ports
 
 
+# Run one task of a formal job from the repository root
+def run_job(name, task, expected, build):
+    folder = os.path.join(build, 'jobs')
+    os.makedirs(folder, exist_ok=True)
+    log = os.path.join(folder, '%s_%s.txt' % (name, task))
+    say('%s %s: running, %s expected' % (name, task, expected))
+    start = time.time()
+    status = run(['sby', '-f', os.path.join(CASES, name + '.sby'), '--prefix', os.path.join(folder, name), task],
+                 log, cwd=ROOT, timeout=JOB_TIMEOUT)
+    seconds = time.time() - start
+    result = {0: 'PASS', 2: 'FAIL'}.get(status, 'ERROR' if status is not None else 'TIMEOUT')
+    with open(log) as stream:
+        for line in stream:
+            if 'summary:' in line and ('reached' in line or 'failed' in line or 'unreached' in line):
+                say('  ' + line.split('summary:', 1)[1].strip())
+    say('%s %s: %s after %.0f s%s' % (name, task, result, seconds,
+                                        '' if result == expected else ', see ' + os.path.relpath(log, ROOT)))
+    return result == expected
+
+
 def main():
-    parser = argparse.ArgumentParser(description='Prove a tracker mutant equivalent to the RTL, or show it differs')
+    parser = argparse.ArgumentParser(description='Prove the surviving mutants unobservable, or show a difference')
     parser.add_argument('--patch', default=os.path.join(CASES, 'tracker_flush_mutant.patch'))
     parser.add_argument('--planted', default=os.path.join(CASES, 'tracker_left_mutant.patch'))
     parser.add_argument('--self-test', action='store_true',
                         help='also show a difference for the mutant without the entry fact and for the planted mutant')
     parser.add_argument('--build', default=os.path.join(ROOT, 'build', 'mutant_proof'))
+    parser.add_argument('--job', action='append', choices=[name for name, _, _ in JOBS],
+                        help='run only this formal job, and skip the tracker proof')
     arguments = parser.parse_args()
     build = os.path.realpath(arguments.build)
 
@@ -389,9 +432,21 @@ def main():
         return entry_result[0]
 
     start = time.time()
+    failed = False
+    for name, passing, failing in JOBS:
+        if arguments.job and name not in arguments.job:
+            continue
+        for task in passing:
+            failed |= not run_job(name, task, 'PASS', build)
+        for task in failing if arguments.self_test else []:
+            failed |= not run_job(name, task, 'FAIL', build)
+    if arguments.job:
+        say('%s after %.0f s' % ('FAIL' if failed else 'PASS', time.time() - start))
+        return 1 if failed else 0
+
     verdict, _ = judge(arguments.patch, os.path.join(build, 'mutant'), entry)
     say('RESULT %s: %s' % (os.path.basename(arguments.patch), verdict))
-    failed = not verdict.startswith('PROVED EQUIVALENT')
+    failed |= not verdict.startswith('PROVED EQUIVALENT')
 
     if arguments.self_test:
         original, mutant, register = prepare(arguments.patch, os.path.join(build, 'mutant'))
