@@ -25,7 +25,6 @@ module write_data_hold_check (
   always_comb begin
     if (!reset_seen) begin
       assume (!reset_pin);
-      assume (mutant_data == write_data);
     end
     assume (!test_mode);
     assume (!scan_en);
@@ -52,11 +51,15 @@ module write_data_hold_check (
     end
   end
 
-  // Reach a bank write right after the two registers differed
+  // Reach a bank write right after the hold path made the registers differ
+  logic loaded = 1'b0;
   logic differed_before = 1'b0;
 
   always_ff @(posedge clk) begin
-    differed_before <= mutant_data != write_data;
+    if (write_grant) begin
+      loaded <= 1'b1;
+    end
+    differed_before <= loaded && mutant_data != write_data;
   end
 
   always_comb begin
