@@ -397,3 +397,14 @@ given apart from the spare cells and their tie cells.
      - 460,532
      - 41,672 placed, 490 spare, 49 tie
      - :doc:`release-1.4`
+   * - mutant-proof-2
+     - 772a08f and the mutant-proof change after it
+     - proofs of the three survivors of the 1.5 draw at the ports of saft
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutant-proof-2`
