@@ -85,15 +85,15 @@ reruns, the rest from the whole run.
    * - ``window_busy`` (20)
      - prove, k-induction to depth 20
      - PASS
-     - 6 s
+     - 5 s
    * -
      - cover
      - a first word pending with no scan open, step 52
-     - 12 s
+     - 8 s
    * -
      - planted, front term from the ingest alone, bmc to 80 steps
      - FAIL at step 52, as required
-     - 12 s
+     - 9 s
    * - ``write_data_hold`` (22)
      - prove, abc pdr
      - PASS
@@ -135,7 +135,7 @@ reruns, the rest from the whole run.
      - NOT EQUIVALENT at the ports and under the entry fact, as required
      - 21 s, 925 s and 25 s
 
-The script printed::
+The whole run printed::
 
     mutant_proof: window_busy planted: running, FAIL expected
     mutant_proof:   failed assertion saft._witness_.assert_7338 at window_busy_check.sv:80.5-80.80 step 52
@@ -191,5 +191,6 @@ SRAM model and of the kit's view, not of the RTL. The job for 20 models the
 asynchronous resets at the clock edge (``async2sync``). With ``test_mode``
 high the reset pin bypasses the synchronizer, and the mutant of 95 can then
 keep a 1 for one cycle after a reset. That case is outside the sign-off
-modes and was not proved harmless. The sign-off check judges a mutant by its
+modes and was not proved harmless. The job for 92 has no planted task, so
+``make mutant-proof`` does not show it failing on a bad input. The sign-off check judges a mutant by its
 own analysis, so it will still count these three as survivors.
