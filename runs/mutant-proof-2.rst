@@ -178,6 +178,12 @@ failed:
        formed, on a 3-bit overflow of the slot sum, and on ``depth`` in SETUP
        and in DRAIN, and each was fixed by a lemma before it passed
 
+The release commit e94f11a holds the jobs and scripts as they stand after
+these changes, and ``make mutant-proof`` on a working tree with its RTL,
+scripts and proof files passed every job there in one run, the tracker proof
+included (``mutant_proof: self-test PASS: the planted mutant is shown to
+differ`` and ``mutant_proof: PASS after 791 s``).
+
 Not checked
 -----------
 

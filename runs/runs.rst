@@ -419,3 +419,25 @@ given apart from the spare cells and their tie cells.
      - n/a
      - n/a
      - :doc:`mutant-proof-2`
+   * - release-1.5, first and second attempts
+     - 74e394a, 1aecc3f
+     - make signoff on a clean clone: faults 11 of 13 (the macro gate faults taken back by make), then a sign-off folder shared with the first attempt's release run
+     - +0.257 (func, bist), +0.941 (shift) at 10 ns
+     - 0
+     - +0.550 (ss), +0.127 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 460,532
+     - 41,672 placed, 490 spare (6 used), 49 tie
+     - :doc:`release-1.5`
+   * - release-1.5
+     - e94f11a
+     - clean-checkout make signoff (SIGNOFF PASS), release bars (SIGNOFF PASS) and views
+     - +0.257 (func, bist), +0.941 (shift) at 10 ns; +1.493 at 12.5 ns
+     - 0
+     - +0.550 (ss), +0.127 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 460,532
+     - 41,672 placed, 490 spare (6 used), 49 tie
+     - :doc:`release-1.5`
