@@ -236,7 +236,7 @@ one of your straps fits wherever the gap is at least 4.80 um. No signal may use
 met5 over the block, and no via4 may go into it.
 
 The met5 straps and their pins are those of version 1.2, since the layouts of
-versions 1.3, 1.3.1 and 1.4 keep them where your met5 runs beside them.
+versions 1.3 to 1.5 keep them where your met5 runs beside them.
 
 The static drop limit of 2% of the supply on each rail (36 mV) is shared
 between your grid and the block's, because their drops add. The block takes
@@ -275,7 +275,8 @@ and is an estimate, because the macros have a typical view only.
      - 71 mA
      - 0.81% (14.6 mV), estimate
 
-The figures are those of version 1.4 (run release-1.4). Version 1.3.1 drew
+The figures are those of version 1.5 (run release-1.5), which equal those of
+version 1.4 (run release-1.4) at this precision. Version 1.3.1 drew
 223.6 mW (124 mA) at 100 MHz and 198.9 mW (111 mA) at 80 MHz. The estimates
 come from ``make ir-requirements``, which runs the project's drop script,
 ``scripts/ir_estimate.tcl`` with ``IR_MACRO_RULE=total``, on the routed
