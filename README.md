@@ -176,7 +176,7 @@ patched placed netlist against the 1.5 RTL, sign-off's early check of the
 constraints and taps, the floorplan check (spare groups included), the
 four-state reset check, the self-test select check and the macro clock gate
 check on the RTL and the patched placed netlist at both periods, the scan
-shift simulation and the placed rule report, in about nine minutes.
+shift simulation and the placed rule report, in nine to eleven minutes.
 `make signoff` rebuilds the 1.4 layout, checks its placed and routed DEF
 against run release-1.4, applies the spare cell patch to the routed database
 and routes the changed nets, and then runs the whole sign-off at 100 MHz, the
