@@ -121,6 +121,12 @@ Checks of the patch seen to fail on bad input:
 - ``scripts/eco_paths.py`` on the sign-off timing of 1.4, which has no new
   flop, fails for every missing slack and clock figure.
 
+Once the bench of version 1.5 was merged, sign-off's bench and gate-level
+checks on this layout passed (``PASS  bench 16 of 16``, ``PASS  gatesim 24 of
+24`` on the synthesized 1.5 netlist and the patched routed netlist), and so
+did the project's scan shift, four-state, select and gate checks on the
+patched routed netlist. That run decided that the release could start.
+
 DRC and LVS of the patched GDS passed in a sign-off run of their own on the
 same layout (``PASS  drc 3 of 3 items passed, 1416 s``, ``PASS  lvs 10 of 10
 items passed, 718 s``). Not checked here: the slack of the patched paths at

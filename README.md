@@ -77,14 +77,14 @@ flow-route` alone builds the routed layout of 1.4 in `build/flow`.
 | core period | 10 ns (goal), 12.5 ns | 10 ns, `axil_clk` 20 ns | 12.5 ns, `axil_clk` 25 ns | 10 ns | release-1.5 |
 | setup at ss_100C_1v60 with OCV | no negative slack | +0.257 ns (func, bist), +0.941 ns (shift) | +1.493 ns (func, bist), +0.941 ns (shift) | +0.256 ns, +0.941 ns | release-1.5 |
 | hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.550 ns (ss), +0.261 ns (tt), +0.127 ns (ff) | the same | +0.550, +0.261, +0.127 ns | release-1.5 |
-| new paths of 1.5 (all modes and corners) | no negative slack | worst setup +1.131 ns (read data bit 0, ss), worst hold +0.219 ns (the new flop's scan input, ff) | worst setup +1.457 ns (the new flop's reset in shift, ss), worst hold +0.219 ns (the same flop's scan input, ff) | | release-1.5, `eco_paths` |
+| new paths of 1.5 (all modes and corners) | no negative slack | worst setup +1.131 ns (read data bit 0, ss), worst hold +0.219 ns (the new flop's scan input, ff) | worst setup +1.457 ns (the new flop's reset in shift, ss), worst hold +0.219 ns (the same flop's scan input, ff) | none, new in 1.5 | release-1.5, `eco_paths` |
 | port budgets | 5.0 ns sample, 5.6 ns image, 12.5 ns AXI4-Lite, 6.25 ns self-test status, 20 ns scan in shift | sign-off's sdc and slack checks, all items | all items | all items | release-1.5 |
 | setup uncertainty | 3% of the period, at least 0.375 ns (`clk`) and 0.75 ns (`axil_clk`) | 0.375 and 0.75 ns, 0.2 ns more from the falling to the rising edge of `clk` | 0.375 and 0.75 ns, 0.25 ns more | the same | release-1.5 |
 | workload power | 200 mW at most at 100 MHz (goal of 1.4, kept) | 188.8 mW | 171.1 mW | 188.8 mW | release-1.5 |
 | static IR drop per rail | 2% at most, of which 1.5% for the block, 1.40% (goal of 1.4, kept) | 1.28% (vccd1), 1.25% (vssd1) | 1.20% (vccd1), 1.15% (vssd1) | 1.28%, 1.25% | release-1.5 |
-| metal-only change | 0 cells added, removed, moved or resized (goals of 1.5) | 0, 0, 0, 0; 21 nets routed again, base layers, pins, pin order, outline and clock tree kept | the same layout | | release-1.5 `frozen` |
+| metal-only change | 0 cells added, removed, moved or resized (goals of 1.5) | 0, 0, 0, 0; 21 nets routed again, base layers, pins, pin order, outline and clock tree kept | the same layout | n/a, a fresh layout | release-1.5 `frozen` |
 | standard-cell area | at most 2% above 1.3.1 (goal of 1.4, kept) | 460,532 um2 | the same layout | 460,532 um2 | release-1.5 |
-| starting utilization | 46% | 46.0% over the core less the keep-out for the synthesized netlist on the frozen outline (47.8% placed) | the same layout | the same | release-1.4 |
+| starting utilization | 46% | 46.0% over the core less the keep-out for the synthesized netlist on the frozen outline (47.8% placed) | the same layout | the same | release-1.5 (outline stage of the rebuilt 1.4 layout, floorplan check) |
 | die | 7,222,000 um2 at most, frozen at RTL freeze | 7,221,413 um2 (3,399.40 x 2,124.32 um), pin order and pin shapes those of 1.2 | the same | the same | release-1.5, views |
 | placed cells | about 38,000 | 41,672 placed cells, 490 of them spare cells in 49 groups (6 used) and 49 spare tie cells; 28,218 synthesized cells of the 1.5 RTL | the same | 41,672; 28,191 | release-1.5 |
 | clock insertion delay at the slow corner | 3.5 ns at most | 3.18 ns on `clk` (mean 2.98 ns), 2.90 ns on `axil_clk`; skew 0.35 ns, port skew 0.16 ns, clock slew 118 ps (goal 120 ps); the new flop 3.04 ns with 93 ps of slew | the same tree | the same, without the new flop | clock report, release-1.5 |
