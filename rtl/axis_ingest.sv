@@ -65,6 +65,8 @@ module axis_ingest (
   logic                 head_clk;
   logic                 tail_clk;
 
+  logic                 enable_q;
+
   logic [3:0]           unused_tdata;
 
   assign unused_tdata = s_axis_tdata[15:12];
@@ -211,7 +213,18 @@ module axis_ingest (
 
   assign ingest_active = scan_open || pin_valid || skid_count != 2'd0;
 
+  // Keep the enable of the previous edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+    end else begin
+      enable_q <= cfg_enable;
+    end
+  end
+
   // Report a beat held back while enabled
-  assign err_held = cfg_enable && s_axis_tvalid && !s_axis_tready;
+  // The ready rises one edge after the enable, so a beat waiting at the enabling
+  // edge is not held back.
+  assign err_held = cfg_enable && enable_q && s_axis_tvalid && !s_axis_tready;
 
 endmodule
