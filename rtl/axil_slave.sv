@@ -3,6 +3,7 @@
 module axil_slave (
   input  logic        axil_clk,
   input  logic        axil_rst_n,
+  input  logic        resp_rst_n,
   input  logic        core_rst_n,
 
   input  logic [11:0] s_axil_awaddr,
@@ -58,6 +59,7 @@ module axil_slave (
 
   logic        ready_rst_n;
   logic        outstanding;
+  logic        respond;
   logic        accepted;
   logic        open_write;
   logic        open_read;
@@ -126,12 +128,17 @@ module axil_slave (
     end
   end
 
+  // Answer once the core is done and the response hold is released
+  // The hold falls with the pin, between edges, so a response due at that edge can be
+  // dropped or can wait for the release. Either way it is given at most once.
+  assign respond = (state_q == WAIT_ACK) && !outstanding && resp_rst_n;
+
   // Run one transaction at a time
+  // RESPOND also ends with neither valid high, which a reset pulse too short for the
+  // slave's synchronizer leaves behind, so that the slave is never stuck there.
   always_ff @(posedge axil_clk or negedge axil_rst_n) begin
     if (!axil_rst_n) begin
-      state_q  <= IDLE;
-      bvalid_q <= 1'b0;
-      rvalid_q <= 1'b0;
+      state_q <= IDLE;
     end else begin
       case (state_q)
         IDLE: begin
@@ -149,21 +156,14 @@ module axil_slave (
         end
 
         WAIT_ACK: begin
-          if (!outstanding) begin
-            state_q  <= RESPOND;
-            bvalid_q <= write_q;
-            rvalid_q <= !write_q;
+          if (respond) begin
+            state_q <= RESPOND;
           end
         end
 
         RESPOND: begin
-          if (bvalid_q && s_axil_bready) begin
-            state_q  <= IDLE;
-            bvalid_q <= 1'b0;
-          end
-          if (rvalid_q && s_axil_rready) begin
-            state_q  <= IDLE;
-            rvalid_q <= 1'b0;
+          if ((bvalid_q && s_axil_bready) || (rvalid_q && s_axil_rready) || !(bvalid_q || rvalid_q)) begin
+            state_q <= IDLE;
           end
         end
 
@@ -171,6 +171,27 @@ module axil_slave (
           state_q <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Clear the response valids as the pin falls
+  // The AXI4-Lite protocol wants both low during reset. The response hold asserts with
+  // the pin and releases at an axil_clk edge, and nothing else in the slave clears early.
+  always_ff @(posedge axil_clk or negedge resp_rst_n) begin
+    if (!resp_rst_n) begin
+      bvalid_q <= 1'b0;
+      rvalid_q <= 1'b0;
+    end else begin
+      if (respond) begin
+        bvalid_q <= write_q;
+        rvalid_q <= !write_q;
+      end
+      if ((state_q == RESPOND) && bvalid_q && s_axil_bready) begin
+        bvalid_q <= 1'b0;
+      end
+      if ((state_q == RESPOND) && rvalid_q && s_axil_rready) begin
+        rvalid_q <= 1'b0;
+      end
     end
   end
 
@@ -186,7 +207,7 @@ module axil_slave (
 
   // Load the read data with the response
   always_ff @(posedge axil_clk) begin
-    if ((state_q == WAIT_ACK) && !outstanding && !write_q) begin
+    if (respond && !write_q) begin
       rdata_q <= ack_rdata;
     end
   end

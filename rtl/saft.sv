@@ -50,6 +50,7 @@ module saft #(
   // Resets
   logic core_rst_n;
   logic axil_sync_rst_n;
+  logic axil_resp_rst_n;
 
   reset_sync #(
     .SYNC_ASSERT (0)
@@ -67,6 +68,16 @@ module saft #(
     .rst_in_n  (axil_rst_n),
     .test_mode (test_mode),
     .rst_out_n (axil_sync_rst_n)
+  );
+
+  // Hold the slave's responses from the fall of the pin to an axil_clk edge
+  reset_sync #(
+    .SYNC_ASSERT (0)
+  ) u_rst_axil_resp (
+    .clk       (axil_clk),
+    .rst_in_n  (axil_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (axil_resp_rst_n)
   );
 
   // Scan chains are stitched in layout
@@ -413,6 +424,7 @@ module saft #(
   axil_slave u_axil (
     .axil_clk       (axil_clk),
     .axil_rst_n     (axil_sync_rst_n),
+    .resp_rst_n     (axil_resp_rst_n),
     .core_rst_n     (core_rst_n),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
