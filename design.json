@@ -1,26 +1,26 @@
 {
   "top": "saft",
   "files": [
-    "build/eco/rtl/saft_pkg.sv",
-    "build/eco/rtl/clock_gate.sv",
-    "build/eco/rtl/reset_sync.sv",
-    "build/eco/rtl/mbist_checker.sv",
-    "build/eco/rtl/sram_512x32.sv",
-    "build/eco/rtl/axis_ingest.sv",
-    "build/eco/rtl/tracker_divider.sv",
-    "build/eco/rtl/lateral_tracker.sv",
-    "build/eco/rtl/capture_buffer.sv",
-    "build/eco/rtl/linearizer_sqrt.sv",
-    "build/eco/rtl/depth_linearizer.sv",
-    "build/eco/rtl/window_writer.sv",
-    "build/eco/rtl/das_read_unit.sv",
-    "build/eco/rtl/das_adder_tree.sv",
-    "build/eco/rtl/das_engine.sv",
-    "build/eco/rtl/image_output.sv",
-    "build/eco/rtl/mbist_controller.sv",
-    "build/eco/rtl/axil_slave.sv",
-    "build/eco/rtl/csr.sv",
-    "build/eco/rtl/saft.sv"
+    "rtl/saft_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/mbist_checker.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/axis_ingest.sv",
+    "rtl/tracker_divider.sv",
+    "rtl/lateral_tracker.sv",
+    "rtl/capture_buffer.sv",
+    "rtl/linearizer_sqrt.sv",
+    "rtl/depth_linearizer.sv",
+    "rtl/window_writer.sv",
+    "rtl/das_read_unit.sv",
+    "rtl/das_adder_tree.sv",
+    "rtl/das_engine.sv",
+    "rtl/image_output.sv",
+    "rtl/mbist_controller.sv",
+    "rtl/axil_slave.sv",
+    "rtl/csr.sv",
+    "rtl/saft.sv"
   ],
   "inc": [],
   "clocks": [

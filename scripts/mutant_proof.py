@@ -61,7 +61,7 @@ def design_files():
         files = [os.path.join(ROOT, name) for name in json.load(stream)['files']]
     missing = [name for name in files if not os.path.exists(name)]
     if missing:
-        raise SystemExit('mutant_proof: %s missing, run make eco-rtl' % os.path.relpath(missing[0], ROOT))
+        raise SystemExit('mutant_proof: %s missing' % os.path.relpath(missing[0], ROOT))
     return files
 
 

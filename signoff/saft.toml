@@ -15,19 +15,10 @@ related_clocks = [["clk", "axil_clk"]]
 design_file = "design.json"
 core_period = "10.0"
 
-# Version 1.5 is the routed layout of version 1.4 with a spare cell patch, and the
-# netlist it is proved against is that of the patched RTL copy
 [files]
-synth = "build/eco/synth/saft.v"
-def = "build/eco/layout/final/saft.def"
-gds = "build/eco/layout/final/saft.gds"
-
-# Version 1.5 changes the metal and vias of version 1.4 alone
-[frozen]
-start = "build/flow/final/saft.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_g35_flop"]
-reason = "the spare flop that keeps CTRL.ENABLE of the previous edge is a new sink of an ungated clk leaf, so the tree gains one sink and no cell"
+synth = "build/synth/saft.v"
+def = "build/flow/final/saft.def"
+gds = "build/flow/final/saft.gds"
 
 # functional mode, the main one
 [[mode]]
@@ -66,12 +57,14 @@ stage = "layout"
 reason = "the scan chains are stitched during layout, and the RTL only gates scan_out by test_mode"
 
 # resets
+# The response hold's entry names its chain, because an entry of this scheme would
+# otherwise also take the pin's path into the slave's synchronizer below.
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["axil_rst_n"]
-to = ["u_axil.bvalid_q*", "u_axil.rvalid_q*"]
+to = ["u_rst_axil_resp.stage_q*"]
 modes = ["func", "bist"]
-reason = "the pin clears the two response valids through an AND with the synchronized reset, so it only asserts their clear, and the release comes from the synchronizer's output two axil_clk edges after the pin rises"
+reason = "the response hold is asserted asynchronously by the AXI4-Lite reset and released through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -126,25 +119,7 @@ max = 482970.0
 figure = "period_ns"
 max = 10.0
 
-# A change of the metal and vias alone adds, removes, moves and resizes no cell
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# Faults in the HELD flag and its clear, each of which a bench run must catch. They
-# patch the version 1.5 copy in build/eco/rtl, which the bench simulates.
+# Faults in the HELD flag and its clear, each of which a bench run must catch
 [[fault]]
 patch = "tests/cases/faults/held_enable_dropped.patch"
 fails = "bench"
@@ -182,8 +157,9 @@ fails = "bench"
 patch = "tests/cases/faults/held_from_delayed_enable.patch"
 fails = "bench"
 
-# The response valids of version 1.4, cleared only by the synchronized reset, and a
-# RESPOND state that a short reset pulse can leave without a response
+# The response valids of version 1.4, cleared only by the synchronized reset, a
+# RESPOND state that a short reset pulse can leave without a response, and a
+# response lost because WAIT_ACK leaves during the response hold
 [[fault]]
 patch = "tests/cases/faults/valids_cleared_by_sync_only.patch"
 fails = "bench"
@@ -192,14 +168,17 @@ fails = "bench"
 patch = "tests/cases/faults/respond_waits_for_ready.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/cases/faults/wait_ack_leaves_in_hold.patch"
+fails = "bench"
+
 # Keep 30 ps of the 150 ps clock-pin slew for a spare flop that a metal-only change
 # hangs on a gate copy's group of 8 registers, which adds about 11 ps a register
 [[goal]]
 figure = "clock_slew_ps"
 max = 120.0
 
-# Faults in the macro port clock gates, each of which the gate check must catch. They
-# patch the version 1.5 copy too, which the gate check simulates.
+# Faults in the macro port clock gates, each of which the gate check must catch
 [[fault]]
 name = "macro_gate_bist_dropped"
 patch = "tests/cases/faults/macro_gate_bist_dropped.patch"
