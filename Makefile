@@ -18,16 +18,7 @@ SLOW_GRADE_PERIOD := 12.5
 GRADE_PERIODS := $(SAFT_CORE_PERIOD_NS) $(SLOW_GRADE_PERIOD)
 
 # Inputs
-# rtl/ holds version 1.4, whose layout the stages rebuild exactly. Version 1.5 is that
-# RTL with eco/rtl-1.5.patch applied to a copy, which the bench, synthesis for the
-# netlist checks and sign-off read, and the spare cell patch on the 1.4 layout
-# implements.
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-ECO_RTL_DIR := build/eco/rtl
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
-ECO_RTL_PATCH := eco/rtl-1.5.patch
-ECO_RTL_SUMS := eco/rtl-1.5.sha256
-ECO_RTL_STAMP := build/eco/rtl.sha256
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/saft.toml
 SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -36,8 +27,6 @@ SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_
 # Give build paths in full, because the layout stages name the netlist that way.
 SYNTH_DIR := $(CURDIR)/build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/saft.v
-ECO_SYNTH_DIR := $(CURDIR)/build/eco/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/saft.v
 SYNTH_SDC := constraints/flow.sdc
 SRAM_LIB := $(SYNTH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 CHECK_DIR := $(CURDIR)/build/flow/checks
@@ -48,11 +37,7 @@ include tools/tools.mk
 
 # The layout stages define PLACED_DEF and PLACED_NETLIST, the results of global placement,
 # and the rule that writes both, and ROUTED_DEF, ROUTED_NETLIST and ROUTED_GDS past it.
-# These are the layout of version 1.4. The patch stages define the same results of
-# version 1.5 as ECO_PLACED_DEF, ECO_PLACED_NETLIST, ECO_DEF, ECO_NETLIST and ECO_GDS,
-# which the checks below read, but the floorplan check.
 -include flow/flow.mk
--include flow/eco.mk
 include tools/layout.mk
 include tools/route_checks.mk
 
@@ -83,29 +68,8 @@ $(SRAM_LIB): $(SRAM_KIT_LIB)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 	@echo "sram: $$(grep -c 'max_transition *: *0\.04' $<) pin limits removed"
 
-# Version 1.5 RTL
-# Apply the patch at fuzz 0 and check the copy against the sums of version 1.5 file
-# for file, so that an edit of rtl/ outside the patch cannot pass into it unseen.
-$(ECO_RTL_STAMP): STAMP_FILES = $(RTL_FILES) $(ECO_RTL_PATCH) $(ECO_RTL_SUMS)
-$(ECO_RTL_STAMP): $(RTL_FILES) $(ECO_RTL_PATCH) $(ECO_RTL_SUMS) FORCE
-	@$(update_stamp)
-
-$(ECO_RTL_FILES) &: $(ECO_RTL_STAMP)
-	@rm -rf $(ECO_RTL_DIR)
-	@mkdir -p $(ECO_RTL_DIR)
-	cp $(RTL_FILES) $(ECO_RTL_DIR)/
-	patch -p2 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_RTL_DIR) < $(ECO_RTL_PATCH) || { rm -rf $(ECO_RTL_DIR); exit 1; }
-	cd $(ECO_RTL_DIR) && sha256sum --quiet -c $(CURDIR)/$(ECO_RTL_SUMS) || { rm -rf $(CURDIR)/$(ECO_RTL_DIR); exit 1; }
-	@echo "eco: version 1.5 RTL in $(ECO_RTL_DIR)"
-
-.PHONY: eco-rtl
-eco-rtl: $(ECO_RTL_FILES)
-
 # Synthesis
-# The netlist of rtl/ starts the layout of version 1.4. The netlist of the version 1.5
-# copy is the one that equivalence and sign-off compare the patched layout with.
 SYNTHESIS_INPUTS = $(RTL_FILES) $(SDC_FILES) $(SRAM_LIB) tools/synth.tcl tools/tools.mk
-ECO_SYNTHESIS_INPUTS = $(ECO_RTL_FILES) $(SDC_FILES) $(SRAM_LIB) tools/synth.tcl tools/tools.mk
 
 $(SYNTH_DIR)/inputs.sha256: STAMP_FILES = $(SYNTHESIS_INPUTS)
 $(SYNTH_DIR)/inputs.sha256: STAMP_NOTE = $(SYNTHESIS_VERSION) $(SAFT_CORE_PERIOD_NS)
@@ -118,20 +82,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@$(call synthesis_summary,$(SYNTH_DIR))
 
-$(ECO_SYNTH_DIR)/inputs.sha256: STAMP_FILES = $(ECO_SYNTHESIS_INPUTS)
-$(ECO_SYNTH_DIR)/inputs.sha256: STAMP_NOTE = $(SYNTHESIS_VERSION) $(SAFT_CORE_PERIOD_NS)
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SYNTHESIS_INPUTS) FORCE
-	@$(update_stamp)
-
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	@echo "synth: version 1.5 under $(SYNTH_SDC) at $(SAFT_CORE_PERIOD_NS) ns"
-	@rm -rf $(ECO_SYNTH_DIR)/stages
-	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	    || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@$(call synthesis_summary,$(ECO_SYNTH_DIR))
-
 .PHONY: synth
-synth: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+synth: $(SYNTH_NETLIST)
 
 # Placement
 # Check the placed layout under every mode's SDC. Each run fails on an illegal or
@@ -139,7 +91,7 @@ synth: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
 # endpoint, an unclocked register or an SDC name that matches nothing.
 PLACE_MODES := flow func bist shift
 
-PLACE_CHECK_INPUTS = $(ECO_PLACED_DEF) $(SDC_FILES) $(SRAM_LIB) tools/place_checks.tcl tools/tools.mk
+PLACE_CHECK_INPUTS = $(PLACED_DEF) $(SDC_FILES) $(SRAM_LIB) tools/place_checks.tcl tools/tools.mk
 
 $(CHECK_DIR)/inputs.sha256: STAMP_FILES = $(PLACE_CHECK_INPUTS)
 $(CHECK_DIR)/inputs.sha256: STAMP_NOTE = $(LAYOUT_VERSION)
@@ -149,29 +101,28 @@ $(CHECK_DIR)/inputs.sha256: $(PLACE_CHECK_INPUTS) FORCE | layout-defined
 $(CHECK_DIR)/pass: $(CHECK_DIR)/inputs.sha256
 	@rm -f $@
 	@for mode in $(PLACE_MODES); do \
-	    echo "place: checking $(ECO_PLACED_DEF) under constraints/$$mode.sdc"; \
-	    $(call check_placement,$(ECO_PLACED_DEF),constraints/$$mode.sdc,$(CHECK_DIR)/$$mode.json) \
+	    echo "place: checking $(PLACED_DEF) under constraints/$$mode.sdc"; \
+	    $(call check_placement,$(PLACED_DEF),constraints/$$mode.sdc,$(CHECK_DIR)/$$mode.json) \
 	        > $(CHECK_DIR)/$$mode.log 2>&1 || { grep -v '^read \|INFO ODB' $(CHECK_DIR)/$$mode.log | tail -20; exit 1; }; \
 	done
 	@touch $@
 
 .PHONY: place
-place: $(PLACED_DEF) $(ECO_PLACED_DEF) $(CHECK_DIR)/pass
+place: $(PLACED_DEF) $(PLACED_DEF) $(CHECK_DIR)/pass
 	@echo "place: $(PLACED_DEF)"
-	@echo "place: $(ECO_PLACED_DEF)"
+	@echo "place: $(PLACED_DEF)"
 
 # Equivalence
-# Prove the patched placed netlist of version 1.4 against the version 1.5 RTL, or the
-# synthesized one where no layout stages are defined.
-EQUIV_NETLIST = $(or $(ECO_PLACED_NETLIST),$(ECO_SYNTH_NETLIST))
-EQUIV_STAGES = $(ECO_SYNTH_DIR)/stages
-EQUIV_RTL_FILES = $(ECO_RTL_FILES)
-EQUIV_INPUTS = $(EQUIV_RTL_FILES) $(EQUIV_NETLIST) $(ECO_SYNTH_NETLIST) $(SRAM_LIB) \
+# Prove the patched placed netlist, or the synthesized one where no layout stages are defined.
+EQUIV_NETLIST = $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
+EQUIV_STAGES = $(SYNTH_DIR)/stages
+EQUIV_RTL_FILES = $(RTL_FILES)
+EQUIV_INPUTS = $(RTL_FILES) $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(SRAM_LIB) \
     $(EQUIVALENCE_FILES) tools/tools.mk scripts/equiv_netlist.py
 
 $(EQUIV_DIR)/inputs.sha256: STAMP_FILES = $(EQUIV_INPUTS)
 $(EQUIV_DIR)/inputs.sha256: STAMP_NOTE = $(EQUIVALENCE_VERSION)
-$(EQUIV_DIR)/inputs.sha256: $(or $(ECO_PLACED_DEF),$(ECO_SYNTH_NETLIST)) $(ECO_SYNTH_NETLIST) $(SRAM_LIB) FORCE
+$(EQUIV_DIR)/inputs.sha256: $(PLACED_DEF) $(SYNTH_NETLIST) $(SRAM_LIB) FORCE
 	@$(update_stamp)
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
@@ -184,7 +135,7 @@ equiv: $(EQUIV_DIR)/pass
 
 # Sign-off
 SIGNOFF_FILES = $(shell find signoff -type f 2>/dev/null)
-EARLY_INPUTS = $(ECO_PLACED_DEF) $(SDC_FILES) $(SIGNOFF_FILES)
+EARLY_INPUTS = $(PLACED_DEF) $(SDC_FILES) $(SIGNOFF_FILES)
 
 $(SIGNOFF_DIR)/early.sha256: STAMP_FILES = $(EARLY_INPUTS)
 $(SIGNOFF_DIR)/early.sha256: $(EARLY_INPUTS) FORCE | layout-defined
@@ -192,13 +143,13 @@ $(SIGNOFF_DIR)/early.sha256: $(EARLY_INPUTS) FORCE | layout-defined
 
 $(SIGNOFF_DIR)/early.pass: $(SIGNOFF_DIR)/early.sha256
 	@rm -f $@
-	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(ECO_PLACED_DEF) --out $(SIGNOFF_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
 	@touch $@
 
 .PHONY: early
 early: $(SIGNOFF_DIR)/early.pass
 
-BENCH_INPUTS = $(ECO_RTL_FILES) $(SIGNOFF_FILES) $(shell find tb model tests -type f -not -path '*/__pycache__/*' 2>/dev/null)
+BENCH_INPUTS = $(RTL_FILES) $(SIGNOFF_FILES) $(shell find tb model tests -type f -not -path '*/__pycache__/*' 2>/dev/null)
 
 $(SIGNOFF_DIR)/bench.sha256: STAMP_FILES = $(BENCH_INPUTS)
 $(SIGNOFF_DIR)/bench.sha256: $(BENCH_INPUTS) FORCE
@@ -224,19 +175,19 @@ check-floorplan: $(PLACED_DEF) | layout-defined
 CHECKS_DIR := $(CURDIR)/build/checks
 
 .PHONY: xcheck
-xcheck: $(ECO_PLACED_NETLIST) $(ECO_RTL_FILES) | layout-defined
+xcheck: $(PLACED_NETLIST) | layout-defined
 	$(PYTHON) scripts/xcheck.py --selftest $(addprefix --period-ns ,$(GRADE_PERIODS)) --build $(CHECKS_DIR)/xcheck_rtl
-	$(PYTHON) scripts/xcheck.py --selftest $(addprefix --period-ns ,$(GRADE_PERIODS)) --netlist $(ECO_PLACED_NETLIST) \
+	$(PYTHON) scripts/xcheck.py --selftest $(addprefix --period-ns ,$(GRADE_PERIODS)) --netlist $(PLACED_NETLIST) \
 	    --build $(CHECKS_DIR)/xcheck_placed
 
 # Select switch check on the RTL and on the placed netlist, each with its planted
 # cases. Both runs go ahead, and the target fails at the end if either failed.
 .PHONY: select-check
-select-check: $(ECO_PLACED_NETLIST) $(ECO_RTL_FILES) | layout-defined
+select-check: $(PLACED_NETLIST) | layout-defined
 	@failed=""; \
 	$(PYTHON) scripts/select_check.py --self-test $(addprefix --period-ns ,$(GRADE_PERIODS)) --build $(CHECKS_DIR)/select_rtl \
 	    || failed="$$failed rtl"; \
-	$(PYTHON) scripts/select_check.py --self-test $(addprefix --period-ns ,$(GRADE_PERIODS)) --netlist $(ECO_PLACED_NETLIST) \
+	$(PYTHON) scripts/select_check.py --self-test $(addprefix --period-ns ,$(GRADE_PERIODS)) --netlist $(PLACED_NETLIST) \
 	    --build $(CHECKS_DIR)/select_placed \
 	    || failed="$$failed placed"; \
 	if [ -n "$$failed" ]; then echo "select-check: failed:$$failed"; exit 1; fi
@@ -247,28 +198,26 @@ GATE_CHECK_RUNS ?=
 GATE_CHECK = $(PYTHON) scripts/gate_check.py --exact $(addprefix --period-ns ,$(GRADE_PERIODS)) \
     $(if $(GATE_CHECK_RUNS),--runs $(GATE_CHECK_RUNS))
 
-# The RTL check reads the copy in build/eco/rtl as it stands, without making it
-# again, so that a fault planted in the copy stays there.
 .PHONY: gate-check-rtl
 gate-check-rtl:
 	$(GATE_CHECK) --build $(CHECKS_DIR)/gate_rtl --report $(CHECKS_DIR)/gate_rtl/workload.txt
 
 .PHONY: gate-check
-gate-check: $(ECO_PLACED_NETLIST) $(ECO_RTL_FILES) | layout-defined
+gate-check: $(PLACED_NETLIST) | layout-defined
 	@failed=""; \
 	$(GATE_CHECK) --build $(CHECKS_DIR)/gate_rtl --report $(CHECKS_DIR)/gate_rtl/workload.txt || failed="$$failed rtl"; \
-	$(GATE_CHECK) --netlist $(ECO_PLACED_NETLIST) --build $(CHECKS_DIR)/gate_placed \
+	$(GATE_CHECK) --netlist $(PLACED_NETLIST) --build $(CHECKS_DIR)/gate_placed \
 	    --report $(CHECKS_DIR)/gate_placed/workload.txt || failed="$$failed placed"; \
 	if [ -n "$$failed" ]; then echo "gate-check: failed:$$failed"; exit 1; fi
 
 .PHONY: scan-shift
-scan-shift: $(ECO_PLACED_NETLIST) | layout-defined
-	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_PLACED_NETLIST) --report $(ECO_CHAIN_REPORT) \
+scan-shift: $(PLACED_NETLIST) | layout-defined
+	$(PYTHON) scripts/scan_shift.py --netlist $(PLACED_NETLIST) --report $(FLOW_BUILD)/reports/scan_chains.rpt \
 	    --build $(CHECKS_DIR)/scan_shift
 
 .PHONY: rules-placed
-rules-placed: $(ECO_PLACED_DEF) | layout-defined
-	$(PYTHON) scripts/check_rules.py --def $(ECO_PLACED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
+rules-placed: $(PLACED_DEF) | layout-defined
+	$(PYTHON) scripts/check_rules.py --def $(PLACED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
 	    --placed --report $(CHECKS_DIR)/rules_placed.rpt
 
 # Drop estimate
@@ -291,10 +240,10 @@ ir-estimate: $(PLACED_DEF) | layout-defined
 # limits' 10 mW. The integration notes give these figures beside the sign-off's.
 .PHONY: ir-requirements
 ir-requirements: | route-defined
-	IR_DEF=$(ECO_DEF) IR_LEFS="$(FLOW_LEFS)" IR_POWER=$(SIGNOFF_DIR)/saft/power/instances.tsv IR_MACRO_MW=10.0 \
+	IR_DEF=$(ROUTED_DEF) IR_LEFS="$(FLOW_LEFS)" IR_POWER=$(SIGNOFF_DIR)/saft/power/instances.tsv IR_MACRO_MW=10.0 \
 	    IR_MACRO_RULE=total IR_KIT_LEF=$(KIT_TECH_LEF) IR_REPORT=$(CHECKS_DIR)/ir_requirements/100mhz.rpt \
 	    openroad -threads 4 -exit scripts/ir_estimate.tcl | grep "^ir_estimate: " | sed 's/^/100 MHz: /'
-	IR_DEF=$(ECO_DEF) IR_LEFS="$(FLOW_LEFS)" IR_POWER=$(SIGNOFF_DIR)/saft_80mhz/power/instances.tsv IR_MACRO_MW=8.0 \
+	IR_DEF=$(ROUTED_DEF) IR_LEFS="$(FLOW_LEFS)" IR_POWER=$(SIGNOFF_DIR)/saft_80mhz/power/instances.tsv IR_MACRO_MW=8.0 \
 	    IR_MACRO_RULE=total IR_KIT_LEF=$(KIT_TECH_LEF) IR_REPORT=$(CHECKS_DIR)/ir_requirements/80mhz.rpt \
 	    openroad -threads 4 -exit scripts/ir_estimate.tcl | grep "^ir_estimate: " | sed 's/^/80 MHz: /'
 
@@ -333,13 +282,13 @@ power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_DIR)/saft $(SIGNOFF_DIR)/saft/layout/final.v --out $(POWER_BREAKDOWN_DIR)
 
 # Mutant proofs
-# Prove every surviving mutant that no testbench run catches unobservable on the RTL of
-# version 1.5, and show on a planted variant of each that its proof finds a difference.
-# The runs take several minutes, so CI leaves them out.
+# Prove every surviving mutant that no testbench run catches unobservable on the RTL,
+# and show on a planted variant of each that its proof finds a difference. The runs
+# take several minutes, so CI leaves them out.
 MUTANT_PROOF_DIR := $(CURDIR)/build/mutant_proof
 
 .PHONY: mutant-proof
-mutant-proof: $(ECO_RTL_FILES)
+mutant-proof:
 	$(PYTHON) scripts/mutant_proof.py --self-test --build $(MUTANT_PROOF_DIR)
 
 # Continuous integration
@@ -363,12 +312,12 @@ ci:
 # a missed slack or limit.
 ROUTE_MODES := func bist shift
 ROUTE_CHECK_DIR := $(CURDIR)/build/flow/route_checks
-ROUTED_SPEF = $(ECO_FINAL_DIR)/saft_slow.spef
-ROUTE_CHECK_INPUTS = $(ECO_DEF) $(ROUTED_SPEF) $(SDC_FILES) $(SRAM_LIB) tools/route_checks.mk tools/route_checks.tcl tools/tools.mk
+ROUTED_SPEF = $(FINAL_DIR)/saft_slow.spef
+ROUTE_CHECK_INPUTS = $(ROUTED_DEF) $(ROUTED_SPEF) $(SDC_FILES) $(SRAM_LIB) tools/route_checks.mk tools/route_checks.tcl tools/tools.mk
 
 .PHONY: route-defined
 route-defined:
-	@test -n "$(ECO_DEF)" || { echo "flow/eco.mk defines no ECO_DEF"; exit 1; }
+	@test -n "$(ROUTED_DEF)" || { echo "flow/flow.mk defines no ROUTED_DEF"; exit 1; }
 
 $(ROUTE_CHECK_DIR)/inputs.sha256: STAMP_FILES = $(ROUTE_CHECK_INPUTS)
 $(ROUTE_CHECK_DIR)/inputs.sha256: STAMP_NOTE = $(LAYOUT_VERSION)
@@ -378,22 +327,22 @@ $(ROUTE_CHECK_DIR)/inputs.sha256: $(ROUTE_CHECK_INPUTS) FORCE | route-defined
 $(ROUTE_CHECK_DIR)/pass: $(ROUTE_CHECK_DIR)/inputs.sha256
 	@rm -f $@
 	@for mode in $(ROUTE_MODES); do \
-	    echo "route: checking $(ECO_DEF) under constraints/$$mode.sdc"; \
-	    $(call check_route,$(ECO_DEF),$(ROUTED_SPEF),constraints/$$mode.sdc,$(ROUTE_CHECK_DIR)/$$mode.json) \
+	    echo "route: checking $(ROUTED_DEF) under constraints/$$mode.sdc"; \
+	    $(call check_route,$(ROUTED_DEF),$(ROUTED_SPEF),constraints/$$mode.sdc,$(ROUTE_CHECK_DIR)/$$mode.json) \
 	        > $(ROUTE_CHECK_DIR)/$$mode.log 2>&1 || { grep -v '^read \|INFO ODB' $(ROUTE_CHECK_DIR)/$$mode.log | tail -20; exit 1; }; \
 	    grep -h "^worst slack\|^tns" $(ROUTE_CHECK_DIR)/$$mode.log; \
 	done
 	@touch $@
 
 .PHONY: route
-route: $(ECO_DEF) $(ROUTE_CHECK_DIR)/pass
-	@cat $(ECO_BUILD)/reports/final_*_*.rpt | grep "^mode" | sed 's/^/route: 100 MHz: /'
-	@cat $(ECO_SLOW_GRADE_REPORTS)/final_*_*.rpt | grep "^mode" | sed 's/^/route: 80 MHz: /'
-	@echo "route: $(ECO_DEF)"
+route: $(ROUTED_DEF) $(ROUTE_CHECK_DIR)/pass
+	@cat $(FLOW_BUILD)/reports/final_*_*.rpt | grep "^mode" | sed 's/^/route: 100 MHz: /'
+	@cat $(SLOW_GRADE_REPORTS)/final_*_*.rpt | grep "^mode" | sed 's/^/route: 80 MHz: /'
+	@echo "route: $(ROUTED_DEF)"
 
 .PHONY: gds
-gds: $(ECO_GDS)
-	@echo "gds: $(ECO_GDS)"
+gds: $(ROUTED_GDS)
+	@echo "gds: $(ROUTED_GDS)"
 
 # Hand-off views
 # One session for each corner writes its timing view, from the functional SDC with its
@@ -421,13 +370,13 @@ export TYPICAL_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.
 export TYPICAL_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
     $(FLOW_BUILD)/macro/$(SRAM_NAME)_TT_1p8V_25C.lib
 # Keep it out of the results folder, whose LEF files the GDS merge reads
-ANTENNA_LEF = $(ECO_BUILD)/abstract/saft_router.lef
-VIEWS_ABSTRACT_LOG = $(ECO_BUILD)/logs/7_1_abstract_cover.log
-VIEWS_ACCESS_LOG = $(ECO_BUILD)/logs/7_1_abstract_check.log
-VIEWS_RULES_LOG = $(ECO_BUILD)/logs/7_4_rules.log
+ANTENNA_LEF = $(FLOW_BUILD)/abstract/saft_router.lef
+VIEWS_ABSTRACT_LOG = $(FLOW_BUILD)/logs/7_1_abstract_cover.log
+VIEWS_ACCESS_LOG = $(FLOW_BUILD)/logs/7_1_abstract_check.log
+VIEWS_RULES_LOG = $(FLOW_BUILD)/logs/7_4_rules.log
 KIT_TRACKS = $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 BOUNDARY_REFERENCE = tests/cases/boundary_1.2.txt
-HANDOFF_INPUTS = $(ECO_GDS) $(ECO_DEF) $(ECO_NETLIST) $(SDC_FILES) $(TYPICAL_RCX_RULES) $(TYPICAL_LIB_FILES) \
+HANDOFF_INPUTS = $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SDC_FILES) $(TYPICAL_RCX_RULES) $(TYPICAL_LIB_FILES) \
     $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/abstract_cover.py $(FLOW_SCRIPTS)/extract.tcl \
     $(FLOW_SCRIPTS)/timing_view.tcl $(KIT_TRACKS) scripts/check_rules.py scripts/check_abstract.py \
     scripts/layout_reader.py scripts/check_boundary.py scripts/check_views.py $(BOUNDARY_REFERENCE)
@@ -440,25 +389,25 @@ $(VIEWS_DIR)/inputs.sha256: $(HANDOFF_INPUTS) FORCE | route-defined
 $(VIEWS_DIR)/pass: $(VIEWS_DIR)/inputs.sha256
 	@rm -f $@ $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@mkdir -p $(VIEWS_DIR) $(dir $(ANTENNA_LEF))
-	cp $(ECO_GDS) $(ECO_DEF) $(ECO_NETLIST) $(VIEWS_DIR)/
-	$(ECO_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=7_1_pin_order \
+	cp $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(VIEWS_DIR)/
+	$(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=7_1_pin_order \
 	    PIN_FILE=$(VIEWS_DIR)/saft_pins.txt ANTENNA_LEF=$(ANTENNA_LEF) run
 	@echo "views: writing the abstract $(VIEWS_DIR)/saft.lef"
-	@$(PYTHON) $(FLOW_SCRIPTS)/abstract_cover.py --def $(ECO_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
+	@$(PYTHON) $(FLOW_SCRIPTS)/abstract_cover.py --def $(ROUTED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
 	    --antenna $(ANTENNA_LEF) --abstract $(VIEWS_DIR)/saft.lef > $(VIEWS_ABSTRACT_LOG) 2>&1 || { tail -20 $(VIEWS_ABSTRACT_LOG); exit 1; }
 	@grep "^abstract_cover: \(cover\|wrote\)" $(VIEWS_ABSTRACT_LOG) | sed 's/^abstract_cover: /views: /'
 	@echo "views: checking the access to $(VIEWS_DIR)/saft.lef"
-	@$(PYTHON) scripts/check_abstract.py --def $(ECO_DEF) $(addprefix --lef ,$(FLOW_LEFS)) --tracks $(KIT_TRACKS) \
+	@$(PYTHON) scripts/check_abstract.py --def $(ROUTED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) --tracks $(KIT_TRACKS) \
 	    --abstract $(VIEWS_DIR)/saft.lef --self-test > $(VIEWS_ACCESS_LOG) 2>&1 \
 	    || { grep "^check_abstract: .*FAIL" $(VIEWS_ACCESS_LOG) | head -20; tail -3 $(VIEWS_ACCESS_LOG); exit 1; }
 	@grep "^check_abstract: \(PASS\|self-test PASS\)" $(VIEWS_ACCESS_LOG) | sed 's/^check_abstract: /views: /'
-	$(ECO_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=7_2_extract_typical CORNER=typical \
+	$(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=7_2_extract_typical CORNER=typical \
 	    SPEF_FILE=$(VIEWS_DIR)/saft_typical.spef run
-	cp $(ECO_FINAL_DIR)/saft_slow.spef $(ECO_FINAL_DIR)/saft_fast.spef $(VIEWS_DIR)/
+	cp $(FINAL_DIR)/saft_slow.spef $(FINAL_DIR)/saft_fast.spef $(VIEWS_DIR)/
 	@for grade in $(GRADES); do \
 	    period=$$([ $$grade = 80mhz ] && echo $(SLOW_GRADE_PERIOD) || echo $(SAFT_CORE_PERIOD_NS)); \
 	    for corner in $(VIEW_CORNERS); do \
-	        SAFT_CORE_PERIOD_NS=$$period $(ECO_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/timing_view.tcl \
+	        SAFT_CORE_PERIOD_NS=$$period $(ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/timing_view.tcl \
 	            RUN_LOG_NAME_STEM=7_3_timing_view_$${grade}_$$corner CORNER=$$corner \
 	            MODE_SDC=$(CURDIR)/constraints/func.sdc SPEF_FILE=$(VIEWS_DIR)/saft_$$corner.spef \
 	            LIBERTY_FILE=$(VIEWS_DIR)/saft_$${grade}_$$corner.lib run || exit 1; \
@@ -468,19 +417,19 @@ $(VIEWS_DIR)/pass: $(VIEWS_DIR)/inputs.sha256
 	@for grade in $(GRADES); do \
 	    $(PYTHON) scripts/check_views.py --fast $(VIEWS_DIR)/saft_$${grade}_fast.lib \
 	        --typical $(VIEWS_DIR)/saft_$${grade}_typical.lib --slow $(VIEWS_DIR)/saft_$${grade}_slow.lib \
-	        --self-test > $(ECO_BUILD)/logs/7_3_views_$$grade.log 2>&1 \
-	        || { grep FAIL $(ECO_BUILD)/logs/7_3_views_$$grade.log | head; exit 1; }; \
-	    grep "^check_views: saft\|self-test PASS\|^check_views: PASS" $(ECO_BUILD)/logs/7_3_views_$$grade.log | sed 's/^check_views: /views: /'; \
+	        --self-test > $(FLOW_BUILD)/logs/7_3_views_$$grade.log 2>&1 \
+	        || { grep FAIL $(FLOW_BUILD)/logs/7_3_views_$$grade.log | head; exit 1; }; \
+	    grep "^check_views: saft\|self-test PASS\|^check_views: PASS" $(FLOW_BUILD)/logs/7_3_views_$$grade.log | sed 's/^check_views: /views: /'; \
 	done
 	@for mode in $(FINAL_MODES); do \
-	    cp $(ECO_BUILD)/reports/final_$${mode}_slow.sdc $(VIEWS_DIR)/saft_100mhz_$$mode.sdc; \
-	    cp $(ECO_SLOW_GRADE_REPORTS)/final_$${mode}_slow.sdc $(VIEWS_DIR)/saft_80mhz_$$mode.sdc; \
+	    cp $(FLOW_BUILD)/reports/final_$${mode}_slow.sdc $(VIEWS_DIR)/saft_100mhz_$$mode.sdc; \
+	    cp $(SLOW_GRADE_REPORTS)/final_$${mode}_slow.sdc $(VIEWS_DIR)/saft_80mhz_$$mode.sdc; \
 	done
 	@echo "views: checking the boundary against version 1.2"
 	@$(PYTHON) scripts/check_boundary.py --pins $(VIEWS_DIR)/saft_pins.txt --abstract $(VIEWS_DIR)/saft.lef \
 	    --reference $(BOUNDARY_REFERENCE) --self-test | sed 's/^check_boundary: /views: /'
-	@echo "views: checking the rules on $(ECO_DEF) and $(VIEWS_DIR)/saft.lef"
-	@$(PYTHON) scripts/check_rules.py --def $(ECO_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
+	@echo "views: checking the rules on $(ROUTED_DEF) and $(VIEWS_DIR)/saft.lef"
+	@$(PYTHON) scripts/check_rules.py --def $(ROUTED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
 	    --abstract $(VIEWS_DIR)/saft.lef --report $(VIEWS_DIR)/rules.rpt > $(VIEWS_RULES_LOG) 2>&1 \
 	    || echo "views: the rule check found breaches or failed, see $(VIEWS_RULES_LOG)"
 	@grep "^check_rules: \(PASS\|FAIL\|SKIP\) " $(VIEWS_RULES_LOG) | sed 's/^check_rules: /views: /'
@@ -495,48 +444,41 @@ views: $(VIEWS_DIR)/pass
 	@ls $(VIEWS_DIR) | grep -v 'pass\|inputs' | sed 's/^/views: /'
 
 # Sign-off
-# Rebuild the layout of version 1.4 from rtl/ and its scripts, check that its placed
-# and routed DEF are those of run release-1.4, apply the spare cell patch of version
-# 1.5 and route its nets to the GDS. Then run the whole sign-off at the 100 MHz grade
-# and the timing, constraint, bench and gate-level checks at the 80 MHz grade on the
-# patched layout, and the project's own checks on the layout and its netlist, the
-# slack of the patched paths at both grades among them. Every check runs, and the
-# target fails at the end if any of them failed. SIGNOFF_FLAGS passes options to the
-# sign-off command, such as --record to renew runs/signoff.csv.
+# Build every stage to the GDS, run the whole sign-off at the 100 MHz grade and the
+# timing, constraint, bench and gate-level checks at the 80 MHz grade on the same
+# layout, and then the project's own checks on the layout and its netlist. Every check
+# runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS passes
+# options to the sign-off command, such as --record to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS_DIR := $(SIGNOFF_DIR)/checks
 SLOW_GRADE = -D design_file=design_80mhz.json -D core_period=12.5
 SLOW_GRADE_CHECKS = design,bench,gatesim,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,power,ir
 
 .PHONY: signoff
-signoff: $(ECO_SYNTH_NETLIST) $(ECO_PLACED_DEF) $(ECO_GDS) $(ECO_DEF)
+signoff: $(SYNTH_NETLIST) $(PLACED_DEF) $(ROUTED_GDS) $(ROUTED_DEF)
 	@mkdir -p $(SIGNOFF_CHECKS_DIR)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/saft || failed="$$failed signoff"; \
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SLOW_GRADE) --only $(SLOW_GRADE_CHECKS) --out $(SIGNOFF_DIR)/saft_80mhz \
 	    || failed="$$failed signoff_80mhz"; \
-	$(PYTHON) scripts/check_rules.py --def $(ECO_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
+	$(PYTHON) scripts/check_rules.py --def $(ROUTED_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
 	    --report $(SIGNOFF_CHECKS_DIR)/rules.rpt || failed="$$failed check_rules"; \
-	CLOCK_DEF=$(ECO_DEF) CLOCK_SPEF=$(ECO_FINAL_DIR)/saft_slow.spef CLOCK_REPORT=$(SIGNOFF_CHECKS_DIR)/clock.rpt \
+	CLOCK_DEF=$(ROUTED_DEF) CLOCK_SPEF=$(FINAL_DIR)/saft_slow.spef CLOCK_REPORT=$(SIGNOFF_CHECKS_DIR)/clock.rpt \
 	    openroad -threads 4 -exit scripts/clock_report.tcl || failed="$$failed clock_report"; \
-	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_NETLIST) --report $(ECO_CHAIN_REPORT) \
+	$(PYTHON) scripts/scan_shift.py --netlist $(ROUTED_NETLIST) --report $(FLOW_BUILD)/reports/scan_chains.rpt \
 	    --build $(SIGNOFF_CHECKS_DIR)/scan_shift \
 	    || failed="$$failed scan_shift"; \
-	$(PYTHON) scripts/xcheck.py --selftest $(addprefix --period-ns ,$(GRADE_PERIODS)) --netlist $(ECO_NETLIST) --build $(SIGNOFF_CHECKS_DIR)/xcheck \
+	$(PYTHON) scripts/xcheck.py --selftest $(addprefix --period-ns ,$(GRADE_PERIODS)) --netlist $(ROUTED_NETLIST) --build $(SIGNOFF_CHECKS_DIR)/xcheck \
 	    || failed="$$failed xcheck"; \
-	$(PYTHON) scripts/select_check.py --self-test $(addprefix --period-ns ,$(GRADE_PERIODS)) --netlist $(ECO_NETLIST) --build $(SIGNOFF_CHECKS_DIR)/select_check \
+	$(PYTHON) scripts/select_check.py --self-test $(addprefix --period-ns ,$(GRADE_PERIODS)) --netlist $(ROUTED_NETLIST) --build $(SIGNOFF_CHECKS_DIR)/select_check \
 	    || failed="$$failed select_check"; \
-	$(GATE_CHECK) --netlist $(ECO_NETLIST) --build $(SIGNOFF_CHECKS_DIR)/gate_check \
+	$(GATE_CHECK) --netlist $(ROUTED_NETLIST) --build $(SIGNOFF_CHECKS_DIR)/gate_check \
 	    --report $(SIGNOFF_CHECKS_DIR)/gate_check/workload.txt || failed="$$failed gate_check"; \
 	for period in $(GRADE_PERIODS); do \
-	    SAFT_CORE_PERIOD_NS=$$period SELECT_DEF=$(ECO_DEF) SELECT_SPEF_SLOW=$(ECO_FINAL_DIR)/saft_slow.spef \
-	        SELECT_SPEF_FAST=$(ECO_FINAL_DIR)/saft_fast.spef SELECT_SRAM_LEF=$(FLOW_SRAM_LEF) SELECT_SRAM_LIB=$(SRAM_LIB) \
+	    SAFT_CORE_PERIOD_NS=$$period SELECT_DEF=$(ROUTED_DEF) SELECT_SPEF_SLOW=$(FINAL_DIR)/saft_slow.spef \
+	        SELECT_SPEF_FAST=$(FINAL_DIR)/saft_fast.spef SELECT_SRAM_LEF=$(FLOW_SRAM_LEF) SELECT_SRAM_LIB=$(SRAM_LIB) \
 	        SELECT_REPORT_DIR=$(SIGNOFF_CHECKS_DIR)/select_paths_$$period \
 	        openroad -threads 4 -exit scripts/select_paths.tcl || failed="$$failed select_paths_$$period"; \
-	done; \
-	for grade in saft saft_80mhz; do \
-	    $(PYTHON) scripts/eco_paths.py --timing $(SIGNOFF_DIR)/$$grade/timing --table $(ECO_TABLE) \
-	        --report $(SIGNOFF_CHECKS_DIR)/eco_paths_$$grade.rpt || failed="$$failed eco_paths_$$grade"; \
 	done; \
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) || failed="$$failed check_floorplan"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
