@@ -446,8 +446,9 @@ views: $(VIEWS_DIR)/pass
 # Sign-off
 # Build every stage to the GDS, run the whole sign-off at the 100 MHz grade and the
 # timing, constraint, bench and gate-level checks at the 80 MHz grade on the same
-# layout, and then the project's own checks on the layout and its netlist. Every check
-# runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS passes
+# layout, and then the project's own checks on the layout and its netlist, the slack of
+# the AXI4-Lite reset paths at both grades among them. Every check runs, and the target
+# fails at the end if any of them failed. SIGNOFF_FLAGS passes
 # options to the sign-off command, such as --record to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS_DIR := $(SIGNOFF_DIR)/checks
@@ -479,6 +480,10 @@ signoff: $(SYNTH_NETLIST) $(PLACED_DEF) $(ROUTED_GDS) $(ROUTED_DEF)
 	        SELECT_SPEF_FAST=$(FINAL_DIR)/saft_fast.spef SELECT_SRAM_LEF=$(FLOW_SRAM_LEF) SELECT_SRAM_LIB=$(SRAM_LIB) \
 	        SELECT_REPORT_DIR=$(SIGNOFF_CHECKS_DIR)/select_paths_$$period \
 	        openroad -threads 4 -exit scripts/select_paths.tcl || failed="$$failed select_paths_$$period"; \
+	    SAFT_CORE_PERIOD_NS=$$period RESET_DEF=$(ROUTED_DEF) RESET_SPEF_SLOW=$(FINAL_DIR)/saft_slow.spef \
+	        RESET_SPEF_FAST=$(FINAL_DIR)/saft_fast.spef RESET_SRAM_LEF=$(FLOW_SRAM_LEF) RESET_SRAM_LIB=$(SRAM_LIB) \
+	        RESET_REPORT_DIR=$(SIGNOFF_CHECKS_DIR)/reset_paths_$$period \
+	        openroad -threads 4 -exit scripts/reset_paths.tcl || failed="$$failed reset_paths_$$period"; \
 	done; \
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) || failed="$$failed check_floorplan"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
