@@ -54,6 +54,7 @@ def main():
     parser.add_argument("--clock-radius", type=float, required=True,
                         help="largest distance from a site to an ungated register, um")
     parser.add_argument("--bin", type=float, default=10.0, help="candidate grid, um")
+    parser.add_argument("--groups", type=int, default=0, help="least number of sites")
     parser.add_argument("--cells", help="file of other cell positions, one 'x y' in um a line")
     parser.add_argument("registers", help="file of registers, one 'x y ungated name' a line, in um and 0 or 1")
     args = parser.parse_args()
@@ -96,11 +97,32 @@ def main():
     sites = greedy_cover(candidates, serves, uncovered)
     print(f"spare_groups: {len(sites)} sites cover {len(registers) - len(uncovered)} registers within "
           f"{args.radius:g} um", file=sys.stderr)
-    if not uncovered:
-        for (x, y), count in sites:
-            print(f"{x:.1f} {y:.1f} {count}")
-        return
+    if uncovered:
+        sites += strand_sites(args, registers, names, candidates, sites, uncovered)
 
+    # Fill the pool to its planned size
+    # Each round covers again at a radius one bin smaller, so the added groups go to the
+    # registers that lie farthest from every group.
+    radius = args.radius
+    while len(sites) < args.groups and radius > args.bin:
+        radius -= args.bin
+        chosen = [site for site, count in sites]
+        uncovered = {register for register, point in enumerate(registers)
+                     if min(math.dist(point, site) for site in chosen) > radius}
+        serves = [within(registers, register_grid, args.radius, radius, x, y) for x, y in candidates]
+        extra = greedy_cover(candidates, serves, uncovered)[:args.groups - len(sites)]
+        sites += extra
+        if extra:
+            print(f"spare_groups: {len(extra)} more sites cover the registers beyond {radius:g} um",
+                  file=sys.stderr)
+    if len(sites) < args.groups:
+        sys.exit(f"spare_groups: only {len(sites)} sites of the {args.groups} asked for")
+
+    for (x, y), count in sites:
+        print(f"{x:.1f} {y:.1f} {count}")
+
+
+def strand_sites(args, registers, names, candidates, sites, uncovered):
     # Bring each register that no candidate reaches to within one bin of its nearest candidate
     stranded = sorted(uncovered)
     best = {register: min(math.dist(registers[register], candidate) for candidate in candidates)
@@ -110,19 +132,17 @@ def main():
     serves = [[register for register in uncovered if math.dist(registers[register], candidate) <= best[register] + args.bin]
               for candidate in candidates]
     extra = greedy_cover(candidates, serves, uncovered)
-    sites += extra
 
     # Report them
-    reach = {register: min(math.dist(registers[register], site) for site, count in sites) for register in stranded}
+    reach = {register: min(math.dist(registers[register], site) for site, count in sites + extra)
+             for register in stranded}
     print(f"spare_groups: {len(stranded)} registers lie beyond {args.radius:g} um of every candidate, "
           f"{len(extra)} more sites bring each within {args.bin:g} um of its nearest candidate", file=sys.stderr)
     for register in sorted(stranded, key=lambda register: -reach[register]):
         x, y = registers[register]
         print(f"spare_groups: {names[register]} at {x:.1f} {y:.1f} is {reach[register]:.1f} um from a site",
               file=sys.stderr)
-
-    for (x, y), count in sites:
-        print(f"{x:.1f} {y:.1f} {count}")
+    return extra
 
 
 main()

@@ -78,11 +78,14 @@ puts "Spare groups: $registers registers, $ungated_registers of them on clk with
 # Every register lies within 140 um of a site, which leaves 10 um of the 150 um
 # target for the legalizer's moves. A site must also lie within 70 um of an ungated
 # register, whose clock pin the tree builder puts on a leaf net, so that a spare
-# flop finds an ungated clock within the 100 um that the clock report allows.
+# flop finds an ungated clock within the 100 um that the clock report allows. The pool
+# keeps at least 49 groups, the 490 cells planned for metal-only changes, where the
+# cover needs fewer sites.
 set spare_radius 140
 set clock_radius 70
+set spare_groups 49
 set sites [split [string trim [exec -ignorestderr python3 [file join [file dirname [info script]] spare_groups.py] \
-  --radius $spare_radius --clock-radius $clock_radius --cells $cell_file $register_file]] "\n"]
+  --radius $spare_radius --clock-radius $clock_radius --groups $spare_groups --cells $cell_file $register_file]] "\n"]
 puts "Spare groups: [llength $sites] sites within $clock_radius um of an ungated register"
 
 # Set the mix of each group and its arrangement
