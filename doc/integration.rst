@@ -97,23 +97,28 @@ read whose data the core had not yet returned gets 0.
 ``axil_rst_n`` is the AXI4-Lite reset. ``s_axil_bvalid`` and
 ``s_axil_rvalid`` fall as the pin falls and stay low while it is low, as the
 AMBA AXI protocol specification asks of a slave in reset (the reset section of
-its signal descriptions). The rest of the slave takes the reset through two
-``axil_clk`` stages in both directions, so it is in reset from the second
-``axil_clk`` edge after the pin falls until the second edge after it rises. In
-that time every ready and valid output of the slave is low, and a transaction
-in flight is dropped without a response. An access that had already reached
-the core is carried out once and never repeated. Configuration and processing
-go on untouched.
+its signal descriptions). A response hold of their own, a third two-stage
+synchronizer, releases them at the second or third ``axil_clk`` edge after
+the pin rises, so they can rise again only at an edge. The rest of the slave
+takes the reset through two ``axil_clk`` stages in both directions, so it is
+in reset from the second ``axil_clk`` edge after the pin falls until the
+second edge after it rises. In that time every ready and valid output of the
+slave is low, and a transaction in flight is dropped without a response. An
+access that had already reached the core is carried out once and never
+repeated. Configuration and processing go on untouched.
 
 Hold ``axil_rst_n`` low for at least two ``axil_clk`` periods to reset the
 whole slave. A shorter pulse may pass between two sampling edges of the
-synchronizer. It still clears the two response valids, so a response that
-was offered is dropped, and the slave then returns to idle at the next
-``axil_clk`` edge without a reset and takes the next access as usual. Such a
-pulse repeats no request. If the rise of such a pulse meets the ``axil_clk``
-edge at which the core answers an access, the valid of that response may
-settle late and glitch for that cycle, and the response is then either given
-or dropped.
+slave's synchronizer, and then acts on the two response valids alone. They
+are low from the fall, and the hold ends at the second ``axil_clk`` edge after
+the rise, or at the third when the rise meets the recovery time of an edge. A
+response that was offered when the pin fell is dropped, and the slave returns
+to idle at the next edge. A response that becomes due during the hold, because
+the core answers its access after the fall, is offered at the first edge after
+the hold. One that is due at the first edge after the fall, with its access
+answered before the fall, can take either outcome, dropped or offered after
+the hold. The slave then takes the next access as usual, and such a pulse
+repeats no request. :doc:`interface` gives these rules edge by edge.
 
 Assert ``rst_n`` while the AXI4-Lite master is idle, or together with
 ``axil_rst_n``. A core reset that falls within the setup window of an
@@ -122,8 +127,8 @@ undecided, because the core reset clears the slave's ready registers
 asynchronously.
 
 After a core reset the sample input stays closed until you set CTRL.ENABLE.
-In scan test mode (``test_mode`` high) both synchronizers are bypassed, and
-the reset pins act on the flops directly.
+In scan test mode (``test_mode`` high) the three reset synchronizers are
+bypassed, and the reset pins act on the flops directly.
 
 Pins
 ----
@@ -503,8 +508,10 @@ moved or resized, so the base layers are those of 1.4.
   those of version 1.2, which ``make views`` checks.
 - ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the fall of
   ``axil_rst_n`` and while it is low (see Resets). A pulse on the pin
-  shorter than two ``axil_clk`` periods can drop an offered response and
-  leaves the slave idle.
+  shorter than two ``axil_clk`` periods drops a response that is offered
+  when it falls and leaves the slave idle. From version 1.6 the valids are
+  released only at the second or third ``axil_clk`` edge after the rise, and
+  a response that becomes due during that time is offered after it.
 - A beat that waits at the ``clk`` edge at which CTRL.ENABLE takes effect no
   longer sets HELD. HELD is set only where CTRL.ENABLE was 1 at that edge and
   the edge before (see :doc:`interface`).

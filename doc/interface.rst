@@ -393,6 +393,11 @@ which changes no value, cycle or port behaviour described here. Version 1.5
 reads 0x5AF70103 at both grades. It drives ``s_axil_bvalid`` and
 ``s_axil_rvalid`` low as soon as ``axil_rst_n`` falls, and HELD no longer
 records the edge that enables the stream, as the sections below describe.
+Version 1.6 keeps the revision and reads 0x5AF70103, because its register map and every
+behaviour at the ports for a reset of the specified low time are those of
+1.5. It differs only after a pulse on ``axil_rst_n`` shorter than that, whose
+response valids it releases at an ``axil_clk`` edge and not with the pin (see
+Short pulse on ``axil_rst_n``).
 
 HELD tells software that the block held the sample stream back while it was
 enabled, so that the front end may have lost samples. It is set by every
@@ -490,8 +495,11 @@ AXI4-Lite reset alone
    from the second ``axil_clk`` edge after it falls until the second edge
    after it rises. In that time every ready and valid output of the slave is
    low. ``s_axil_bvalid`` and ``s_axil_rvalid`` go low earlier, from the
-   moment ``axil_rst_n`` falls, and are low at every ``axil_clk`` edge while
-   it is low. Every other output and register of the slave keeps the reset
+   moment ``axil_rst_n`` falls, and are held low by a response hold of their
+   own, which ends at the second or third ``axil_clk`` edge after the pin
+   rises (see Short pulse below). Neither can therefore rise before the third
+   edge after the rise, and both are low in the first cycle after the slave
+   leaves reset. Every other output and register of the slave keeps the reset
    timing above. The request that the slave passes to the core (its toggle,
    direction, address and data) is not cleared early, so no core register
    sees it change between ``clk`` edges. A transaction in flight is dropped
@@ -501,12 +509,32 @@ AXI4-Lite reset alone
    goes on recording beats that are held back.
 
 Short pulse on ``axil_rst_n``
-   A low pulse on ``axil_rst_n`` that no ``axil_clk`` edge samples can clear
-   ``s_axil_bvalid`` and ``s_axil_rvalid`` without resetting the rest of the
-   slave. A response offered at that moment is then dropped, and the slave
-   returns to idle at the next ``axil_clk`` edge, since neither valid is high
-   there. The next access is served normally. :doc:`integration` gives the low
-   time of ``axil_rst_n`` that resets the whole slave.
+   A low pulse on ``axil_rst_n`` that no ``axil_clk`` edge samples does not
+   reset the slave. Its state, its ready outputs and the request that it
+   passes to the core are kept, and the pulse acts only on ``s_axil_bvalid``
+   and ``s_axil_rvalid``, through the response hold. The hold starts as the
+   pin falls and ends at the second ``axil_clk`` edge after the pin rises, or
+   at the third when the rise falls within the recovery time of the edge
+   after it. Both valids are low from the fall, and a valid can rise at the
+   earliest at the first edge after the one that ends the hold. What happens
+   to a response depends on where it stands when the pin falls:
+
+   - A response that is already offered is dropped, and the slave returns to
+     idle at the next ``axil_clk`` edge.
+   - A response whose access the core carries out after the fall, and before
+     the hold ends, is offered at the first ``axil_clk`` edge after the one
+     that ends the hold. That includes an access whose handshakes complete at
+     an edge after the rise, while the hold lasts.
+   - A response whose access the core carried out before the fall, but which
+     is not yet offered, would be offered at the first edge after the fall.
+     It is either dropped or offered as in the case above.
+
+   The core carries out an access at the first ``clk`` edge after the
+   ``axil_clk`` edge that completes its handshakes. In every case the access
+   is carried out once and never repeated, its response is offered at most
+   once, and the slave then serves the next access normally.
+   :doc:`integration` gives the low time of ``axil_rst_n`` that resets the
+   whole slave, which stays two ``axil_clk`` periods.
 
 First cycle after a reset
    After ``rst_n`` rises, the core leaves reset on the second ``clk`` edge.
