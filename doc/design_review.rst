@@ -27,7 +27,11 @@ it found P3 to P5. The plan of version 1.5, which clears the response valids
 as ``axil_rst_n`` falls and sets HELD from the enable of two edges on spare
 cells of the 1.4 layout, was reviewed from the requirements and the 1.4
 repository, which gave M1 to M4, the work on it found M5, and it closes E6
-and G15. Each row gives the
+and G15. The plan of version 1.6, which writes the 1.5 function into ``rtl/``
+with a response hold for the two valids and builds a fresh layout on the
+boundary of 1.2, was reviewed from the requirements, the 1.5 repository and
+the sign-off command's help, which gave N1 to N5, and it closes M5. Each row
+gives the
 failing case, its severity, the fix that is now in the plan and the test or
 run that covers it. Test names are runs of the testbench (``tb/saft_tb.sv``,
 listed in ``design.json``), the project's own checks or steps of the flow.
@@ -224,8 +228,8 @@ listed in ``design.json``), the project's own checks or steps of the flow.
    * - E6
      - ``s_axis_tready`` rises one cycle after CTRL.ENABLE, so when software enables the block while the front end already offers a beat, that first edge sets HELD, and a later check of HELD cannot tell it from a real hold.
      - medium
-     - Fixed in version 1.5. A spare flop keeps CTRL.ENABLE of the previous edge, and HELD is set only where CTRL.ENABLE is 1 at the edge and was 1 at the edge before (see M2). Until 1.5 the interface stated the behaviour, and no bench run told the case apart.
-     - ``test=stalls`` and ``test=lines``, which set CTRL.ENABLE with a beat waiting at the enabling edge and read ERROR right after the write and a few cycles later, on the RTL and the routed netlist (run release-1.5), and the planted fault ``held_from_enable_alone``
+     - Fixed in version 1.5 on a spare flop, and in version 1.6 by a register of the ingest that keeps CTRL.ENABLE of the previous edge. HELD is set only where CTRL.ENABLE is 1 at the edge and was 1 at the edge before (see M2). Until 1.5 the interface stated the behaviour, and no bench run told the case apart.
+     - ``test=stalls`` and ``test=lines``, which set CTRL.ENABLE with a beat waiting at the enabling edge and read ERROR right after the write and a few cycles later, on the RTL and the routed netlist (runs release-1.5 and release-1.6), and the planted fault ``held_from_enable_alone``
    * - E7
      - The interface said that a self-test leaves the error flags as they were, while HELD is set by every beat that the test holds back with CTRL.ENABLE at 1.
      - medium
@@ -314,8 +318,8 @@ listed in ``design.json``), the project's own checks or steps of the flow.
    * - G15
      - ``s_axil_bvalid`` and ``s_axil_rvalid`` may stay high for up to two ``axil_clk`` edges after ``axil_rst_n`` falls, because the slave's reset passes two stages in both directions. AXI4-Lite asks for them low during reset, and a protocol checker at the chip would flag it.
      - low
-     - Fixed in version 1.5. The clear pins of the two valid registers take the AND of the synchronized reset and the pin, so the valids fall with the pin and are released with the synchronizer. Nothing else in the slave clears early.
-     - ``test=resets``, which holds a write and then a read response and meets each with an AXI4-Lite reset, and the rule of every run that both valids are low a twentieth of a period after the pin falls and at every edge while it is low, on the RTL and the routed netlist (run release-1.5), and the planted fault ``valids_cleared_by_sync_only``
+     - Fixed in version 1.5, where the clear pins of the two valid registers took the AND of the synchronized reset and the pin. In version 1.6 the response hold, a synchronizer of their own with asynchronous assertion, clears them, so the valids fall with the pin and are released at an ``axil_clk`` edge. Nothing else in the slave clears early.
+     - ``test=resets``, which holds a write and then a read response and meets each with an AXI4-Lite reset, and the rule of every run that both valids are low a twentieth of a period after the pin falls and at every edge while it is low, on the RTL and the routed netlist (runs release-1.5 and release-1.6), and the planted fault ``valids_cleared_by_sync_only``
    * - G16
      - The flow's constraints leave ``test_mode`` free, and the path from it through the scan-out gate to ``scan_out[7]`` takes 12 ns of port budgets in the 10 ns between a ``clk`` edge and the next ``axil_clk`` edge. It missed by about 4 ns in every layout, and the repair at global routing, which keeps or takes back its changes by the worst path, kept a round that turned the full adders of a read unit's stepper into ``fa_1``. That layout missed setup by 0.72 ns after routing.
      - medium
@@ -364,15 +368,40 @@ listed in ``design.json``), the project's own checks or steps of the flow.
    * - M3
      - Sign-off's crossing entry for ``axil_rst_n`` in ``func`` and ``bist`` is a two-stage synchronizer. The pin now also reaches the clear pins of ``bvalid_q`` and ``rvalid_q`` through the AND, which neither that scheme nor the reset scheme accepts.
      - medium
-     - A crossing entry of its own for those two clear pins, ahead of the synchronizer's, with the reason that the pin only asserts them and the release comes from the synchronizer's output.
+     - A crossing entry of its own for those two clear pins, ahead of the synchronizer's, with the reason that the pin only asserts them and the release comes from the synchronizer's output. Version 1.6 replaces it by an entry of scheme reset for the response hold (see N3).
      - sign-off's crossing check in ``func`` and ``bist`` (run release-1.5); without the entry it fails with two unlisted crossings to ``u_axil.rvalid_q`` (run eco-2)
    * - M4
      - Three of the seven HELD faults deleted the line of the HELD term that 1.5 rewrites, and ``rtl/`` stays that of 1.4, so planted in ``rtl/`` they would stop the patch from applying, and left there the bench on the patched copy would never see them. No fault put back either old behaviour.
      - medium
-     - Every fault patch acts on the patched copy in ``build/eco/rtl`` that the bench runs, and two new faults put back HELD from ENABLE alone and the valids cleared only by the synchronized net.
-     - sign-off's faults check, every entry caught (run release-1.5)
+     - Every fault patch acted on the patched copy in ``build/eco/rtl`` that the bench of 1.5 ran, and two new faults put back HELD from ENABLE alone and the valids cleared only by the synchronized net. In version 1.6 every fault acts on ``rtl/`` again.
+     - sign-off's faults check, every entry caught (runs release-1.5 and release-1.6)
    * - M5
      - The review found the release of the two clear pins by the pin's rise harmless because D equals Q at 0. That fails in WAIT_ACK at the edge at which the core's acknowledgement arrives, where D of ``bvalid_q`` or ``rvalid_q`` is 1. A pulse too short for the synchronizer whose rise falls within the recovery window of that edge can leave the valid register undecided for a cycle, and ``s_axil_bvalid`` or ``s_axil_rvalid`` can glitch.
      - low
-     - None in the logic. Either outcome ends with the slave idle, with the response given or dropped. The integration notes ask for a low time of two ``axil_clk`` periods and say that a shorter pulse may drop an offered response or, where its rise meets an edge, glitch the valid of that response.
-     - the integration notes' statement only. No run times a pulse's rise against an edge, and sign-off's recovery check bounds only the path from the pin under the reset bound
+     - Fixed in version 1.6. The response hold clears both valids and is released only just after an ``axil_clk`` edge, and WAIT_ACK sets a valid only at an edge at which the hold is released, so D of a valid is 0 at every edge while its clear is asserted (see N1). In version 1.5 the integration notes stated the case and no run covered it.
+     - sign-off's recovery and removal checks on the path from the hold's second stage to the two valids' clear pins, at both grades (run release-1.6); the short-pulse tests of ``test=resets`` (see N1)
+   * - N1
+     - With the response hold, a short pulse on ``axil_rst_n`` falls after edge E0 and rises before E1, which the slave's synchronizer never samples. AW and W complete at E1, and the core answers before E2. If WAIT_ACK moved to RESPOND at E2, where the hold still clears the valids, RESPOND would return to IDLE at E3 with no valid, and the write would be carried out without a response, so the master would wait for good.
+     - high
+     - WAIT_ACK moves to RESPOND and sets a valid only at an edge at which the response hold is released, so a response due during the hold is offered after it. Only a response already offered when the pin falls is dropped.
+     - ``test=resets``: a short pulse with a write handshake at the first edge after the rise, and one with the core's answer arriving during the hold, each at two positions of the rise against an edge, ending with the response given and a write and a read that complete, on the RTL and the routed netlist (run release-1.6), and the planted fault ``wait_ack_leaves_in_hold``
+   * - N2
+     - A rise inside the recovery window of an edge lets the hold's first stage settle either way, so the hold ends at the second or third edge after the rise, and at the first edge after the fall the state register can settle in WAIT_ACK or in RESPOND. A single outcome for each position of the pulse cannot be shown.
+     - low
+     - The interface and the integration notes give the release at the second or third edge after the rise, and both outcomes of a response that becomes due at the first edge after the fall (dropped, or offered after the hold). WAIT_ACK and RESPOND differ in one state bit.
+     - the interface's and the integration notes' statement, and the tests of N1 at two positions of the rise. No simulation can show the undecided stage
+   * - N3
+     - An entry of scheme reset from ``axil_rst_n``, put where the entry of scheme other of 1.5 stood, ahead of the synchronizer's entry, also takes the pin's path into the first stage of ``u_rst_axil``, so the synchronizer's entry matches nothing and the crossing check fails.
+     - low
+     - The reset entry names the response hold's chain (``u_rst_axil_resp.stage_q*``) as its target, so the synchronizer's entry still takes ``u_rst_axil``. The entry of scheme other for the valids is gone, and the shift entry stays.
+     - sign-off's crossing check in ``func`` and ``bist``, with both entries taking their crossings (run release-1.6)
+   * - N4
+     - Without ``[frozen]``, no check measures cells added, removed, moved or resized, and the goals check fails on a figure that was not measured.
+     - low
+     - The four goals leave with the frozen table. The goals on period, power, drop, clock-pin slew and cell area stay.
+     - sign-off's goals check (run release-1.6)
+   * - N5
+     - The metal-only stage refuses any DEF but the routed one of release-1.4, and its table and patch are those of 1.5. Kept in the 1.6 build, it either fails on the new layout or needs an invented table.
+     - low
+     - The stage's make include, table, patch and report leave the build, and its Tcl scripts stay in ``flow/``. The plan says how the next metal-only change takes them up and how 1.5 is built from commit e94f11a.
+     - ``make signoff`` and CI on the 1.6 tree, in which no target runs the stage (run release-1.6)

@@ -350,15 +350,21 @@ given since version 1.0.
 The toggles of the crossing and their copies are cleared only by the core
 reset. An AXI4-Lite reset alone therefore never makes the core see a change
 and replay the last access. The AXI4-Lite reset is passed through two
-``axil_clk`` stages with no asynchronous path, and the synchronizer's output
-clears the slave's registers. It therefore changes only just after an
-``axil_clk`` edge, and every change that the core sees on the crossing is a
-timed path. From version 1.5 the two response valids are the exception: their
-clear pins take the AND of the synchronizer's output and the pin, so they
-fall with the pin and are released with the synchronizer. No register that a
-``clk`` register samples clears early, so the crossing stays timed. The core reset is asserted
-asynchronously and released through a two-stage ``reset_sync``. In scan test
-mode both synchronizers are bypassed.
+``axil_clk`` stages with no asynchronous path (``u_rst_axil``), and that
+synchronizer's output clears the slave's registers. It therefore changes only
+just after an ``axil_clk`` edge, and every change that the core sees on the
+crossing is a timed path. The two response valids are the exception. A third
+synchronizer on ``axil_clk``, the response hold (``u_rst_axil_resp``), is
+asserted as the pin falls and released at the second or third ``axil_clk``
+edge after it rises, and it alone clears ``bvalid_q`` and ``rvalid_q``. The
+valids therefore fall with the pin, as the AMBA AXI protocol specification
+asks of a slave in reset (the reset section of its signal descriptions), and
+are released only at an edge. WAIT_ACK moves to RESPOND, and sets a valid,
+only at an edge at which the hold is released, so a response that becomes
+due while the hold is asserted is offered after it. No register that a
+``clk`` register samples clears early, so the crossing stays timed. The core
+reset is asserted asynchronously and released through a two-stage
+``reset_sync``. In scan test mode all three synchronizers are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -871,82 +877,96 @@ the 1.1 layout, by a change of the metal and via masks alone (commit
 f42010e). Version 1.3 is a fresh layout of the same function, in which
 synthesis builds that logic like the rest, so every spare group of 1.3 is
 free. Version 1.5 is the second use: 6 spares in the groups g09, g14 and g35
-of the 1.4 layout (see the next section), which leaves 484 free.
+of the 1.4 layout, which left 484 free. Version 1.6 is again a fresh layout,
+in which all 490 spare cells are free.
 
 Version 1.5
 -----------
 
-Version 1.5 changes two behaviours of version 1.4 by a change of the metal
-and via masks alone, so that the chip can take it with new metal masks only.
-``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the fall of
-``axil_rst_n`` (design review G15), and a beat that waits at the edge at
-which CTRL.ENABLE takes effect no longer sets HELD (review E6). ID becomes
-0x5AF70103. The base layers, pins, pin order, outline, met5 straps and clock
-tree are those of version 1.4.
+Version 1.5 (commit e94f11a, run release-1.5) changed two behaviours of
+version 1.4 by a change of the metal and via masks alone. ``s_axil_bvalid``
+and ``s_axil_rvalid`` became low from the fall of ``axil_rst_n`` (design
+review G15), a beat that waits at the edge at which CTRL.ENABLE takes effect
+no longer set HELD (review E6), and ID became 0x5AF70103. Its ``rtl/`` and
+flow scripts were those of version 1.4, and its function was the patch
+``eco/rtl-1.5.patch`` applied to a copy. Six spare cells of the 1.4 layout
+carried the change (the table ``eco/spares-1.5.txt``). The valids' clear pins
+took the AND of the slave's synchronized reset and the raw pin, so a pulse too
+short for the synchronizer released them with the pin's rise, between edges
+(review M5).
 
-The layout of version 1.4 is rebuilt, not stored. ``rtl/`` and every flow
-script stay those of commit 35cb850, so ``make`` repeats every stage to the
-routed database of 1.4, and the patch stages refuse a placed or routed DEF
-whose sum is not that of run release-1.4. The RTL of version 1.5 is
-``eco/rtl-1.5.patch`` applied to a copy in ``build/eco/rtl`` at fuzz 0, and
-the copy must match the sums in ``eco/rtl-1.5.sha256`` file for file. The
-bench, the design files and sign-off read that copy, and its synthesized
-netlist is the one that equivalence compares the changed layout with. The
-bench in ``tb/`` is that of version 1.5, and the bench of 1.4 stands at its
-own commit.
+To build version 1.5, check out commit e94f11a and run ``make signoff``. It
+rebuilds the 1.4 layout from that commit's ``rtl/`` and scripts, checks its
+placed and routed DEF against the sums of run release-1.4, applies the patch
+to the copy and the table to the layout, and signs off the result with its
+frozen table. Versions 1.4 (commit 35cb850) and earlier build the same way
+from their own commits.
 
-The change itself is the table ``eco/spares-1.5.txt``. Each row names a pin
-of a spare or of an existing cell, the net it takes (the net on another named
-pin of the 1.4 layout, or a new ``eco_*`` net) and the reason.
-``flow/eco_patch.tcl`` finds every cell and net by name, refuses a spare that
-is not free, a spare of another kind and a pin named twice, and rewrites the
-scan chain report. The table is applied twice:
+Version 1.6
+-----------
 
-- to the placed layout of 1.4, whose netlist CI proves equal to the 1.5 RTL
-  and runs through the scan, four-state and gate checks, since CI does not
-  route,
-- to the routed database of 1.4 (``flow/eco_route.tcl``), which keeps the
-  reserved met4 obstructions. Only the nets whose pins change lose their
-  wire, and the router routes them again with the layers and adjustments of
-  the first route, curing antennas with metal alone. The stage fails if any
-  cell is added, removed, moved or resized.
+Version 1.6 is an all-layer revision of version 1.5, which the chip takes
+with a full mask set. Its ``rtl/`` holds the function of 1.5, written in the
+style of the rest of the RTL, and one change of the AXI4-Lite slave (the
+response hold, see Clocks, resets and modes). Every stage is built afresh
+from ``rtl/`` with the floorplan, grid, spare groups, clock stacks, macro port
+gates, register gates and downsizing of version 1.4, on the boundary of
+version 1.2 (outline, keep-out, pin order, pin shapes and met5 straps), which
+``make views`` checks. ID stays 0x5AF70103, because the register map and
+every behaviour at the ports for a reset of the specified low time are those
+of 1.5.
 
 .. list-table::
    :header-rows: 1
 
-   * - change
-     - spare cells (group)
-     - logic
-   * - valids cleared as the pin falls
-     - a21o (g14)
-     - the clear pins of ``bvalid_q`` and ``rvalid_q`` take the AND of the synchronized reset and ``axil_rst_n``
-   * - RESPOND ends with neither valid high
-     - nor2, mux2 (g14)
-     - the term that holds the slave in RESPOND is forced low when neither valid is high, so the state returns to IDLE (review M1)
-   * - HELD from the enable of two edges
-     - sdfrtp_1, a21o (g35)
-     - a flop on the ungated leaf ``clknet_leaf_92_clk_root``, cleared by the core reset, keeps CTRL.ENABLE of the previous edge, and the HELD term takes the AND of both (review M2). The flop joins scan chain 1 between two links on the same leaf
-   * - ID bit 0
-     - a21o (g09)
-     - the decode of the ID read is ORed into read data bit 0
+   * - figure
+     - 1.5 (release-1.5)
+     - 1.6
+   * - ``rtl/``
+     - the function of 1.4, with 1.5 as a patch applied to a copy
+     - the function of 1.5
+   * - release of the valids after a short ``axil_rst_n`` pulse
+     - at the pin's rise, between edges (review M5)
+     - at the second or third ``axil_clk`` edge after the rise, and a response due in that time is offered after it (review N1, N2)
+   * - crossing of ``axil_rst_n`` into the valids
+     - scheme other, taken on its reason
+     - scheme reset, with the response hold's chain as its target (review N3)
+   * - spare cells
+     - 490 placed, 484 free
+     - 490 in 49 groups, all free
+   * - sign-off configuration
+     - frozen table with goals of 0 cells added, removed, moved and resized
+     - no frozen table and none of those four goals (review N4)
 
-Each group is the nearest one with free cells of the kind to the logic that
-they join, and no new net is longer than about 160 um, so no spare buffer is
-needed. The leaf for the flop is the one whose sink lies nearest the group,
-13 um away. Its new pin adds about 18 um of wire, and the flop's clock pin
-sees 60 ps of slew at the typical corner, so the worst clock-pin slew of the
-block stays that of 1.4 (118.4 ps, against the goal of 120 ps).
+The delayed copy of CTRL.ENABLE is a register of the ingest, cleared by the
+core reset and scanned like the others, and the HELD term is ENABLE AND that
+copy AND ``s_axis_tvalid`` AND NOT ``s_axis_tready``. The response hold is
+a ``reset_sync`` with asynchronous assertion, bypassed by ``test_mode``. Its
+two flops join scan chain 7 with the rest of the ``axil_clk`` registers. The
+reset bound on ``axil_rst_n`` covers the pin's paths to the clear pins of both
+slave synchronizers, and the path from the hold's second stage to the clear
+pins of the two valids is timed as recovery and removal.
 
-Sign-off judges the changed layout with a ``[frozen]`` table that starts from
-the rebuilt routed DEF of 1.4 and keeps the base layers, pins, pin order,
-outline and clock tree, with the spare flop excepted from the clock tree as
-its one new sink, and with goals of 0 cells added, removed, moved and
-resized. Its crossing check knew ``axil_rst_n`` only as a two-stage
-synchronizer, so the two clear pins have an entry of their own ahead of that
-one (review M3). The new path from the pin to them falls under the reset
-bound of one core period. ``scripts/eco_paths.py`` lists the setup and hold
-slack of every new path at every corner and mode at both grades, with the
-new flop's clock arrival and slew, in ``make signoff``.
+The hold falls between edges, so at the first edge after the fall the state
+register can settle in WAIT_ACK or in RESPOND when the core's answer arrives
+there. The two codes differ in one bit (WAIT_ACK 2, RESPOND 3), and the
+response is then either dropped or offered after the hold, as the interface
+states. A pulse whose rise meets the recovery window of an edge can release
+the hold one edge later, at the third edge after the rise. RESPOND still ends
+at an edge at which neither valid is high (review M1).
+
+The metal-only stage of version 1.5 checks that its base is the routed DEF of
+release-1.4, so it has left the build with its patch, its table, its make
+include and its report of the patched paths (review N5). Its scripts stay in
+``flow/``: ``eco_patch.tcl`` applies a table of spare cells and net edits to a
+database and rewrites the scan chain report, ``eco_placed.tcl`` applies it to
+the placed layout for the checks that CI runs, and ``eco_route.tcl`` routes
+the changed nets on the routed database. The next metal-only change of 1.6
+takes them up with a new make include that checks the placed and routed DEF
+of the 1.6 release run by their sums, its own patch of ``rtl/`` applied to a
+copy, its own table, and a sign-off configuration with a ``[frozen]`` table
+that starts from the rebuilt routed DEF. Commit e94f11a holds the 1.5 files
+as a pattern.
 
 Sizing
 ------
