@@ -32,6 +32,12 @@ EQUIVALENCE = tools/eqcheck.sh $(EQUIV_NETLIST) $(EQUIV_STAGES) $(SRAM_LIB) $(EQ
 # folders of the original and the mutated RTL and the file names.
 export MUTANT_EQUIVALENCE = tools/mutant_eqcheck.sh
 
+# Unit equivalence
+# scripts/fold_check.py runs this command with its own options for clocks, resets,
+# held inputs, parameters and libraries, then the work folder, the module, the folders
+# of the golden and candidate RTL and the file names.
+export UNIT_EQUIVALENCE = tools/unit_eqcheck.sh
+
 # Simulation
 # The project's own checks run the simulator through these lines, so that their
 # scripts name no tool. {files} is a file list and {top} the top module.
