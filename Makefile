@@ -58,7 +58,7 @@ layout-defined:
 
 .PHONY: help
 help:
-	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check gate-check power-estimate power-breakdown mutant-proof bench ci route gds views signoff ir-estimate ir-requirements"
+	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check gate-check power-estimate power-breakdown mutant-proof fold bench ci route gds views signoff ir-estimate ir-requirements"
 
 # SRAM view
 # Remove the 0.04 ns slew limit on the address and mask pins, which no cell meets and
@@ -290,6 +290,18 @@ MUTANT_PROOF_DIR := $(CURDIR)/build/mutant_proof
 .PHONY: mutant-proof
 mutant-proof:
 	$(PYTHON) scripts/mutant_proof.py --self-test --build $(MUTANT_PROOF_DIR)
+
+# Unit equivalence with version 1.5
+# Prove every unit of rtl/ equal to its copy in the RTL of version 1.5 (commit e94f11a
+# with its patch), and the slave and the top different from it. CI leaves it out.
+# FOLD_OPTIONS="--plant tests/cases/fold_planted.patch" runs it on a planted fault,
+# which must fail.
+FOLD_DIR := $(CURDIR)/build/fold
+FOLD_OPTIONS ?=
+
+.PHONY: fold
+fold: $(SRAM_LIB)
+	$(PYTHON) scripts/fold_check.py --sram-lib $(SRAM_LIB) --build $(FOLD_DIR) $(FOLD_OPTIONS)
 
 # Continuous integration
 .PHONY: ci

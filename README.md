@@ -189,6 +189,9 @@ minutes on 15 cores (run release-1.5). `make views` writes the hand-off
 views below, checks the abstract and the boundary against version 1.2, and
 checks that each timing view is slower at each slower corner. Outside CI,
 `make mutant-proof` proves the five surviving mutants unobservable, `make
+fold` proves every unit of `rtl/` equal to its version 1.5 copy but the
+AXI4-Lite slave and the top, which it shows to differ only in the response
+hold (run fold-1), `make
 power-estimate` estimates the workload power and the drop from the
 clock-tree database of 1.4, `make ir-estimate` estimates the drop of the
 placed layout, `make ir-requirements` the drop of the routed layout at the
