@@ -441,3 +441,14 @@ given apart from the spare cells and their tie cells.
      - 460,532
      - 41,672 placed, 490 spare (6 used), 49 tie
      - :doc:`release-1.5`
+   * - fold-1
+     - 706e916
+     - unit equivalence of rtl/ with the 1.5 RTL: 17 units equal, axil_slave and saft different only in the response hold
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`fold-1`
