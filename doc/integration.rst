@@ -241,7 +241,7 @@ one of your straps fits wherever the gap is at least 4.80 um. No signal may use
 met5 over the block, and no via4 may go into it.
 
 The met5 straps and their pins are those of version 1.2, since the layouts of
-versions 1.3 to 1.5 keep them where your met5 runs beside them.
+versions 1.3 to 1.6 keep them where your met5 runs beside them.
 
 The static drop limit of 2% of the supply on each rail (36 mV) is shared
 between your grid and the block's, because their drops add. The block takes
@@ -383,15 +383,15 @@ controls must be low in normal operation.
    * - chain
      - clock
      - flops
-   * - 0, 2 to 6
+   * - 0 to 5
      - ``clk``
      - 976 each
-   * - 1
+   * - 6
      - ``clk``
      - 977
    * - 7
      - ``axil_clk``
-     - 102
+     - 104
 
 No chain inverts its data, and no chain holds a flop clocked on the falling
 edge. The lengths are those of the scan shift simulation of the routed
@@ -431,10 +431,9 @@ must be run on the changed layout before it is handed back:
   figures and the timing change with the wiring.
 
 The spare flops are outside the scan chains, with their scan inputs tied
-low, so the chain lengths above do not count them. The one exception is
-``spare_g35_flop``, which version 1.5 uses and takes into chain 1. Version
-1.5 uses 6 spare cells in the groups g09, g14 and g35 (see
-:doc:`../runs/eco-2`), and the other 484 are still free.
+low, so the chain lengths above do not count them. Version 1.6 is a new
+layout, so its 49 groups are not those of 1.5, and all 490 spare cells are
+free.
 
 What version 1.3 changes for the chip
 -------------------------------------
@@ -522,6 +521,31 @@ moved or resized, so the base layers are those of 1.4.
 - The paths through the changed nets are new, so use the timing views of
   1.5. Every other path keeps the wiring of 1.4, apart from the 21 nets that
   the change routes again.
+
+What version 1.6 changes for the chip
+-------------------------------------
+
+Version 1.6 is a new layout of all layers, with the function of version 1.5
+and a response hold for the two AXI4-Lite response valids. The chip takes it
+with a full mask set.
+
+- Nothing at the pins changes. The outline, the keep-out, the pin shapes,
+  their order and layers, and the met5 straps with their supply pins are
+  those of version 1.2, which ``make views`` checks.
+- The register map and every behaviour at the ports for a reset of at least
+  two ``axil_clk`` periods are those of 1.5, and ID still reads 0x5AF70103.
+- After a pulse on ``axil_rst_n`` that the slave's synchronizer does not
+  sample, the valids are released at the second or third ``axil_clk`` edge
+  after the rise and never between edges, and a response that becomes due in
+  that time is offered after it (see Resets).
+- The reset bound on ``axil_rst_n`` now also covers the paths to the clear
+  pins of the response hold's two flops, which are asserted asynchronously.
+- Every internal path is routed anew, so use the timing views of 1.6.
+- The scan chains are stitched anew (see Scan). The flop that keeps
+  CTRL.ENABLE of the previous edge and the two flops of the response hold
+  are ordinary members of the chains, 6,833 flops on ``clk`` and 104 on
+  ``axil_clk``.
+- All 490 spare cells are free, in 49 new groups.
 
 Hand-off views
 --------------

@@ -787,7 +787,12 @@ of a site. Such a register gets the site nearest to it that the rule allows,
 within one bin, and the cover lists it in the placement log. On the layout of
 run route-7 the cover gives 49 groups and leaves no register beyond 140 um,
 while in run route-6 it left 40 registers of the AXI4-Lite slave, the farthest
-214 um from its group.
+214 um from its group. The pool keeps at least 49 groups, the 490 cells
+planned for metal-only changes. Where the cover needs fewer sites, it is run
+again at a radius one bin smaller each round, starting from the chosen sites,
+until there are 49, so the added groups go to the registers farthest from
+every group. On the placement of version 1.6 the cover needs 45 sites, and
+four more cover the registers beyond 130 um.
 
 Each group holds the cells below and one conb_1 tie cell. The mix follows
 the fixes that this design is most likely to need: a condition or enable of

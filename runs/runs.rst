@@ -452,3 +452,14 @@ given apart from the spare cells and their tie cells.
      - n/a
      - n/a
      - :doc:`fold-1`
+   * - mutant-proof-3
+     - 4ee1350
+     - proofs of the five survivors of the 1.6 draw at the ports of saft, on rtl/
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutant-proof-3`
