@@ -261,27 +261,28 @@ and is an estimate, because the macros have a typical view only.
      - block's own drop
    * - 100 MHz
      - Liberty's power of the clocked port edges and 10 mW more (sign-off)
-     - 188.8 mW
-     - 105 mA
+     - 190.2 mW
+     - 106 mA
      - 1.28% (23.1 mV)
    * - 100 MHz
      - 10 mW in all (the requirements)
-     - 159.2 mW
-     - 88 mA
+     - 160.6 mW
+     - 89 mA
      - 1.01% (18.2 mV), estimate
    * - 80 MHz
      - Liberty's power of the clocked port edges and 10 mW more (sign-off)
-     - 171.1 mW
-     - 95 mA
-     - 1.20% (21.7 mV)
+     - 172.2 mW
+     - 96 mA
+     - 1.21% (21.7 mV)
    * - 80 MHz
      - 8 mW in all (the requirements)
-     - 127.4 mW
+     - 128.5 mW
      - 71 mA
      - 0.81% (14.6 mV), estimate
 
-The figures are those of version 1.5 (run release-1.5), which equal those of
-version 1.4 (run release-1.4) at this precision. Version 1.3.1 drew
+The figures are those of version 1.6 (run release-1.6). Version 1.5 drew
+188.8 mW (105 mA) at 100 MHz and 171.1 mW (95 mA) at 80 MHz (run
+release-1.5), and version 1.3.1 drew
 223.6 mW (124 mA) at 100 MHz and 198.9 mW (111 mA) at 80 MHz. The estimates
 come from ``make ir-requirements``, which runs the project's drop script,
 ``scripts/ir_estimate.tcl`` with ``IR_MACRO_RULE=total``, on the routed

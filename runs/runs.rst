@@ -463,3 +463,25 @@ given apart from the spare cells and their tie cells.
      - n/a
      - n/a
      - :doc:`mutant-proof-3`
+   * - release-1.6, first layout
+     - 11283b8
+     - fresh layout of the 1.6 RTL to routing, partial sign-off without the bench's checks (timing and crossings passed); 45 spare groups, which the spare change after it takes to 49
+     - +0.214 (func, bist), +0.812 (shift) at 10 ns
+     - 0
+     - +0.557 (ss), +0.122 (ff)
+     - none
+     - 0 (router)
+     - not recorded
+     - 450 spare, 45 tie
+     - :doc:`release-1.6`
+   * - release-1.6
+     - af8f5e3
+     - clean-checkout make signoff (SIGNOFF PASS), release bars (SIGNOFF PASS) and views
+     - +0.274 (func, bist), +1.558 (shift) at 10 ns; +2.099 at 12.5 ns
+     - 0
+     - +0.534 (ss), +0.126 (ff)
+     - none (global route: edges over the adjusted capacity only, all with free tracks)
+     - 0 (router), DRC and LVS clean
+     - 456,888
+     - 41,656 placed, 490 spare (all free), 49 tie
+     - :doc:`release-1.6`
