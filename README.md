@@ -174,7 +174,7 @@ of the placed netlist against the RTL, sign-off's early check of the
 constraints and taps, the floorplan check (spare groups included), the
 four-state reset check, the self-test select check and the macro clock gate
 check on the RTL and the placed netlist at both periods, the scan shift
-simulation and the placed rule report, in eight to nine minutes. `make
+simulation and the placed rule report, in eight to ten minutes (8 min 20 s and 9 min 34 s on two clean clones of 1.6). `make
 signoff` builds every stage to the GDS and then runs the whole sign-off at
 100 MHz, the 80 MHz checks of the same layout, and the project's own checks
 (the rule report, the clock report with the spare groups and the macro clock
