@@ -628,8 +628,10 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` reaches 6,852 sinks in version 1.4 (6,832 registers and 20 macro
-clock pins), and 6,853 in version 1.5 with its spare flop, and ``axil_clk``
-102 registers. The registers of ``clk`` lie in a band about the
+clock pins), and 6,853 in versions 1.5 and 1.6, with the register that keeps
+CTRL.ENABLE of the previous edge (a spare flop in 1.5). ``axil_clk`` reaches
+102 registers up to version 1.5, and 104 in version 1.6 with the two flops of
+the response hold. The registers of ``clk`` lie in a band about the
 middle channel, from the west edge to x = 3,000 um, and those of ``axil_clk``
 near the middle of the south edge. The tree is built in four parts.
 
