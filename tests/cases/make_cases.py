@@ -24,6 +24,7 @@ COLUMN_WORDS = 1 + model.DEPTHS // 2
 
 # Segment modes
 MODE_SCAN_CHECK = 0x1
+MODE_HELD_CONFIG = 0x2
 
 # Register map
 REG_CTRL = 0x004
@@ -237,6 +238,23 @@ def limits():
         x[100:116] = [-2048 if i % 2 == 0 else 2047 for i in range(model.TAPS)]
         loud.append(model.Scan(800 + len(loud), [raw_beat(value, rng) for value in x]))
 
+    # Two 40-sample scans fill both capture buffers, so the first beats of the scans behind them wait in the
+    # input stage while the bench writes GATE or TEMPLATE3. The long scan holds exact copies of the template at
+    # 10, 100 and 200 and of a second template at 60, and every gate and template below finds another one.
+    other = TEMPLATE[:12] + [90, -90, 90, -90]
+    long_scan = [0] * 300
+    for q, taps in ((10, TEMPLATE), (60, other), (100, TEMPLATE), (200, TEMPLATE)):
+        long_scan[q:q + model.TAPS] = taps
+    short_scan = [0] * 40
+    short_scan[10:10 + model.TAPS] = TEMPLATE
+    held_scans = [model.Scan(900 + m, [raw_beat(value, rng) for value in beats])
+                  for m, beats in enumerate((short_scan, short_scan, [0], [0, 0], long_scan))]
+    held = replace(first, gate_start=0, gate_length=40, line_length=1)
+    held_gates = [held, replace(held, gate_start=90), replace(held, gate_start=190),
+                  replace(held, gate_length=128), replace(held, gate_length=128, template=other)]
+    held_notes = ["gate at sample 0", "gate at sample 90", "gate at sample 190", "gate of 128 samples",
+                  "second template"]
+
     segments = [
         Segment("gate edges, short and overlong scans", first, config_writes(first), edges, mode=MODE_SCAN_CHECK),
         Segment("all-zero template", zero, config_writes(zero, enable=False), flat, mode=MODE_SCAN_CHECK),
@@ -246,6 +264,9 @@ def limits():
                 mode=MODE_SCAN_CHECK),
         Segment("1,024-sample scans and depths beyond the scan", deep, config_writes(deep, enable=False), wide),
     ]
+    for cfg, note in zip(held_gates, held_notes):
+        segments.append(Segment(f"first beats held in the input stage, {note}", cfg, config_writes(cfg),
+                                held_scans, mode=MODE_HELD_CONFIG))
 
     # Hold every edge case to what it claims
     expected = [set(), {"PEAK"}, {"PEAK"}, set(), {"PEAK"}, {"GATE"}, {"OVERLONG"}, {"OVERLONG"}, {"OVERLONG"}]
@@ -266,6 +287,17 @@ def limits():
     assert max(result.t0) >= 64 * 929 and len(result.columns) == 2
     zeros = sum(value == 0 for y in result.linearized for value in y)
     assert zeros > 1000, zeros
+
+    # Each configuration finds its own copy in the long scan, and the scans before it give the same flags
+    origins = []
+    for cfg in held_gates:
+        result = model.process(cfg, held_scans)
+        assert result.flags[4] == set() and len(result.columns) == 0, result.flags
+        origins.append(result.t0[4])
+    assert origins == [640, 6400, 12800, 640, 3840], origins
+    for cfg in (held_gates[0], held_gates[3]):
+        result = model.process(cfg, held_scans)
+        assert result.flags[:4] == [set(), set(), {"GATE"}, {"GATE"}] and result.t0[:2] == [640, 640], result.flags
     return segments
 
 
