@@ -58,7 +58,7 @@ layout-defined:
 
 .PHONY: help
 help:
-	@echo "targets: synth place equiv early check-floorplan xcheck scan-shift rules-placed select-check gate-check power-estimate power-breakdown mutant-proof fold bench ci route gds views signoff ir-estimate ir-requirements"
+	@echo "targets: synth place equiv early check-floorplan xcheck crossing-check scan-shift rules-placed select-check gate-check power-estimate power-breakdown mutant-proof fold bench ci route gds views signoff ir-estimate ir-requirements"
 
 # SRAM view
 # Remove the 0.04 ns slew limit on the address and mask pins, which no cell meets and
@@ -192,6 +192,13 @@ select-check: $(PLACED_NETLIST) | layout-defined
 	    || failed="$$failed placed"; \
 	if [ -n "$$failed" ]; then echo "select-check: failed:$$failed"; exit 1; fi
 
+# Core reset crossing check on the RTL at both grades. The bench clears the register
+# file's acknowledge and read word and the slave's request toggle bit by bit at times
+# of its own after rst_n falls, because the simulator would clear them all at once.
+.PHONY: crossing-check
+crossing-check:
+	$(PYTHON) scripts/crossing_check.py $(addprefix --period-ns ,$(GRADE_PERIODS)) --build $(CHECKS_DIR)/crossing
+
 # Macro clock gate check on the RTL, and for CI also on the placed netlist, at both
 # grades. Both runs go ahead, and the target fails at the end if either failed.
 GATE_CHECK_RUNS ?=
@@ -307,6 +314,7 @@ fold: $(SRAM_LIB)
 .PHONY: ci
 ci:
 	$(MAKE) bench
+	$(MAKE) crossing-check
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
