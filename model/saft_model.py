@@ -12,7 +12,7 @@ LANES = 16
 MAX_SAMPLES = 1024
 GATE_MAX = 128
 
-ID_VALUE = 0x5AF70103
+ID_VALUE = 0x5AF70104
 ERROR_BITS = {"OVERLONG": 0x1, "PEAK": 0x2, "GATE": 0x4, "HELD": 0x8}
 
 CELL_FAULTS = ("stuck0", "stuck1", "trans_up", "trans_down")

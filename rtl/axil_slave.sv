@@ -29,7 +29,9 @@ module axil_slave (
   output logic [9:0]  req_addr,
   output logic [31:0] req_wdata,
   output logic [3:0]  req_wstrb,
-  input  logic        ack_toggle,
+  output logic        req_waiting,
+  input  logic        ack_done,
+  input  logic        ack_steady,
   input  logic [31:0] ack_rdata
 );
 
@@ -58,7 +60,6 @@ module axil_slave (
   logic [31:0] rdata_q;
 
   logic        ready_rst_n;
-  logic        outstanding;
   logic        respond;
   logic        accepted;
   logic        open_write;
@@ -97,10 +98,9 @@ module axil_slave (
   end
 
   // Open a channel only for a valid seen while every ready was low
-  // A valid registered at such an edge must still be high at the next one, so each one-cycle ready pulse is a handshake.
-  assign outstanding = req_toggle_q != ack_toggle;
-  assign open_write  = (state_q == IDLE) && !outstanding && awvalid_q && wvalid_q;
-  assign open_read   = (state_q == IDLE) && !outstanding && !(awvalid_q && wvalid_q) && arvalid_q;
+  // The core must have answered the last request, which an AXI4-Lite reset can leave behind.
+  assign open_write  = (state_q == IDLE) && ack_done && awvalid_q && wvalid_q;
+  assign open_read   = (state_q == IDLE) && ack_done && !(awvalid_q && wvalid_q) && arvalid_q;
 
   // Hold the ready outputs low through either reset
   assign ready_rst_n = axil_rst_n && core_rst_n;
@@ -117,8 +117,10 @@ module axil_slave (
     end
   end
 
-  // Find whether the ready pulse survived a core reset
-  assign accepted = write_q ? awready_q : arready_q;
+  // Take the handshake only with the valids still high at the ready edge
+  // A master in reset drops its valids before the slave's own reset arrives, so a valid
+  // registered at the edge before does not make the ready pulse a transfer.
+  assign accepted = write_q ? (awready_q && s_axil_awvalid && s_axil_wvalid) : (arready_q && s_axil_arvalid);
 
   // Keep the direction with the request
   // Neither reset may change it, because the core can still be taking the request and an accepted transaction still gets its own kind of response.
@@ -129,13 +131,14 @@ module axil_slave (
   end
 
   // Answer once the core is done and the response hold is released
-  // The hold falls with the pin, between edges, so a response due at that edge can be
-  // dropped or can wait for the release. Either way it is given at most once.
-  assign respond = (state_q == WAIT_ACK) && !outstanding && resp_rst_n;
+  // The core reset clears the acknowledge and the read word between edges, so the slave
+  // takes both from the register file's samples, which must agree at two clk edges in a row.
+  assign respond = (state_q == WAIT_ACK) && ack_done && ack_steady && resp_rst_n;
+  assign req_waiting = state_q == WAIT_ACK;
 
   // Run one transaction at a time
-  // RESPOND also ends with neither valid high, which a reset pulse too short for the
-  // slave's synchronizer leaves behind, so that the slave is never stuck there.
+  // RESPOND also ends with neither valid high, which the response hold leaves behind
+  // when it clears an offered response ahead of the slave's own reset.
   always_ff @(posedge axil_clk or negedge axil_rst_n) begin
     if (!axil_rst_n) begin
       state_q <= IDLE;

@@ -14,6 +14,9 @@ module axis_ingest (
 
   // configuration and status
   input  logic        cfg_enable,
+  input  logic [127:0] cfg_template,
+  input  logic [9:0]  cfg_gate_start,
+  input  logic [7:0]  cfg_gate_length,
   output logic        err_overlong,
   output logic        err_held,
   output logic        stat_scan_pulse,
@@ -30,7 +33,10 @@ module axis_ingest (
   output logic        beat_first,
   output logic        beat_last,
   output logic        beat_store,
-  output logic [15:0] beat_tuser
+  output logic [15:0] beat_tuser,
+  output logic [127:0] beat_template,
+  output logic [9:0]  beat_gate_start,
+  output logic [7:0]  beat_gate_length
 );
 
   localparam int BEAT_BITS = 41;
@@ -64,6 +70,12 @@ module axis_ingest (
   logic                 tail_load;
   logic                 head_clk;
   logic                 tail_clk;
+
+  logic                 config_load;
+  logic                 config_clk;
+  logic [127:0]         held_template;
+  logic [9:0]           held_gate_start;
+  logic [7:0]           held_gate_length;
 
   logic                 enable_q;
 
@@ -201,6 +213,30 @@ module axis_ingest (
   always_ff @(posedge tail_clk) begin
     skid_tail <= pin_beat;
   end
+
+  // Keep the configuration of a first beat that waits
+  // A beat that passes straight on reaches the tracker with TEMPLATE and GATE as they
+  // stand after its handshake edge, and one that waits in the skid buffer takes them
+  // along. One copy serves both slots, because two first beats wait together only
+  // behind an A-scan of one or two beats, which has no searched position.
+  assign config_load = push && pin_beat[18];
+
+  clock_gate u_gate_config (
+    .clk        (clk),
+    .enable     (config_load),
+    .test_enable(scan_en),
+    .gclk       (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    held_template <= cfg_template;
+    held_gate_start <= cfg_gate_start;
+    held_gate_length <= cfg_gate_length;
+  end
+
+  assign beat_template = (skid_count != 2'd0) ? held_template : cfg_template;
+  assign beat_gate_start = (skid_count != 2'd0) ? held_gate_start : cfg_gate_start;
+  assign beat_gate_length = (skid_count != 2'd0) ? held_gate_length : cfg_gate_length;
 
   // Drive the ready from a register
   always_ff @(posedge clk or negedge rst_n) begin

@@ -12,7 +12,9 @@ module csr
   input  logic [9:0]   req_addr,
   input  logic [31:0]  req_wdata,
   input  logic [3:0]   req_wstrb,
-  output logic         ack_toggle,
+  input  logic         req_waiting,
+  output logic         ack_done,
+  output logic         ack_steady,
   output logic [31:0]  ack_rdata,
 
   output logic         cfg_enable,
@@ -83,6 +85,10 @@ module csr
   logic [31:0]                  read_value;
   logic [31:0]                  rdata_q;
   logic                         rdata_clk;
+  logic [1:0]                   answered_q;
+  logic [31:0]                  answer_word_q;
+  logic [31:0]                  answer_last_q;
+  logic                         answer_clk;
   logic [CONFIG_WORDS-1:0][31:0] config_word;
 
   // Take each request in the first core cycle after its toggle
@@ -229,8 +235,29 @@ module csr
     end
   end
 
-  assign ack_toggle = req_seen_q;
-  assign ack_rdata  = rdata_q;
+  // Sample the answer for the slave at two clk edges
+  // The core reset clears the toggles and the read word at no fixed time against an
+  // axil_clk edge, and a register that sampled them there could hold part of the clear.
+  // These samples have no reset, and the slave takes the answer only once two in a row agree.
+  always_ff @(posedge clk) begin
+    answered_q <= {answered_q[0], req_toggle == req_seen_q};
+  end
+
+  clock_gate u_gate_answer (
+    .clk         (clk),
+    .enable      (req_waiting),
+    .test_enable (scan_en),
+    .gclk        (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    answer_word_q <= rdata_q;
+    answer_last_q <= answer_word_q;
+  end
+
+  assign ack_done   = &answered_q;
+  assign ack_steady = answer_word_q == answer_last_q;
+  assign ack_rdata  = answer_word_q;
 
   assign mbist_start = mbist_start_q;
 

@@ -15,9 +15,9 @@ module lateral_tracker (
   input  logic         beat_store,
 
   // configuration
-  input  logic [127:0] cfg_template,
-  input  logic [9:0]   cfg_gate_start,
-  input  logic [7:0]   cfg_gate_length,
+  input  logic [127:0] beat_template,
+  input  logic [9:0]   beat_gate_start,
+  input  logic [7:0]   beat_gate_length,
 
   // self-test
   input  logic         bist_flush,
@@ -110,8 +110,8 @@ module lateral_tracker (
 
   assign beat_take = beat_valid && beat_ready;
 
-  // Latch template and gate at the first beat
-  assign gate_length = cfg_gate_length[7] ? 8'd128 : cfg_gate_length;
+  // Latch template and gate with the first beat
+  assign gate_length = beat_gate_length[7] ? 8'd128 : beat_gate_length;
 
   clock_gate u_gate_shadow (
     .clk        (clk),
@@ -121,9 +121,9 @@ module lateral_tracker (
   );
 
   always_ff @(posedge shadow_clk) begin
-    taps <= cfg_template;
-    gate_low <= {1'b0, cfg_gate_start} + 11'(SKEW);
-    gate_high <= {2'b00, cfg_gate_start} + 12'(SKEW) + {4'h0, gate_length};
+    taps <= beat_template;
+    gate_low <= {1'b0, beat_gate_start} + 11'(SKEW);
+    gate_high <= {2'b00, beat_gate_start} + 12'(SKEW) + {4'h0, gate_length};
   end
 
   // Register the sample

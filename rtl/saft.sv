@@ -125,7 +125,9 @@ module saft #(
   logic [9:0]   req_addr;
   logic [31:0]  req_wdata;
   logic [3:0]   req_wstrb;
-  logic         ack_toggle;
+  logic         req_waiting;
+  logic         ack_done;
+  logic         ack_steady;
   logic [31:0]  ack_rdata;
 
   // Ingest to capture and tracker
@@ -137,6 +139,9 @@ module saft #(
   logic         beat_last;
   logic         beat_store;
   logic [15:0]  beat_tuser;
+  logic [127:0] beat_template;
+  logic [9:0]   beat_gate_start;
+  logic [7:0]   beat_gate_length;
   logic         ingest_active;
 
   // Capture to linearizer
@@ -199,6 +204,9 @@ module saft #(
     .s_axis_tlast    (s_axis_tlast),
     .s_axis_tready   (s_axis_tready),
     .cfg_enable      (cfg_enable),
+    .cfg_template    (cfg_template),
+    .cfg_gate_start  (cfg_gate_start),
+    .cfg_gate_length (cfg_gate_length),
     .err_overlong    (err_overlong),
     .err_held        (err_held),
     .stat_scan_pulse (stat_scan_pulse),
@@ -211,7 +219,10 @@ module saft #(
     .beat_first      (beat_first),
     .beat_last       (beat_last),
     .beat_store      (beat_store),
-    .beat_tuser      (beat_tuser)
+    .beat_tuser      (beat_tuser),
+    .beat_template   (beat_template),
+    .beat_gate_start (beat_gate_start),
+    .beat_gate_length(beat_gate_length)
   );
 
   capture_buffer u_capture (
@@ -265,9 +276,9 @@ module saft #(
     .beat_first      (beat_first),
     .beat_last       (beat_last),
     .beat_store      (beat_store),
-    .cfg_template    (cfg_template),
-    .cfg_gate_start  (cfg_gate_start),
-    .cfg_gate_length (cfg_gate_length),
+    .beat_template   (beat_template),
+    .beat_gate_start (beat_gate_start),
+    .beat_gate_length(beat_gate_length),
     .bist_flush      (bist_flush),
     .t0_update       (t0_update),
     .t0_value        (t0_value),
@@ -448,7 +459,9 @@ module saft #(
     .req_addr       (req_addr),
     .req_wdata      (req_wdata),
     .req_wstrb      (req_wstrb),
-    .ack_toggle     (ack_toggle),
+    .req_waiting    (req_waiting),
+    .ack_done       (ack_done),
+    .ack_steady     (ack_steady),
     .ack_rdata      (ack_rdata)
   );
 
@@ -461,7 +474,9 @@ module saft #(
     .req_addr          (req_addr),
     .req_wdata         (req_wdata),
     .req_wstrb         (req_wstrb),
-    .ack_toggle        (ack_toggle),
+    .req_waiting       (req_waiting),
+    .ack_done          (ack_done),
+    .ack_steady        (ack_steady),
     .ack_rdata         (ack_rdata),
     .cfg_enable        (cfg_enable),
     .cfg_gate_start    (cfg_gate_start),

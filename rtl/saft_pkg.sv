@@ -2,7 +2,7 @@
 
 package saft_pkg;
 
-  localparam logic [31:0] ID_VALUE = 32'h5AF7_0103;
+  localparam logic [31:0] ID_VALUE = 32'h5AF7_0104;
 
   localparam logic [11:0] ADDR_ID              = 12'h000;
   localparam logic [11:0] ADDR_CTRL            = 12'h004;

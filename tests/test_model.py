@@ -360,9 +360,10 @@ def test_overlong_scan_is_cut_at_1024():
 
 # Registers
 
-def test_id_holds_revision_3_for_version_1_5():
-    assert ID_VALUE == 0x5AF70103
-    assert version() == (1, 3)
+def test_id_holds_revision_4_for_version_1_7():
+    assert ID_VALUE == 0x5AF70104
+    assert version() == (1, 4)
+    assert version(0x5AF70103) == (1, 3)
     assert version(0x5AF70102) == (1, 2)
     assert version(0x5AF70100) == (1, 0)
 
