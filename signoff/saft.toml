@@ -190,3 +190,11 @@ name = "macro_gate_bypassed"
 patch = "tests/cases/faults/macro_gate_bypassed.patch"
 command = "make gate-check-rtl GATE_CHECK_RUNS=workload,bist_traffic GRADE_PERIODS=10.0"
 says = "clock edges without an access"
+
+# The answer path of version 1.6, in which the slave takes the live acknowledge and
+# read word that the core reset clears, which the crossing check must catch
+[[fault]]
+name = "answer_live_acknowledge"
+patch = "tests/cases/faults/answer_live_acknowledge.patch"
+command = "make crossing-check"
+says = "neither the word nor 0"
