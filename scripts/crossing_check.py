@@ -131,15 +131,16 @@ def main():
     failed = sum(result["failed"] for result in results)
     print(f"{trials - failed if verdict else max(trials - failed, 0)} passed, {failed} failed")
     seconds = time.monotonic() - started
+    grades = f"{len(results)} period{'s' if len(results) != 1 else ''}"
     if verdict:
-        print(f"crossing_check: PASS, {trials} trials at {len(results)} periods in {seconds:.0f} s ({label})")
+        print(f"crossing_check: PASS, {trials} trials at {grades} in {seconds:.0f} s ({label})")
         sys.exit(0)
     shown = [f"{result['period']:g} ns {failure}" for result in results for failure in result["failures"]]
     listing = " | ".join(shown[:SHOWN_FAILURES])
     if len(shown) > SHOWN_FAILURES:
         listing += f" | and {len(shown) - SHOWN_FAILURES} more"
     counted = f"{failed} of {trials} trials failed" if trials else "no trial ran"
-    print(f"crossing_check: FAIL, {counted} at {len(results)} periods in {seconds:.0f} s"
+    print(f"crossing_check: FAIL, {counted} at {grades} in {seconds:.0f} s"
           f"{': ' + listing if listing else ''}")
     sys.exit(1)
 
