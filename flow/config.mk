@@ -68,6 +68,11 @@ export CTS_ARGS = -buf_list sky130_fd_sc_hd__clkinv_16 -root_buf sky130_fd_sc_hd
 export FLOW_CONSTRAINTS ?= $(PROJECT_ROOT)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 0.15
 
+# Repair setup to 0.1 ns at the tree and on the global routes. The tracker's
+# correlator paths lost 0.11 ns from their global-route estimate to the routed
+# extraction in version 1.7 and missed by 0.02 ns with no margin.
+export SETUP_SLACK_MARGIN = 0.1
+
 # Global route
 # Antennas are repaired in the post-route hook, with a margin on the ratios.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
