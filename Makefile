@@ -291,9 +291,9 @@ MUTANT_PROOF_DIR := $(CURDIR)/build/mutant_proof
 mutant-proof:
 	$(PYTHON) scripts/mutant_proof.py --self-test --build $(MUTANT_PROOF_DIR)
 
-# Unit equivalence with version 1.5
-# Prove every unit of rtl/ equal to its copy in the RTL of version 1.5 (commit e94f11a
-# with its patch), and the slave and the top different from it. CI leaves it out.
+# Unit equivalence with version 1.6
+# Prove every unit of rtl/ equal to its copy in the RTL of version 1.6 (commit af8f5e3),
+# and the five units that version 1.7 changes different from it. CI leaves it out.
 # FOLD_OPTIONS="--plant tests/cases/fold_planted.patch" runs it on a planted fault,
 # which must fail.
 FOLD_DIR := $(CURDIR)/build/fold

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Unit equivalence with version 1.5
+# Unit equivalence with version 1.6
 
 import argparse
 import concurrent.futures
@@ -13,10 +13,8 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RTL = os.path.join(ROOT, 'rtl')
-CASES = os.path.join(ROOT, 'tests', 'cases')
-BASE_COMMIT = 'e94f11a'
-BASE_PATCH = 'eco/rtl-1.5.patch'
-BASE_SUMS = 'eco/rtl-1.5.sha256'
+
+BASE_COMMIT = 'af8f5e3'
 BUDGET = 900
 PARALLEL = 2
 
@@ -54,11 +52,18 @@ UNITS = [
 ]
 MACRO_UNITS = ('sram_512x32', 'capture_buffer', 'window_writer', 'saft')
 
-# Units that differ from 1.5, and why
+# Units that differ from 1.6, and why
 DIFFERENT = {
-    'axil_slave': 'the response hold input resp_rst_n replaces axil_rst_pin_n, clears the two response '
-                  'valids alone and holds WAIT_ACK until it is released',
-    'saft': 'the third reset synchronizer u_rst_axil_resp drives the response hold of u_axil',
+    'axis_ingest': 'it keeps TEMPLATE and GATE for a first beat that waits in the skid buffer and hands '
+                   'them on with the beat',
+    'lateral_tracker': 'it latches the template and gate that come with the first beat, on inputs renamed '
+                       'beat_template, beat_gate_start and beat_gate_length',
+    'axil_slave': 'it takes a transfer only with the valid pins high at the ready edge, and the answer '
+                  'from the register file\'s samples (ack_done, ack_steady) in place of ack_toggle',
+    'csr': 'it samples the toggles\' agreement and the read word at two clk edges for the slave, and ID '
+           'reads 0x5AF70104',
+    'saft': 'it wires the units above, so the slave answers one axil_clk cycle later and the tracker '
+            'takes its configuration at the first beat\'s handshake',
 }
 
 
@@ -75,27 +80,16 @@ def run(command, log, cwd=None, timeout=None):
             return None
 
 
-# Build the 1.5 copy from its commit
+# Take the 1.6 copy from its commit
 def prepare_base(build):
     folder = os.path.join(build, 'base')
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
-    archive = subprocess.run(['git', 'archive', BASE_COMMIT, 'rtl', 'eco'], cwd=ROOT, stdout=subprocess.PIPE)
+    archive = subprocess.run(['git', 'archive', BASE_COMMIT, 'rtl'], cwd=ROOT, stdout=subprocess.PIPE)
     if archive.returncode != 0:
         raise SystemExit('fold: commit %s cannot be read' % BASE_COMMIT)
     subprocess.run(['tar', 'x', '-C', folder], input=archive.stdout, check=True)
-    with open(os.path.join(folder, BASE_PATCH)) as stream:
-        status = subprocess.run(['patch', '-p1', '-s', '--fuzz=0', '--no-backup-if-mismatch'], cwd=folder,
-                                stdin=stream).returncode
-    if status != 0:
-        raise SystemExit('fold: %s does not apply to rtl/ of %s' % (BASE_PATCH, BASE_COMMIT))
-
-    # Check the copy against the sums that version 1.5 shipped with
-    status = subprocess.run(['sha256sum', '--quiet', '-c', os.path.join(folder, BASE_SUMS)],
-                            cwd=os.path.join(folder, 'rtl')).returncode
-    if status != 0:
-        raise SystemExit('fold: the 1.5 copy does not match %s' % BASE_SUMS)
-    say('1.5 copy: rtl/ of %s with %s, sums of %s match' % (BASE_COMMIT, BASE_PATCH, BASE_SUMS))
+    say('1.6 copy: rtl/ of %s' % BASE_COMMIT)
     return os.path.join(folder, 'rtl')
 
 
@@ -155,21 +149,11 @@ def proofs_of(unit, files, clocks, resets, parameters, sram_lib):
         return [Proof(unit, 'ports, ' + value, 'equal', files, clocks, resets, extra + ['--param', value])
                 for value in parameters]
 
-    # Run the proofs of a unit that differs
-    # The proof at the unit's own ports comes first, then those that show where it differs.
-    if unit == 'axil_slave':
-        renamed = ['--golden-top', 'axil_slave_hold_ports',
-                   '--golden-file', os.path.join(CASES, 'axil_slave_hold_ports.sv')]
-        return [
-            Proof(unit, 'ports', 'refused', files, clocks, resets + ['resp_rst_n']),
-            Proof(unit, 'ports of 1.6', 'different', files, clocks, resets + ['resp_rst_n'], renamed),
-            Proof(unit, 'ports of 1.6, resp_rst_n held at 1', 'different', files, clocks, resets,
-                  renamed + ['--const', 'resp_rst_n=1']),
-        ]
-    return [
-        Proof(unit, 'ports', 'different', files, clocks, resets, extra),
-        Proof(unit, 'ports, test_mode held at 1', 'equal', files, clocks, resets, extra + ['--const', 'test_mode=1']),
-    ]
+    # Run the proof of a unit that differs
+    # A unit whose ports changed is refused, and the top, whose ports stayed, must differ.
+    if unit == 'saft':
+        return [Proof(unit, 'ports', 'different', files, clocks, resets, extra)]
+    return [Proof(unit, 'ports', 'refused', files, clocks, resets, extra)]
 
 
 # Run one proof through the make include's wrapper
@@ -202,7 +186,7 @@ def prove(proof, command, base, candidate, build):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='Prove each unit of rtl/ equal to its version 1.5 copy')
+    parser = argparse.ArgumentParser(description='Prove each unit of rtl/ equal to its version 1.6 copy')
     parser.add_argument('--build', default=os.path.join(ROOT, 'build', 'fold'))
     parser.add_argument('--sram-lib', required=True, help='Liberty view of the SRAM macro')
     parser.add_argument('--only', action='append', help='prove only this unit')
@@ -222,7 +206,7 @@ def main():
 
     # Check that every module has its proof
     listed = [entry[0] for entry in UNITS]
-    for folder, label in ((candidate, '1.6'), (base, '1.5')):
+    for folder, label in ((candidate, '1.7'), (base, '1.6')):
         unlisted = sorted(modules(folder) - set(listed))
         if unlisted:
             raise SystemExit('fold: %s modules without a proof: %s' % (label, ' '.join(unlisted)))
@@ -234,7 +218,7 @@ def main():
     for unit in [entry[0] for entry in units if entry[0] in DIFFERENT]:
         old = ports(base, unit)
         new = ports(candidate, unit)
-        say('%s ports: %d in 1.5, %d in 1.6, only in 1.5: %s, only in 1.6: %s' % (
+        say('%s ports: %d in 1.6, %d in 1.7, only in 1.6: %s, only in 1.7: %s' % (
             unit, len(old), len(new), ' '.join(sorted(set(old) - set(new))) or 'none',
             ' '.join(sorted(set(new) - set(old))) or 'none'))
 
