@@ -172,6 +172,17 @@ fails = "bench"
 patch = "tests/cases/faults/wait_ack_leaves_in_hold.patch"
 fails = "bench"
 
+# The handshake and the tracker's configuration point of version 1.6: a ready pulse
+# taken as a transfer without its valid, and TEMPLATE and GATE taken when a held
+# first beat leaves the input stage
+[[fault]]
+patch = "tests/cases/faults/handshake_without_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/template_at_take.patch"
+fails = "bench"
+
 # Keep 30 ps of the 150 ps clock-pin slew for a spare flop that a metal-only change
 # hangs on a gate copy's group of 8 registers, which adds about 11 ps a register
 [[goal]]
