@@ -60,6 +60,7 @@ module axil_slave (
   logic [31:0] rdata_q;
 
   logic        ready_rst_n;
+  logic        waited_q;
   logic        respond;
   logic        accepted;
   logic        open_write;
@@ -103,7 +104,9 @@ module axil_slave (
   assign open_read   = (state_q == IDLE) && ack_done && !(awvalid_q && wvalid_q) && arvalid_q;
 
   // Hold the ready outputs low through either reset
-  assign ready_rst_n = axil_rst_n && core_rst_n;
+  // The response hold drops them as axil_rst_n falls, because the slave's own reset
+  // comes two edges later and a master's valids can still reach the pins until then.
+  assign ready_rst_n = axil_rst_n && core_rst_n && resp_rst_n;
 
   always_ff @(posedge axil_clk or negedge ready_rst_n) begin
     if (!ready_rst_n) begin
@@ -130,10 +133,21 @@ module axil_slave (
     end
   end
 
+  // Note the edges at which the slave has already waited
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      waited_q <= 1'b0;
+    end else begin
+      waited_q <= state_q == WAIT_ACK;
+    end
+  end
+
   // Answer once the core is done and the response hold is released
   // The core reset clears the acknowledge and the read word between edges, so the slave
-  // takes both from the register file's samples, which must agree at two clk edges in a row.
-  assign respond = (state_q == WAIT_ACK) && ack_done && ack_steady && resp_rst_n;
+  // takes both from the register file's samples, which must agree at two clk edges in a
+  // row. At the first edge of a wait the older sample still shows the last answer, and a
+  // reset that cleared the toggle before the newer one would pass the last word.
+  assign respond = (state_q == WAIT_ACK) && waited_q && ack_done && ack_steady && resp_rst_n;
   assign req_waiting = state_q == WAIT_ACK;
 
   // Run one transaction at a time
