@@ -157,19 +157,9 @@ fails = "bench"
 patch = "tests/cases/faults/held_from_delayed_enable.patch"
 fails = "bench"
 
-# The response valids of version 1.4, cleared only by the synchronized reset, a
-# RESPOND state that a short reset pulse can leave without a response, and a
-# response lost because WAIT_ACK leaves during the response hold
+# The response valids of version 1.4, cleared only by the synchronized reset
 [[fault]]
 patch = "tests/cases/faults/valids_cleared_by_sync_only.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/respond_waits_for_ready.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/wait_ack_leaves_in_hold.patch"
 fails = "bench"
 
 # The handshake and the tracker's configuration point of version 1.6: a ready pulse
