@@ -198,3 +198,11 @@ name = "answer_live_acknowledge"
 patch = "tests/cases/faults/answer_live_acknowledge.patch"
 command = "make crossing-check"
 says = "neither the word nor 0"
+
+# An answer at the first edge of a wait, where the register file's older sample still
+# holds the previous read's word, which the crossing check must catch
+[[fault]]
+name = "answer_at_first_edge"
+patch = "tests/cases/faults/answer_at_first_edge.patch"
+command = "make crossing-check"
+says = "from the read before the access"

@@ -18,7 +18,9 @@ module crossing_tb;
   localparam int ACCESS_EDGES = 64;
   localparam int WATCHDOG_CYCLES = 2000000;
 
+  localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_TEMPLATE0 = 12'h040;
+  localparam logic [31:0] ID_WORD = 32'h5AF7_0104;
   localparam logic [31:0] WORD = 32'h9E37_79B9;
   localparam logic [31:0] TRIAL_WORD = 32'h6C8E_9CF5;
   localparam logic [31:0] CHECK_WORD = 32'h0F1E_2D3C;
@@ -27,17 +29,17 @@ module crossing_tb;
   // Each pattern names the bits whose clear arrives SKEW_NS after the pin falls. The
   // others clear as the pin falls. Write trials take the first WRITE_PATTERNS, because
   // the read word has no bearing on a write.
-  localparam int PATTERNS = 9;
+  localparam int PATTERNS = 10;
   localparam int WRITE_PATTERNS = 4;
 
   string pattern_name [PATTERNS] = '{"together", "toggle late", "copy late", "toggle and copy late",
                                      "odd word bits late", "high word half late",
                                      "toggle and low word half late", "copy and odd word bits late",
-                                     "all late"};
-  bit toggle_late [PATTERNS] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
-  bit copy_late [PATTERNS] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
+                                     "all late", "word late"};
+  bit toggle_late [PATTERNS] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+  bit copy_late [PATTERNS] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
   logic [31:0] word_late [PATTERNS] = '{32'h0, 32'h0, 32'h0, 32'h0, 32'hAAAA_AAAA, 32'hFFFF_0000,
-                                        32'h0000_FFFF, 32'hAAAA_AAAA, 32'hFFFF_FFFF};
+                                        32'h0000_FFFF, 32'hAAAA_AAAA, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
 
   `include "saft_ports.svh"
 
@@ -340,7 +342,9 @@ module crossing_tb;
       seen = {seen, $sformatf(" response %b, not OKAY;", resp)};
     end
     if (!write && r_taken > 0) begin
-      if (r_data !== WORD && r_data !== 32'd0) begin
+      if (r_data === ID_WORD) begin
+        seen = {seen, $sformatf(" RDATA 0x%08h from the read before the access;", r_data)};
+      end else if (r_data !== WORD && r_data !== 32'd0) begin
         seen = {seen, $sformatf(" RDATA 0x%08h neither the word nor 0;", r_data)};
       end else if (offered_at_fall && r_data !== WORD) begin
         seen = {seen, $sformatf(" RDATA 0x%08h, not the word, in a response offered at the fall;", r_data)};
@@ -382,7 +386,7 @@ module crossing_tb;
   endtask
 
   // Run one trial
-  // Every reset leaves the request toggle at 0, and a trial makes five accesses, so the
+  // Every reset leaves the request toggle at 0, and a trial makes seven accesses, so the
   // trial's own access always sets the toggle and each clear changes its register.
   task automatic trial(input bit write, input int position, input int pattern);
     logic [31:0] value;
@@ -392,10 +396,21 @@ module crossing_tb;
     string after;
     string where;
 
-    // Write the word that the last reset cleared
+    // Write the word that the last reset cleared and read it back
     access(1'b1, ADDR_TEMPLATE0, WORD, value, ok);
     if (!ok) begin
       seen = {seen, " write of the word before the access failed;"};
+    end
+    access(1'b0, ADDR_TEMPLATE0, '0, value, ok);
+    if (!ok || value !== WORD) begin
+      seen = {seen, " read of the word before the access failed;"};
+    end
+
+    // Read ID last, so the register file's samples hold a word other than the trial's
+    // A slave that answers from the samples at the first edge of the wait returns ID.
+    access(1'b0, ADDR_ID, '0, value, ok);
+    if (!ok || value !== ID_WORD) begin
+      seen = {seen, " read of ID before the access failed;"};
     end
     axil_tick();
 
