@@ -192,9 +192,10 @@ select-check: $(PLACED_NETLIST) | layout-defined
 	    || failed="$$failed placed"; \
 	if [ -n "$$failed" ]; then echo "select-check: failed:$$failed"; exit 1; fi
 
-# Core reset crossing check on the RTL at both grades. The bench clears the register
+# Reset crossing check on the RTL at both grades. The bench clears the register
 # file's acknowledge and read word and the slave's request toggle bit by bit at times
 # of its own after rst_n falls, because the simulator would clear them all at once.
+# It also drops axil_rst_n across an offered access, with the valids left high a few ns.
 .PHONY: crossing-check
 crossing-check:
 	$(PYTHON) scripts/crossing_check.py $(addprefix --period-ns ,$(GRADE_PERIODS)) --build $(CHECKS_DIR)/crossing

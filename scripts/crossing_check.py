@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Core reset crossing check
+# Reset crossing check
 
 import argparse
 import json
@@ -93,7 +93,7 @@ def run_period(args, sources, label, period):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Sweep a core reset with skewed clears across register accesses.")
+    parser = argparse.ArgumentParser(description="Sweep a core reset with skewed clears, and an AXI4-Lite reset, across register accesses.")
     parser.add_argument("--rtl-root", type=Path, help="simulate the RTL of another checkout of the block")
     parser.add_argument("--period-ns", type=float, action="append", metavar="NS",
                         help="clk period to run at, axil_clk at twice it; repeat for more "

@@ -206,3 +206,11 @@ name = "answer_at_first_edge"
 patch = "tests/cases/faults/answer_at_first_edge.patch"
 command = "make crossing-check"
 says = "from the read before the access"
+
+# Ready outputs left to the synchronized AXI4-Lite reset, so that a valid still high
+# at the pin can complete a transfer after axil_rst_n falls
+[[fault]]
+name = "readies_open_in_axil_reset"
+patch = "tests/cases/faults/readies_open_in_axil_reset.patch"
+command = "make crossing-check"
+says = "ready high at an axil_clk edge with axil_rst_n low"

@@ -1,4 +1,4 @@
-// Core reset crossing check
+// Reset crossing check
 
 `timescale 1ns / 1ps
 
@@ -17,6 +17,9 @@ module crossing_tb;
   localparam int QUIET_EDGES = 8;
   localparam int ACCESS_EDGES = 64;
   localparam int WATCHDOG_CYCLES = 2000000;
+  localparam real AXIL_STEP_NS = 0.5;
+  localparam int AXIL_LOW_PERIODS = 2;
+  localparam int DROPS = 4;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_TEMPLATE0 = 12'h040;
@@ -40,6 +43,9 @@ module crossing_tb;
   bit copy_late [PATTERNS] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
   logic [31:0] word_late [PATTERNS] = '{32'h0, 32'h0, 32'h0, 32'h0, 32'hAAAA_AAAA, 32'hFFFF_0000,
                                         32'h0000_FFFF, 32'hAAAA_AAAA, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+
+  // Delays from the fall of axil_rst_n to the master's valids falling
+  real drop_ns [DROPS] = '{0.0, 1.0, 3.0, 5.0};
 
   `include "saft_ports.svh"
 
@@ -99,9 +105,17 @@ module crossing_tb;
   int unstable = 0;
   int dropped = 0;
   int unknown = 0;
+  int ready_in_reset = 0;
+  int response_in_reset = 0;
+  int valid_in_reset = 0;
 
   always @(posedge axil_clk) begin
     axil_edges++;
+    if (axil_rst_n === 1'b0) begin
+      ready_in_reset += (s_axil_awready === 1'b1 || s_axil_wready === 1'b1 || s_axil_arready === 1'b1);
+      response_in_reset += (s_axil_bvalid === 1'b1 || s_axil_rvalid === 1'b1);
+      valid_in_reset += (s_axil_awvalid || s_axil_wvalid || s_axil_arvalid);
+    end
     if ((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_wvalid && s_axil_wready === 1'b1)
         || (s_axil_arvalid && s_axil_arready === 1'b1)) begin
       handshake_edge = axil_edges;
@@ -166,6 +180,9 @@ module crossing_tb;
     unstable = 0;
     dropped = 0;
     unknown = 0;
+    ready_in_reset = 0;
+    response_in_reset = 0;
+    valid_in_reset = 0;
   endfunction
 
   // Wait for the AXI4-Lite drive point, the clk falling edge in the high phase of axil_clk
@@ -362,16 +379,16 @@ module crossing_tb;
     return seen;
   endfunction
 
-  // Check that the core reset cleared the register and that it works again
-  task automatic check_after(output string seen);
+  // Check what the reset left in the register and that it works again
+  task automatic check_after(input logic [31:0] expected, output string seen);
     logic [31:0] value;
     bit ok;
     seen = "";
     access(1'b0, ADDR_TEMPLATE0, '0, value, ok);
     if (!ok) begin
       seen = {seen, " read after the reset failed;"};
-    end else if (value !== 32'd0) begin
-      seen = {seen, $sformatf(" TEMPLATE0 read 0x%08h after the reset, not 0;", value)};
+    end else if (value !== expected) begin
+      seen = {seen, $sformatf(" TEMPLATE0 read 0x%08h after the reset, not 0x%08h;", value, expected)};
     end
     access(1'b1, ADDR_TEMPLATE0, CHECK_WORD, value, ok);
     if (!ok) begin
@@ -442,7 +459,7 @@ module crossing_tb;
     end
 
     // Access the register again
-    check_after(after);
+    check_after(32'd0, after);
     seen = {seen, after};
 
     trials++;
@@ -455,8 +472,135 @@ module crossing_tb;
 
       // Start again from both resets, so one fault does not fail every later trial
       power_on();
-      check_after(after);
+      check_after(32'd0, after);
     end
+  endtask
+
+  // AXI4-Lite reset bookkeeping
+  int axil_trials [2];
+  int axil_accepted [2];
+  int axil_ready_cut [2];
+  int axil_valid_late [2];
+  int axil_open [2];
+  bit axil_reset_done = 1'b0;
+  bit ready_at_fall = 1'b0;
+  bit [2:0] fired_at_fall = '0;
+
+  // Reset the slave behind an offered access
+  // The pin falls between clock edges, and the master drops its valids some time after
+  // it, as a master reset by the same net does.
+  task automatic axil_reset(input int position, input int drop);
+    #((position * AXIL_STEP_NS - GUARD_NS) * 1ns);
+    fired_at_fall = {aw_fired > 0, w_fired > 0, ar_fired > 0};
+    ready_at_fall = (s_axil_awready === 1'b1 || s_axil_wready === 1'b1 || s_axil_arready === 1'b1);
+    axil_rst_n = 1'b0;
+
+    // Drop the valids
+    #(drop_ns[drop] * 1ns);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+
+    // Release the pin at the integration notes' shortest low time
+    #((AXIL_LOW_PERIODS * 2.0 * period_ns - drop_ns[drop]) * 1ns);
+    axil_rst_n = 1'b1;
+    axil_reset_done = 1'b1;
+  endtask
+
+  function automatic string edge_count(input int edges);
+    return edges == 1 ? "an axil_clk edge" : $sformatf("%0d axil_clk edges", edges);
+  endfunction
+
+  // Run one AXI4-Lite reset trial
+  task automatic axil_trial(input bit write, input int position, input int drop);
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit ok;
+    bit accepted;
+    string seen = "";
+    string after;
+    string where;
+
+    // Write the old value
+    access(1'b1, ADDR_TEMPLATE0, WORD, value, ok);
+    if (!ok) begin
+      seen = {seen, " write of the word before the access failed;"};
+    end
+
+    // Offer the access and reset the slave behind it
+    axil_tick();
+    clear_counts();
+    axil_reset_done = 1'b0;
+    fork
+      axil_reset(position, drop);
+    join_none
+    offer(write, ADDR_TEMPLATE0, TRIAL_WORD, ok);
+    wait (axil_reset_done);
+
+    // Judge the ports through the reset
+    if (ready_in_reset > 0) begin
+      seen = {seen, $sformatf(" ready high at %s with axil_rst_n low;", edge_count(ready_in_reset))};
+    end
+    if (response_in_reset > 0) begin
+      seen = {seen, $sformatf(" BVALID or RVALID high at %s with axil_rst_n low;", edge_count(response_in_reset))};
+    end
+    if ({aw_fired > 0, w_fired > 0, ar_fired > 0} != fired_at_fall) begin
+      seen = {seen, " handshake at an edge after the fall;"};
+    end
+    if (write && fired_at_fall[2] != fired_at_fall[1]) begin
+      seen = {seen, " AW and W handshakes at different edges;"};
+    end
+    if (b_taken + r_taken > 0) begin
+      seen = {seen, " response to the access that the reset cut;"};
+    end
+    if (unknown > 0) begin
+      seen = {seen, " ready or valid unknown;"};
+    end
+
+    // Count what the trial reached
+    accepted = write ? fired_at_fall[2] && fired_at_fall[1] : fired_at_fall[0];
+    axil_trials[write]++;
+    axil_accepted[write] += accepted;
+    axil_ready_cut[write] += ready_at_fall;
+    axil_valid_late[write] += (valid_in_reset > 0);
+    axil_open[write] += (ready_at_fall && valid_in_reset > 0);
+
+    // Read the register from the first edge after the reset
+    // A write whose handshakes completed before the fall is carried out, and any other is lost.
+    expected = (write && accepted) ? TRIAL_WORD : WORD;
+    check_after(expected, after);
+    seen = {seen, after};
+
+    trials++;
+    if (seen != "") begin
+      where = $sformatf("%s, axil_rst_n fall %0.2f ns after the valids, valids dropped %0.0f ns after it:",
+                        write ? "write" : "read", position * AXIL_STEP_NS - GUARD_NS, drop_ns[drop]);
+      failed_trials++;
+      failures.push_back({where, seen});
+      $display("crossing: FAIL %s%s", where, seen);
+
+      // Start again from both resets
+      power_on();
+      check_after(32'd0, after);
+    end
+  endtask
+
+  // Measure an offered access from its valids to its handshakes
+  task automatic measure_offer(input bit write, output realtime lag);
+    realtime offered_at;
+    realtime handshake_at;
+    logic [31:0] value;
+    bit ok;
+    axil_tick();
+    offered_at = $realtime;
+    fork
+      access(write, ADDR_TEMPLATE0, WORD, value, ok);
+    join_none
+    wait_handshake(write, handshake_at);
+    wait fork;
+    lag = handshake_at - offered_at;
+    $display("crossing: an offered %s completes its handshakes %0.2f ns after its valids rise",
+             write ? "write" : "read", lag);
   endtask
 
   // Measure an access from its handshake to its response
@@ -475,25 +619,37 @@ module crossing_tb;
              cycles);
   endtask
 
-  // Sweep the fall across the access for every pattern
-  // The sweep runs from the handshake past the edge that takes the response.
+  // Sweep a core reset and then an AXI4-Lite reset across an access
+  // The core reset sweep runs from the handshake past the edge that takes the response,
+  // and the AXI4-Lite reset sweep from the valids to one axil_clk period after the handshakes.
   initial begin : run
     string after;
     int sweep_failed;
     int patterns;
     int cycles [2];
     int positions [2];
+    realtime lags [2];
+    int axil_positions [2];
     int planned;
 
     sweep_failed = 0;
     for (int pattern = 0; pattern < PATTERNS; pattern++) begin
       straddled[pattern] = 0;
     end
+    for (int write = 0; write < 2; write++) begin
+      axil_trials[write] = 0;
+      axil_accepted[write] = 0;
+      axil_ready_cut[write] = 0;
+      axil_valid_late[write] = 0;
+      axil_open[write] = 0;
+    end
     power_on();
     measure(1'b0, cycles[0]);
     measure(1'b1, cycles[1]);
+    measure_offer(1'b0, lags[0]);
+    measure_offer(1'b1, lags[1]);
     power_on();
-    check_after(after);
+    check_after(32'd0, after);
     if (after != "") begin
       $display("crossing: FAIL before any trial:%s", after);
       $error("crossing: the register does not work after power-on");
@@ -504,9 +660,19 @@ module crossing_tb;
       positions[write] = STEPS * (cycles[write] + EXTRA_CYCLES);
     end
     planned = positions[0] * PATTERNS + positions[1] * WRITE_PATTERNS;
-    $display("crossing: %0d trials planned, falls %0.3f ns apart from %0.2f ns after the handshake, skew %0.2f ns",
+    $display("crossing: %0d core reset trials planned, falls %0.3f ns apart from %0.2f ns after the handshake, skew %0.2f ns",
              planned, period_ns / STEPS, period_ns / STEPS - GUARD_NS, SKEW_NS);
 
+    // Plan the AXI4-Lite reset sweep
+    for (int write = 0; write < 2; write++) begin
+      axil_positions[write] = int'($floor((lags[write] + 2.0 * period_ns) / AXIL_STEP_NS));
+      planned += axil_positions[write] * DROPS;
+    end
+    $display("crossing: %0d AXI4-Lite reset trials planned, falls %0.2f ns apart from %0.2f ns after the valids",
+             (axil_positions[0] + axil_positions[1]) * DROPS, AXIL_STEP_NS, AXIL_STEP_NS - GUARD_NS);
+    $display("crossing: %0d trials planned", planned);
+
+    // Sweep the core reset
     for (int write = 0; write < 2; write++) begin
       patterns = write ? WRITE_PATTERNS : PATTERNS;
       for (int position = 1; position <= positions[write]; position++) begin
@@ -517,6 +683,17 @@ module crossing_tb;
           $display("crossing: %s trials to %0d clk cycles after the handshake done, %0d failed so far",
                    write ? "write" : "read", position / STEPS, failed_trials);
         end
+      end
+    end
+
+    // Sweep the AXI4-Lite reset
+    for (int write = 0; write < 2; write++) begin
+      for (int drop = 0; drop < DROPS; drop++) begin
+        for (int position = 1; position <= axil_positions[write]; position++) begin
+          axil_trial(write, position, drop);
+        end
+        $display("crossing: AXI4-Lite reset %s trials with the valids dropped %0.0f ns after the fall done, %0d failed so far",
+                 write ? "write" : "read", drop_ns[drop], failed_trials);
       end
     end
 
@@ -531,6 +708,20 @@ module crossing_tb;
                pattern_name[pattern], straddled[pattern]);
       if (straddled[pattern] == 0) begin
         $display("crossing: FAIL pattern %s never held a set bit across a clock edge", pattern_name[pattern]);
+        sweep_failed++;
+      end
+    end
+    for (int write = 0; write < 2; write++) begin
+      $display("crossing: AXI4-Lite reset %s trials: %0d of %0d accepted before the fall, %0d falls with a ready high, %0d with a valid at an edge after the fall, %0d with both",
+               write ? "write" : "read", axil_accepted[write], axil_trials[write], axil_ready_cut[write],
+               axil_valid_late[write], axil_open[write]);
+      if (axil_accepted[write] == 0) begin
+        $display("crossing: FAIL no AXI4-Lite reset %s trial had its handshakes before the fall", write ? "write" : "read");
+        sweep_failed++;
+      end
+      if (axil_open[write] == 0) begin
+        $display("crossing: FAIL no AXI4-Lite reset %s trial had a valid high at an edge after a fall that met a ready",
+                 write ? "write" : "read");
         sweep_failed++;
       end
     end
