@@ -23,7 +23,6 @@ module crossing_tb;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_TEMPLATE0 = 12'h040;
-  localparam logic [31:0] ID_WORD = 32'h5AF7_0104;
   localparam logic [31:0] WORD = 32'h9E37_79B9;
   localparam logic [31:0] TRIAL_WORD = 32'h6C8E_9CF5;
   localparam logic [31:0] CHECK_WORD = 32'h0F1E_2D3C;
@@ -249,6 +248,7 @@ module crossing_tb;
   endtask
 
   // Trial bookkeeping
+  logic [31:0] id_word = '0;
   int trials = 0;
   int failed_trials = 0;
   int word_returned = 0;
@@ -359,7 +359,7 @@ module crossing_tb;
       seen = {seen, $sformatf(" response %b, not OKAY;", resp)};
     end
     if (!write && r_taken > 0) begin
-      if (r_data === ID_WORD) begin
+      if (r_data === id_word) begin
         seen = {seen, $sformatf(" RDATA 0x%08h from the read before the access;", r_data)};
       end else if (r_data !== WORD && r_data !== 32'd0) begin
         seen = {seen, $sformatf(" RDATA 0x%08h neither the word nor 0;", r_data)};
@@ -426,7 +426,7 @@ module crossing_tb;
     // Read ID last, so the register file's samples hold a word other than the trial's
     // A slave that answers from the samples at the first edge of the wait returns ID.
     access(1'b0, ADDR_ID, '0, value, ok);
-    if (!ok || value !== ID_WORD) begin
+    if (!ok || value !== id_word) begin
       seen = {seen, " read of ID before the access failed;"};
     end
     axil_tick();
@@ -631,6 +631,7 @@ module crossing_tb;
     realtime lags [2];
     int axil_positions [2];
     int planned;
+    bit ok;
 
     sweep_failed = 0;
     for (int pattern = 0; pattern < PATTERNS; pattern++) begin
@@ -648,6 +649,18 @@ module crossing_tb;
     measure(1'b1, cycles[1]);
     measure_offer(1'b0, lags[0]);
     measure_offer(1'b1, lags[1]);
+
+    // Take the ID word that each read trial reads last before its own read
+    access(1'b0, ADDR_ID, '0, id_word, ok);
+    $display("crossing: ID reads 0x%08h", id_word);
+    if (!ok || id_word === 32'd0 || id_word === WORD) begin
+      $display("crossing: FAIL ID must read a word other than 0 and 0x%08h", WORD);
+      $error("crossing: no word to tell a stale answer by");
+      $display("0 passed, 1 failed");
+      $finish;
+    end
+
+    // Start the sweeps from both resets
     power_on();
     check_after(32'd0, after);
     if (after != "") begin
