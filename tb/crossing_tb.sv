@@ -254,6 +254,7 @@ module crossing_tb;
   int word_returned = 0;
   int zero_returned = 0;
   int straddled [PATTERNS];
+  int stale_held = 0;
   string failures [$];
   bit reset_done = 1'b0;
   bit offered_at_fall = 1'b0;
@@ -328,6 +329,12 @@ module crossing_tb;
     dut.u_csr.rdata_q = 32'd0;
     if (held && cycle != cycle_at_fall) begin
       straddled[pattern]++;
+    end
+
+    // Count the falls that leave only the read word set at the first clk edge of the wait
+    if (!write && !toggle_late[pattern] && !copy_late[pattern] && word_late[pattern] == '1 && old_word != 32'd0
+        && fall_at < handshake_at + period_ns && fall_at + SKEW_NS > handshake_at + period_ns) begin
+      stale_held++;
     end
 
     // Release the pin
@@ -723,6 +730,12 @@ module crossing_tb;
         $display("crossing: FAIL pattern %s never held a set bit across a clock edge", pattern_name[pattern]);
         sweep_failed++;
       end
+    end
+    $display("crossing: read trials that held the whole read word across the first clk edge after the handshake: %0d",
+             stale_held);
+    if (stale_held == 0) begin
+      $display("crossing: FAIL no read trial held the whole read word across the first clk edge after the handshake");
+      sweep_failed++;
     end
     for (int write = 0; write < 2; write++) begin
       $display("crossing: AXI4-Lite reset %s trials: %0d of %0d accepted before the fall, %0d falls with a ready high, %0d with a valid at an edge after the fall, %0d with both",
