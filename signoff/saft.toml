@@ -198,3 +198,19 @@ name = "answer_live_acknowledge"
 patch = "tests/cases/faults/answer_live_acknowledge.patch"
 command = "make crossing-check"
 says = "neither the word nor 0"
+
+# An answer at the first edge of a wait, where the register file's older sample still
+# holds the previous read's word, which the crossing check must catch
+[[fault]]
+name = "answer_at_first_edge"
+patch = "tests/cases/faults/answer_at_first_edge.patch"
+command = "make crossing-check"
+says = "from the read before the access"
+
+# Ready outputs left to the synchronized AXI4-Lite reset, so that a valid still high
+# at the pin can complete a transfer after axil_rst_n falls
+[[fault]]
+name = "readies_open_in_axil_reset"
+patch = "tests/cases/faults/readies_open_in_axil_reset.patch"
+command = "make crossing-check"
+says = "ready high at an axil_clk edge with axil_rst_n low"
