@@ -79,10 +79,10 @@ Resets
 ------
 
 ``rst_n`` and ``axil_rst_n`` are active low and asynchronous to both clocks,
-and you may assert either of them at any time. The block bounds every path
-from a reset pin to one core period in functional and self-test operation (10
-or 12.5 ns) and to 12.5 ns in scan shift at both grades, and checks no hold
-on it.
+and you may assert either of them at any point of a clock cycle. The block
+bounds every path from a reset pin to one core period in functional and
+self-test operation (10 or 12.5 ns) and to 12.5 ns in scan shift at both
+grades, and checks no hold on it.
 
 ``rst_n`` is the core reset. It is asserted at once and released through a
 two-stage synchronizer, so the core leaves reset on the second ``clk`` edge
@@ -91,13 +91,15 @@ to its reset state, configuration included. ``s_axis_tready``,
 ``m_axis_tvalid``, ``mbist_done`` and ``mbist_fail`` fall at once, and the
 AXI4-Lite slave holds ``s_axil_awready``, ``s_axil_wready`` and
 ``s_axil_arready`` low until the core reset has ended. A transaction that the
-slave had already accepted still gets its response. Its write is lost, and a
-read whose data the core had not yet returned gets 0.
+slave had already accepted still gets exactly one response. Its write is
+lost, and a read returns the word or 0, which is 0 when the core had not yet
+returned the data.
 
 ``axil_rst_n`` is the AXI4-Lite reset. ``s_axil_bvalid`` and
 ``s_axil_rvalid`` fall as the pin falls and stay low while it is low, as the
 AMBA AXI protocol specification asks of a slave in reset (the reset section of
-its signal descriptions). A response hold of their own, a third two-stage
+its signal descriptions), and so do the three ready outputs, so no transfer
+is taken after the pin has fallen. A response hold, a third two-stage
 synchronizer, releases them at the second or third ``axil_clk`` edge after
 the pin rises, so they can rise again only at an edge. The rest of the slave
 takes the reset through two ``axil_clk`` stages in both directions, so it is
@@ -107,24 +109,15 @@ slave is low, and a transaction in flight is dropped without a response. An
 access that had already reached the core is carried out once and never
 repeated. Configuration and processing go on untouched.
 
-Hold ``axil_rst_n`` low for at least two ``axil_clk`` periods to reset the
-whole slave. A shorter pulse may pass between two sampling edges of the
-slave's synchronizer, and then acts on the two response valids alone. They
-are low from the fall, and the hold ends at the second ``axil_clk`` edge after
-the rise, or at the third when the rise meets the recovery time of an edge. A
-response that was offered when the pin fell is dropped, and the slave returns
-to idle at the next edge. A response that becomes due during the hold, because
-the core answers its access after the fall, is offered at the first edge after
-the hold. One that is due at the first edge after the fall, with its access
-answered before the fall, can take either outcome, dropped or offered after
-the hold. The slave then takes the next access as usual, and such a pulse
-repeats no request. :doc:`interface` gives these rules edge by edge.
+Hold ``axil_rst_n`` low for at least two ``axil_clk`` periods. A shorter pulse
+is not allowed.
 
-Assert ``rst_n`` while the AXI4-Lite master is idle, or together with
-``axil_rst_n``. A core reset that falls within the setup window of an
+Assert ``rst_n`` while the AXI4-Lite master offers no handshake (a
+transaction already accepted may await its response), or together with
+``axil_rst_n``. A core reset alone that falls within the setup window of an
 ``axil_clk`` edge while a handshake is offered can leave that one handshake
 undecided, because the core reset clears the slave's ready registers
-asynchronously.
+asynchronously, and :doc:`interface` gives the two outcomes.
 
 After a core reset the sample input stays closed until you set CTRL.ENABLE.
 In scan test mode (``test_mode`` high) the three reset synchronizers are
@@ -217,7 +210,9 @@ The budgets are the same at both grades, so at 100 MHz the block keeps 2.5 ns
 less of each core period and 5 ns less of each AXI4-Lite period than at
 80 MHz. The data and valid inputs are registered behind their pins, and the
 stream, AXI4-Lite and status outputs leave from registers. ``s_axis_tvalid``
-also reaches the HELD flag's register, with no stage, within its budget. The three ready inputs
+also reaches the HELD flag's register, with no stage, within its budget, and
+``s_axil_awvalid``, ``s_axil_wvalid`` and ``s_axil_arvalid`` reach the slave's
+state register and request toggle in the same way. The three ready inputs
 (``m_axis_tready``, ``s_axil_bready``, ``s_axil_rready``) drive the load
 enables of output buffers directly, within the same budgets.
 
@@ -507,11 +502,7 @@ moved or resized, so the base layers are those of 1.4.
   their order and layers, and the met5 straps with their supply pins are
   those of version 1.2, which ``make views`` checks.
 - ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the fall of
-  ``axil_rst_n`` and while it is low (see Resets). A pulse on the pin
-  shorter than two ``axil_clk`` periods drops a response that is offered
-  when it falls and leaves the slave idle. From version 1.6 the valids are
-  released only at the second or third ``axil_clk`` edge after the rise, and
-  a response that becomes due during that time is offered after it.
+  ``axil_rst_n`` and while it is low (see Resets).
 - A beat that waits at the ``clk`` edge at which CTRL.ENABLE takes effect no
   longer sets HELD. HELD is set only where CTRL.ENABLE was 1 at that edge and
   the edge before (see :doc:`interface`).
@@ -533,12 +524,10 @@ with a full mask set.
 - Nothing at the pins changes. The outline, the keep-out, the pin shapes,
   their order and layers, and the met5 straps with their supply pins are
   those of version 1.2, which ``make views`` checks.
-- The register map and every behaviour at the ports for a reset of at least
-  two ``axil_clk`` periods are those of 1.5, and ID still reads 0x5AF70103.
-- After a pulse on ``axil_rst_n`` that the slave's synchronizer does not
-  sample, the valids are released at the second or third ``axil_clk`` edge
-  after the rise and never between edges, and a response that becomes due in
-  that time is offered after it (see Resets).
+- The register map and every behaviour at the ports are those of 1.5, and ID
+  still reads 0x5AF70103.
+- The two response valids are released only at an ``axil_clk`` edge, the
+  second or third after ``axil_rst_n`` rises (see Resets).
 - The reset bound on ``axil_rst_n`` now also covers the paths to the clear
   pins of the response hold's two flops, which are asserted asynchronously.
 - Every internal path is routed anew, so use the timing views of 1.6.

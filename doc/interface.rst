@@ -22,7 +22,9 @@ and ``scan_out``, which is gated by ``test_mode``. Every data and valid input is
 registered right behind its pin, and the three ready inputs (``m_axis_tready``,
 ``s_axil_bready``, ``s_axil_rready``) drive the load enables of output
 buffers directly. ``s_axis_tvalid`` also feeds the register of the HELD flag
-through logic, with no register between.
+through logic, with no register between, and ``s_axil_awvalid``,
+``s_axil_wvalid`` and ``s_axil_arvalid`` feed the slave's handshake decision
+in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +226,9 @@ with E = c[p+1] - c[p-1],
    t0 = 64 p + sign(E) * floor(32 abs(E) / (-D))
 
 which lies within half a sample of p. Otherwise t0 = 64 p and the flag PEAK is
-set. When no position is searched, t0 keeps the value of the previous A-scan
-(0 after a core reset or a self-test), and the flag GATE is set. When you copy
+set. When no position is searched, the A-scan keeps the t0 of the A-scan
+before it, or 0 when it is the first A-scan after a core reset or a self-test,
+and the flag GATE is set. When you copy
 the template from samples q to q + 15 of a scan, the match at n = q is found
 at position q, so the gate and t0 are counted from the template's first tap.
 
@@ -314,12 +317,12 @@ domain and take their reset values on a core reset.
      - COMMAND
      - WO
      - 0
-     - [0] MBIST_START, write 1 to start a self-test
+     - [0] MBIST_START, write 1 to start a self-test, reads as 0
    * - 0x00C
      - STATUS
      - RO
      - 0
-     - [0] MBIST_BUSY, [1] MBIST_DONE, [2] ACTIVE (a scan or column in progress, or a pixel not yet sent)
+     - [0] MBIST_BUSY, [1] MBIST_DONE, [2] ACTIVE (a scan or column in progress, or a pixel not yet sent; scans that wait in the window for more of their line do not count)
    * - 0x010
      - ERROR
      - RW1C
@@ -354,7 +357,7 @@ domain and take their reset values on a core reset.
      - TIME_ORIGIN
      - RO
      - 0
-     - [15:0] t0 of the latest tracked A-scan
+     - [15:0] t0 of the latest tracked A-scan, kept through a self-test
    * - 0x02C
      - SCAN_COUNT
      - RO
@@ -383,6 +386,20 @@ MBIST_STATUS are ordered C0, C1, B0 to B7 from bit 0, and they update while a
 self-test runs. The capture buffers are C0 and C1, and the window banks are
 B0 to B7.
 
+The status registers update at these edges:
+
+- SCAN_COUNT counts a TLAST beat, and OVERLONG is set, at the second ``clk``
+  edge after the handshake of that beat (beat 1,025 for OVERLONG).
+- COLUMN_COUNT counts at the first ``clk`` edge after the image stream's TLAST
+  handshake.
+- PEAK, GATE and TIME_ORIGIN take an A-scan's result at the 16th ``clk`` edge
+  after its TLAST handshake while the capture buffers have room, or 11 edges
+  after they took the result of the A-scan before where that is later. When
+  the buffers are full, this happens later, but before the first pixel of a
+  column that uses the A-scan.
+- MBIST_BUSY is 1 from the ``clk`` edge after the start takes effect until
+  ``mbist_done`` rises, and MBIST_DONE equals ``mbist_done``.
+
 ID holds 0x5AF7 in its upper half and the interface revision in its lower
 half, 1 in bits 15:8 and the revision in bits 7:0. The revision changes only
 with a version that software can tell from the one before. Versions 1.0 and
@@ -393,11 +410,13 @@ which changes no value, cycle or port behaviour described here. Version 1.5
 reads 0x5AF70103 at both grades. It drives ``s_axil_bvalid`` and
 ``s_axil_rvalid`` low as soon as ``axil_rst_n`` falls, and HELD no longer
 records the edge that enables the stream, as the sections below describe.
-Version 1.6 keeps the revision and reads 0x5AF70103, because its register map and every
-behaviour at the ports for a reset of the specified low time are those of
-1.5. It differs only after a pulse on ``axil_rst_n`` shorter than that, whose
-response valids it releases at an ``axil_clk`` edge and not with the pin (see
-Short pulse on ``axil_rst_n``).
+Version 1.6 keeps the revision and reads 0x5AF70103, because its register map
+and every behaviour at the ports under the resets that :doc:`integration`
+allows are those of 1.5. Version 1.7 reads 0x5AF70104. It takes an AXI4-Lite
+transfer only at an edge where the valid and the ready are both high, gives
+one response with the word or 0 for an access that a core reset meets at any
+point of the cycle, and takes TEMPLATE and GATE as they stand after the edge
+at which an A-scan's first beat is accepted.
 
 HELD tells software that the block held the sample stream back while it was
 enabled, so that the front end may have lost samples. It is set by every
@@ -413,7 +432,7 @@ edge of the event or later, until a write clears it. A write of 1 to bit 3 clear
 after the ``axil_clk`` edge of the write's handshakes, unless that edge is
 itself such an event, and a write of 0 to bit 3 leaves it as it is.
 
-``s_axis_tready`` rises one ``clk`` cycle after CTRL.ENABLE. The first edge
+``s_axis_tready`` rises and falls one ``clk`` cycle after CTRL.ENABLE. The first edge
 after a write that sets CTRL.ENABLE takes effect therefore never sets HELD,
 although a beat waiting there still sees ``s_axis_tready`` low, and you can
 enable the block with the front end already sending. From the edge after
@@ -421,7 +440,8 @@ that on, a beat held back sets HELD as usual, for example when the self-test,
 the window quota or full capture buffers keep the input closed. A write that
 clears CTRL.ENABLE takes effect at an edge that can still set HELD, since
 CTRL.ENABLE is 1 just before it, and no later edge sets HELD until the block
-is enabled again.
+is enabled again. A beat can still be taken at the edge after a clearing write
+takes effect.
 
 When configuration takes effect
 -------------------------------
@@ -437,9 +457,9 @@ scans or columns and never part of one.
    * - register
      - read by the block
    * - TEMPLATE, GATE
-     - at the first beat of each A-scan
+     - as they stand after the ``clk`` edge at which the A-scan's first beat is accepted
    * - HALF_SEPARATION, DEPTH_STEP
-     - when the linearization of an A-scan starts
+     - when the linearization of an A-scan starts, which is after its TLAST handshake and before the first pixel of the first column that uses it
    * - LANE
      - when a column issues its first pixel
    * - LINE_LENGTH
@@ -469,12 +489,21 @@ Write and read on the AXI4-Lite slave
 Self-test start in mid-traffic
    The self-test starts at once. The capture buffers, the window and the
    pixels in the pipeline are discarded, and ``s_axis_tready`` stays low
-   until the test ends. A beat already offered on ``m_axis`` stays valid, and
-   the pixels already in the output FIFO are sent. A column that was cut is
-   completed with pixels of value 0, so every column still ends with TLAST
-   after 256 beats. After the test, the beats of a cut A-scan are discarded
-   through its TLAST, and the next A-scan is scan 0 of a new line. A start
-   while a self-test runs is ignored. The self-test leaves the configuration
+   until the test ends. ``s_axis_tready`` falls at the second ``clk`` edge
+   after the start takes effect, and beats taken until then are discarded
+   with their A-scan. The beats taken after the edge at which the start takes
+   effect set no flag, while one taken at that edge or before still sets
+   OVERLONG. A beat already offered
+   on ``m_axis`` stays valid, and the pixels already in the output FIFO are
+   sent. A column that was cut is completed with pixels of value 0, so every
+   column still ends with TLAST after 256 beats. After a start, at most the
+   column at the port and the one after it leave. Each is correct up to the
+   last pixel that had reached the output FIFO and 0 from there to TLAST, and
+   neither consists of padding alone. After the test, the beats of a cut
+   A-scan are discarded through its TLAST, and the next A-scan is scan 0 of a
+   new line. Whether an A-scan that the self-test discards sets PEAK or GATE,
+   or changes TIME_ORIGIN, is free. A start while a self-test runs is
+   ignored. The self-test leaves the configuration
    registers and ERROR bits 2:0 as they were. HELD is set if CTRL.ENABLE is 1
    and a beat is offered while the test runs, because ``s_axis_tready`` stays
    low.
@@ -485,19 +514,28 @@ Core reset alone
    ``mbist_done`` and ``mbist_fail`` go low at once, and the AXI4-Lite slave
    holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low
    until the core reset has ended. An AXI4-Lite transaction already accepted
-   gets its response. Its write is lost in the reset, and a read whose data
-   the core had not yet returned gets 0. A read whose response is already
+   gets exactly one response, wherever in the cycle ``rst_n`` falls. Its write
+   is lost in the reset, and a read gets the word or 0, which is 0 when the
+   core had not yet returned the data. A read whose response is already
    offered keeps its data, because RDATA must stay stable while RVALID is
-   high.
+   high. The ready outputs fall as ``rst_n`` falls, so when it falls within
+   the setup window of an ``axil_clk`` edge at which a handshake is offered,
+   the master and the slave can disagree on that handshake. The master then
+   either waits for a response that never comes, until ``axil_rst_n``
+   resets the channel, or gets a response for a transfer that it still
+   offers. :doc:`integration` therefore asks for ``rst_n`` alone to fall only
+   while no handshake is offered.
 
 AXI4-Lite reset alone
    ``axil_rst_n`` is synchronized to ``axil_clk``, and the slave is in reset
    from the second ``axil_clk`` edge after it falls until the second edge
    after it rises. In that time every ready and valid output of the slave is
-   low. ``s_axil_bvalid`` and ``s_axil_rvalid`` go low earlier, from the
-   moment ``axil_rst_n`` falls, and are held low by a response hold of their
-   own, which ends at the second or third ``axil_clk`` edge after the pin
-   rises (see Short pulse below). Neither can therefore rise before the third
+   low. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+   ``s_axil_bvalid`` and ``s_axil_rvalid`` go low earlier, from the moment
+   ``axil_rst_n`` falls, and are held low by a response hold, which ends at
+   the second or third ``axil_clk`` edge after the pin
+   rises, the third when the rise falls within the recovery time of the edge
+   after it. Neither can therefore rise before the third
    edge after the rise, and both are low in the first cycle after the slave
    leaves reset. Every other output and register of the slave keeps the reset
    timing above. The request that the slave passes to the core (its toggle,
@@ -508,33 +546,9 @@ AXI4-Lite reset alone
    Configuration, processing and the error flags go on untouched, and HELD
    goes on recording beats that are held back.
 
-Short pulse on ``axil_rst_n``
-   A low pulse on ``axil_rst_n`` that no ``axil_clk`` edge samples does not
-   reset the slave. Its state, its ready outputs and the request that it
-   passes to the core are kept, and the pulse acts only on ``s_axil_bvalid``
-   and ``s_axil_rvalid``, through the response hold. The hold starts as the
-   pin falls and ends at the second ``axil_clk`` edge after the pin rises, or
-   at the third when the rise falls within the recovery time of the edge
-   after it. Both valids are low from the fall, and a valid can rise at the
-   earliest at the first edge after the one that ends the hold. What happens
-   to a response depends on where it stands when the pin falls:
-
-   - A response that is already offered is dropped, and the slave returns to
-     idle at the next ``axil_clk`` edge.
-   - A response whose access the core carries out after the fall, and before
-     the hold ends, is offered at the first ``axil_clk`` edge after the one
-     that ends the hold. That includes an access whose handshakes complete at
-     an edge after the rise, while the hold lasts.
-   - A response whose access the core carried out before the fall, but which
-     is not yet offered, would be offered at the first edge after the fall.
-     It is either dropped or offered as in the case above.
-
-   The core carries out an access at the first ``clk`` edge after the
-   ``axil_clk`` edge that completes its handshakes. In every case the access
-   is carried out once and never repeated, its response is offered at most
-   once, and the slave then serves the next access normally.
-   :doc:`integration` gives the low time of ``axil_rst_n`` that resets the
-   whole slave, which stays two ``axil_clk`` periods.
+Low time of ``axil_rst_n``
+   Hold ``axil_rst_n`` low for at least two ``axil_clk`` periods. A shorter
+   pulse is not allowed, and this document gives it no outcome.
 
 First cycle after a reset
    After ``rst_n`` rises, the core leaves reset on the second ``clk`` edge.
