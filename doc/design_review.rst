@@ -30,8 +30,12 @@ repository, which gave M1 to M4, the work on it found M5, and it closes E6
 and G15. The plan of version 1.6, which writes the 1.5 function into ``rtl/``
 with a response hold for the two valids and builds a fresh layout on the
 boundary of 1.2, was reviewed from the requirements, the 1.5 repository and
-the sign-off command's help, which gave N1 to N5, and it closes M5. Each row
-gives the
+the sign-off command's help, which gave N1 to N5, and it closes M5. The plan
+of version 1.7, which mends three faults of the 1.6 RTL (a ready pulse taken
+as a transfer, the core reset's clears sampled at the response edge, and
+TEMPLATE and GATE taken when the first beat leaves the input stage), was
+reviewed from the requirements and the plan alone, which gave V1 to V4, and
+the work on it found V5. Each row gives the
 failing case, its severity, the fix that is now in the plan and the test or
 run that covers it. Test names are runs of the testbench (``tb/saft_tb.sv``,
 listed in ``design.json``), the project's own checks or steps of the flow.
@@ -358,7 +362,7 @@ listed in ``design.json``), the project's own checks or steps of the flow.
    * - M1
      - A write response is offered and ``axil_rst_n`` falls 3 ns after an ``axil_clk`` edge for 12 ns. The early clear drops ``bvalid_q``, but the synchronizer samples 1 at the next edge, so the slave never resets. RESPOND with both valids low takes neither exit, and every later access waits for good, where 1.4 ignored such a pulse.
      - high
-     - RESPOND also returns to IDLE at an edge at which neither valid is high (a nor2 and a mux2 of group g14). The integration notes give the low time that resets the whole slave (two ``axil_clk`` periods) and what a shorter pulse does.
+     - RESPOND also returns to IDLE at an edge at which neither valid is high (a nor2 and a mux2 of group g14). From version 1.7 the integration notes require a low time of at least two ``axil_clk`` periods, and a shorter pulse is not allowed.
      - ``test=resets``, in which a write and then a read response meet a pulse one ``clk`` period long that falls a quarter period after an ``axil_clk`` edge, after which a write and a read must complete, on the RTL and the routed netlist in sign-off's gate-level runs (run release-1.5), and the planted fault ``respond_waits_for_ready``
    * - M2
      - CTRL = 0 takes effect at edge D while the quota or full capture buffers drop ``s_axis_tready`` at D with a beat waiting. A delayed copy of ENABLE alone still holds 1 after D, so HELD would be set at D+1 with ENABLE at 0, which the interface forbids.
@@ -383,12 +387,12 @@ listed in ``design.json``), the project's own checks or steps of the flow.
    * - N1
      - With the response hold, a short pulse on ``axil_rst_n`` falls after edge E0 and rises before E1, which the slave's synchronizer never samples. AW and W complete at E1, and the core answers before E2. If WAIT_ACK moved to RESPOND at E2, where the hold still clears the valids, RESPOND would return to IDLE at E3 with no valid, and the write would be carried out without a response, so the master would wait for good.
      - high
-     - WAIT_ACK moves to RESPOND and sets a valid only at an edge at which the response hold is released, so a response due during the hold is offered after it. Only a response already offered when the pin falls is dropped.
+     - WAIT_ACK moves to RESPOND and sets a valid only at an edge at which the response hold is released, so a response due during the hold is offered after it. From version 1.7 such a pulse is not allowed, and the hold keeps this rule.
      - ``test=resets``: a short pulse with a write handshake at the first edge after the rise, and one with the core's answer arriving during the hold, each at two positions of the rise against an edge, ending with the response given and a write and a read that complete, on the RTL and the routed netlist (run release-1.6), and the planted fault ``wait_ack_leaves_in_hold``
    * - N2
      - A rise inside the recovery window of an edge lets the hold's first stage settle either way, so the hold ends at the second or third edge after the rise, and at the first edge after the fall the state register can settle in WAIT_ACK or in RESPOND. A single outcome for each position of the pulse cannot be shown.
      - low
-     - The interface and the integration notes give the release at the second or third edge after the rise, and both outcomes of a response that becomes due at the first edge after the fall (dropped, or offered after the hold). WAIT_ACK and RESPOND differ in one state bit.
+     - The interface and the integration notes give the release at the second or third edge after the rise. WAIT_ACK and RESPOND differ in one state bit. From version 1.7 the interface allows no pulse shorter than two ``axil_clk`` periods, so the slave's own reset clears either state two edges after the fall, and the interface gives a short pulse no outcome.
      - the interface's and the integration notes' statement, and the tests of N1 at two positions of the rise. No simulation can show the undecided stage
    * - N3
      - An entry of scheme reset from ``axil_rst_n``, put where the entry of scheme other of 1.5 stood, ahead of the synchronizer's entry, also takes the pin's path into the first stage of ``u_rst_axil``, so the synchronizer's entry matches nothing and the crossing check fails.
@@ -405,3 +409,28 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - low
      - The stage's make include, table, patch and report leave the build, and its Tcl scripts stay in ``flow/``. The plan says how the next metal-only change takes them up and how 1.5 is built from commit e94f11a.
      - ``make signoff`` and CI on the 1.6 tree, in which no target runs the stage (run release-1.6)
+   * - V1
+     - ``axil_rst_n`` falls 3 ns before an ``axil_clk`` edge at which the write readies are high. The master, reset by the same net, drops its valids only after its own delay, so they are still high at the pins at that edge, and the slave's synchronized reset acts two edges later. The port takes the write while its reset is asserted.
+     - medium
+     - The response hold, asserted as the pin falls, also clears the three readies, so no ready is high at any edge after the fall.
+     - ``make crossing-check``, with ``axil_rst_n`` falling in 0.5 ns steps through the ready cycle and the master's valids dropping 0 to 5 ns after the pin, at both grades, and the planted fault ``readies_open_in_axil_reset``
+   * - V2
+     - The previous read returned V. A read of a register holding W completes at E0 (clk edge c0). ``rst_n`` falls 2 ns before c1, and its clear reaches the request toggle before c1 and the read word after it. The samples of c0 and c1 both show the toggles equal and the word V, so the slave answers at E1 with V, neither the word nor 0.
+     - medium
+     - The slave never answers at the first ``axil_clk`` edge of a wait (``waited_q``). Without a reset the newer sample always blocks that edge, so the normal response keeps its edge.
+     - ``make crossing-check``, with the toggles cleared early and the whole read word late after a read of another value, and the planted fault ``answer_at_first_edge``
+   * - V3
+     - ``rst_n`` falls 0.3 ns before an edge at which a handshake is offered. The clear reaches the ready registers and the state's decision before the edge, but the ready pins after it, so the master sees a handshake that the slave did not take, and waits for good. In the reverse split the master gets a response for a transfer that it still offers.
+     - low
+     - The interface gives both outcomes, and the integration notes ask for ``rst_n`` alone to fall only while no handshake is offered, or together with ``axil_rst_n``. The readies keep their immediate clear, because no port may accept a transfer while the core is in reset.
+     - the interface's Core reset alone and the integration notes' Resets. No simulation without delays can show the split, and the tests of a core reset alone in mid-traffic let it fall while no handshake is offered
+   * - V4
+     - The plan gives no cost of the three mends: about 66 flops for the register file's samples and 146 flops with their multiplexers for the copy of TEMPLATE and GATE, with their gates, about 500 cells in all.
+     - low
+     - The plan's section Version 1.7 gives the measured cell, register and chain counts of the release run.
+     - the release run of version 1.7
+   * - V5
+     - The first layout of the 1.7 RTL, repaired with no setup margin, missed setup by 0.021 ns on three correlator paths of the tracker, which had 0.065 to 0.09 ns at global route. The routed extraction took 0.11 ns from them.
+     - low
+     - The flow repairs setup to a 0.1 ns margin at the tree and on the global routes (``SETUP_SLACK_MARGIN``).
+     - the flow's route checks in every mode and sign-off's slack check at both grades

@@ -30,7 +30,7 @@ clock ``clk`` except the AXI4-Lite slave.
      - function
    * - ingest
      - ``axis_ingest``
-     - registers the sample stream, counts samples, keeps the first beat's TUSER, skid buffer behind ``s_axis_tready``
+     - registers the sample stream, counts samples, keeps the first beat's TUSER, skid buffer behind ``s_axis_tready``, TEMPLATE and GATE of a first beat that waits there
    * - capture
      - ``capture_buffer``
      - ping-pong between C0 and C1, two samples per word, length, TUSER and t0 of each buffer
@@ -356,15 +356,43 @@ just after an ``axil_clk`` edge, and every change that the core sees on the
 crossing is a timed path. The two response valids are the exception. A third
 synchronizer on ``axil_clk``, the response hold (``u_rst_axil_resp``), is
 asserted as the pin falls and released at the second or third ``axil_clk``
-edge after it rises, and it alone clears ``bvalid_q`` and ``rvalid_q``. The
-valids therefore fall with the pin, as the AMBA AXI protocol specification
+edge after it rises, and it alone clears ``bvalid_q`` and ``rvalid_q``. It
+also clears the three readies, together with the slave's synchronized reset
+and the core reset, because a master reset by the same net drops its valids
+only after its own delay, and a ready still high at the next edge would take
+a transfer after the pin has fallen. The valids therefore fall with the pin, as the AMBA AXI protocol specification
 asks of a slave in reset (the reset section of its signal descriptions), and
 are released only at an edge. WAIT_ACK moves to RESPOND, and sets a valid,
-only at an edge at which the hold is released, so a response that becomes
-due while the hold is asserted is offered after it. No register that a
-``clk`` register samples clears early, so the crossing stays timed. The core
+only at an edge at which the hold is released, so no response is offered
+while the hold lasts. ``axil_rst_n`` must stay low for at least two
+``axil_clk`` periods, which the integration notes require, so the slave's own
+synchronizer always samples it. No register that a ``clk`` register samples
+clears early, so the crossing stays timed. The core
 reset is asserted asynchronously and released through a two-stage
 ``reset_sync``. In scan test mode all three synchronizers are bypassed.
+
+The core reset clears the request toggle, the register file's copy of it and
+the read word at no fixed time against an ``axil_clk`` edge, so no
+``axil_clk`` register samples them directly. The register file samples the
+agreement of the two toggles, and the read word, at every ``clk`` edge in
+registers without reset (the word only while the slave waits for the answer),
+and keeps the sample of the edge before. The slave opens a channel only when
+both samples show the toggles equal, and answers only when they also hold
+the same word, which it loads as RDATA. It never answers at the first
+``axil_clk`` edge of a wait, whose older samples were taken before the
+transfer and still show the last answer (design review V2). A clear can
+reach at most one of two samples, both samples of the second edge were taken
+after the transfer, and the reset bound of one core period has every clear
+in place by then, so an answer is the word or 0, and the state, the valids
+and RDATA take their decision from registers alone. This costs the response
+one ``axil_clk`` cycle. The ready outputs are
+cleared by the core reset asynchronously, because no port may accept a
+transfer while the core is in reset, so a handshake that meets the fall of
+``rst_n`` can be seen differently by the master and the slave (review V3). The
+integration notes therefore ask for ``rst_n`` to be asserted only while the
+master offers no handshake, and the slave takes a transfer only where a valid
+pin and its ready are both high at the edge, so with the valids low the
+readies' clear reaches no decision.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +439,11 @@ Port budgets
 Every data and valid input is registered right behind its pin, and every
 output leaves from a register, so the budgets below leave most of the period
 inside the block. ``s_axis_tvalid`` also reaches the HELD flag, whose edge the
-interface fixes, so that path has no stage and is met by placement alone. The
+interface fixes, so that path has no stage and is met by placement alone.
+``s_axil_awvalid``, ``s_axil_wvalid`` and ``s_axil_arvalid`` also reach the
+slave's state register and request toggle through two gates, because a
+transfer takes place only at an edge where a valid and its ready are both
+high. The
 figures inside are those of the 100 MHz grade, and the 80 MHz grade leaves
 2.5 ns more on the core ports and 5 ns more on AXI4-Lite.
 
@@ -920,8 +952,7 @@ from ``rtl/`` with the floorplan, grid, spare groups, clock stacks, macro port
 gates, register gates and downsizing of version 1.4, on the boundary of
 version 1.2 (outline, keep-out, pin order, pin shapes and met5 straps), which
 ``make views`` checks. ID stays 0x5AF70103, because the register map and
-every behaviour at the ports for a reset of the specified low time are those
-of 1.5.
+every behaviour at the ports are those of 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -932,9 +963,9 @@ of 1.5.
    * - ``rtl/``
      - the function of 1.4, with 1.5 as a patch applied to a copy
      - the function of 1.5
-   * - release of the valids after a short ``axil_rst_n`` pulse
-     - at the pin's rise, between edges (review M5)
-     - at the second or third ``axil_clk`` edge after the rise, and a response due in that time is offered after it (review N1, N2)
+   * - release of the valids after ``axil_rst_n`` rises
+     - with the AND of the pin and the slave's synchronized reset, at the pin's rise after a pulse too short for the synchronizer (review M5)
+     - at the second or third ``axil_clk`` edge after the rise, by the response hold alone
    * - crossing of ``axil_rst_n`` into the valids
      - scheme other, taken on its reason
      - scheme reset, with the response hold's chain as its target (review N3)
@@ -957,10 +988,10 @@ pins of the two valids is timed as recovery and removal.
 The hold falls between edges, so at the first edge after the fall the state
 register can settle in WAIT_ACK or in RESPOND when the core's answer arrives
 there. The two codes differ in one bit (WAIT_ACK 2, RESPOND 3), and the
-response is then either dropped or offered after the hold, as the interface
-states. A pulse whose rise meets the recovery window of an edge can release
-the hold one edge later, at the third edge after the rise. RESPOND still ends
-at an edge at which neither valid is high (review M1).
+slave's own reset clears either two edges later. A rise that meets the
+recovery window of an edge can release the hold one edge later, at the third
+edge after the rise. RESPOND still ends at an edge at which neither valid is
+high (review M1).
 
 The metal-only stage of version 1.5 checks that its base is the routed DEF of
 release-1.4, so it has left the build with its patch, its table, its make
@@ -974,6 +1005,56 @@ of the 1.6 release run by their sums, its own patch of ``rtl/`` applied to a
 copy, its own table, and a sign-off configuration with a ``[frozen]`` table
 that starts from the rebuilt routed DEF. Commit e94f11a holds the 1.5 files
 as a pattern.
+
+Version 1.7
+-----------
+
+Version 1.7 is an all-layer revision of version 1.6 (commit af8f5e3, run
+release-1.6) that mends three faults of its RTL. Every stage is built afresh
+from ``rtl/`` with the scripts of 1.6 on the boundary of version 1.2, which
+``make views`` checks. ID becomes 0x5AF70104, because software can tell the
+mended behaviours from those of 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - 1.6 (release-1.6)
+     - 1.7
+   * - request to the core
+     - at the edge that ends the slave's ready pulse, whether or not the valids are still high
+     - only at an edge where the ready and its valid pins are both high
+   * - acknowledge and read word in the slave
+     - taken at the first ``axil_clk`` edge after the core answers, from registers that the core reset clears
+     - taken from two samples at successive ``clk`` edges that agree, one ``axil_clk`` cycle later
+   * - TEMPLATE and GATE of an A-scan
+     - as they stand when its first beat leaves the input stage
+     - as they stand after the edge at which its first beat is accepted
+
+The handshake. The slave raises its readies for one ``axil_clk`` cycle after
+it has registered the valids. A master in reset drops its valids in that
+cycle, and the slave's synchronized reset arrives only after the ready edge,
+so in 1.6 the ready pulse alone sent a write that was never accepted to the
+core (a start in COMMAND, a clear of ERROR or any configuration word). The
+valid pins now take part in the decision (Port budgets).
+
+The answer. In 1.6 the slave's state, valids and RDATA register sampled the
+core reset's clears at the edge where the response was due, so a fall of
+``rst_n`` in that edge's setup window could mix the bits of RDATA or give the
+state and the valid different values of one term, and a response could be
+lost or doubled. The samples of Clocks, resets and modes replace that path,
+and sign-off's crossing check, which judges no reset-domain crossing, is
+backed by a testbench of the project's own that moves the clear of each
+register bit around an edge.
+
+The configuration point. In 1.6 the tracker latched TEMPLATE and GATE when
+the ingest handed the first beat on, which under back-pressure comes hundreds
+of cycles after its handshake. The ingest now keeps a copy of both, loaded
+when a first beat goes into the skid buffer, and hands the tracker that copy
+with the beat, or the live registers when the beat passes straight on. One
+copy serves both slots of the skid buffer, because two first beats wait there
+together only behind an A-scan of one or two beats, which has no searched
+position, so its origin and flags do not depend on the configuration.
 
 Sizing
 ------
