@@ -363,7 +363,7 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - A write response is offered and ``axil_rst_n`` falls 3 ns after an ``axil_clk`` edge for 12 ns. The early clear drops ``bvalid_q``, but the synchronizer samples 1 at the next edge, so the slave never resets. RESPOND with both valids low takes neither exit, and every later access waits for good, where 1.4 ignored such a pulse.
      - high
      - RESPOND also returns to IDLE at an edge at which neither valid is high (a nor2 and a mux2 of group g14). From version 1.7 the integration notes require a low time of at least two ``axil_clk`` periods, and a shorter pulse is not allowed.
-     - ``test=resets``, in which a write and then a read response meet a pulse one ``clk`` period long that falls a quarter period after an ``axil_clk`` edge, after which a write and a read must complete, on the RTL and the routed netlist in sign-off's gate-level runs (run release-1.5), and the planted fault ``respond_waits_for_ready``
+     - ``test=resets``, in which a write and then a read response meet a pulse one ``clk`` period long that falls a quarter period after an ``axil_clk`` edge, after which a write and a read must complete, on the RTL and the routed netlist in sign-off's gate-level runs (run release-1.5), and the planted fault ``respond_waits_for_ready``. From version 1.7 the pulse is not allowed, the tests apply resets of the shortest allowed low time instead, and the fault, which acts only after a shorter pulse, has left sign-off's faults check
    * - M2
      - CTRL = 0 takes effect at edge D while the quota or full capture buffers drop ``s_axis_tready`` at D with a beat waiting. A delayed copy of ENABLE alone still holds 1 after D, so HELD would be set at D+1 with ENABLE at 0, which the interface forbids.
      - medium
@@ -388,7 +388,7 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - With the response hold, a short pulse on ``axil_rst_n`` falls after edge E0 and rises before E1, which the slave's synchronizer never samples. AW and W complete at E1, and the core answers before E2. If WAIT_ACK moved to RESPOND at E2, where the hold still clears the valids, RESPOND would return to IDLE at E3 with no valid, and the write would be carried out without a response, so the master would wait for good.
      - high
      - WAIT_ACK moves to RESPOND and sets a valid only at an edge at which the response hold is released, so a response due during the hold is offered after it. From version 1.7 such a pulse is not allowed, and the hold keeps this rule.
-     - ``test=resets``: a short pulse with a write handshake at the first edge after the rise, and one with the core's answer arriving during the hold, each at two positions of the rise against an edge, ending with the response given and a write and a read that complete, on the RTL and the routed netlist (run release-1.6), and the planted fault ``wait_ack_leaves_in_hold``
+     - ``test=resets``: a short pulse with a write handshake at the first edge after the rise, and one with the core's answer arriving during the hold, each at two positions of the rise against an edge, ending with the response given and a write and a read that complete, on the RTL and the routed netlist (run release-1.6), and the planted fault ``wait_ack_leaves_in_hold``. From version 1.7 no test applies such a pulse and the fault has left sign-off's faults check, because it acts only after a pulse that the interface excludes
    * - N2
      - A rise inside the recovery window of an edge lets the hold's first stage settle either way, so the hold ends at the second or third edge after the rise, and at the first edge after the fall the state register can settle in WAIT_ACK or in RESPOND. A single outcome for each position of the pulse cannot be shown.
      - low
