@@ -58,8 +58,9 @@ DIFFERENT = {
                    'them on with the beat',
     'lateral_tracker': 'it latches the template and gate that come with the first beat, on inputs renamed '
                        'beat_template, beat_gate_start and beat_gate_length',
-    'axil_slave': 'it takes a transfer only with the valid pins high at the ready edge, and the answer '
-                  'from the register file\'s samples (ack_done, ack_steady) in place of ack_toggle',
+    'axil_slave': 'it takes a transfer only with the valid pins high at the ready edge, clears the readies '
+                  'with the response hold, and answers from the second edge of a wait on the register '
+                  'file\'s samples (ack_done, ack_steady) in place of ack_toggle',
     'csr': 'it samples the toggles\' agreement and the read word at two clk edges for the slave, and ID '
            'reads 0x5AF70104',
     'saft': 'it wires the units above, so the slave answers one axil_clk cycle later and the tracker '
