@@ -236,7 +236,7 @@ one of your straps fits wherever the gap is at least 4.80 um. No signal may use
 met5 over the block, and no via4 may go into it.
 
 The met5 straps and their pins are those of version 1.2, since the layouts of
-versions 1.3 to 1.6 keep them where your met5 runs beside them.
+versions 1.3 to 1.7 keep them where your met5 runs beside them.
 
 The static drop limit of 2% of the supply on each rail (36 mV) is shared
 between your grid and the block's, because their drops add. The block takes
@@ -256,27 +256,28 @@ and is an estimate, because the macros have a typical view only.
      - block's own drop
    * - 100 MHz
      - Liberty's power of the clocked port edges and 10 mW more (sign-off)
-     - 190.2 mW
+     - 190.9 mW
      - 106 mA
-     - 1.28% (23.1 mV)
+     - 1.28% (23.0 mV)
    * - 100 MHz
      - 10 mW in all (the requirements)
-     - 160.6 mW
-     - 89 mA
-     - 1.01% (18.2 mV), estimate
+     - 161.4 mW
+     - 90 mA
+     - 1.00% (18.0 mV), estimate
    * - 80 MHz
      - Liberty's power of the clocked port edges and 10 mW more (sign-off)
-     - 172.2 mW
+     - 172.8 mW
      - 96 mA
-     - 1.21% (21.7 mV)
+     - 1.20% (21.6 mV)
    * - 80 MHz
      - 8 mW in all (the requirements)
-     - 128.5 mW
-     - 71 mA
-     - 0.81% (14.6 mV), estimate
+     - 129.1 mW
+     - 72 mA
+     - 0.80% (14.4 mV), estimate
 
-The figures are those of version 1.6 (run release-1.6). Version 1.5 drew
-188.8 mW (105 mA) at 100 MHz and 171.1 mW (95 mA) at 80 MHz (run
+The figures are those of version 1.7 (run release-1.7). Version 1.6 drew
+190.2 mW (106 mA) at 100 MHz and 172.2 mW (96 mA) at 80 MHz (run
+release-1.6), version 1.5 drew 188.8 mW (105 mA) and 171.1 mW (95 mA) (run
 release-1.5), and version 1.3.1 drew
 223.6 mW (124 mA) at 100 MHz and 198.9 mW (111 mA) at 80 MHz. The estimates
 come from ``make ir-requirements``, which runs the project's drop script,
@@ -379,15 +380,15 @@ controls must be low in normal operation.
    * - chain
      - clock
      - flops
-   * - 0 to 5
+   * - 0, 1, 3 and 5
      - ``clk``
-     - 976 each
-   * - 6
+     - 1,006 each
+   * - 2, 4 and 6
      - ``clk``
-     - 977
+     - 1,007 each
    * - 7
      - ``axil_clk``
-     - 104
+     - 105
 
 No chain inverts its data, and no chain holds a flop clocked on the falling
 edge. The lengths are those of the scan shift simulation of the routed
@@ -397,9 +398,9 @@ that many shift clocks.
 Spare cells
 -----------
 
-The block carries 49 groups of spare cells for a change of the metal and via
+The block carries 50 groups of spare cells for a change of the metal and via
 masks after tape-out. A group holds two inv_2, a buf_2, a buf_8, a nand2_2, a
-nor2_2, an a21o_2, a mux2_2, an xor2_2 and an sdfrtp_1, 490 cells in all, and
+nor2_2, an a21o_2, a mux2_2, an xor2_2 and an sdfrtp_1, 500 cells in all, and
 each group has its own conb_1 tie cell. Every input of a group is tied low
 through that tie cell and every output is open. The cells are named
 ``spare_gNN_ROLE`` (for example ``spare_g07_mux2`` or ``spare_g31_flop``) and
@@ -427,8 +428,8 @@ must be run on the changed layout before it is handed back:
   figures and the timing change with the wiring.
 
 The spare flops are outside the scan chains, with their scan inputs tied
-low, so the chain lengths above do not count them. Version 1.6 is a new
-layout, so its 49 groups are not those of 1.5, and all 490 spare cells are
+low, so the chain lengths above do not count them. Version 1.7 is a new
+layout, so its 50 groups are not those of 1.6, and all 500 spare cells are
 free.
 
 What version 1.3 changes for the chip
@@ -536,6 +537,38 @@ with a full mask set.
   are ordinary members of the chains, 6,833 flops on ``clk`` and 104 on
   ``axil_clk``.
 - All 490 spare cells are free, in 49 new groups.
+
+What version 1.7 changes for the chip
+-------------------------------------
+
+Version 1.7 is a new layout of all layers that mends three faults of the 1.6
+RTL. The chip takes it with a full mask set.
+
+- Nothing at the pins changes. The outline, the keep-out, the pin shapes,
+  their order and layers, and the met5 straps with their supply pins are
+  those of version 1.2, which ``make views`` checks.
+- ID reads 0x5AF70104, and :doc:`interface` gives the three mended
+  behaviours. An AXI4-Lite transfer takes place only where a valid and its
+  ready are both high at an edge, so a master in reset never has a write
+  carried out that it did not complete. An accepted access that a core reset
+  meets gets exactly one response, with the word or 0. TEMPLATE and GATE are
+  taken as they stand after the edge at which an A-scan's first beat is
+  accepted, even when the input holds that beat back.
+- The AXI4-Lite response comes one ``axil_clk`` cycle later than in 1.6. The
+  interface fixes no response latency, and a master that waits for the valid
+  sees no other change.
+- The three AXI4-Lite readies fall as ``axil_rst_n`` falls, and
+  ``axil_rst_n`` must stay low for at least two ``axil_clk`` periods (see
+  Resets).
+- ``s_axil_awvalid``, ``s_axil_wvalid`` and ``s_axil_arvalid`` reach the
+  slave's state register through logic, within their budget (see Port
+  timing).
+- Every internal path is routed anew, so use the timing views of 1.7.
+- The scan chains are stitched anew (see Scan): 7,045 flops on ``clk`` and
+  105 on ``axil_clk``, with the 146 flops of the ingest's copy of TEMPLATE
+  and GATE, the 66 of the register file's samples and the slave's
+  ``waited_q``.
+- All 500 spare cells are free, in 50 new groups.
 
 Hand-off views
 --------------

@@ -661,9 +661,11 @@ Clock tree
 
 ``clk`` reaches 6,852 sinks in version 1.4 (6,832 registers and 20 macro
 clock pins), and 6,853 in versions 1.5 and 1.6, with the register that keeps
-CTRL.ENABLE of the previous edge (a spare flop in 1.5). ``axil_clk`` reaches
-102 registers up to version 1.5, and 104 in version 1.6 with the two flops of
-the response hold. The registers of ``clk`` lie in a band about the
+CTRL.ENABLE of the previous edge (a spare flop in 1.5). Version 1.7 adds 212:
+146 for the copy of TEMPLATE and GATE in the ingest and 66 for the register
+file's samples of the answer, 7,065 in all. ``axil_clk`` reaches 102
+registers up to version 1.5, 104 in version 1.6 with the two flops of the
+response hold, and 105 in version 1.7 with ``waited_q``. The registers of ``clk`` lie in a band about the
 middle channel, from the west edge to x = 3,000 um, and those of ``axil_clk``
 near the middle of the south edge. The tree is built in four parts.
 
@@ -685,8 +687,11 @@ port gates drive one pin each and are not split.
 
 Tree. Below the root the tree builder builds an inverter tree of clkinv_16
 alone on clusters of up to 32 sinks within 100 um, the gates counted as
-sinks, with a bound of 0.3 ns on skew and 0.2 ns on the slew at the clock
-pins at the slow corner. Where the smaller clkinv_8 was allowed too, the
+sinks, with a bound of 0.3 ns on skew and 0.18 ns on the slew at the sinks
+at the slow corner (0.2 ns up to version 1.6). A gate passes the slew of its
+clock input on to its registers, and with 0.2 ns one gate of the 1.7 layout
+gave its registers 120.3 ps at the typical corner, over the 120 ps that
+sign-off's goal keeps for a spare flop. Where the smaller clkinv_8 was allowed too, the
 builder put it on long branches to the west edge (0.59 ns of slew), and
 those registers came 0.3 ns late. The ``axil_clk`` tree is built the same
 way and then delayed at its root with clkdlybuf4s25_2 cells until one more
@@ -826,7 +831,8 @@ planned for metal-only changes. Where the cover needs fewer sites, it is run
 again at a radius one bin smaller each round, starting from the chosen sites,
 until there are 49, so the added groups go to the registers farthest from
 every group. On the placement of version 1.6 the cover needs 45 sites, and
-four more cover the registers beyond 130 um.
+four more cover the registers beyond 130 um. On that of version 1.7 it needs
+50 sites, so the pool has 50 groups.
 
 Each group holds the cells below and one conb_1 tie cell. The mix follows
 the fixes that this design is most likely to need: a condition or enable of
@@ -865,7 +871,8 @@ state bit.
      - 1
      - a pipeline stage or a state bit with an asynchronous reset
 
-With 49 groups that is 490 spare cells and 49 tie cells. The spares alone
+With 49 groups that is 490 spare cells and 49 tie cells, and with the 50
+groups of version 1.7, 500 and 50. The spares alone
 are 1.22% of the 40,298 functional cells of the placed layout of run route-7
 (fill, decap and tap cells aside). The floorplan check holds that figure. The cells of a group
 stand in two rows centred on its site, with the flop in the middle of the
@@ -916,8 +923,8 @@ the 1.1 layout, by a change of the metal and via masks alone (commit
 f42010e). Version 1.3 is a fresh layout of the same function, in which
 synthesis builds that logic like the rest, so every spare group of 1.3 is
 free. Version 1.5 is the second use: 6 spares in the groups g09, g14 and g35
-of the 1.4 layout, which left 484 free. Version 1.6 is again a fresh layout,
-in which all 490 spare cells are free.
+of the 1.4 layout, which left 484 free. Versions 1.6 and 1.7 are again fresh
+layouts, in which all spare cells are free (490 in 1.6, 500 in 1.7).
 
 Version 1.5
 -----------
@@ -1055,6 +1062,15 @@ with the beat, or the live registers when the beat passes straight on. One
 copy serves both slots of the skid buffer, because two first beats wait there
 together only behind an A-scan of one or two beats, which has no searched
 position, so its origin and flags do not depend on the configuration.
+
+The cost, measured on the release run (run release-1.7): 212 more ``clk``
+registers (146 for the copy, 66 for the samples) and ``waited_q`` on
+``axil_clk``, 28,776 synthesized cells against 28,421, 43,178 placed cells
+against 41,656, and 473,410 um2 of cells against 456,888, which also holds
+the repair to a setup margin of 0.1 ns that the routed tracker paths asked
+for (review V5). The scan chains hold 1,006 or 1,007 flops on ``clk`` and
+105 on ``axil_clk``, the placed utilization over the core less the keep-out
+is 47.97%, and the workload draws 190.9 mW at 100 MHz against 190.2 mW.
 
 Sizing
 ------

@@ -485,3 +485,58 @@ given apart from the spare cells and their tie cells.
      - 456,888
      - 41,656 placed, 490 spare (all free), 49 tie
      - :doc:`release-1.6`
+   * - fold-2
+     - b11276d
+     - unit equivalence of rtl/ of 1.7 against 1.6: 14 units equal, 5 different as listed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`fold-2`
+   * - mutant-proof-4
+     - 9337244
+     - proofs of the four survivors of the 1.7 draw and the tracker mutant at the ports of saft, on rtl/
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutant-proof-4`
+   * - release-1.7, first layout
+     - 255cff9
+     - fresh layout of the first mended RTL to routing, with no setup margin; the flow's route check failed
+     - -0.021 (func, bist) at 10 ns, flow's own extraction
+     - -0.059
+     - +0.554 (ss)
+     - none
+     - 0 (router)
+     - not recorded
+     - not recorded
+     - :doc:`release-1.7`
+   * - release-1.7, setup margin
+     - 55f0060
+     - the same with a setup margin of 0.1 ns; whole sign-off at 6 threads passed but for the clock-slew goal (120.29 ps) and the record
+     - +0.347 (func, bist) at 10 ns by sign-off; +0.209 by the flow
+     - 0
+     - +0.127 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 471,440
+     - not recorded
+     - :doc:`release-1.7`
+   * - release-1.7
+     - 9337244
+     - clean-checkout make signoff (SIGNOFF PASS), release bars (SIGNOFF PASS) and views, with the sink slew bound of 0.18 ns
+     - +0.281 (func, bist), +3.425 (shift) at 10 ns; +2.111 at 12.5 ns
+     - 0
+     - +0.502 (ss), +0.131 (ff)
+     - none
+     - 0 (router), DRC and LVS clean
+     - 473,410
+     - 43,178 placed, 500 spare (all free), 50 tie
+     - :doc:`release-1.7`

@@ -13,7 +13,7 @@ with AXI4-Lite at half the core clock.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed design of version 1.6 (run release-1.6), drawn by
+The picture is the routed design of version 1.7 (run release-1.7), drawn by
 `flow/layout_image.tcl` and scaled to 900 pixels with ImageMagick: the ten
 macros, the keep-out at the northeast corner, the logic in the middle channel
 and the channels between the banks, the pins on the west, east and south
@@ -21,38 +21,40 @@ edges, and the signal wires on met1 to met4.
 
 ## Status
 
-Version 1.6, released from commit af8f5e3
-([runs/release-1.6.rst](runs/release-1.6.rst)), is signed off: `make
+Version 1.7, released from commit 9337244
+([runs/release-1.7.rst](runs/release-1.7.rst)), is signed off: `make
 signoff` gives SIGNOFF PASS at 100 MHz, the 80 MHz checks of the same layout
 pass, every check of the project's own passes, and `signoff run --release`
-gives SIGNOFF PASS. It is an all-layer revision of version 1.5, which the
-chip takes with a full mask set, on the boundary of version 1.2:
+gives SIGNOFF PASS. It is an all-layer revision of version 1.6, which the
+chip takes with a full mask set, on the boundary of version 1.2. It mends
+three faults of the 1.6 RTL:
 
-- `rtl/` holds the function of 1.5, which 1.5 shipped as a patch applied to
-  a copy: the response valids low from the fall of `axil_rst_n`, RESPOND
-  left at an edge with neither valid high, HELD set only where CTRL.ENABLE
-  was 1 at the edge and the edge before, and ID 0x5AF70103 (design review
-  G15, M1, E6, M2),
-- a response hold of its own, a third reset synchronizer, clears the two
-  valids, so after a pulse too short for the slave's synchronizer they are
-  released at an `axil_clk` edge and not with the pin (M5), and a response
-  that becomes due during the hold is offered after it (N1, N2),
-- sign-off verifies the crossing of `axil_rst_n` into the hold as a reset
-  chain, where 1.5 took an entry of scheme other on its reason (N3),
-- every stage is built afresh from `rtl/`, with all 490 spare cells free in
-  49 groups.
+- an AXI4-Lite transfer takes place only at an edge where a valid pin and
+  its ready are both high, so a write that a master drops in its reset is
+  no longer carried out, and the three readies fall as `axil_rst_n` falls
+  (design review V1),
+- the slave takes the core's answer and read word only from two samples at
+  successive `clk` edges that agree, and never at the first edge of a wait
+  (V2), so a core reset at any point of the cycle gives an accepted access
+  exactly one response, with the word or 0. The response comes one
+  `axil_clk` cycle later than in 1.6,
+- each A-scan uses TEMPLATE and GATE as they stand after the edge at which
+  its first beat is accepted, also when the input holds that beat back,
+- ID reads 0x5AF70104.
 
-The register map and every behaviour at the ports for a reset of the
-specified low time are those of 1.5. Run fold-1 proves every unit of `rtl/`
-equal to its 1.5 copy but the AXI4-Lite slave and the top, which differ only
-in the response hold. What changed for the chip is in
+The interface now requires `axil_rst_n` to stay low for at least two
+`axil_clk` periods and gives a shorter pulse no outcome, and it closes eleven
+gaps that the measurements of the RTL showed (the update edges of the status
+registers, the edges of a self-test start, and others). Run fold-2 proves
+every unit of `rtl/` equal to its 1.6 copy but the five that the mends
+change. What changed for the chip is in
 [doc/integration.rst](doc/integration.rst), and the plan's section Version
-1.6 gives the design. The power and the drop rest on the typical view of the
+1.7 gives the design. The power and the drop rest on the typical view of the
 SRAM and on the locked limits' 10 mW a macro added to its Liberty power, so
 both are estimates.
 
 Releases are named by their commit, since a copy of the repository may carry
-no tags (where it does, they are v1.0 to v1.6):
+no tags (where it does, they are v1.0 to v1.7):
 
 | version | commit | what it is |
 |---|---|---|
@@ -64,34 +66,38 @@ no tags (where it does, they are v1.0 to v1.6):
 | 1.4 | 35cb850 | a fresh layout of 1.3.1 with macro port and register clock gates, 188.8 mW at 100 MHz, signed off (run release-1.4) |
 | 1.5 | e94f11a | 1.4 with the response valids low in reset and HELD from the enable of two edges, by a metal-only change (run eco-2), signed off (run release-1.5) |
 | 1.6 | af8f5e3 | a fresh layout of the 1.5 function in `rtl/` with the response hold, signed off (run release-1.6) |
+| 1.7 | 9337244 | a fresh layout with the handshake, the core reset's answer and the configuration point mended, signed off (run release-1.7) |
 
 To build an earlier version as it was released, check out its commit in a
-clean clone (`git checkout e94f11a` for 1.5, `git checkout 35cb850` for
-1.4, `git checkout 9d6191b` for 1.3.1, `git checkout f42010e` for 1.2) and
-run `make signoff` and `make views`. Versions 1.2 and 1.5 rebuild the layout
-that they change (1.1 and 1.4) from their own tree, check it against the
-release run of that layout, and patch it there.
+clean clone (`git checkout af8f5e3` for 1.6, `git checkout e94f11a` for 1.5,
+`git checkout 35cb850` for 1.4, `git checkout 9d6191b` for 1.3.1,
+`git checkout f42010e` for 1.2) and run `make signoff` and `make views`.
+Versions 1.2 and 1.5 rebuild the layout that they change (1.1 and 1.4) from
+their own tree, check it against the release run of that layout, and patch
+it there. The metal-only scripts that they used stay in `flow/`
+(`eco_patch.tcl`, `eco_placed.tcl`, `eco_route.tcl`) and run at those
+commits, outside the build and CI of 1.7.
 
-| target | limit | 1.6 at 100 MHz | 1.6 at 80 MHz | 1.5 at 100 MHz (run release-1.5, e94f11a) | run of 1.6 (commit af8f5e3) |
+| target | limit | 1.7 at 100 MHz | 1.7 at 80 MHz | 1.6 at 100 MHz (run release-1.6, af8f5e3) | run of 1.7 (commit 9337244) |
 |---|---|---|---|---|---|
-| core period | 10 ns (goal), 12.5 ns | 10 ns, `axil_clk` 20 ns | 12.5 ns, `axil_clk` 25 ns | 10 ns | release-1.6 |
-| setup at ss_100C_1v60 with OCV | no negative slack | +0.274 ns (func, bist), +1.558 ns (shift) | +2.099 ns (func, bist), +1.558 ns (shift) | +0.257 ns, +0.941 ns | release-1.6 |
-| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.534 ns (ss), +0.246 ns (tt), +0.126 ns (ff) | the same | +0.550, +0.261, +0.127 ns | release-1.6 |
-| AXI4-Lite reset paths | no negative slack | hold to valids: recovery +17.447 ns (ss), removal +0.412 ns (ff); reset bound to the hold +6.768 ns, through the bypass in shift +7.781 ns (ss) | recovery +22.447 ns, removal +0.412 ns; bound +9.268 ns, shift +7.781 ns | no response hold | release-1.6, `reset_paths` |
-| port budgets | 5.0 ns sample, 5.6 ns image, 12.5 ns AXI4-Lite, 6.25 ns self-test status, 20 ns scan in shift | sign-off's sdc and slack checks, all items | all items | all items | release-1.6 |
-| setup uncertainty | 3% of the period, at least 0.375 ns (`clk`) and 0.75 ns (`axil_clk`) | 0.375 and 0.75 ns, 0.2 ns more from the falling to the rising edge of `clk` | 0.375 and 0.75 ns, 0.25 ns more | the same | release-1.6 |
-| workload power | 200 mW at most at 100 MHz (goal of 1.4, kept) | 190.2 mW | 172.2 mW | 188.8 mW | release-1.6 |
-| static IR drop per rail | 2% at most, of which 1.5% for the block, 1.40% (goal of 1.4, kept) | 1.28% (vccd1), 1.25% (vssd1) | 1.21% (vccd1), 1.15% (vssd1) | 1.28%, 1.25% | release-1.6 |
-| standard-cell area | at most 2% above 1.3.1 (goal of 1.4, kept) | 456,888 um2 | the same layout | 460,532 um2 | release-1.6 |
-| starting utilization | 46% | 46.0% over the core less the keep-out for the synthesized netlist on the frozen outline (47.8% placed) | the same layout | the same | release-1.6 (outline stage, floorplan check on the 1.6 placement) |
-| die | 7,222,000 um2 at most, frozen at RTL freeze | 7,221,413 um2 (3,399.40 x 2,124.32 um), pin order and pin shapes those of 1.2 | the same | the same | release-1.6, views |
-| placed cells | about 38,000 | 41,656 placed cells, 490 of them spare cells in 49 groups (all free) and 49 spare tie cells; 28,421 synthesized cells | the same | 41,672; 28,218 | release-1.6 |
-| clock insertion delay at the slow corner | 3.5 ns at most | 3.04 ns on `clk` (2.60 to 3.04 ns, mean 2.91 ns), 2.43 ns on `axil_clk`; skew 0.21 ns, port skew 0.10 ns, clock slew 111.8 ps (goal 120 ps) | the same tree | 3.18 ns; skew 0.35 ns, port skew 0.16 ns, slew 118.4 ps | clock report, release-1.6 |
-| column throughput | 400 cycles at most | 384 cycles, on the RTL and on the routed netlist | 384 cycles, the same | 384 | release-1.6, `test=workload` |
-| self-test of all macros, pass/fail per macro over AXI4-Lite | 5,500 cycles at most | 5,129 cycles, on the RTL and on the routed netlist | 5,129 cycles, the same | 5,129 | release-1.6, `test=faults`, `test=bist_traffic`, `test=resets` |
-| clock nets above the last buffer level on met3 and met4 only | 0 breaches | 0 breaches on 183 nets | the same layout | 0 on 149 nets | release-1.6 rule report |
-| one free site beside cells with six or more signal pins | 0 breaches | 0 breaches on 2,445 cells | the same layout | 0 | release-1.6 rule report |
-| every fourth met4 track outside the macros empty | 0 breaches, on the layout and on the abstract | 0 breaches on both | the same layout | 0 on both | release-1.6, views |
+| core period | 10 ns (goal), 12.5 ns | 10 ns, `axil_clk` 20 ns | 12.5 ns, `axil_clk` 25 ns | 10 ns | release-1.7 |
+| setup at ss_100C_1v60 with OCV | no negative slack | +0.281 ns (func, bist), +3.425 ns (shift) | +2.111 ns (func, bist), +3.425 ns (shift) | +0.274 ns, +1.558 ns | release-1.7 |
+| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.502 ns (ss), +0.237 ns (tt), +0.131 ns (ff) | the same | +0.534, +0.246, +0.126 ns | release-1.7 |
+| AXI4-Lite reset paths | no negative slack | hold to valids: recovery +17.278 ns (ss), removal +0.461 ns (ff); reset bound to the hold +6.702 ns, through the bypass in shift +7.402 ns (ss) | recovery +22.278 ns, removal +0.461 ns; bound +9.202 ns, shift +7.402 ns | +17.447, +0.412, +6.768, +7.781 ns | release-1.7, `reset_paths` |
+| port budgets | 5.0 ns sample, 5.6 ns image, 12.5 ns AXI4-Lite, 6.25 ns self-test status, 20 ns scan in shift | sign-off's sdc and slack checks, all items | all items | all items | release-1.7 |
+| setup uncertainty | 3% of the period, at least 0.375 ns (`clk`) and 0.75 ns (`axil_clk`) | 0.375 and 0.75 ns, 0.2 ns more from the falling to the rising edge of `clk` | 0.375 and 0.75 ns, 0.25 ns more | the same | release-1.7 |
+| workload power | 200 mW at most at 100 MHz (goal of 1.4, kept) | 190.9 mW | 172.8 mW | 190.2 mW | release-1.7 |
+| static IR drop per rail | 2% at most, of which 1.5% for the block, 1.40% (goal of 1.4, kept) | 1.28% (vccd1), 1.24% (vssd1) | 1.20% (vccd1), 1.14% (vssd1) | 1.28%, 1.25% | release-1.7 |
+| standard-cell area | at most 2% above 1.3.1 (goal of 1.4, kept) | 473,410 um2 | the same layout | 456,888 um2 | release-1.7 |
+| starting utilization | 46% | 46% over the core less the keep-out for the synthesized netlist on the frozen outline (47.97% placed) | the same layout | 47.83% placed | release-1.7 (floorplan check on the 1.7 placement) |
+| die | 7,222,000 um2 at most, frozen at RTL freeze | 7,221,413 um2 (3,399.40 x 2,124.32 um), pin order and pin shapes those of 1.2 | the same | the same | release-1.7, views |
+| placed cells | about 38,000 | 43,178 placed cells, 500 of them spare cells in 50 groups (all free) and 50 spare tie cells; 28,776 synthesized cells | the same | 41,656; 28,421 | release-1.7 |
+| clock insertion delay at the slow corner | 3.5 ns at most | 3.20 ns on `clk` (2.85 to 3.20 ns, mean 3.09 ns), 3.03 ns on `axil_clk`; skew 0.27 ns, port skew 0.13 ns, clock slew 109.5 ps (goal 120 ps) | the same tree | 3.04 ns; skew 0.21 ns, port skew 0.10 ns, slew 111.8 ps | clock report, release-1.7 |
+| column throughput | 400 cycles at most | 384 cycles, on the RTL and on the routed netlist | 384 cycles, the same | 384 | release-1.7, `test=workload` |
+| self-test of all macros, pass/fail per macro over AXI4-Lite | 5,500 cycles at most | 5,129 cycles, on the RTL and on the routed netlist | 5,129 cycles, the same | 5,129 | release-1.7, `test=faults`, `test=bist_traffic`, `test=resets` |
+| clock nets above the last buffer level on met3 and met4 only | 0 breaches | 0 breaches on 214 nets | the same layout | 0 on 183 nets | release-1.7 rule report |
+| one free site beside cells with six or more signal pins | 0 breaches | 0 breaches on 2,411 cells | the same layout | 0 on 2,445 | release-1.7 rule report |
+| every fourth met4 track outside the macros empty | 0 breaches, on the layout and on the abstract | 0 breaches on both | the same layout | 0 on both | release-1.7, views |
 
 DRC and LVS are clean, the router reports no violations and no antenna
 remains. Every macro port access falls in a cycle with that port's clock
@@ -105,54 +111,56 @@ the metal density, because the block carries no metal fill
 leave free), the inside of the SRAM macros, which DRC and LVS take as black
 boxes, and glitch power.
 
-Known weaknesses of version 1.6:
+Known weaknesses of version 1.7:
 
-- the mutant draw of sign-off catches 27 of 30 (bar 26) and 18 of 20 in
-  control logic (bar 14), and sign-off still counts the five survivors,
-  which `make mutant-proof` proves unobservable at the block's ports (run
-  mutant-proof-3, [tb/README.rst](tb/README.rst)): the tracker's flush
-  mutant (number 11) by an equivalence at the tracker's ports, and numbers
-  20, 22, 92 and 95 by formal jobs on `rtl/`. The proofs rest on facts read
-  from the RTL by hand (which unit reads each mutated signal), the one for
-  22 also on the macro's rule that it takes write data only at a write
-  edge, and the one for 95 holds with `test_mode` at 0. The job of 92 has
-  no planted variant that `make` shows failing,
+- the mutant draw of sign-off catches 28 of 30 (bar 26), proves one more
+  equivalent itself, and catches 18 of 20 in control logic (bar 14). Its four
+  survivors (21, 23, 92 and 95) are proved unobservable at the block's ports
+  by `make mutant-proof` (run mutant-proof-4, [tb/README.rst](tb/README.rst)),
+  by formal jobs on `rtl/` that rest on facts read from the RTL by hand
+  (which unit reads each mutated signal), the one for 23 also on the macro's
+  rule that it takes write data only at a write edge, and the one for 95
+  with `test_mode` at 0. The job of 92 has no planted variant that `make`
+  shows failing,
 - mutant 9 of the draw (a capture port enable stuck at 1) is caught only
   through the macro model's rule that the design never reads a word that it
   has not written since the reset,
-- no simulation can show a rise of `axil_rst_n` inside the recovery window
-  of an edge, so the release of the hold at the third edge after the rise
-  and the dropped outcome of a response due at the first edge after the
-  fall are stated in the interface but never reached (N2). The short-pulse
-  tests place the rise at two positions against an edge,
-- in the fold, the slave could not be compared with the response hold held
-  high only outside reset, because the equivalence checker refuses an input
-  that is both held and part of the reset, and the wiring of the three
-  synchronizers in the top was read, not proved (run fold-1),
-- the lower half of ID is the interface revision (0x0103 from 1.5), not a
-  version number, as [doc/interface.rst](doc/interface.rst) explains, so
-  1.6 reads as 1.5 does,
+- the crossing check (`make crossing-check`) models the core reset's clears
+  arriving at different times, bit by bit, but not the clock arriving at each
+  flop at a time of its own, so a term of the slave seen differently by two of
+  its flops is never simulated. That case is argued in the plan, from the
+  slave taking every decision from registers,
+- a handshake that meets the fall of `rst_n` alone can be seen differently
+  by the master and the slave (V3), because the readies are cleared at once.
+  The interface gives both outcomes and the integration notes exclude the
+  case, and no simulation without delays shows it,
+- the two planted faults of 1.6 in the response hold's short-pulse rules
+  (`respond_waits_for_ready`, `wait_ack_leaves_in_hold`) act only after an
+  `axil_rst_n` pulse that the interface now excludes, so they left the
+  faults check with the bench's short-pulse tests. The RTL keeps both rules,
+  and no test checks them,
+- sign-off's rtl check compares 220 of its 22,154 points (the linearizer's
+  `scaled_product`) by 20,000 random cycles and not by proof, while the
+  equivalence proof of `make equiv` covers the whole placed netlist,
+- the fold refuses the four units whose ports changed instead of comparing
+  them, and shows only that the top differs (run fold-2),
 - the flow's constraints leave out the path from `test_mode` to
   `scan_out[7]`, which no layout meets there and which steered the repair
   (G16). Sign-off holds `test_mode` in every mode, where the path does not
   exist,
-- the spare pool is kept at 49 groups by covering again at a smaller radius
-  where the cover needs fewer sites (45 on this placement), and the farthest
-  register lies 143.1 um from a group against the cover's 140 um, within the
+- the spare pool takes 50 groups on this placement, and the farthest
+  register lies 146.0 um from a group against the cover's 140 um, within the
   check's 150 um,
-- setup at ss is +0.274 ns by sign-off, while the flow's own routed figure
-  is +0.038 ns,
 - the gate check simulates without delays, so it checks each gate's logic
   and connection, and timing covers when its enable settles,
 - the layout tool's own power recovery resized no cell on this design (P5),
   so the downsizing of 1.4 is the flow's own step, which sizes by slack and
   not by the workload's activity.
 
-Version 1.6 closes three weaknesses of 1.5: the valids released between
-edges after a short pulse (M5), the crossing entry taken on its reason, and
-the floorplan check run on the placement of an earlier version. The
-clock-pin slew is 111.8 ps, so the 30 ps kept for a spare flop on a gate
-copy's group (P2) is met again with 8 ps to spare.
+Version 1.7 closes the weakness of 1.6 that the flow's own routed setup
+figure lay far under sign-off's (+0.133 ns against +0.281 ns, where 1.6 had
++0.038 against +0.274 ns), because the flow now repairs to a setup margin of
+0.1 ns (review V5).
 
 ## Using the repository
 
@@ -166,28 +174,31 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the testbench, coverage, mutants and the fourteen planted faults
-(seven of the HELD flag, five that put back the behaviours of 1.4 or break
-those of 1.5 and 1.6, two of the macro port clock gates) under sign-off, the
-flow through placement with its checks in every mode, the equivalence proof
-of the placed netlist against the RTL, sign-off's early check of the
-constraints and taps, the floorplan check (spare groups included), the
-four-state reset check, the self-test select check and the macro clock gate
-check on the RTL and the placed netlist at both periods, the scan shift
-simulation and the placed rule report, in eight to ten minutes (8 min 20 s and 9 min 34 s on two clean clones of 1.6). `make
-signoff` builds every stage to the GDS and then runs the whole sign-off at
-100 MHz, the 80 MHz checks of the same layout, and the project's own checks
-(the rule report, the clock report with the spare groups and the macro clock
-pins, the scan shift, the four-state check, the select check and the gate
-check on the routed netlist, the slack of the select paths and of the
-AXI4-Lite reset paths at both periods, and the floorplan check), in about
-37 minutes on 15 cores (run release-1.6). `make views` writes
+It runs the testbench, coverage, mutants and the seventeen planted faults
+(seven of the HELD flag, three that put back the behaviours of 1.4 or break
+those of 1.5, five that put back the faults of 1.6 and of the first 1.7
+slave, two of the macro port clock gates) under sign-off, the core reset
+crossing check on the RTL at both periods, the flow through placement with
+its checks in every mode, the equivalence proof of the placed netlist
+against the RTL, sign-off's early check of the constraints and taps, the
+floorplan check (spare groups included), the four-state reset check, the
+self-test select check and the macro clock gate check on the RTL and the
+placed netlist at both periods, the scan shift simulation and the placed
+rule report, in about twelve minutes (11 min 39 s on a clean clone of 1.7,
+beside a release run). `make signoff` builds every stage to the GDS and
+then runs the whole sign-off at 100 MHz, the 80 MHz checks of the same
+layout, and the project's own checks (the rule report, the clock report with
+the spare groups and the macro clock pins, the scan shift, the four-state
+check, the select check and the gate check on the routed netlist, the slack
+of the select paths and of the AXI4-Lite reset paths at both periods, and
+the floorplan check), in about 40 to 50 minutes on 15 cores (48 min 30 s in
+run release-1.7, beside CI). `make views` writes
 the hand-off views below, checks the abstract and the boundary against
 version 1.2, and checks that each timing view is slower at each slower
-corner. Outside CI, `make mutant-proof` proves the five surviving mutants
-unobservable (run mutant-proof-3), `make fold` proves every unit of `rtl/`
-equal to its version 1.5 copy but the AXI4-Lite slave and the top, which it
-shows to differ only in the response hold (run fold-1), `make
+corner. Outside CI, `make mutant-proof` proves the four surviving mutants
+and the tracker mutant unobservable (run mutant-proof-4), `make fold` proves every unit of `rtl/`
+equal to its version 1.6 copy but the five that version 1.7 changes (run
+fold-2), `make
 power-estimate` estimates the workload power and the drop from the
 clock-tree database, `make ir-estimate` estimates the drop of the placed
 layout, `make ir-requirements` the drop of the routed layout at the
