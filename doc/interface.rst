@@ -535,8 +535,8 @@ AXI4-Lite reset alone
    ``axil_rst_n`` falls, and are held low by a response hold, which ends at
    the second or third ``axil_clk`` edge after the pin
    rises, the third when the rise falls within the recovery time of the edge
-   after it. Neither can therefore rise before the third
-   edge after the rise, and both are low in the first cycle after the slave
+   after it. None of them can therefore rise before the third
+   edge after the rise, and all five are low in the first cycle after the slave
    leaves reset. Every other output and register of the slave keeps the reset
    timing above. The request that the slave passes to the core (its toggle,
    direction, address and data) is not cleared early, so no core register
