@@ -383,7 +383,7 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - The review found the release of the two clear pins by the pin's rise harmless because D equals Q at 0. That fails in WAIT_ACK at the edge at which the core's acknowledgement arrives, where D of ``bvalid_q`` or ``rvalid_q`` is 1. A pulse too short for the synchronizer whose rise falls within the recovery window of that edge can leave the valid register undecided for a cycle, and ``s_axil_bvalid`` or ``s_axil_rvalid`` can glitch.
      - low
      - Fixed in version 1.6. The response hold clears both valids and is released only just after an ``axil_clk`` edge, and WAIT_ACK sets a valid only at an edge at which the hold is released, so D of a valid is 0 at every edge while its clear is asserted (see N1). In version 1.5 the integration notes stated the case and no run covered it.
-     - sign-off's recovery and removal checks on the path from the hold's second stage to the two valids' clear pins, at both grades (run release-1.6); the short-pulse tests of ``test=resets`` (see N1)
+     - sign-off's recovery and removal checks on the path from the hold's second stage to the two valids' clear pins, at both grades (runs release-1.6 and release-1.7); the short-pulse tests of ``test=resets`` in run release-1.6. From version 1.7 such pulses are not allowed, and the resets run applies resets of two to three ``axil_clk`` periods at the same places instead
    * - N1
      - With the response hold, a short pulse on ``axil_rst_n`` falls after edge E0 and rises before E1, which the slave's synchronizer never samples. AW and W complete at E1, and the core answers before E2. If WAIT_ACK moved to RESPOND at E2, where the hold still clears the valids, RESPOND would return to IDLE at E3 with no valid, and the write would be carried out without a response, so the master would wait for good.
      - high
@@ -393,7 +393,7 @@ listed in ``design.json``), the project's own checks or steps of the flow.
      - A rise inside the recovery window of an edge lets the hold's first stage settle either way, so the hold ends at the second or third edge after the rise, and at the first edge after the fall the state register can settle in WAIT_ACK or in RESPOND. A single outcome for each position of the pulse cannot be shown.
      - low
      - The interface and the integration notes give the release at the second or third edge after the rise. WAIT_ACK and RESPOND differ in one state bit. From version 1.7 the interface allows no pulse shorter than two ``axil_clk`` periods, so the slave's own reset clears either state two edges after the fall, and the interface gives a short pulse no outcome.
-     - the interface's and the integration notes' statement, and the tests of N1 at two positions of the rise. No simulation can show the undecided stage
+     - the interface's and the integration notes' statement, and in run release-1.6 the tests of N1 at two positions of the rise. From version 1.7 the resets run places resets of the shortest allowed low time at those positions. No simulation can show the undecided stage
    * - N3
      - An entry of scheme reset from ``axil_rst_n``, put where the entry of scheme other of 1.5 stood, ahead of the synchronizer's entry, also takes the pin's path into the first stage of ``u_rst_axil``, so the synchronizer's entry matches nothing and the crossing check fails.
      - low
