@@ -306,7 +306,7 @@ domain and take their reset values on a core reset.
    * - 0x000
      - ID
      - RO
-     - 0x5AF70103
+     - 0x5AF70104
      - block identifier and version
    * - 0x004
      - CTRL
